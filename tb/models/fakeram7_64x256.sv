@@ -1,0 +1,23 @@
+// Simulation model of fakeram7_64x256 with plain writes; read data are unknown after a cycle without an access.
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input      [5:0] addr_in,
+  input            we_in,
+  input      [255:0] wd_in,
+  input            clk,
+  input            ce_in
+);
+
+  reg [255:0] memory [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
