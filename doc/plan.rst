@@ -117,11 +117,14 @@ arrive two cycles late. Every such hop therefore uses credits:
    * - Partition p to ``drain_merge``
      - one, start at ``DRAIN_BUFFER_DEPTH``
      - ``row_credit`` of partition p, when its buffer passes a row on
-     - ``DRAIN_BUFFER_DEPTH`` = 4
+     - ``DRAIN_BUFFER_DEPTH`` = 8
 
 The loop is: send at edge t, the far register holds it after t+1, it moves on at t+1 at the earliest,
 the credit pulse leaves a register at t+2 and is counted at t+3. Four entries cover it, so a lane
-carries one set every cycle. A marker uses a credit like a set.
+carries one set every cycle. A marker uses a credit like a set. A credit pulse is counted in the
+cycle it leaves the receiver's input register. The drain loop is longer, because a row passes the
+bank's read-data register and the partition's output register before it reaches ``drain_merge``,
+so its buffer has eight entries and the drain counts a credit when it issues the read.
 
 Partition ports
 ---------------

@@ -6,7 +6,7 @@ package voxelizer_pkg;
   localparam int SET_FIFO_DEPTH     = 8;     // set_output FIFO in each partition
   localparam int XBAR_LANE_DEPTH    = 4;     // crossbar buffer per lane, covers the source credit loop
   localparam int LANE_FIFO_DEPTH    = 4;     // lane_input buffer per source, covers the crossbar credit loop
-  localparam int DRAIN_BUFFER_DEPTH = 4;     // drain_merge buffer per partition, covers the row credit loop
+  localparam int DRAIN_BUFFER_DEPTH = 8;     // drain_merge buffer per partition, covers the row credit loop
   localparam int POSE_SLOTS         = 7;     // transform buffer ring
   localparam int PARTITIONS         = 4;
 
