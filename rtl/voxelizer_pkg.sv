@@ -7,7 +7,6 @@ package voxelizer_pkg;
   localparam int XBAR_LANE_DEPTH    = 4;     // crossbar buffer per lane, covers the source credit loop
   localparam int LANE_FIFO_DEPTH    = 4;     // lane_input buffer per source, covers the crossbar credit loop
   localparam int DRAIN_BUFFER_DEPTH = 8;     // drain_merge buffer per partition, covers the row credit loop
-  localparam int POSE_SLOTS         = 7;     // transform buffer ring
   localparam int PARTITIONS         = 4;
 
   // SCAN
@@ -17,13 +16,11 @@ package voxelizer_pkg;
 
   // EDGE RECORD
   localparam int JOINTS          = 7;
-  localparam int ANGLE_BITS      = 16;
   localparam int EDGE_START_LSB  = 0;        // joint j at [16j+15:16j]
   localparam int EDGE_END_LSB    = 112;      // joint j at [112+16j+15:112+16j]
   localparam int EDGE_POSES_LSB  = 224;      // pose count minus one, 5 bits
   localparam int EDGE_TAG_LSB    = 229;      // 16 bits
   localparam int EDGE_RESERVED_LSB = 245;    // 11 bits, must be zero
-  localparam int MAX_POSES       = 32;
 
   // TRANSFORM WORD
   localparam int ELEMENT_BITS     = 20;      // element i at [20i+19:20i], row-major 3x4
@@ -32,12 +29,10 @@ package voxelizer_pkg;
   localparam int TRANSLATION_FRAC = 10;
   localparam int XFORM_BODY_LSB   = 240;     // body index, 3 bits
   localparam int XFORM_LAST_BIT   = 243;     // last pose of the edge
-  localparam int BODIES           = 8;
 
   // TEMPLATE POINT
   localparam int POINT_COORD_BITS = 10;      // x [9:0], y [19:10], z [29:20], quarter voxels
   localparam int POINT_VALID_BIT  = 30;
-  localparam int POINTS_PER_BODY  = 512;
 
   // SET ON A LANE
   localparam int SET_BITS       = 17;        // {marker, bank[1:0], address[7:0], x[5:0]}

@@ -1,0 +1,238 @@
+// Joint angles of every pose of an edge, one joint a cycle through one multiplier.
+module pose_interpolator
+  import voxelizer_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         record_available,
+  output logic         record_read,
+  input  logic         record_valid,
+  input  logic [255:0] record_data,
+
+  output logic         angle_valid,
+  output logic [15:0]  angle,
+  output logic         angle_last,       // pose is the last of its edge, valid with joint 0
+  output logic [15:0]  angle_tag,        // valid with joint 0
+  input  logic         angle_take,
+
+  output logic         busy
+);
+
+  // RECORD
+  logic [15:0] start_angle [JOINTS];
+  logic [15:0] end_angle [JOINTS];
+  logic [4:0]  intervals;                // pose count minus one
+  logic [15:0] tag;
+  logic        loaded;
+  logic        fetching;
+
+  // POSE SEQUENCE
+  logic [4:0]  poses_left;
+  logic [15:0] fraction;
+  logic [15:0] reciprocal;
+  logic [2:0]  issue_joint;
+  logic        use_end;
+  logic        issue;
+
+  // PIPELINE
+  logic               stage1_valid;
+  logic [2:0]         stage1_joint;
+  logic               stage1_last;
+  logic [15:0]        stage1_base;
+  logic signed [15:0] stage1_delta;
+  logic [15:0]        stage1_fraction;
+  logic               stage2_valid;
+  logic [2:0]         stage2_joint;
+  logic               stage2_last;
+  logic [15:0]        stage2_base;
+  logic signed [23:0] stage2_low;
+  logic signed [23:0] stage2_high;
+  logic               stage3_valid;
+  logic [2:0]         stage3_joint;
+  logic               stage3_last;
+  logic [15:0]        stage3_base;
+  logic [15:0]        stage3_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [31:0] stage2_product;    // low half is below the angle LSB
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ANGLE BANK
+  logic [15:0]        bank [JOINTS];
+  logic [JOINTS-1:0]  bank_valid;
+  logic [2:0]         take_joint;
+
+  // RECIPROCAL TABLE
+  // Intervals of 0 and 1 never reach an intermediate pose, so their entries are unused.
+  always_comb begin
+    case (intervals)
+      5'd2:    reciprocal = 16'd32768;
+      5'd3:    reciprocal = 16'd21845;
+      5'd4:    reciprocal = 16'd16384;
+      5'd5:    reciprocal = 16'd13107;
+      5'd6:    reciprocal = 16'd10923;
+      5'd7:    reciprocal = 16'd9362;
+      5'd8:    reciprocal = 16'd8192;
+      5'd9:    reciprocal = 16'd7282;
+      5'd10:   reciprocal = 16'd6554;
+      5'd11:   reciprocal = 16'd5958;
+      5'd12:   reciprocal = 16'd5461;
+      5'd13:   reciprocal = 16'd5041;
+      5'd14:   reciprocal = 16'd4681;
+      5'd15:   reciprocal = 16'd4369;
+      5'd16:   reciprocal = 16'd4096;
+      5'd17:   reciprocal = 16'd3855;
+      5'd18:   reciprocal = 16'd3641;
+      5'd19:   reciprocal = 16'd3449;
+      5'd20:   reciprocal = 16'd3277;
+      5'd21:   reciprocal = 16'd3121;
+      5'd22:   reciprocal = 16'd2979;
+      5'd23:   reciprocal = 16'd2849;
+      5'd24:   reciprocal = 16'd2731;
+      5'd25:   reciprocal = 16'd2621;
+      5'd26:   reciprocal = 16'd2521;
+      5'd27:   reciprocal = 16'd2427;
+      5'd28:   reciprocal = 16'd2341;
+      5'd29:   reciprocal = 16'd2260;
+      5'd30:   reciprocal = 16'd2185;
+      5'd31:   reciprocal = 16'd2114;
+      default: reciprocal = 16'd0;
+    endcase
+  end
+
+  // RECORD FETCH
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_read <= 1'b0;
+      fetching    <= 1'b0;
+    end else begin
+      record_read <= ~loaded & ~fetching & record_available;
+      if (record_valid)
+        fetching <= 1'b0;
+      else if (~loaded & record_available)
+        fetching <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      for (int j = 0; j < JOINTS; j++) begin
+        start_angle[j] <= record_data[EDGE_START_LSB + 16*j +: 16];
+        end_angle[j]   <= record_data[EDGE_END_LSB + 16*j +: 16];
+      end
+      intervals <= record_data[EDGE_POSES_LSB +: 5];
+      tag       <= record_data[EDGE_TAG_LSB +: 16];
+    end
+  end
+
+  // POSE SEQUENCE
+  // The last pose takes the end angles with a zero fraction, so it lands on them exactly.
+  // A one-pose edge keeps the start angles.
+  assign issue   = loaded & ~bank_valid[issue_joint];
+  assign use_end = (poses_left == 5'd0) & (intervals != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loaded      <= 1'b0;
+      issue_joint <= 3'd0;
+    end else if (record_valid) begin
+      loaded      <= 1'b1;
+      issue_joint <= 3'd0;
+    end else if (issue) begin
+      issue_joint <= (issue_joint == 3'd6) ? 3'd0 : issue_joint + 3'd1;
+      if (issue_joint == 3'd6 && poses_left == 5'd0)
+        loaded <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      poses_left <= record_data[EDGE_POSES_LSB +: 5];
+      fraction   <= 16'd0;
+    end else if (issue && issue_joint == 3'd6) begin
+      poses_left <= poses_left - 5'd1;
+      fraction   <= fraction + reciprocal;
+    end
+  end
+
+  // STAGE 1, joint operands
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage1_valid <= 1'b0;
+    else
+      stage1_valid <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_joint    <= issue_joint;
+    stage1_last     <= poses_left == 5'd0;
+    stage1_base     <= use_end ? end_angle[issue_joint] : start_angle[issue_joint];
+    stage1_delta    <= end_angle[issue_joint] - start_angle[issue_joint];
+    stage1_fraction <= use_end ? 16'd0 : fraction;
+  end
+
+  // STAGE 2, partial products
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage2_valid <= 1'b0;
+    else
+      stage2_valid <= stage1_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_joint <= stage1_joint;
+    stage2_last  <= stage1_last;
+    stage2_base  <= stage1_base;
+    stage2_low   <= stage1_delta * $signed({1'b0, stage1_fraction[7:0]});
+    stage2_high  <= stage1_delta * $signed({1'b0, stage1_fraction[15:8]});
+  end
+
+  // STAGE 3, product
+  assign stage2_product = (32'(stage2_high) <<< 8) + 32'(stage2_low);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage3_valid <= 1'b0;
+    else
+      stage3_valid <= stage2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_joint  <= stage2_joint;
+    stage3_last   <= stage2_last;
+    stage3_base   <= stage2_base;
+    stage3_offset <= stage2_product[31:16];
+  end
+
+  // ANGLE BANK
+  always_ff @(posedge clk) begin
+    if (stage3_valid)
+      bank[stage3_joint] <= stage3_base + stage3_offset;
+    if (stage3_valid && stage3_joint == 3'd0) begin
+      angle_last <= stage3_last;
+      angle_tag  <= tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_valid <= '0;
+      take_joint <= 3'd0;
+    end else begin
+      for (int j = 0; j < JOINTS; j++) begin
+        if (stage3_valid && stage3_joint == 3'(j))
+          bank_valid[j] <= 1'b1;
+        else if (angle_take && take_joint == 3'(j))
+          bank_valid[j] <= 1'b0;
+      end
+      if (angle_take)
+        take_joint <= (take_joint == 3'd6) ? 3'd0 : take_joint + 3'd1;
+    end
+  end
+
+  assign angle_valid = bank_valid[take_joint];
+  assign angle       = bank[take_joint];
+
+  assign busy = loaded | fetching | stage1_valid | stage2_valid | stage3_valid | (bank_valid != '0);
+
+endmodule
