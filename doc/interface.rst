@@ -29,8 +29,10 @@ Clocks and resets
      - Register-port reset, active low, asynchronous to ``reg_clk``. At least 40 ns long.
 
 Both resets are synchronized inside the block, on assertion and on release, by two plain flip-flops
-in the clock domain they reset. A reset therefore takes hold at the second rising edge of its clock
-after the port falls (edge R below), and is released at the second rising edge after it rises. Both
+in the clock domain they reset. A reset takes hold at edge R, the first rising edge of its clock at
+which the domain's flops see the synchronized reset. That is the third rising edge after the port
+falls, or the fourth when the fall is too close to an edge for the first flop. Release follows the
+same count after the port rises. Both
 clocks must run while a reset is asserted. The 40 ns minimum is eight ``reg_clk`` cycles and 44
 ``clk`` cycles, which covers the two-flop synchronizer, the partitions' re-registered reset and the
 longest handshake that a reset must clear (the register bridge, below).
@@ -153,8 +155,9 @@ Register port (south)
      - Read data, valid while ``reg_ack`` is high. Driven by ``reg_clk`` flops.
 
 A transfer is: the host raises ``reg_req``, the block raises ``reg_ack``, the host lowers
-``reg_req``, the block lowers ``reg_ack``. The host must not raise a new request until ``reg_ack`` is
-low. An access takes about 14 ``reg_clk`` cycles from request to the fall of acknowledge.
+``reg_req``, the block lowers ``reg_ack``. For a write, ``reg_rdata`` gives the addressed
+register's value before the write (zero for configuration registers). The host must not raise a new request until ``reg_ack`` is
+low. 
 
 Register map
 ------------
@@ -254,7 +257,8 @@ Requests that meet
      - The next edge's sets start only after every partition has finished its drain and clear,
        so the result of each edge holds only its own voxels.
    * - Configuration write while ``busy`` is high
-     - Acknowledged, no effect, ``ERROR[0]`` set. ``busy`` is sampled in the core cycle that takes the request.
+     - Acknowledged, no effect, ``ERROR[0]`` set. ``busy`` is sampled in the core cycle in which
+       the request is performed.
    * - Configuration write while ``busy`` is low and an edge arrives in the same cycles
      - The write is done in full before the edge's first pose is computed if the write's request was
        taken first. Otherwise it is rejected as above. Which comes first is free.
@@ -272,17 +276,20 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` alone, at any time
-     - At edge R ``edge_ready`` and ``result_valid`` are driven low from the next edge on; the record
-       taken at edge R, if any, is discarded with all queued and in-flight edges and any partial
-       result stream. ``STATUS``, ``ERROR`` and ``EDGE_COUNT`` clear. After release the grid is
+     - ``edge_ready`` and ``result_valid`` are low after edge R. A record taken at edge R itself,
+       if any, is discarded with all queued and in-flight edges and any partial result stream. ``STATUS``, ``ERROR`` and ``EDGE_COUNT`` clear. After release the grid is
        cleared and ``edge_ready`` rises when ``ready`` does. The register port keeps running.
    * - ``rst_n`` with a register request waiting or being performed
      - The request is answered after release and the grid clear. A write that was waiting is then
-       performed, since the block is idle.
+       performed, since the block is idle. A configuration write is acknowledged ten ``clk`` cycles
+       after it is performed, and a reset inside those ten cycles makes it be performed again after
+       release, which changes nothing visible.
+   * - Request raised during ``rst_n``
+     - Its copy is taken after release, and it is answered once ``ready`` is high.
    * - ``rst_n`` with ``reg_ack`` high
      - ``reg_ack`` and ``reg_rdata`` hold until the host lowers ``reg_req``; the transfer completes normally.
    * - ``reg_rst_n`` alone, at any time
-     - ``reg_ack`` and ``reg_rdata`` go low at its edge R. A request that has not been acknowledged
+     - ``reg_ack`` and ``reg_rdata`` are low after its edge R. A request that has not been acknowledged
        is cancelled and never performed, even if the core had taken it and was waiting for idle. A
        request whose write was already performed stays performed. The core keeps running.
    * - First access after ``reg_rst_n`` ends

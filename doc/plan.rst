@@ -227,11 +227,38 @@ with at most two rows in flight. The rules that decide a set's fate all act in o
 4. A read is never issued for a row whose write is still pending. The head of the queue waits.
 5. An empty queue passes a set straight to the read when the port is free.
 
+The rules are built as follows, and the bank engine model checks them at a small size:
+
+- The youngest entry is held apart as the open entry, the only one that takes merges. The other
+  entries are written once from it and are clock-gated, so they need no merge logic.
+- A set merges into the read chosen in this cycle, or into the row in the read stage while its data
+  are registered. A set that arrives while that row's write is on the SRAM pins takes a new entry
+  or merges into the open entry, and its read follows the write.
+- A set that matches both the row in the read stage and the open entry merges into the read stage
+  only.
+- A full queue refuses every set, mergeable or not, unless its head issues in the same cycle. This
+  keeps the lane heads off the row comparators.
+- Rule 4 needs no logic. A set for a row in flight merges into it, and an entry made during the
+  write reaches the port after the write, so the head can never match a pending write. An RTL
+  assertion checks it.
+- Round robin gives priority to the lane after the one served last, and the pointer moves only
+  when the granted set is taken.
+- A lane is its port register plus ``LANE_FIFO_DEPTH`` - 1 entries. A marker leaves as soon as it
+  reaches the head and returns a credit like a set.
+
 A set therefore takes seven clock edges from the point pipeline's output register to the bank write
 without contention (pipeline output, partition port, crossbar, lane register, queue, SRAM read,
 read-data register, SRAM write), six through rule 5. No further stage may be added to this path.
 The drain reads row j from bank j[1:0] at address j[9:2] and writes zero two cycles later, so each
-bank sees a read every fourth cycle. After reset every bank writes zero to its 256 rows.
+bank sees a read every fourth cycle. A row read in cycle c is on ``row_valid`` in cycle c+3. A read
+may issue while the credit count is nonzero or a registered ``row_credit`` is present. ``sets_done``
+is low from the cycle ``drain_start`` is registered until the drain ends, and ``clear_done`` follows
+the edge that writes the last zero. After reset all four banks write zero to rows 0 to 255 together,
+so ``clear_done`` comes about 257 cycles after release.
+
+On the point side a point issues at edge e, reaches the point register at e+3 and the set FIFO at
+e+7, and leaves on ``set_*`` at e+8. A FIFO slot is therefore held for eight cycles, which is why
+``SET_FIFO_DEPTH`` is eight. A longer point pipeline needs a deeper FIFO to keep one point a cycle.
 
 Clocks, resets and test
 -----------------------
@@ -422,6 +449,9 @@ instantiated with it in ``voxelizer``.
      - in
      - 1
      - Test enable of the clock gates
+
+The edge tag travels with the pose through the transform buffer, in bits [251:244] of words 0 and
+1 of each slot, and the broadcast drives ``xform_data[255:244]`` as zero.
 
 Configuration writes need no flow control. A register access takes well over eight ``clk`` cycles
 from one write to the next, and every unit finishes a write within eight cycles. After broadcasting a
