@@ -176,7 +176,7 @@ Register map
    * - 0x0001
      - ``STATUS``
      - R
-     - [0] busy, [1] ready, [24:16] edges queued (0 to 256)
+     - [0] busy, [1] ready, [24:16] records accepted and not yet read by the interpolator
    * - 0x0002
      - ``ERROR``
      - R, W1C
@@ -206,7 +206,8 @@ Register map
 other edge is queued. ``ready`` is high once the grid clear after a core reset has finished.
 Configuration registers (``SINE``, ``LINK``, ``TEMPLATE``) are write-only and read as zero. Other
 addresses read as zero and set ``ERROR[1]``; a write to them has no effect and sets ``ERROR[1]``.
-Writes to read-only registers have no effect.
+Writes to read-only registers have no effect and set no error bit. The sine table, link
+constants and templates are kept through either reset; only the grid is cleared.
 
 Data formats
 ------------

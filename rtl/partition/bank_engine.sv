@@ -29,6 +29,16 @@ module bank_engine
   input  logic [ROW_BITS-1:0]           ram_read_data
 );
 
+  // Assertions wait for the first reset, because any start state is legal until then.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
   localparam int ADDRESS_BITS = $clog2(BANK_WORDS);
 
   // READ STAGE
@@ -84,10 +94,10 @@ module bank_engine
   assign busy          = read_valid | write_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(ram_write && any_read))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(ram_write && any_read))
     else $error("read and write in one cycle");
 
-  assert property (@(posedge clk) disable iff (rst) !(any_read && read_valid && ram_address == read_row))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(any_read && read_valid && ram_address == read_row))
     else $error("read of row %0d with its write pending", ram_address);
 
 endmodule

@@ -24,6 +24,16 @@ module bank_queue
   output logic                           empty
 );
 
+  // Assertions wait for the first reset, because any start state is legal until then.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
   localparam int DEPTH        = BANK_QUEUE_DEPTH;
   localparam int STORED       = DEPTH - 1;            // entries behind the open one
   localparam int INDEX_BITS   = $clog2(STORED);
@@ -218,7 +228,7 @@ module bank_queue
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(push && !pop_stored && stored_count == COUNT_BITS'(STORED)))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(push && !pop_stored && stored_count == COUNT_BITS'(STORED)))
     else $error("bank %0d queue overflow", BANK);
 
 endmodule

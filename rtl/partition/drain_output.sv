@@ -26,6 +26,16 @@ module drain_output
   input  logic [4*ROW_BITS-1:0]         bank_data
 );
 
+  // Assertions wait for the first reset, because any start state is legal until then.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
   localparam int INDEX_BITS  = $clog2(LOCAL_ROWS);
   localparam int CREDIT_BITS = $clog2(DRAIN_BUFFER_DEPTH + 1);
 
@@ -133,10 +143,10 @@ module drain_output
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(drain_begin && (draining || clearing)))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(drain_begin && (draining || clearing)))
     else $error("drain start while the grid is busy");
 
-  assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_BITS'(DRAIN_BUFFER_DEPTH))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) credits <= CREDIT_BITS'(DRAIN_BUFFER_DEPTH))
     else $error("row credit beyond the drain buffer");
 
 endmodule

@@ -20,6 +20,16 @@ module lane_input
   output logic [PARTITIONS-1:0]          marker_seen
 );
 
+  // Assertions wait for the first reset, because any start state is legal until then.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
   localparam int BUFFER_ENTRIES = LANE_FIFO_DEPTH - 1;   // behind the port register
   localparam int COUNT_BITS     = $clog2(LANE_FIFO_DEPTH);
 
@@ -116,7 +126,7 @@ module lane_input
     end
 
     // Credits allow at most LANE_FIFO_DEPTH items here, so a held port register never meets a new set
-    assert property (@(posedge clk) disable iff (rst) !(lane_valid[s] && port_holds))
+    assert property (@(posedge clk) disable iff (rst || !checks_armed) !(lane_valid[s] && port_holds))
       else $error("lane %0d overrun", s);
 
   end

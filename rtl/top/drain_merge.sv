@@ -28,6 +28,16 @@ module drain_merge
   output logic [15:0]                          result_tag
 );
 
+  // Assertions wait for the first reset, because any start state is legal until then.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   localparam int POINTER_BITS = $clog2(DRAIN_BUFFER_DEPTH);
   localparam int COUNT_BITS   = $clog2(DRAIN_BUFFER_DEPTH + 1);
   localparam int BEAT_BITS    = $clog2(LOCAL_ROWS);
@@ -117,7 +127,7 @@ module drain_merge
       end
     end
 
-    drain_buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    drain_buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(row_valid[partition] && row_count[partition] == COUNT_BITS'(DRAIN_BUFFER_DEPTH)));
   end
 

@@ -78,7 +78,9 @@ module edge_input
   assign read_next  = record_read;
   assign write_next = ~read_next & head_valid_next;
 
-  assign stored_count_next = stored_count + {8'd0, write_next} - {8'd0, read_next};
+  // A record counts as stored from the cycle of its SRAM write, which keeps edge_valid
+  // out of the path to record_available.
+  assign stored_count_next = stored_count + {8'd0, pop} - {8'd0, read_next};
   assign queue_count_next  = queue_count + {8'd0, accept} - {8'd0, read_next};
 
   always_ff @(posedge clk) begin

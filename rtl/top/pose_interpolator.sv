@@ -19,6 +19,11 @@ module pose_interpolator
   output logic         busy
 );
 
+  localparam int PRODUCT_ROWS = 10;     // eight Booth rows, base, constants
+
+  // Sign corrections of the eight Booth rows.
+  localparam logic [31:0] ROW_CONSTANT = 32'h5556_0000;
+
   // RECORD
   logic [15:0] start_angle [JOINTS];
   logic [15:0] end_angle [JOINTS];
@@ -32,6 +37,9 @@ module pose_interpolator
   logic [15:0] fraction;
   logic [15:0] reciprocal;
   logic [2:0]  issue_joint;
+  logic [2:0]  next_joint;
+  logic [15:0] joint_start;
+  logic [15:0] joint_end;
   logic        use_end;
   logic        issue;
 
@@ -42,20 +50,25 @@ module pose_interpolator
   logic [15:0]        stage1_base;
   logic signed [15:0] stage1_delta;
   logic [15:0]        stage1_fraction;
+  logic [16:0]        multiplier;      // delta with a zero below its lsb
+  logic [PRODUCT_ROWS-1:0][31:0] partial;
+  logic [PRODUCT_ROWS-1:0][31:0] level1;
+  logic [PRODUCT_ROWS-1:0][31:0] level2;
+  logic [PRODUCT_ROWS-1:0][31:0] level3;
+  logic [2:0][31:0]   level4;
   logic               stage2_valid;
   logic [2:0]         stage2_joint;
   logic               stage2_last;
-  logic [15:0]        stage2_base;
-  logic signed [23:0] stage2_low;
-  logic signed [23:0] stage2_high;
+  logic [2:0][31:0]   stage2_rows;
+  logic [1:0][31:0]   level5;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]        low_sum;           // only the carry out is kept
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               stage3_valid;
   logic [2:0]         stage3_joint;
   logic               stage3_last;
-  logic [15:0]        stage3_base;
-  logic [15:0]        stage3_offset;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] stage2_product;    // low half is below the angle LSB
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        stage3_high [2];
+  logic               stage3_carry;
 
   // ANGLE BANK
   logic [15:0]        bank [JOINTS];
@@ -120,6 +133,25 @@ module pose_interpolator
         start_angle[j] <= record_data[EDGE_START_LSB + 16*j +: 16];
         end_angle[j]   <= record_data[EDGE_END_LSB + 16*j +: 16];
       end
+    end
+  end
+
+  // The angles of the joint at issue_joint are fetched one issue ahead, so the joint
+  // multiplexer stays out of the subtractor's cycle.
+  assign next_joint = (issue_joint == 3'd6) ? 3'd0 : issue_joint + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      joint_start <= start_angle[next_joint];
+      joint_end   <= end_angle[next_joint];
+    end else if (record_valid) begin
+      joint_start <= record_data[EDGE_START_LSB +: 16];
+      joint_end   <= record_data[EDGE_END_LSB +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
       intervals <= record_data[EDGE_POSES_LSB +: 5];
       tag       <= record_data[EDGE_TAG_LSB +: 16];
     end
@@ -139,20 +171,26 @@ module pose_interpolator
       loaded      <= 1'b1;
       issue_joint <= 3'd0;
     end else if (issue) begin
-      issue_joint <= (issue_joint == 3'd6) ? 3'd0 : issue_joint + 3'd1;
+      issue_joint <= next_joint;
       if (issue_joint == 3'd6 && poses_left == 5'd0)
         loaded <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_valid) begin
+    if (record_valid)
       poses_left <= record_data[EDGE_POSES_LSB +: 5];
-      fraction   <= 16'd0;
-    end else if (issue && issue_joint == 3'd6) begin
+    else if (issue && issue_joint == 3'd6)
       poses_left <= poses_left - 5'd1;
-      fraction   <= fraction + reciprocal;
-    end
+  end
+
+  // The fraction returns to zero after the last pose of an edge, not at the record load,
+  // to keep the wide record_valid net out of the accumulator's path.
+  always_ff @(posedge clk) begin
+    if (rst)
+      fraction <= 16'd0;
+    else if (issue && issue_joint == 3'd6)
+      fraction <= (poses_left == 5'd0) ? 16'd0 : fraction + reciprocal;
   end
 
   // STAGE 1, joint operands
@@ -166,12 +204,62 @@ module pose_interpolator
   always_ff @(posedge clk) begin
     stage1_joint    <= issue_joint;
     stage1_last     <= poses_left == 5'd0;
-    stage1_base     <= use_end ? end_angle[issue_joint] : start_angle[issue_joint];
-    stage1_delta    <= end_angle[issue_joint] - start_angle[issue_joint];
+    stage1_base     <= use_end ? joint_end : joint_start;
+    stage1_delta    <= joint_end - joint_start;
     stage1_fraction <= use_end ? 16'd0 : fraction;
   end
 
-  // STAGE 2, partial products
+  // CARRY-SAVE HELPERS
+  // Radix-4 Booth row of the 17-bit fraction for digit bits {d[2j+1], d[2j], d[2j-1]},
+  // ones' complement for a negative digit, msb inverted for the constant sign extension.
+  function automatic logic [17:0] booth_row(input logic [16:0] multiplicand, input logic [2:0] digit);
+    logic        one;
+    logic        two;
+    logic [17:0] magnitude;
+    logic [17:0] selected;
+    one       = digit[1] ^ digit[0];
+    two       = (digit == 3'b100) | (digit == 3'b011);
+    magnitude = ({18{one}} & {multiplicand[16], multiplicand}) | ({18{two}} & {multiplicand, 1'b0});
+    selected  = digit[2] ? ~magnitude : magnitude;
+    return {~selected[17], selected[16:0]};
+  endfunction
+
+  // One level of 3:2 compressors over the first count rows.
+  function automatic logic [PRODUCT_ROWS-1:0][31:0] compress(input logic [PRODUCT_ROWS-1:0][31:0] rows,
+                                                             input int count);
+    logic [PRODUCT_ROWS-1:0][31:0] result;
+    result = '0;
+    for (int g = 0; g < PRODUCT_ROWS / 3; g++) begin
+      if (g < count / 3) begin
+        result[2*g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        result[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (r < count % 3)
+        result[2*(count/3) + r] = rows[3*(count/3) + r];
+    end
+    return result;
+  endfunction
+
+  // STAGE 2, base plus product in three rows
+  // The angle is bits 31:16 of base * 2^16 + delta * fraction, so the base joins the tree.
+  // Row j sits at bit 2j and carries the negative bit of row j-1 at bit 2j-2.
+  always_comb begin
+    multiplier = {stage1_delta, 1'b0};
+    for (int j = 0; j < 8; j++)
+      partial[j] = (32'(booth_row({1'b0, stage1_fraction}, multiplier[2*j +: 3])) << (2*j))
+                 | ((32'(multiplier[2*j]) << (2*j)) >> 2);
+    partial[8]     = {stage1_base, 16'd0};
+    partial[9]     = ROW_CONSTANT;
+    partial[9][14] = multiplier[16];
+  end
+
+  assign level1 = compress(partial, 10);
+  assign level2 = compress(level1, 7);
+  assign level3 = compress(level2, 5);
+  assign level4 = (3*32)'(compress(level3, 4));
+
   always_ff @(posedge clk) begin
     if (rst)
       stage2_valid <= 1'b0;
@@ -182,13 +270,12 @@ module pose_interpolator
   always_ff @(posedge clk) begin
     stage2_joint <= stage1_joint;
     stage2_last  <= stage1_last;
-    stage2_base  <= stage1_base;
-    stage2_low   <= stage1_delta * $signed({1'b0, stage1_fraction[7:0]});
-    stage2_high  <= stage1_delta * $signed({1'b0, stage1_fraction[15:8]});
+    stage2_rows  <= level4;
   end
 
-  // STAGE 3, product
-  assign stage2_product = (32'(stage2_high) <<< 8) + 32'(stage2_low);
+  // STAGE 3, two rows and the carry out of their low half
+  assign level5  = (2*32)'(compress((PRODUCT_ROWS*32)'(stage2_rows), 3));
+  assign low_sum = {1'b0, level5[0][15:0]} + {1'b0, level5[1][15:0]};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -198,16 +285,17 @@ module pose_interpolator
   end
 
   always_ff @(posedge clk) begin
-    stage3_joint  <= stage2_joint;
-    stage3_last   <= stage2_last;
-    stage3_base   <= stage2_base;
-    stage3_offset <= stage2_product[31:16];
+    stage3_joint   <= stage2_joint;
+    stage3_last    <= stage2_last;
+    stage3_high[0] <= level5[0][31:16];
+    stage3_high[1] <= level5[1][31:16];
+    stage3_carry   <= low_sum[16];
   end
 
   // ANGLE BANK
   always_ff @(posedge clk) begin
     if (stage3_valid)
-      bank[stage3_joint] <= stage3_base + stage3_offset;
+      bank[stage3_joint] <= stage3_high[0] + stage3_high[1] + 16'(stage3_carry);
     if (stage3_valid && stage3_joint == 3'd0) begin
       angle_last <= stage3_last;
       angle_tag  <= tag;

@@ -17,6 +17,16 @@ module set_crossbar
   input  logic [PARTITIONS-1:0][PARTITIONS-1:0]        lane_credit
 );
 
+  // Assertions wait for the first reset, because any start state is legal until then.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   localparam int CREDIT_BITS = $clog2(LANE_FIFO_DEPTH + 1);
 
   for (genvar source = 0; source < PARTITIONS; source++) begin : g_source
@@ -101,10 +111,10 @@ module set_crossbar
       assign set_credit[source][destination] = send;
 
       // CHECKS
-      lane_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      lane_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !(push && shifted[XBAR_LANE_DEPTH-1]));
 
-      lane_credit_limit : assert property (@(posedge clk) disable iff (!rst_n)
+      lane_credit_limit : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         credits <= CREDIT_BITS'(LANE_FIFO_DEPTH));
 
     end

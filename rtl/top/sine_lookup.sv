@@ -59,10 +59,15 @@ module sine_lookup (
   logic        entry_negative;
   logic        entry_cosine;
 
+  logic [6:0][22:0] partial;
+  logic [6:0][22:0] level1;
+  logic [6:0][22:0] level2;
+  logic [6:0][22:0] level3;
+  logic [1:0][22:0] level4;
   logic        product_valid;
-  logic [15:0] product_sine;
+  logic [1:0][22:0] product_rows;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0] product;                 // six bits below the sine LSB
+  logic [22:0] product_sum;             // six bits below the sine LSB
   /* verilator lint_on UNUSEDSIGNAL */
   logic        product_negative;
   logic        product_cosine;
@@ -184,6 +189,23 @@ module sine_lookup (
   end
 
   // INTERPOLATION
+  // One level of 3:2 compressors over the first count rows.
+  function automatic logic [6:0][22:0] compress(input logic [6:0][22:0] rows, input int count);
+    logic [6:0][22:0] reduced;
+    reduced = '0;
+    for (int g = 0; g < 2; g++) begin
+      if (g < count / 3) begin
+        reduced[2*g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        reduced[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (r < count % 3)
+        reduced[2*(count/3) + r] = rows[3*(count/3) + r];
+    end
+    return reduced;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
@@ -194,12 +216,24 @@ module sine_lookup (
     end
   end
 
+  // The sine joins the difference rows of the product, so the stage ends in two rows.
+  always_comb begin
+    partial[0] = {1'b0, entry_sine, 6'd0};
+    for (int i = 0; i < 6; i++)
+      partial[i+1] = 23'({16{entry_step[i]}} & entry_difference) << i;
+  end
+
+  assign level1      = compress(partial, 7);
+  assign level2      = compress(level1, 5);
+  assign level3      = compress(level2, 4);
+  assign level4      = (2*23)'(compress(level3, 3));
+  assign product_sum = product_rows[0] + product_rows[1];
+
   always_ff @(posedge clk) begin
-    product          <= entry_difference * entry_step;
-    product_sine     <= entry_sine;
+    product_rows     <= level4;
     product_negative <= entry_negative;
     product_cosine   <= entry_cosine;
-    magnitude        <= {1'b0, product_sine} + {1'b0, product[21:6]};
+    magnitude        <= product_sum[22:6];
     sum_negative     <= product_negative;
     sum_cosine       <= product_cosine;
   end

@@ -96,50 +96,63 @@ module transform_unit
   logic signed [19:0] rotation [3];
 
   // ELEMENT PIPELINE
+  localparam int SUM_BITS    = 42;
+  localparam int TREE_ROWS   = 32;       // 30 Booth rows, translation, constants
+  localparam int STAGE2_ROWS = 5;
+
+  // Sign corrections of the 30 Booth rows and of the translation row, with the rounding half.
+  localparam logic [SUM_BITS-1:0] ROW_CONSTANT = (SUM_BITS'(1) << 17) + (SUM_BITS'(1) << 20)
+                                               - (SUM_BITS'(1) << 37) - (SUM_BITS'(1) << 40);
+
   logic               stage1_valid;
-  logic               stage1_translation;
   logic               stage1_finish;
   logic [3:0]         stage1_element;
   logic signed [19:0] stage1_a [3];
   logic signed [19:0] stage1_b [3];
+  logic signed [19:0] stage1_translation;
+  logic [TREE_ROWS-1:0][SUM_BITS-1:0] partial;
+  logic [TREE_ROWS-1:0][SUM_BITS-1:0] level1;
+  logic [TREE_ROWS-1:0][SUM_BITS-1:0] level2;
+  logic [TREE_ROWS-1:0][SUM_BITS-1:0] level3;
+  logic [TREE_ROWS-1:0][SUM_BITS-1:0] level4;
+  logic [STAGE2_ROWS-1:0][SUM_BITS-1:0] level5;
+  logic [20:0]        multiplier [3];   // b with a zero below its lsb
+  logic [2:0]         top_negative;
   logic               stage2_valid;
-  logic               stage2_translation;
   logic               stage2_finish;
   logic [3:0]         stage2_element;
-  logic signed [29:0] stage2_low [3];
-  logic signed [29:0] stage2_high [3];
+  logic [STAGE2_ROWS-1:0][SUM_BITS-1:0] stage2_rows;
+  logic [TREE_ROWS-1:0][SUM_BITS-1:0] level6;
+  logic [TREE_ROWS-1:0][SUM_BITS-1:0] level7;
+  logic [1:0][SUM_BITS-1:0] level8;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0]        low_sum;           // rounded away below bit 18
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               stage3_valid;
-  logic               stage3_translation;
   logic               stage3_finish;
   logic [3:0]         stage3_element;
-  logic signed [39:0] stage3_product [3];
+  logic [20:0]        stage3_high [2];
+  logic               stage3_carry;
+  logic [2:0]         stage3_low;
   logic               stage4_valid;
-  logic               stage4_translation;
   logic               stage4_finish;
   logic [3:0]         stage4_element;
-  logic signed [23:0] stage4_rounded;
-  logic               stage5_valid;
-  logic               stage5_finish;
-  logic [3:0]         stage5_element;
-  logic signed [24:0] stage5_value;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [41:0] dot_sum;          // rounded away below bit 18
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [23:0] stage4_value;
   logic signed [19:0] saturated;
 
   assign row        = element[3:2];
   assign column     = element[1:0];
   assign last_issue = (state == BODY) & product & (element == 4'd11);
-  assign finish     = stage5_valid & stage5_finish;
+  assign finish     = stage4_valid & stage4_finish;
 
   // PORT SCHEDULE
-  // Inside a body the unit reads L at step 8 and writes the previous body's result at
-  // step 28, which is step 4 of the next body. Eight lent reads granted at steps 9 to 20
-  // fall between the two, so the broadcast never stalls the chain.
+  // Inside a body the unit reads L at step 8 and writes its result at step 27, which is
+  // step 3 of the next body. Eight lent reads granted at steps 9 to 19 fall between the
+  // two, so the broadcast never stalls the chain.
   always_comb begin
     grant_window = 1'b0;
     if (state == BODY)
-      grant_window = product ? (element <= 4'd8) : (element >= 4'd9);
+      grant_window = product ? (element <= 4'd7) : (element >= 4'd9);
     else if (state == IDLE || state == WAIT)
       grant_window = ~write_pending;
   end
@@ -386,7 +399,43 @@ module transform_unit
     endcase
   end
 
+  // CARRY-SAVE HELPERS
+  // Radix-4 Booth row of a 20-bit multiplicand for digit bits {b[2j+1], b[2j], b[2j-1]}.
+  // A negative digit gives the ones' complement, and the inverted msb turns the sign
+  // extension of every row into part of one constant.
+  function automatic logic [20:0] booth_row(input logic [19:0] multiplicand, input logic [2:0] digit);
+    logic        one;
+    logic        two;
+    logic [20:0] magnitude;
+    logic [20:0] selected;
+    one       = digit[1] ^ digit[0];
+    two       = (digit == 3'b100) | (digit == 3'b011);
+    magnitude = ({21{one}} & {multiplicand[19], multiplicand}) | ({21{two}} & {multiplicand, 1'b0});
+    selected  = digit[2] ? ~magnitude : magnitude;
+    return {~selected[20], selected[19:0]};
+  endfunction
+
+  // One level of 3:2 compressors over the first count rows.
+  function automatic logic [TREE_ROWS-1:0][SUM_BITS-1:0] compress(input logic [TREE_ROWS-1:0][SUM_BITS-1:0] rows,
+                                                                   input int count);
+    logic [TREE_ROWS-1:0][SUM_BITS-1:0] result;
+    result = '0;
+    for (int g = 0; g < TREE_ROWS / 3; g++) begin
+      if (g < count / 3) begin
+        result[2*g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        result[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (r < count % 3)
+        result[2*(count/3) + r] = rows[3*(count/3) + r];
+    end
+    return result;
+  endfunction
+
   // STAGE 1, operand registers
+  // The translation of row i is taken at issue. The previous product wrote it at least
+  // nine cycles earlier, and this element rewrites it only after its own last read.
   always_ff @(posedge clk) begin
     if (rst)
       stage1_valid <= 1'b0;
@@ -395,16 +444,39 @@ module transform_unit
   end
 
   always_ff @(posedge clk) begin
-    stage1_translation <= column == 2'd3;
     stage1_finish      <= last_issue;
     stage1_element     <= element;
+    stage1_translation <= (column == 2'd3) ? matrix[{row, 2'd3}] : 20'sd0;
     for (int k = 0; k < 3; k++) begin
       stage1_a[k] <= matrix[{row, 2'(k)}];
       stage1_b[k] <= product ? link[{2'(k), column}] : rotation[k];
     end
   end
 
-  // STAGE 2, half products
+  // STAGE 2, partial products to five rows
+  // Row j of each product sits at bit 2j and carries the negative bit of row j-1 at
+  // bit 2j-2. The three negative bits of row 9 go into the constant row as a 2-bit sum.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      multiplier[k] = {stage1_b[k], 1'b0};
+      for (int j = 0; j < 10; j++)
+        partial[10*k + j] = (SUM_BITS'(booth_row(stage1_a[k], multiplier[k][2*j +: 3])) << (2*j))
+                          | ((SUM_BITS'(multiplier[k][2*j]) << (2*j)) >> 2);
+      top_negative[k] = multiplier[k][20];
+    end
+    partial[30] = SUM_BITS'({~stage1_translation[19], stage1_translation[18:0]}) << 18;
+    partial[31] = ROW_CONSTANT;
+    partial[31][18] = ^top_negative;
+    partial[31][19] = (top_negative[0] & top_negative[1]) | (top_negative[0] & top_negative[2])
+                    | (top_negative[1] & top_negative[2]);
+  end
+
+  assign level1 = compress(partial, 32);
+  assign level2 = compress(level1, 22);
+  assign level3 = compress(level2, 15);
+  assign level4 = compress(level3, 10);
+  assign level5 = (STAGE2_ROWS*SUM_BITS)'(compress(level4, 7));
+
   always_ff @(posedge clk) begin
     if (rst)
       stage2_valid <= 1'b0;
@@ -413,16 +485,17 @@ module transform_unit
   end
 
   always_ff @(posedge clk) begin
-    stage2_translation <= stage1_translation;
-    stage2_finish      <= stage1_finish;
-    stage2_element     <= stage1_element;
-    for (int k = 0; k < 3; k++) begin
-      stage2_low[k]  <= stage1_a[k] * $signed({1'b0, stage1_b[k][9:0]});
-      stage2_high[k] <= stage1_a[k] * $signed(stage1_b[k][19:10]);
-    end
+    stage2_finish  <= stage1_finish;
+    stage2_element <= stage1_element;
+    stage2_rows    <= level5;
   end
 
-  // STAGE 3, products
+  // STAGE 3, two rows and the low half of their sum
+  assign level6  = compress((TREE_ROWS*SUM_BITS)'(stage2_rows), STAGE2_ROWS);
+  assign level7  = compress(level6, 4);
+  assign level8  = (2*SUM_BITS)'(compress(level7, 3));
+  assign low_sum = {1'b0, level8[0][20:0]} + {1'b0, level8[1][20:0]};
+
   always_ff @(posedge clk) begin
     if (rst)
       stage3_valid <= 1'b0;
@@ -431,16 +504,15 @@ module transform_unit
   end
 
   always_ff @(posedge clk) begin
-    stage3_translation <= stage2_translation;
-    stage3_finish      <= stage2_finish;
-    stage3_element     <= stage2_element;
-    for (int k = 0; k < 3; k++)
-      stage3_product[k] <= (40'(stage2_high[k]) <<< 10) + 40'(stage2_low[k]);
+    stage3_finish  <= stage2_finish;
+    stage3_element <= stage2_element;
+    stage3_high[0] <= level8[0][41:21];
+    stage3_high[1] <= level8[1][41:21];
+    stage3_carry   <= low_sum[21];
+    stage3_low     <= low_sum[20:18];
   end
 
-  // STAGE 4, dot product rounded half up
-  assign dot_sum = 42'(stage3_product[0]) + 42'(stage3_product[1]) + 42'(stage3_product[2]) + 42'sd131072;
-
+  // STAGE 4, high half, rounded half up with the translation
   always_ff @(posedge clk) begin
     if (rst)
       stage4_valid <= 1'b0;
@@ -449,36 +521,16 @@ module transform_unit
   end
 
   always_ff @(posedge clk) begin
-    stage4_translation <= stage3_translation;
-    stage4_finish      <= stage3_finish;
-    stage4_element     <= stage3_element;
-    stage4_rounded     <= dot_sum[41:18];
-  end
-
-  // STAGE 5, translation
-  // The translation of row i is read here and not at issue. It is still the old value,
-  // because this element is the one that rewrites it, one cycle later.
-  always_ff @(posedge clk) begin
-    if (rst)
-      stage5_valid <= 1'b0;
-    else
-      stage5_valid <= stage4_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    stage5_finish  <= stage4_finish;
-    stage5_element <= stage4_element;
-    if (stage4_translation)
-      stage5_value <= 25'(stage4_rounded) + 25'(matrix[{stage4_element[3:2], 2'd3}]);
-    else
-      stage5_value <= 25'(stage4_rounded);
+    stage4_finish  <= stage3_finish;
+    stage4_element <= stage3_element;
+    stage4_value   <= {stage3_high[0] + stage3_high[1] + 21'(stage3_carry), stage3_low};
   end
 
   // WRITEBACK
   always_comb begin
-    if (stage5_value[24:19] == 6'b000000 || stage5_value[24:19] == 6'b111111)
-      saturated = stage5_value[19:0];
-    else if (stage5_value[24])
+    if (stage4_value[23:19] == 5'b00000 || stage4_value[23:19] == 5'b11111)
+      saturated = stage4_value[19:0];
+    else if (stage4_value[23])
       saturated = {1'b1, 19'd0};
     else
       saturated = {1'b0, {19{1'b1}}};
@@ -488,7 +540,7 @@ module transform_unit
     for (int e = 0; e < ELEMENTS; e++) begin
       if (arrive_base || arrive_link)
         matrix[e] <= merged[ELEMENT_BITS*e +: ELEMENT_BITS];
-      else if (stage5_valid && stage5_element == 4'(e))
+      else if (stage4_valid && stage4_element == 4'(e))
         matrix[e] <= saturated;
     end
   end

@@ -1,0 +1,209 @@
+Voxelizer verification
+======================
+
+The voxelizer is verified at its top level by one self-checking testbench, ``tb/voxelizer_tb.sv``,
+against a bit-exact reference model, ``model/voxelizer_model.py``. We wrote both from the interface
+specification, the plan and the design review, without reading the RTL. The bench drives only the
+ports of ``voxelizer``. It has no hierarchical reference, bind, DPI or parameter override and writes
+no file, so the same runs serve the RTL and both netlists.
+
+Reference model
+---------------
+
+The model follows the Computation section of the interface specification step by step:
+
+- pose interpolation with the signed 16-bit difference and f_k = k * round(65536 / (P - 1)), the
+  last pose taking the end angles exactly and a one-pose edge the start angles
+- the sine lookup from the loaded table, with the ones' complement mirror in quadrants 1 and 3, the
+  six-bit linear step and the clamp at 0x7FFF
+- the transform chain T_b = (T_(b-1) x Rz(q_(b-1))) x L_b, rounding and saturating after each of the
+  two products
+- the point transform with its floor, the bounds check on all three axes and the valid bit
+- the row mapping and the beat layout of the result stream
+
+It works from the same words that the bench writes through the register port (sine table, link
+words, template points), so a fault in the register path shows as a result mismatch. It checks a few
+fixed values on start, among them sin(0x4000) = cos(0) = 0x7FFF and sin(0xC000) = -0x7FFF.
+
+Cases
+-----
+
+``python3 model/voxelizer_model.py`` writes every file in ``tests/cases`` from a fixed seed. Every
+file says so in its first line. Each run has its own edge list, its expected beats and the set count
+of each result. The edge tag carries the slot of the expected result in its low byte, so one
+expected result can serve several copies of an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Links
+     - Templates
+   * - ``arm``
+     - A base and seven links of 90 degrees of twist, each link the length of the body before it
+     - Surface cells of four boxes and four cylinders at half-voxel pitch, 496 to 512 points a body,
+       in row order of the body frame
+   * - ``storm``
+     - Identity links on a base at (32, 32, 0), so each body turns about the grid's vertical axis by
+       the sum of the angles before it
+     - Bodies made for the hazards (below), with unused points invalid
+
+The storm bodies are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Body
+     - Content
+   * - 0, 1
+     - x-aligned plates of 32 x 2 x 8 voxels, 32 sets in a row on one lane
+   * - 2
+     - Runs of 2, 3 and 16 sets to one of four rows of one bank, with 0 to 7 idle points between
+       runs, so the runs meet the bank in every read-slot phase
+   * - 3
+     - 512 sets to 16 rows of one bank, a different row every set
+   * - 4, 6
+     - The same 8 rows, 64 sets each, from two source partitions at once
+   * - 5
+     - Points on voxels -1, 0, 63 and 64 of every axis, far points, and invalid points inside the grid
+   * - 7
+     - Random points, then 256 invalid points that the reset runs use as write probes
+
+The arm edges of the workload are drawn so that at least 99.5% of the valid points of every pose
+land on the grid, which leaves the end-to-end ceiling of 4P/(P + 1) in reach. The ``config`` run
+adds an edge with the arm partly off the grid and one that turns the short way across zero.
+
+Testbench
+---------
+
+Every run checks the following throughout:
+
+- Every result beat against the model, with ``result_tag`` of the oldest accepted edge and
+  ``result_last`` on beat 1,023 only. A beat must hold its value while ``result_ready`` is low.
+- No beat appears without an accepted edge, and every run ends with no edge outstanding.
+- The four-phase protocol of the register port: ``reg_ack`` rises only for a high request and not
+  before the third ``reg_clk`` edge of it, stays high until the request falls, and keeps
+  ``reg_rdata`` stable.
+- Every register read against the register map, with ``STATUS``, ``ERROR`` and ``EDGE_COUNT``
+  judged against the bench's own count of accepted and finished edges at the request and at the
+  acknowledge.
+- During a reset, from the second edge after edge R on, ``edge_ready`` and ``result_valid`` (or
+  ``reg_ack`` and ``reg_rdata``) are low, and no record or beat is taken.
+- After ``rst_n`` is released, ``edge_ready`` stays low for at least 256 cycles, the least a bank
+  needs to clear its rows.
+
+The host shares ``reg_rst_n`` with the register port, so it drops its request when that reset is
+asserted. In the reset runs it keeps the request up for six ``reg_clk`` cycles after the
+acknowledge, so that a core reset can land while ``reg_ack`` is high. Every run starts with both resets low for exactly 40 ns. A watchdog ends a run after 3 ms
+of simulated time.
+
+The probes give the register resets something to count. A probe write sets one template point of
+body 7 to its own voxel, which is clear in the result of the probe check edge. At the end of a reset
+run the bench sends that edge and requires the voxel of every write that must have been performed,
+accepts either value for a write whose outcome the specification leaves open, and requires every
+other voxel to match the model.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 14 22
+
+   * - Plusargs
+     - Content
+     - Review cases
+     - Resets
+   * - ``+test=workload``
+     - Six 32-pose arm edges back to back, then six 8-pose edges. Prints the figures below.
+     - R4, R6
+     - both at 40 ns
+   * - ``+test=config``
+     - Register map, unmapped addresses, W1C of ``ERROR``, writes to read-only registers. One
+       pose, two poses, 32 poses, the arm off the grid, angle wrap. Configuration writes to a
+       template, the sine table and a link while busy, ``ERROR`` cleared while busy, ``STATUS`` read
+       throughout. Six edges with ``edge_valid`` low half the time and ``result_ready`` low 30% of
+       the time.
+     - R6
+     - both at 40 ns
+   * - ``+test=rowstorm``
+     - Storm bodies at rest (R1 runs, bank storm, same-row storm, bounds). An 8-pose edge with the
+       plates at rest and the other bodies turned, which must finish within 1,178 cycles a pose
+       plus 2,024. Quadrant boundaries at 0, 0x4000, 0x8000, 0xC000 and one step either side.
+       ``result_ready`` low for 1,000 cycles at beats 0, 1 and 1,023, then 30% at random, each on
+       the storm bodies' unequal loads, then an edge that shows the grid empty.
+     - R1, R2, R3, R4, R5
+     - both at 40 ns
+   * - ``+test=edgereset``
+     - ``rst_n`` 0.3 ns before each of 24 clock edges after ``edge_valid`` rises, with
+       ``edge_valid`` held high. A full queue, then ``rst_n`` in the middle of a drain. ``rst_n`` at
+       every ``clk`` cycle of a read of ``ID`` and of a probe write. A read or probe write in the
+       first ``reg_clk`` cycle after ``rst_n`` ends, at six release phases.
+     - R7, R8
+     - ``rst_n`` alone at 40 ns, mid-traffic, in each cycle of a transfer, first access after
+   * - ``+test=regreset``
+     - ``reg_rst_n`` during a ``STATUS`` read while results flow, which must carry on untouched.
+       ``reg_rst_n`` at every ``clk`` cycle of a read and of a probe write, each followed at once
+       by a read or a probe write. A probe write waiting on a core reset, and one waiting on the
+       grid clear, each cancelled by ``reg_rst_n``, followed by a new request.
+     - R7
+     - ``reg_rst_n`` alone at 40 ns, mid-traffic, in each cycle of a transfer, first access after,
+       old waiting write
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - Random start state. Both resets during a read while results flow. Both resets at every
+       ``clk`` cycle of a probe write, each followed by a read of ``ID``.
+     - R7
+     - both at 40 ns from a random state, mid-traffic, in each cycle of a transfer
+
+R2 has no check of its own at the top, because the single-port schedule and the set path are inside
+the partition. The storm edges drive every bank at its limit, and a broken schedule shows as a lost
+or stale row.
+
+Figures
+-------
+
+The workload run prints ``FIGURE sets_per_cycle`` over the 32-pose edges, counted from the first
+edge accepted to the last result beat, with sets taken as the valid, on-grid point transforms of all
+poses. It also prints ``FIGURE flow_sets_per_cycle`` over the same edges with the drain beats taken
+out, ``FIGURE sets_per_cycle_8pose`` end to end on the 8-pose edges, and ``FIGURE cycles``. The bench
+checks the data of every beat but does not hold the figure to its goal.
+
+Running
+-------
+
+Regenerate the cases, build, and run each entry:
+
+.. code-block:: sh
+
+   python3 model/voxelizer_model.py
+   verilator --binary --timing -Wno-fatal --top-module voxelizer_tb -Mdir build/bench/obj -j 4 \
+     rtl/voxelizer_pkg.sv rtl/common/*.sv rtl/memories/*.sv rtl/partition/*.sv rtl/top/*.sv \
+     tb/models/*.sv tb/models/ICGx1_ASAP7_75t_R.v tb/voxelizer_tb.sv
+   build/bench/obj/Vvoxelizer_tb +test=workload +period_ns=0.909
+
+``+dump_beats`` prints every result beat for comparison with the model.
+
+Readings of the specification
+-----------------------------
+
+Where the interface specification leaves a choice, the bench takes the following reading:
+
+- A record can still be taken at edge R+1, because ``edge_ready`` is driven low from the edge after
+  R. It is discarded like one taken at R. The same holds for ``reg_ack`` after ``reg_rst_n``.
+- Configuration survives a core reset, since it is held in SRAM.
+- A configuration write that reaches the core during the grid clear after a core reset waits for
+  ``ready``, so ``reg_rst_n`` before then cancels it.
+- A write to a read-only register sets no ``ERROR`` bit.
+- ``STATUS[24:16]`` may leave out records that the block has taken but not yet queued or already
+  read out, so it is checked within 12 of the bench's count.
+- ``edge_ready`` falls after 256 to 268 records of one-pose edges.
+
+Not covered
+-----------
+
+- Queue depths of 4 and 16 (R1), since the bench does not override parameters.
+- The set-path length and the single-port schedule of R2 as assertions, which need the partition's
+  internals.
+- A register write whose effect counts its repeats. Every configuration write is idempotent, so a
+  write performed twice cannot be seen at the ports.
+- Scan shift and ``test_mode``, which are held at 0.

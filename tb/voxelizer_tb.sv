@@ -1,0 +1,1128 @@
+`timescale 1ns/1ps
+
+module voxelizer_tb;
+
+  import voxelizer_pkg::*;
+
+  localparam int MAX_SLOTS = 64;
+  localparam int BEATS = 1024;
+  localparam int MAX_RECORDS = 64;
+  localparam int PROBES = 256;
+  localparam logic [15:0] PROBE_ADDRESS = 16'h1F00;   // TEMPLATE[3][768], probe region of body 7
+  localparam real REG_PERIOD_NS = 5.0;
+  localparam real RESET_NS = 40.0;
+  localparam real WATCHDOG_NS = 3.0e6;
+
+  // CLOCKS
+  real clk_period_ns;
+  logic clk;
+  logic reg_clk;
+
+  initial begin
+    clk_period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk = 1'b0;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // DESIGN
+  logic         rst_n;
+  logic         reg_rst_n;
+  logic         edge_valid;
+  logic         edge_ready;
+  logic [255:0] edge_data;
+  logic         result_valid;
+  logic         result_ready;
+  logic [255:0] result_data;
+  logic         result_last;
+  logic [15:0]  result_tag;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  voxelizer dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .edge_valid   (edge_valid),
+    .edge_ready   (edge_ready),
+    .edge_data    (edge_data),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  (result_data),
+    .result_last  (result_last),
+    .result_tag   (result_tag),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // CASES
+  string test_name;
+  logic [255:0] expected_beats [MAX_SLOTS * BEATS];
+  logic [255:0] dont_care [BEATS];
+  logic [255:0] records [MAX_RECORDS];
+  logic [31:0]  slot_sets [MAX_SLOTS];
+  logic [31:0]  sine_words [256];
+  logic [31:0]  link_words [64];
+  logic [31:0]  template_words [4096];
+  logic [63:0]  probe_table [PROBES];
+  int           probe_state [PROBES];   // 0 unused, 1 must be set, 2 either
+  int           probes_used;
+
+  // BENCH STATE
+  int     errors;
+  logic   finished;
+  logic   dump_beats;
+  longint cycle;
+  int     core_low_edges;
+  int     reg_low_edges;
+  logic   core_judged;
+  logic   reg_judged;
+  longint core_release_cycle;
+  logic   ready_seen;
+
+  logic [255:0] send_fifo [$];
+  logic [15:0]  tag_fifo [$];
+  int     edge_gap_percent;
+  logic   next_edge_valid;
+  logic [255:0] next_edge_data;
+  longint edges_accepted;
+  int     discarded_records [3];
+  longint edges_done;
+  longint first_accept_cycle;
+  longint last_beat_cycle;
+  longint first_beat_cycle;
+  longint drain_cycles;
+  longint sets_done;
+
+  int     beat_index;
+  int     ready_percent;
+  int     stall_beat;
+  int     stall_remaining;
+  logic   stall_counting;
+  logic   next_result_ready;
+  logic   offered_last;
+  logic [255:0] offered_data;
+  logic [15:0]  offered_tag;
+  logic   offered_result_last;
+
+  logic   ack_last;
+  logic [31:0] rdata_last;
+  int     req_high_edges;
+
+  logic [31:0] error_expected;
+  logic [31:0] error_unknown;
+  int     handshake_cycles;
+  int     host_hold;                    // reg_clk cycles the host keeps reg_req up after reg_ack
+
+  // REPORTING
+  task automatic fail(input string message);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR run=%s cycle=%0d time=%0t: %s", test_name, cycle, $time, message);
+    if (errors >= 20)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // CYCLE COUNT
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // CORE SIDE PORTS
+  // A reset takes hold at edge R, the second edge after the port falls, and the output flops are
+  // driven low at R+1. Outputs are therefore judged from R+2 on, and a record taken at R+1 must
+  // be discarded like one taken at R.
+  always @(posedge clk) begin : core_ports
+    if (!rst_n)
+      core_low_edges = core_low_edges + 1;
+    else
+      core_low_edges = 0;
+
+    // Nothing is judged before the first reset has acted
+    if (core_low_edges >= 4)
+      core_judged = 1'b1;
+    if (!core_judged) begin
+      drive_result_ready();
+      disable core_ports;
+    end
+
+    if (core_low_edges >= 4 && (edge_ready !== 1'b0 || result_valid !== 1'b0))
+      fail($sformatf("edge_ready=%b result_valid=%b while the core is in reset", edge_ready, result_valid));
+
+    if (rst_n && !ready_seen && edge_ready === 1'b1) begin
+      ready_seen = 1'b1;
+      if (cycle - core_release_cycle < 256)
+        fail($sformatf("edge_ready rose %0d cycles after release, before a grid clear could finish",
+                       cycle - core_release_cycle));
+    end
+
+    // Edge stream
+    if (edge_valid && edge_ready === 1'b1) begin
+      if (core_low_edges >= 4)
+        fail("edge record accepted after the core reset took hold");
+      if (core_low_edges > 0 && core_low_edges < 4)
+        discarded_records[core_low_edges - 1]++;
+      if (first_accept_cycle < 0)
+        first_accept_cycle = cycle;
+      tag_fifo.push_back(edge_data[244:229]);
+      if (send_fifo.size() > 0)
+        void'(send_fifo.pop_front());
+      edges_accepted++;
+    end
+    if (!(edge_valid && edge_ready !== 1'b1)) begin
+      next_edge_valid = send_fifo.size() > 0 && $urandom_range(99) >= edge_gap_percent;
+      if (next_edge_valid)
+        next_edge_data = send_fifo[0];
+    end
+
+    // Result stream
+    if (offered_last && core_low_edges == 0 && rst_n) begin
+      if (result_valid !== 1'b1)
+        fail("result_valid fell before the beat was taken");
+      else if (result_data !== offered_data || result_tag !== offered_tag || result_last !== offered_result_last)
+        fail("result beat changed while waiting for result_ready");
+    end
+    offered_last = result_valid === 1'b1 && !result_ready;
+    offered_data = result_data;
+    offered_tag = result_tag;
+    offered_result_last = result_last;
+
+    if (result_valid === 1'b1 && result_ready) begin
+      if (core_low_edges >= 4)
+        fail("result beat taken after the core reset took hold");
+      check_beat();
+    end
+
+    // Everything accepted up to here is discarded by the reset
+    if (core_low_edges == 3) begin
+      tag_fifo.delete();
+      beat_index = 0;
+      edges_done = 0;
+      error_expected = 0;
+      error_unknown = 0;
+    end
+
+    drive_result_ready();
+  end
+
+  always @(negedge clk) begin
+    edge_valid <= next_edge_valid;
+    edge_data <= next_edge_data;
+    result_ready <= next_result_ready;
+  end
+
+  task automatic check_beat();
+    int slot;
+    logic [255:0] expected;
+    logic [255:0] difference;
+    if (tag_fifo.size() == 0) begin
+      fail("result beat with no edge outstanding");
+      return;
+    end
+    slot = int'(tag_fifo[0][7:0]);
+    expected = expected_beats[slot * BEATS + beat_index];
+    difference = (result_data ^ expected) & ~((slot == 0) ? dont_care[beat_index] : '0);
+    if (result_tag !== tag_fifo[0])
+      fail($sformatf("beat %0d: result_tag %h, expected %h", beat_index, result_tag, tag_fifo[0]));
+    if (result_last !== (beat_index == BEATS - 1))
+      fail($sformatf("beat %0d: result_last %b", beat_index, result_last));
+    if (difference !== '0) begin
+      for (int p = 0; p < 4; p++)
+        if (difference[64*p +: 64] !== '0)
+          fail($sformatf("slot %0d beat %0d partition %0d: row %h, expected %h", slot, beat_index, p,
+                         result_data[64*p +: 64], expected[64*p +: 64]));
+    end
+    if (dump_beats)
+      $display("BEAT %0d %0d %h", slot, beat_index, result_data);
+    if (beat_index == 0)
+      first_beat_cycle = cycle;
+    if (beat_index == BEATS - 1) begin
+      void'(tag_fifo.pop_front());
+      beat_index = 0;
+      edges_done++;
+      last_beat_cycle = cycle;
+      drain_cycles += cycle - first_beat_cycle + 1;
+      sets_done += slot_sets[slot];
+    end else begin
+      beat_index++;
+    end
+  endtask
+
+  task automatic drive_result_ready();
+    if (stall_remaining > 0) begin
+      if (result_valid === 1'b1)
+        stall_counting = 1'b1;
+      if (stall_counting)
+        stall_remaining--;
+      next_result_ready = 1'b0;
+    end else if (stall_beat >= 0 && beat_index == stall_beat) begin
+      stall_beat = -1;
+      stall_remaining = 1000;
+      stall_counting = 1'b0;
+      next_result_ready = 1'b0;
+    end else begin
+      next_result_ready = $urandom_range(99) < ready_percent;
+    end
+  endtask
+
+  // REGISTER PORT MONITOR
+  always @(posedge reg_clk) begin : register_monitor
+    if (!reg_rst_n)
+      reg_low_edges = reg_low_edges + 1;
+    else
+      reg_low_edges = 0;
+
+    if (reg_low_edges >= 4)
+      reg_judged = 1'b1;
+
+    if (reg_req)
+      req_high_edges++;
+    else
+      req_high_edges = 0;
+
+    if (reg_low_edges >= 4) begin
+      if (reg_ack !== 1'b0 || reg_rdata !== '0)
+        fail($sformatf("reg_ack=%b reg_rdata=%h while the register port is in reset", reg_ack, reg_rdata));
+    end else if (reg_low_edges == 0 && reg_judged) begin
+      if (reg_ack === 1'b1 && !ack_last) begin
+        if (!reg_req)
+          fail("reg_ack rose with no request");
+        else if (req_high_edges < 3)
+          fail($sformatf("reg_ack rose %0d reg_clk edges after the request", req_high_edges));
+      end
+      if (ack_last && reg_ack === 1'b1 && reg_rdata !== rdata_last)
+        fail("reg_rdata changed while reg_ack was high");
+      if (ack_last && reg_ack !== 1'b1 && reg_req)
+        fail("reg_ack fell while the request was still high");
+    end
+    ack_last = reg_ack === 1'b1;
+    rdata_last = reg_rdata;
+  end
+
+  // REGISTER HOST
+  // The host shares reg_rst_n, so it drops the request at once and gives up the transfer.
+  task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic acked);
+    int waited;
+    acked = 1'b0;
+    read_data = '0;
+    waited = 0;
+    while (reg_ack !== 1'b0 || !reg_rst_n) begin
+      @(posedge reg_clk);
+      if (++waited > 4000) begin
+        fail("reg_ack stayed high before a request");
+        return;
+      end
+    end
+
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        break;
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        read_data = reg_rdata;
+        for (int i = 0; i < host_hold && reg_rst_n; i++)
+          @(posedge reg_clk);
+        break;
+      end
+      if (++waited > 4000) begin
+        fail($sformatf("no acknowledge for address %h", address));
+        break;
+      end
+    end
+
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    if (!acked)
+      return;
+
+    waited = 0;
+    while (reg_ack === 1'b1 && reg_rst_n) begin
+      @(posedge reg_clk);
+      if (++waited > 4000) begin
+        fail("reg_ack did not fall");
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic configuration_address(input logic [15:0] address);
+    return (address >= REG_SINE_BASE && address < REG_SINE_BASE + 256) ||
+           (address >= REG_LINK_BASE && address < REG_LINK_BASE + 64) ||
+           (address >= REG_TEMPLATE_BASE && address < REG_TEMPLATE_BASE + 4096);
+  endfunction
+
+  function automatic logic mapped_address(input logic [15:0] address);
+    return address <= REG_PARAMETERS || configuration_address(address);
+  endfunction
+
+  // Reads are judged against the state seen at the request and at the acknowledge.
+  task automatic read_check(input logic [15:0] address, output logic [31:0] value);
+    logic acked;
+    int outstanding_before;
+    int outstanding_after;
+    longint done_before;
+    longint done_after;
+    logic ready_before;
+    logic [31:0] error_before;
+    int queued;
+    int offered;
+    longint accepted_before;
+
+    outstanding_before = tag_fifo.size();
+    offered = edge_valid ? 1 : 0;
+    accepted_before = edges_accepted;
+    done_before = edges_done;
+    ready_before = ready_seen;
+    error_before = error_expected;
+    reg_access(1'b0, address, '0, value, acked);
+    outstanding_after = tag_fifo.size();
+    done_after = edges_done;
+    if (!acked) begin
+      fail($sformatf("read of %h not acknowledged", address));
+      return;
+    end
+
+    if (!mapped_address(address)) begin
+      error_expected[1] = 1'b1;
+      if (value !== '0)
+        fail($sformatf("unmapped address %h read %h", address, value));
+      return;
+    end
+
+    case (address)
+      REG_ID:
+        if (value !== BLOCK_ID)
+          fail($sformatf("ID read %h", value));
+      REG_STATUS: begin
+        queued = int'(value[24:16]);
+        if (value[15:2] !== '0 || value[31:25] !== '0)
+          fail($sformatf("STATUS reserved bits set: %h", value));
+        if (outstanding_before > 0 && outstanding_after > 0 && done_before == done_after && value[0] !== 1'b1)
+          fail($sformatf("STATUS busy low with %0d edges outstanding", outstanding_after));
+        if (outstanding_before == 0 && outstanding_after == 0 && accepted_before == edges_accepted &&
+            value[0] !== 1'b0)
+          fail("STATUS busy high with no edge outstanding");
+        if (ready_before && value[1] !== 1'b1)
+          fail("STATUS ready low after the grid clear");
+        if (queued > (outstanding_before > outstanding_after ? outstanding_before : outstanding_after) + offered ||
+            queued < (outstanding_before < outstanding_after ? outstanding_before : outstanding_after) - 12 ||
+            queued > 256)
+          fail($sformatf("STATUS queued %0d with %0d to %0d edges outstanding", queued,
+                         outstanding_before, outstanding_after));
+      end
+      REG_ERROR:
+        if (((value ^ error_before) & ~error_unknown) !== '0)
+          fail($sformatf("ERROR read %h, expected %h", value, error_before));
+      REG_EDGE_COUNT:
+        if (longint'(value) < (done_before & 32'hFFFF_FFFF) || longint'(value) > (done_after & 32'hFFFF_FFFF))
+          fail($sformatf("EDGE_COUNT read %0d, expected %0d to %0d", value, done_before, done_after));
+      REG_PARAMETERS:
+        if (value !== 32'(BANK_QUEUE_DEPTH))
+          fail($sformatf("PARAMETERS read %h", value));
+      default:
+        if (value !== '0)
+          fail($sformatf("write-only address %h read %h", address, value));
+    endcase
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read_check(address, value);
+    if (value !== expected)
+      fail($sformatf("read of %h gave %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic acked;
+    reg_access(1'b1, address, data, unused, acked);
+    if (!acked)
+      fail($sformatf("write of %h not acknowledged", address));
+    if (!mapped_address(address))
+      error_expected[1] = 1'b1;
+    if (address == REG_ERROR)
+      error_expected &= ~data;
+  endtask
+
+  // CONFIGURATION
+  task automatic load_configuration(input string name);
+    $readmemh("tests/cases/sine.hex", sine_words);
+    $readmemh($sformatf("tests/cases/links_%s.hex", name), link_words);
+    $readmemh($sformatf("tests/cases/templates_%s.hex", name), template_words);
+    for (int i = 0; i < 256; i++)
+      write_register(REG_SINE_BASE + 16'(i), sine_words[i]);
+    for (int i = 0; i < 64; i++)
+      write_register(REG_LINK_BASE + 16'(i), link_words[i]);
+    for (int i = 0; i < 4096; i++)
+      write_register(REG_TEMPLATE_BASE + 16'(i), template_words[i]);
+  endtask
+
+  task automatic load_cases(input string run);
+    for (int i = 0; i < MAX_SLOTS * BEATS; i++)
+      expected_beats[i] = '0;
+    for (int i = 0; i < BEATS; i++)
+      dont_care[i] = '0;
+    for (int i = 0; i < MAX_RECORDS; i++)
+      records[i] = '0;
+    for (int i = 0; i < MAX_SLOTS; i++)
+      slot_sets[i] = '0;
+    $readmemh($sformatf("tests/cases/%s_edges.hex", run), records);
+    $readmemh($sformatf("tests/cases/%s_expect.hex", run), expected_beats);
+    $readmemh($sformatf("tests/cases/%s_sets.hex", run), slot_sets);
+    $readmemh("tests/cases/probes.hex", probe_table);
+    for (int i = 0; i < PROBES; i++)
+      probe_state[i] = 0;
+    probes_used = 0;
+  endtask
+
+  // EDGES
+  task automatic send(input int index, input int copies = 1);
+    for (int i = 0; i < copies; i++)
+      send_fifo.push_back(records[index]);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(input longint limit = 400000);
+    longint start;
+    start = cycle;
+    while (send_fifo.size() > 0 || tag_fifo.size() > 0 || edge_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("edges not finished after %0d cycles: %0d to send, %0d outstanding, beat %0d",
+                       limit, send_fifo.size(), tag_fifo.size(), beat_index));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_outstanding();
+    while (tag_fifo.size() == 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_beat(input int beat);
+    while (beat_index <= beat)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (!ready_seen || !rst_n) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail("edge_ready did not rise after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset(input real length_ns = RESET_NS);
+    rst_n = 1'b0;
+    ready_seen = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic register_reset(input real length_ns = RESET_NS);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(input real length_ns = RESET_NS);
+    fork
+      core_reset(length_ns);
+      register_reset(length_ns);
+    join
+  endtask
+
+  // Put the port fall 0.3 ns ahead of a clk edge, k edges after the request rose.
+  task automatic after_request(input int k);
+    wait (reg_req === 1'b1);
+    repeat (k) @(posedge clk);
+    #(clk_period_ns - 0.3);
+  endtask
+
+  // PROBES
+  task automatic probe_write(output logic acked, output int index);
+    logic [31:0] unused;
+    index = probes_used++;
+    reg_access(1'b1, PROBE_ADDRESS + 16'(index), probe_table[index][63:32], unused, acked);
+  endtask
+
+  task automatic check_probes();
+    int beat;
+    int bit_index;
+    for (int i = 0; i < probes_used; i++) begin
+      beat = int'(probe_table[i][31:16]);
+      bit_index = int'(probe_table[i][15:0]);
+      if (probe_state[i] == 1)
+        expected_beats[beat][bit_index] = 1'b1;
+      else if (probe_state[i] == 2)
+        dont_care[beat][bit_index] = 1'b1;
+    end
+    send(0);
+    wait_idle();
+  endtask
+
+  // Measure one read in clk cycles from request rise to acknowledge fall
+  task automatic measure_handshake();
+    longint start;
+    logic [31:0] value;
+    fork
+      read_check(REG_ID, value);
+      begin
+        wait (reg_req === 1'b1);
+        start = cycle;
+        wait (reg_req === 1'b0);
+        wait (reg_ack !== 1'b1);
+        handshake_cycles = int'(cycle - start) + 2;
+      end
+    join
+    $display("register handshake takes %0d clk cycles", handshake_cycles);
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    longint cycles;
+    real figure;
+    load_configuration("arm");
+    wait_idle();
+    read_expect(REG_ERROR, 32'h0);
+
+    first_accept_cycle = -1;
+    drain_cycles = 0;
+    sets_done = 0;
+    for (int i = 0; i < 6; i++)
+      send(i);
+    wait_idle();
+    cycles = last_beat_cycle - first_accept_cycle + 1;
+    figure = real'(sets_done) / real'(cycles);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE flow_sets_per_cycle %0.4f", real'(sets_done) / real'(cycles - drain_cycles));
+    $display("workload: %0d sets in %0d cycles, %0d of them draining", sets_done, cycles, drain_cycles);
+
+    wait_cycles(100);
+    first_accept_cycle = -1;
+    drain_cycles = 0;
+    sets_done = 0;
+    for (int i = 6; i < 12; i++)
+      send(i);
+    wait_idle();
+    $display("FIGURE sets_per_cycle_8pose %0.4f",
+             real'(sets_done) / real'(last_beat_cycle - first_accept_cycle + 1));
+    read_expect(REG_EDGE_COUNT, 32'd12);
+    $display("FIGURE sets_per_cycle %0.4f", figure);
+  endtask
+
+  // RUN: CONFIG
+  task automatic check_register_map();
+    logic [31:0] value;
+    logic [15:0] write_only [6] = '{16'h0100, 16'h01FF, 16'h0200, 16'h023F, 16'h1000, 16'h1FFF};
+    logic [15:0] unmapped [6] = '{16'h0005, 16'h00FF, 16'h0240, 16'h0FFF, 16'h2000, 16'hFFFF};
+    read_check(REG_ID, value);
+    read_check(REG_PARAMETERS, value);
+    read_expect(REG_STATUS, 32'h0000_0002);
+    read_expect(REG_ERROR, 32'h0);
+    read_expect(REG_EDGE_COUNT, 32'h0);
+    foreach (write_only[i])
+      read_expect(write_only[i], 32'h0);
+    read_expect(REG_ERROR, 32'h0);
+
+    // Unmapped reads and writes set ERROR[1], a 1 written clears it
+    foreach (unmapped[i]) begin
+      read_check(unmapped[i], value);
+      read_expect(REG_ERROR, 32'h2);
+      write_register(REG_ERROR, 32'h1);
+      read_expect(REG_ERROR, 32'h2);
+      write_register(REG_ERROR, 32'h2);
+      read_expect(REG_ERROR, 32'h0);
+    end
+    write_register(16'h0300, 32'hFFFF_FFFF);
+    read_expect(REG_ERROR, 32'h2);
+    write_register(REG_ERROR, 32'hFFFF_FFFF);
+    read_expect(REG_ERROR, 32'h0);
+
+    // Read-only registers ignore writes
+    write_register(REG_ID, 32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_EDGE_COUNT, 32'h1234);
+    write_register(REG_PARAMETERS, 32'h1F);
+    read_check(REG_ID, value);
+    read_expect(REG_EDGE_COUNT, 32'h0);
+    read_check(REG_PARAMETERS, value);
+    read_expect(REG_ERROR, 32'h0);
+  endtask
+
+  task automatic run_config();
+    logic [31:0] value;
+    load_configuration("arm");
+    check_register_map();
+
+    send(0);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'd1);
+    send(1);
+    wait_idle();
+    read_expect(REG_STATUS, 32'h0000_0002);
+
+    // Configuration writes while busy are dropped and flagged
+    send(2);
+    send(3);
+    wait_outstanding();
+    read_check(REG_STATUS, value);
+    write_register(REG_TEMPLATE_BASE, 32'h4000_0000);
+    write_register(REG_SINE_BASE + 16'd10, 32'h0);
+    write_register(REG_LINK_BASE + 16'd9, 32'hFFFF_FFFF);
+    error_expected[0] = 1'b1;
+    read_expect(REG_ERROR, 32'h1);
+    write_register(REG_ERROR, 32'h1);
+    read_expect(REG_ERROR, 32'h0);
+    while (tag_fifo.size() > 0)
+      read_check(REG_STATUS, value);
+    wait_idle();
+    send(4);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'd5);
+
+    // Back-pressure on both streams
+    edge_gap_percent = 50;
+    ready_percent = 70;
+    for (int i = 5; i < 11; i++)
+      send(i);
+    wait_outstanding();
+    while (tag_fifo.size() > 0 || send_fifo.size() > 0) begin
+      read_check(REG_STATUS, value);
+      read_check(REG_EDGE_COUNT, value);
+    end
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'd11);
+    read_expect(REG_STATUS, 32'h0000_0002);
+    read_expect(REG_ERROR, 32'h0);
+  endtask
+
+  // RUN: ROW STORM
+  // At full lane rate an edge needs 1,024 cycles a pose plus the drain, and a lane at half rate
+  // doubles that, so the limit allows 15% a pose and 2,024 cycles of fill and drain.
+  task automatic timed_edge(input int index, input int poses);
+    longint start;
+    longint limit;
+    first_accept_cycle = -1;
+    send(index);
+    wait_idle();
+    limit = longint'(poses) * 1178 + 2024;
+    if (last_beat_cycle - first_accept_cycle + 1 > limit)
+      fail($sformatf("edge %0d of %0d poses took %0d cycles, more than %0d", index, poses,
+                     last_beat_cycle - first_accept_cycle + 1, limit));
+    else
+      $display("edge %0d of %0d poses took %0d cycles", index, poses, last_beat_cycle - first_accept_cycle + 1);
+  endtask
+
+  task automatic run_rowstorm();
+    int stall_beats [3] = '{0, 1, 1023};
+    load_configuration("storm");
+
+    send(0);
+    wait_idle();
+    timed_edge(2, 8);
+    for (int i = 3; i < 8; i++)
+      send(i);
+    wait_idle();
+
+    // Drain held at beats 0, 1 and 1023, then random stalls
+    foreach (stall_beats[i]) begin
+      stall_beat = stall_beats[i];
+      send(1);
+      wait_idle();
+    end
+    ready_percent = 70;
+    send(1);
+    send(0);
+    wait_idle();
+    ready_percent = 100;
+    send(8);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'(edges_done));
+  endtask
+
+  // RUN: EDGE RESET
+  task automatic run_edgereset();
+    logic [31:0] value;
+    int stalled;
+    logic acked;
+    int index;
+    load_configuration("storm");
+    host_hold = 6;
+    measure_handshake();
+
+    // Reset at each cycle after edge_valid rises
+    for (int k = 0; k < 24; k++) begin
+      send(2, 32);
+      wait (edge_valid === 1'b1);
+      repeat (k) @(posedge clk);
+      #(clk_period_ns - 0.3);
+      core_reset();
+      while (send_fifo.size() > 1)
+        void'(send_fifo.pop_back());
+      wait_ready();
+      wait_idle();
+      read_expect(REG_EDGE_COUNT, 32'(edges_done));
+    end
+    $display("records taken at the first edge after rst_n fell, at R and at R+1: %0d %0d %0d",
+             discarded_records[0], discarded_records[1], discarded_records[2]);
+
+    // Full queue, then a reset in the middle of a drain
+    send(2, 300);
+    stalled = 0;
+    for (int i = 0; i < 5000 && stalled < 50; i++) begin
+      @(posedge clk);
+      stalled = (edge_valid && edge_ready !== 1'b1) ? stalled + 1 : 0;
+    end
+    $display("edge_ready fell after %0d records", 300 - send_fifo.size());
+    if (300 - send_fifo.size() < 256 || 300 - send_fifo.size() > 256 + 12)
+      fail($sformatf("%0d records accepted before edge_ready fell, the queue holds 256", 300 - send_fifo.size()));
+    read_check(REG_STATUS, value);
+    if (value[24:16] < 9'd244 || value[0] !== 1'b1)
+      fail($sformatf("STATUS %h with a full queue", value));
+    wait_beat(500);
+    core_reset();
+    send_fifo.delete();
+    wait_ready();
+    read_check(REG_EDGE_COUNT, value);
+    read_check(REG_STATUS, value);
+    send(1);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'(edges_done));
+
+    // Reset at each cycle of a read and of a probe write
+    for (int k = 0; k <= handshake_cycles; k++) begin
+      fork
+        read_expect(REG_ID, BLOCK_ID);
+        begin
+          after_request(k);
+          core_reset();
+        end
+      join
+      wait_ready();
+      fork
+        begin
+          probe_write(acked, index);
+          probe_state[index] = 1;
+          if (!acked)
+            fail("probe write lost across a core reset");
+        end
+        begin
+          after_request(k);
+          core_reset();
+        end
+      join
+      wait_ready();
+    end
+
+    // An access in the first reg_clk cycle after the reset ends
+    for (int j = 0; j < 6; j++) begin
+      core_reset(RESET_NS + j * clk_period_ns);
+      if (j % 2)
+        read_expect(REG_ID, BLOCK_ID);
+      else begin
+        probe_write(acked, index);
+        probe_state[index] = 1;
+      end
+      wait_ready();
+    end
+    read_expect(REG_STATUS, 32'h0000_0002);
+
+    check_probes();
+    read_expect(REG_EDGE_COUNT, 32'h1);
+  endtask
+
+  // RUN: REGISTER RESET
+  task automatic run_regreset();
+    logic [31:0] value;
+    logic acked;
+    int index;
+    int old_index;
+    load_configuration("storm");
+    host_hold = 6;
+    measure_handshake();
+
+    // Register reset while results flow, the core carries on
+    send(1, 3);
+    wait_beat(100);
+    fork
+      reg_access(1'b0, REG_STATUS, '0, value, acked);
+      begin
+        after_request(20);
+        register_reset();
+      end
+    join
+    read_expect(REG_ID, BLOCK_ID);
+    while (tag_fifo.size() > 0)
+      read_check(REG_STATUS, value);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'd3);
+
+    // Reset at each cycle of a read and of a probe write, then an access at once
+    for (int k = 0; k <= handshake_cycles; k++) begin
+      fork
+        begin
+          reg_access(1'b0, REG_ID, '0, value, acked);
+          if (acked && value !== BLOCK_ID)
+            fail($sformatf("ID read %h before the reset", value));
+        end
+        begin
+          after_request(k);
+          register_reset();
+        end
+      join
+      read_expect(REG_ID, BLOCK_ID);
+      fork
+        begin
+          probe_write(acked, index);
+          probe_state[index] = acked ? 1 : 2;
+        end
+        begin
+          after_request(k);
+          register_reset();
+        end
+      join
+      if (k % 2) begin
+        probe_write(acked, index);
+        probe_state[index] = 1;
+      end else begin
+        read_expect(REG_ID, BLOCK_ID);
+      end
+    end
+
+    // A write waiting for the core is cancelled and answers no later request
+    fork
+      core_reset(400.0);
+      begin
+        #(50.0);
+        fork
+          probe_write(acked, old_index);
+          begin
+            #(100.0);
+            register_reset();
+          end
+        join
+        if (acked)
+          fail("write acknowledged while the core was in reset");
+        read_expect(REG_ID, BLOCK_ID);
+      end
+    join
+    wait_ready();
+    probe_write(acked, index);
+    probe_state[index] = 1;
+
+    fork
+      core_reset();
+      begin
+        wait (rst_n === 1'b1);
+        fork
+          probe_write(acked, old_index);
+          begin
+            #(60.0);
+            register_reset();
+          end
+        join
+        probe_state[old_index] = acked ? 1 : 0;
+        probe_write(acked, index);
+        probe_state[index] = 1;
+      end
+    join
+    wait_ready();
+    read_expect(REG_STATUS, 32'h0000_0002);
+
+    check_probes();
+    read_expect(REG_EDGE_COUNT, 32'h1);
+  endtask
+
+  // RUN: BOTH RESETS
+  task automatic run_resets();
+    logic [31:0] value;
+    logic acked;
+    int index;
+    load_configuration("storm");
+    host_hold = 6;
+    measure_handshake();
+
+    // Both resets in the middle of traffic and of a read
+    send(1, 2);
+    wait_beat(200);
+    fork
+      reg_access(1'b0, REG_STATUS, '0, value, acked);
+      begin
+        after_request(10);
+        both_resets();
+      end
+    join
+    send_fifo.delete();
+    wait_ready();
+    read_expect(REG_ID, BLOCK_ID);
+    read_check(REG_EDGE_COUNT, value);
+    send(2);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'(edges_done));
+
+    // Both resets at each cycle of a probe write
+    for (int k = 0; k <= handshake_cycles; k++) begin
+      fork
+        begin
+          probe_write(acked, index);
+          probe_state[index] = acked ? 1 : 2;
+        end
+        begin
+          after_request(k);
+          both_resets();
+        end
+      join
+      wait_ready();
+      read_expect(REG_ID, BLOCK_ID);
+    end
+    read_expect(REG_STATUS, 32'h0000_0002);
+    read_expect(REG_ERROR, 32'h0);
+
+    check_probes();
+    read_expect(REG_EDGE_COUNT, 32'h1);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    errors = 0;
+    finished = 1'b0;
+    dump_beats = $test$plusargs("dump_beats");
+    cycle = 0;
+    core_low_edges = 0;
+    reg_low_edges = 0;
+    core_judged = 1'b0;
+    reg_judged = 1'b0;
+    core_release_cycle = 0;
+    ready_seen = 1'b0;
+    edge_gap_percent = 0;
+    next_edge_valid = 1'b0;
+    next_edge_data = '0;
+    edges_accepted = 0;
+    discarded_records = '{0, 0, 0};
+    edges_done = 0;
+    first_accept_cycle = -1;
+    last_beat_cycle = 0;
+    first_beat_cycle = 0;
+    drain_cycles = 0;
+    sets_done = 0;
+    beat_index = 0;
+    ready_percent = 100;
+    stall_beat = -1;
+    stall_remaining = 0;
+    stall_counting = 1'b0;
+    next_result_ready = 1'b1;
+    offered_last = 1'b0;
+    ack_last = 1'b0;
+    rdata_last = '0;
+    req_high_edges = 0;
+    error_expected = '0;
+    error_unknown = '0;
+    handshake_cycles = 80;
+    host_hold = 0;
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    edge_valid = 1'b0;
+    edge_data = '0;
+    result_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    load_cases(test_name);
+
+    // Both resets at their minimum length from whatever state the design starts in
+    #(RESET_NS);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    wait_ready();
+
+    case (test_name)
+      "workload":   run_workload();
+      "config":     run_config();
+      "rowstorm":   run_rowstorm();
+      "edgereset":  run_edgereset();
+      "regreset":   run_regreset();
+      "resets":     run_resets();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    if (tag_fifo.size() != 0 || beat_index != 0)
+      fail("edges left unfinished");
+    finish_run();
+  end
+
+endmodule
