@@ -319,12 +319,12 @@ Test
      - Selects ``rst_n`` and ``reg_rst_n`` directly in place of the synchronized resets.
    * - ``scan_in``
      - in
-     - 76
-     - Chain inputs: [16p+c] chain c of partition p, [75:64] the top's own chains.
+     - 84
+     - Chain inputs: [16p+c] chain c of partition p, [83:64] the top's own chains.
    * - ``scan_out``
      - out
-     - 76
+     - 84
      - Chain outputs, in the same order.
 
-In functional use ``scan_en`` and ``test_mode`` are 0. Chain 75 holds the ``reg_clk`` flops and the
+In functional use ``scan_en`` and ``test_mode`` are 0. Chain 83 holds the ``reg_clk`` flops and the
 others the ``clk`` flops. The reset synchronizers are on no chain.

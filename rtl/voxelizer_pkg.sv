@@ -11,7 +11,7 @@ package voxelizer_pkg;
 
   // SCAN
   localparam int PARTITION_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS       = 12;
+  localparam int TOP_SCAN_CHAINS       = 20;
   localparam int SCAN_CHAINS           = PARTITIONS * PARTITION_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // EDGE RECORD

@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD := build
+JOBS ?= 4
+
+RTL := rtl/voxelizer_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/memories/*.sv) \
+       $(wildcard rtl/partition/*.sv) $(wildcard rtl/top/*.sv)
+MODELS := $(wildcard tb/models/*.sv) tb/models/ICGx1_ASAP7_75t_R.v
+BENCH := tb/voxelizer_tb.sv
+
+.PHONY: all lint cases model function function-partition layout-ci ci clean
+
+all: ci
+
+# RTL CHECKS
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module voxelizer $(RTL) $(MODELS)
+
+cases:
+	python3 model/voxelizer_model.py --out tests/cases
+
+# Murphi models run outside CI, about five minutes
+model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	bash model/murphi/run.sh $(BUILD)/murphi
+
+# SIGN-OFF, FUNCTION
+
+function:
+	signoff run signoff/voxelizer.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/voxelizer.function -j 6
+
+function-partition:
+	signoff run signoff/voxel_partition.toml --only lock,design,bench --out $(BUILD)/signoff/voxel_partition.function -j 2
+
+# LAYOUT, THROUGH PLACEMENT
+
+PARTITION_PLACED := $(BUILD)/flow/results/asap7/voxel_partition/base
+TOP_PLACED := $(BUILD)/flow/results/asap7/voxelizer/base
+
+layout-ci:
+	$(MAKE) -f flow/Makefile ci-flow
+	signoff run signoff/voxel_partition.toml --early $(PARTITION_PLACED)/3_3_place_gp.odb --out $(BUILD)/signoff/voxel_partition.early -j 4
+	$(MAKE) -f flow/Makefile check-floorplan-partition
+	$(MAKE) -f flow/Makefile check-floorplan-fault
+	$(MAKE) -f flow/Makefile synth-top
+	signoff run signoff/voxelizer.toml --early $(TOP_PLACED)/1_2_yosys.v --out $(BUILD)/signoff/voxelizer.early -j 4
+
+# CI: the function checks and the partition's flow side by side
+ci:
+	$(MAKE) -j 3 --output-sync=target function function-partition layout-ci
+
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,436 @@
+Physical design
+===============
+
+The voxelizer is built in two levels. Each of the four grid partitions is one hardened block,
+``voxel_partition``, placed four times around the spine of the top, ``voxelizer``. The spine
+holds the front end, the crossbar and the drain merge, and every wide bus crosses only one
+partition edge. Both levels are built with OpenROAD-flow-scripts on ASAP7 from the project's own
+Tcl, which finds macros, ports and flops by query. This note covers the floorplan, pins, macros,
+power grid, clock tree and budgets, with the main sizes derived, and gives the figures of the
+runs so far. All timing figures here are from placement, with ideal clocks and estimated
+parasitics, and every SRAM figure rests on a typical-only view, so they are estimates.
+
+Partition
+---------
+
+Size
+~~~~
+
+We size the partition from its first synthesis and placement:
+
+- Synthesis gives 29,161 standard cells of 4,061 um2, 5,590 of them flops.
+- The scan swap turns 5,578 flops into ``SDFH`` cells, 0.073 um2 larger each, and adds 407 um2.
+- The first placement, on a 132.84 um core, held 8,311 um2 of cells, taps and macros (47.1%).
+- Clock tree, hold buffers and timing repair are still to come. We allow 600 um2 (15% of the
+  logic) for them.
+
+That gives 8,911 um2 at the end. At 54% the core is 16,502 um2, or 128.46 um square. We round
+up to 476 rows of 0.27 um, so the core is 128.52 um square, and add 1.08 um on every side for
+the pins, which makes the die 130.68 um square. At placement the second run reads 50.3%.
+
+Macros
+~~~~~~
+
+The five SRAMs stand on the south edge, away from the ports, unrotated or mirrored about the y
+axis. Every ``fakeram`` has all its pins on one long edge, so each faces the logic it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - Place (lower left, um, core origin 1.08)
+     - Pin edge faces
+   * - template store (``fakeram_256x128``)
+     - MY
+     - 1.08, 1.116
+     - east
+   * - bank 0 (``fakeram_256x64``)
+     - R0
+     - west channel + 17.80
+     - west
+   * - bank 1
+     - MY
+     - abutting bank 0
+     - east
+   * - bank 2
+     - R0
+     - east core edge, bottom
+     - west
+   * - bank 3
+     - R0
+     - east core edge, on bank 2
+     - west
+
+Banks 0 and 1 stand back to back in the middle, so the two channels between facing pin edges
+are equal: (128.52 - 4 x 16.72) / 2 = 30.82 um each, against the 8 um that hold buffers need.
+Bank 3 sits on bank 2, and the template store takes the southwest corner, so every SRAM is
+flush with a core edge. Rows are cut 2 um from every macro. A macro is placed with x on the
+site grid and y on the 48 nm M4 track grid of its pins.
+
+Pins
+~~~~
+
+All ports are on the north edge, which faces the spine in every copy. The clock pin is 1 um from
+the northeast corner, which the four orientations turn towards the die centre. The other 507
+ports lie on M5 in five groups, each kept in bus order, and each group takes a share of the
+edge in proportion to its pin count, about 0.25 um a pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, from east to west
+     - Ports
+     - Pins
+   * - crossbar
+     - ``set_*``, ``lane_*``
+     - 100
+   * - transform broadcast
+     - ``xform_*``
+     - 258
+   * - drain
+     - ``drain_start``, ``sets_done``, ``row_*``, ``clear_done``
+     - 69
+   * - configuration
+     - ``rst_n``, ``partition_id``, ``cfg_*``
+     - 46
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 rails on every row, 0.54 um pitch.
+- M5 vertical straps 0.12 um wide and M6 horizontal straps 0.288 um wide, both at 5.4 um.
+- The M6 straps are the block's supply pins. The top joins them with M7, which crosses them in
+  every orientation.
+- M5 straps pass over the SRAMs and drop vias onto their M4 rails.
+
+The partition's share of the static drop is 1%. Its drop is not yet computed.
+
+Signals are routed on M2 to M6 (``MAX_ROUTING_LAYER = M6``).
+
+Top
+---
+
+Floorplan
+~~~~~~~~~
+
+The die follows from the partition and the spine:
+
+- Width: two partitions and the channel between them, 2 x 130.68 + 11.988 = 273.348 um. The
+  channel is 222 sites, the largest whole number under 12 um.
+- Spine: the edge queue is 84 um tall, and it stands 6 um clear of the partitions below and
+  above, so a pair of M5 straps passes on each side. That is 96 um, rounded up to 356 rows, or
+  96.12 um.
+- Height: 2 x 130.68 + 96.12 = 357.48 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - ``partition_id``
+     - Lower left (um)
+     - Orientation
+   * - SW
+     - 0
+     - 0, 0
+     - R0
+   * - SE
+     - 1
+     - 142.668, 0
+     - MY
+   * - NW
+     - 2
+     - 0, 226.8
+     - MX
+   * - NE
+     - 3
+     - 142.668, 226.8
+     - R180
+
+The floorplan script reads each partition's place from the ties on its ``partition_id`` pins.
+Each clock pin then lies at (129.68, 130.68) or its mirror image, 48.6 um from the die centre.
+
+The spine SRAMs stand 6 um above the south partitions, all mirrored so that their pins face
+east: the edge queue at x = 12, behind the edge skid buffer, the sine table at x = 70, and the
+transform buffer ending 12 um west of the centre. PDN-0179 (a rail strip that no strap reaches)
+stopped the grid when they stood 2 um above the partitions.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``edge_*``, ``rst_n``, ``scan_en``, ``test_mode``
+     - west, within the spine
+     - M4, M6
+   * - ``result_*``
+     - east, within the spine
+     - M4, M6
+   * - ``reg_*``
+     - south, in the mouth of the channel (x 131.18 to 142.17)
+     - M5
+   * - ``scan_in``, ``scan_out``
+     - north, evenly spread
+     - M7
+   * - ``clk``
+     - west, 1 um above the southwest corner
+     - M7
+
+The chain ports and the clock are placed by hand, since ``place_pins`` would also use M5,
+which the partitions below them occupy.
+
+Power grid
+~~~~~~~~~~
+
+- In the spine and channels, the partition's rails and M5 and M6 straps.
+- M7 vertical straps, 0.544 um wide at 10.8 um, over the whole die. These are the only layer
+  that meets both the partitions' M6 pins and the M8 mesh, since M6 and M8 are both
+  horizontal. The pitch leaves about 150 free M7 tracks in every 10.8 um for the clock, chain and
+  register-port routes over the partitions.
+- M8 horizontal straps 1.6 um wide at 20 um, and M9 vertical straps 1.6 um wide at 40 um. The
+  supply pins are on M9, so the feed points for the drop lie on M9 at 40 um a rail.
+- The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9
+  one of 0.114 um, because the default arrays break the deck's cut spacing.
+
+The top's share of the static drop is 2%. Signals are routed on M2 to M7.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner and reaches the four partition clock pins, which lie
+48.6 um from the centre. The budget at SS is 200 ps from the port to the centre, 60 ps from the
+centre to a partition pin and 220 ps inside a partition, 480 ps in all against the 595 ps cap.
+The top's own registers are balanced to the partitions' arrival. Clock wires are estimated as M5
+(``set_wire_rc -clock -layer M5``), because the stock estimate is that of M2. After the tree,
+the flow sets ``clock_tree_built`` and reads the block's SDC again, so that the port delays
+count from the mean clock arrival, and only then repairs timing.
+
+The tree builder gives the SRAMs a macro tree of their own. On the partition that clocked them
+so far from their flops that hold repair stopped at its buffer limit (RSZ-0060, 5,624 buffers)
+with -61 ps left at the SRAM inputs. The SRAM clock pins are therefore taken off before the
+tree and joined after it to the nearest ungated leaf of the register tree. Every link of a scan
+chain also needs a hold buffer, so the repair after the tree may add buffers up to 50% of the
+instances. The first partition tree built this way (estimated parasitics, slow and fast corners)
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+   * - Register latency, SS
+     - 193 to 204 ps
+     - 220 ps
+   * - SRAM clock pin latency, SS
+     - 448 ps
+     - with the registers
+   * - Setup WNS and TNS, SS
+     - -5.9 ps, -42.6 ps (bank queue clock-gate enables)
+     - 0
+   * - Hold WNS, FF
+     - -27.4 ps (SRAM address)
+     - 0
+   * - Utilization
+     - 56%
+     - 54%
+
+The SRAM leaves are still 250 ps late, and the ICGs sit on the macro tree 190 ps early, so the
+SRAM and gate pins need their own balancing before routing. The tree has not been built at the
+top.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+   * - ``edge_*``
+     - ``clk``
+     - 410
+     - 472
+   * - ``result_*`` (5 fF load)
+     - ``clk``
+     - 360
+     - 522
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2,500
+     - 2,473
+   * - ``scan_in``, ``scan_out`` (chains 0 to 74)
+     - ``clk``
+     - 364 (40%)
+     - 518
+   * - partition ports
+     - ``clk``
+     - 546 (60%)
+     - 336 (40% less uncertainty)
+
+Every port delay counts from the mean clock arrival at the registers (``at_mean_arrival``),
+every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF unless stated.
+``scan_en`` and ``test_mode`` carry no data in functional use, so their delay is 0 and the whole
+period is left inside. The top's chain ports get 40% outside in functional mode, which leaves
+the partitions' own 60% for the wires of the top, and chain 75 has the register port's budget.
+In shift mode both clocks run at 100 MHz, every port has 3 ns outside and every output carries
+10 fF.
+
+The exceptions, each with its reason in the SDC:
+
+- ``rst_n`` and ``reg_rst_n`` meet only their reset synchronizers in functional mode, so they
+  have ``set_max_delay 900 -ignore_clock_latency`` and no hold check.
+- Every path between ``clk`` and ``reg_clk`` ends at a two-flop synchronizer or at a copy
+  register that the handshake holds, so it has the same 900 ps bound and no hold check.
+- Functional mode holds ``scan_en`` and ``test_mode`` at 0, and shift mode at 1. The flow reads
+  the functional SDC without these, so that ``scan_en`` gets a buffer tree and the shift paths
+  get hold repair.
+
+Uncertainty is 27 ps for setup and 8 ps for hold. Cells and nets are derated by 5% early and
+late, and the SRAMs, which have a typical view only, by 10%.
+
+Scan
+----
+
+Scan is added by the flow's own script. At the floorplan every ``DFFHQNx`` flop becomes the
+``SDFHx`` flop of its drive and flavour, with ``SE`` on ``scan_en``. Both cells have ``QN``
+only, so the data keep their polarity and the chains invert. ``DFFHQx4``, which has no scan
+twin, is barred from synthesis. Synchronizer flops stay plain: a first stage is a flop whose
+``D`` comes through buffers only from an asynchronous port or from a flop of the other clock,
+and a second stage takes a first stage. After global placement, the flops of each clock are
+taken in a serpentine over bands 5 um tall, and the serpentine is cut into equal chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops
+     - Flops a chain
+   * - partition
+     - 16 on ``clk`` (``scan_in[15:0]``)
+     - 5,458
+     - 341 to 342
+   * - top
+     - 11 on ``clk`` (``scan_in[74:64]``)
+     - 6,711
+     - 610 to 611
+   * - top
+     - 1 on ``reg_clk`` (``scan_in[75]``)
+     - 83
+     - 83
+
+The top's chains are too long: 6,711 flops need 19 chains of at most 400 with 10% headroom, so
+the top needs 20 chains of its own rather than 12. The floorplan check fails on this until the
+RTL has the ports.
+
+Flow
+----
+
+``flow/flow.mk`` drives ORFS from the project root, with every result under ``build/flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``synth-partition``, ``floorplan-partition``, ``place-partition``
+     - the partition's stages
+   * - ``abstract-partition``
+     - the partition's LEF and its slow and fast Liberty views, each in its own session
+   * - ``synth-top``, ``floorplan-top``, ``place-top``
+     - the top's stages, with the partition as a hardened block
+   * - ``early-partition``, ``early-top``
+     - ``signoff run --early`` on the placed partition and on the top's netlist
+   * - ``check-floorplan-partition``, ``check-floorplan-top``
+     - ``scripts/check_floorplan.tcl`` on the placed level
+   * - ``check-floorplan-fault``
+     - the same check on a damaged copy of the partition, which it must reject
+   * - ``ci-flow``
+     - the partition through global placement, then a gate on constraints that match nothing,
+       unconstrained endpoints, illegal macros and unconnected supplies
+
+Synthesis uses an empty adder map, ``-noabc`` and the speed script of ABC, with LVT first, so
+that flops and clock buffers are LVT, then RVT and SLVT. Setup and hold are repaired against
+both corners (``CORNERS = slow fast``).
+
+The floorplan check holds a placed level to its targets: a square outline and 50 to 56%
+utilization at placement for the partition, SRAMs turned by a multiple of 180 degrees or
+mirrored, fixed, flush with a core edge and 8 um clear before their pin edge, rows and cells
+out of the 2 um halos, every port on its edge, the top's partitions in place and orientation
+with at most 12 um between west and east, ports and supply pins within the routing layers, and
+chains walked from ``scan_in`` to ``scan_out`` on one clock, through no synchronizer and over
+no more than 400 flops.
+
+Results at placement
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Standard cells after placement
+     - 25,091
+     - 41,037
+   * - Standard-cell area (um2)
+     - 4,040
+     - 5,852
+   * - SLVT share of cells
+     - 12.8%
+     - 8.6%
+   * - Utilization
+     - 50.3%
+     - 81% (partitions counted as macros)
+   * - Setup WNS, register to register, SS
+     - +49.5 ps
+     - +27.8 ps
+   * - Setup TNS, SS
+     - 0
+     - 0 for the top's own registers
+   * - Hold WNS, FF, before repair
+     - -8.0 ps (SRAM address)
+     - -11.5 ps (SRAM address)
+   * - Floorplan check
+     - pass
+     - fail on chain length only
+
+The partition's slowest paths belong to the one-cycle decisions of the grid side:
+
+- ``u_voxel_grid.u_lane_input.g_lane[1].count[1]`` to
+  ``u_voxel_grid.u_lane_input.g_lane[1].buffer[0][29]``, 809 ps in 14 levels, with fanouts of
+  15, 31, 26 and 20 on the lane FIFO's count decode and write enable (+49.5 ps).
+- ``u_voxel_grid.u_lane_input.g_lane[0].port_set[16]`` to
+  ``u_voxel_grid.g_bank[0].u_engine.read_data[24]``, 780 ps in 12 levels: the set's row
+  compared with the rows in flight and merged into the pending write (+78.6 ps in the first
+  run).
+
+The top's slowest path is ``u_drain_merge.read_pointer[1]`` to ``u_drain_merge.result_data[172]``
+(819 ps), where the read pointer drives 51 and 55 loads of the eight-row buffer mux. All three
+have less than 80 ps left for the clock tree and routed wires. The hold misses are the SRAMs'
+50 ps hold time at FF, which hold repair after the tree covers.
+
+Paths between the top and the partitions are not judged yet. The partition's views were written
+from its placement, before its tree was built, so their clock arrival is that of one
+unbuffered net (1.5 ns).
+
+Still open:
+
+- A balanced tree at the partition (SRAM and clock-gate pins, above), then routing and
+  sign-off at both levels. The partition's core must grow to about 130 um if it stays at 56%
+  after the tree.
+- The partition's views from a routed block, one corner a session, from an SDC without a
+  driving cell, and then the top's port paths and flat timing across the hierarchy.
+- Static IR drop of both levels, and the M9 feed points in the top's sign-off configuration.
+- Twenty chains in the top's RTL.
+- The SRAM clock pins on the register tree, and an own trunk to the partition clock pins.

@@ -1,0 +1,100 @@
+# ORFS runs from the project root, so every path under build/ stays relative to the checkout.
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CORES   ?= 8
+FLOW_WORK    := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7
+FLOW_LOGS    := $(FLOW_WORK)/logs
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+PARTITION_CONFIG := flow/voxel_partition/config.mk
+TOP_CONFIG       := flow/voxelizer/config.mk
+PARTITION_RUN    := $(FLOW_RESULTS)/voxel_partition/base
+TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
+
+.PHONY: synth-partition floorplan-partition place-partition abstract-partition \
+        synth-top floorplan-top place-top report-partition report-top \
+        early-partition early-top check-floorplan-partition check-floorplan-top \
+        check-floorplan-fault ci-flow
+
+# PARTITION
+synth-partition:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) synth
+
+floorplan-partition:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) floorplan
+
+place-partition:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) place
+
+# One session a corner, so that each view keeps its own clock-to-output.
+abstract-partition: place-partition
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
+
+# TOP
+synth-top: abstract-partition
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) synth
+
+floorplan-top: synth-top
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) floorplan
+
+place-top: floorplan-top
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) place
+
+# PLACED TIMING
+report-partition: place-partition
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) REPORT_ODB=$(PARTITION_RUN)/3_place.odb \
+	    REPORT_SDC=constraints/voxel_partition.func.sdc \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+
+report-top: place-top
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) REPORT_ODB=$(TOP_RUN)/3_place.odb \
+	    REPORT_SDC=constraints/voxelizer.func.sdc \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+
+# EARLY CONSTRAINTS
+early-partition: place-partition
+	signoff run signoff/voxel_partition.toml --early $(PARTITION_RUN)/3_place.odb
+
+early-top: synth-top
+	signoff run signoff/voxelizer.toml --early $(TOP_RUN)/1_2_yosys.v
+
+# FLOORPLAN AND SCAN
+CHECK_FLOORPLAN = openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan-partition: place-partition
+	CHECK_LEVEL=partition CHECK_ODB=$(PARTITION_RUN)/3_place.odb CHECK_CONFIG=$(PARTITION_CONFIG) \
+	    $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/check_floorplan_partition.log 2>&1; \
+	    status=$$?; cat $(FLOW_LOGS)/check_floorplan_partition.log; exit $$status
+
+check-floorplan-top: place-top
+	CHECK_LEVEL=top CHECK_ODB=$(TOP_RUN)/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) \
+	    $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/check_floorplan_top.log 2>&1; \
+	    status=$$?; cat $(FLOW_LOGS)/check_floorplan_top.log; exit $$status
+
+# The check must reject a partition with a turned macro, a pin off its edge and a broken chain.
+check-floorplan-fault: place-partition
+	mkdir -p $(FLOW_WORK)/fault
+	DAMAGE_SOURCE=$(PARTITION_RUN)/3_place.odb DAMAGE_TARGET=$(FLOW_WORK)/fault/damaged.odb \
+	    openroad -exit -no_init scripts/damage_floorplan.tcl
+	if CHECK_LEVEL=partition CHECK_ODB=$(FLOW_WORK)/fault/damaged.odb CHECK_CONFIG=$(PARTITION_CONFIG) \
+	    $(CHECK_FLOORPLAN) > $(FLOW_WORK)/fault/check.log 2>&1; then \
+	    echo "check_floorplan passed a damaged partition"; exit 1; fi
+	grep -q "FAIL macros" $(FLOW_WORK)/fault/check.log
+	grep -q "FAIL pins" $(FLOW_WORK)/fault/check.log
+	grep -q "FAIL chains" $(FLOW_WORK)/fault/check.log
+	@echo "check_floorplan rejected the damaged partition"
+
+# CI
+ci-flow:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) 3_3_place_gp
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) GATE_ODB=$(PARTITION_RUN)/3_3_place_gp.odb \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/gate.tcl RUN_LOG_NAME_STEM=gate run

@@ -1,0 +1,58 @@
+export DESIGN_NAME     = voxelizer
+export DESIGN_NICKNAME = voxelizer
+export PLATFORM        = asap7
+
+export BLOCK_DIR     = $(PROJECT_ROOT)/flow/voxelizer
+export PARTITION_RUN = $(PROJECT_ROOT)/build/flow/results/asap7/voxel_partition/base
+
+# SYNTHESIS
+# The partition is not read as RTL. Its Liberty view makes it a black box here.
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/voxelizer_pkg.sv \
+                       $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/memories/*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/voxelizer.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# MACROS
+export SRAM_NAMES      = fakeram7_256x256 fakeram7_64x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) \
+                         $(PARTITION_RUN)/voxel_partition.lef
+export SRAM_LIBS       = $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_slow.lib
+
+# CORNERS
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_fast.lib
+
+# FLOORPLAN
+# Two partitions of 130.68 um and the 11.988 um channel across, two partitions and the
+# 96.12 um spine up. The rows fill the die, and the partitions cut them.
+export DIE_AREA        = 0 0 273.348 357.48
+export CORE_AREA       = 0 0 273.348 357.48
+export FOOTPRINT_TCL   = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL         = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# SCAN
+export SCAN_CHAIN_GROUPS = clk 64 82 reg_clk 83 83
+export SCAN_ASYNC_PORTS  = rst_n reg_rst_n
+export SCAN_MAX_LENGTH   = 400
+export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

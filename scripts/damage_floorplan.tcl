@@ -1,0 +1,28 @@
+set source $::env(DAMAGE_SOURCE)
+set target $::env(DAMAGE_TARGET)
+read_db $source
+set block [ord::get_db_block]
+
+# TURNED MACRO
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+    $inst setPlacementStatus FIRM
+    break
+}
+
+# PIN OFF ITS EDGE
+set bterm [$block findBTerm {xform_data[0]}]
+foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+set pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] 60000 0 60024 84
+$pin setPlacementStatus FIRM
+
+# BROKEN CHAIN
+set net [[$block findBTerm {scan_in[3]}] getNet]
+foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect; break }
+}
+
+write_db $target

@@ -1,0 +1,119 @@
+include = "signoff/voxel_partition.limits.toml"
+design = "designs/voxel_partition.json"
+
+[files]
+synth = "build/flow/results/asap7/voxel_partition/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/voxel_partition/base/6_final.odb"
+gds = "build/flow/results/asap7/voxel_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voxel_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voxel_partition.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Partition budget: 60% of the period outside, 40% inside. The test controls are left out,
+# since functional mode holds them still.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "partition_id*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "xform_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "set_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "sets_done"
+modes = ["func"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "drain_start"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "clear_done"
+modes = ["func"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 60.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# SRAMs of the top, which the bench simulates around this block
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, and the RTL ties the chain outputs low"

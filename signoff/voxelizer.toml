@@ -1,0 +1,78 @@
+include = "signoff/voxelizer.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/voxelizer/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/voxelizer/base/6_final.odb"
+gds = "build/flow/results/asap7/voxelizer/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voxelizer.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voxelizer.shift.sdc"]
+
+# Chain ports in functional mode: 40% of the period outside, so that the partitions keep their
+# 60% for the top's wires. The reg_clk chain has the register port's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[macro]]
+name = "voxel_partition"
+lef = "build/flow/results/asap7/voxel_partition/base/voxel_partition.lef"
+gds = "build/flow/results/asap7/voxel_partition/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/voxel_partition/base/voxel_partition_slow.lib", fast = "build/flow/results/asap7/voxel_partition/base/voxel_partition_fast.lib", typical = "build/flow/results/asap7/voxel_partition/base/voxel_partition_typ.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset passes two plain flops of its own clock before it reaches any logic"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode puts the reset ports in place of the synchronizers, and the tester drives them against their clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.u_register_port.request", "u_register_bridge.u_register_core.core_ack"]
+reason = "four-phase request and acknowledge, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.u_register_port.request_write", "u_register_bridge.u_register_port.request_address", "u_register_bridge.u_register_port.request_data", "u_register_bridge.u_register_core.core_rdata"]
+reason = "held by the handshake, and copied only when the synchronized request or acknowledge rises"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, and the RTL ties the chain outputs low"
