@@ -5,9 +5,7 @@ The voxelizer is built in two levels. Each of the four grid partitions is one ha
 ``voxel_partition``, placed four times around the spine of the top, ``voxelizer``. The spine
 holds the front end, the crossbar and the drain merge, and every wide bus crosses only one
 partition edge. Both levels are built with OpenROAD-flow-scripts on ASAP7 from the project's own
-Tcl, which finds macros, ports and flops by query. This note covers the floorplan, pins, macros,
-power grid, clock tree and budgets, with the main sizes derived, and gives the figures of the
-runs so far. All timing figures here are from placement, with ideal clocks and estimated
+Tcl, which finds macros, ports and flops by query. All timing figures here are from placement, with ideal clocks and estimated
 parasitics, and every SRAM figure rests on a typical-only view, so they are estimates.
 
 Partition
@@ -16,17 +14,21 @@ Partition
 Size
 ~~~~
 
-We size the partition from its first synthesis and placement:
+We size the partition from synthesis and placement. At a bank queue depth of 8 the partition
+synthesized to 29,161 cells, so the depth was set to 4, which comes nearest the 21,000 cells of
+the statement of work (the throughput target then becomes 3.2, and the workload still gives
+3.72):
 
-- Synthesis gives 29,161 standard cells of 4,061 um2, 5,590 of them flops.
-- The scan swap turns 5,578 flops into ``SDFH`` cells, 0.073 um2 larger each, and adds 407 um2.
-- The first placement, on a 132.84 um core, held 8,311 um2 of cells, taps and macros (47.1%).
-- Clock tree, hold buffers and timing repair are still to come. We allow 600 um2 (15% of the
-  logic) for them.
+- Synthesis at depth 4 gives 21,482 cells, 7,200 um2 with the five SRAMs (4,213 um2), and 4,294
+  flops.
+- A trial placement on a 116.64 um core read 56.0% of cells, taps and macros, so the first
+  placement holds about 7,620 um2.
+- Clock tree, hold buffers and timing repair are still to come, and added six points of
+  utilization to the depth-8 partition.
 
-That gives 8,911 um2 at the end. At 54% the core is 16,502 um2, or 128.46 um square. We round
-up to 476 rows of 0.27 um, so the core is 128.52 um square, and add 1.08 um on every side for
-the pins, which makes the die 130.68 um square. At placement the second run reads 50.3%.
+We therefore place at about 52%, so that the end lands near 54% to 58%. 7,620 um2 at 52% is
+14,650 um2, or 121.0 um square. We round to 448 rows of 0.27 um, so the core is 120.96 um square,
+and add 1.08 um on every side for the pins, which makes the die 123.12 um square.
 
 Macros
 ~~~~~~
@@ -63,7 +65,7 @@ axis. Every ``fakeram`` has all its pins on one long edge, so each faces the log
      - west
 
 Banks 0 and 1 stand back to back in the middle, so the two channels between facing pin edges
-are equal: (128.52 - 4 x 16.72) / 2 = 30.82 um each, against the 8 um that hold buffers need.
+are equal: (120.96 - 4 x 16.72) / 2 = 27.04 um each, against the 8 um that hold buffers need.
 Bank 3 sits on bank 2, and the template store takes the southwest corner, so every SRAM is
 flush with a core edge. Rows are cut 2 um from every macro. A macro is placed with x on the
 site grid and y on the 48 nm M4 track grid of its pins.
@@ -119,12 +121,12 @@ Floorplan
 
 The die follows from the partition and the spine:
 
-- Width: two partitions and the channel between them, 2 x 130.68 + 11.988 = 273.348 um. The
+- Width: two partitions and the channel between them, 2 x 123.12 + 11.988 = 258.228 um. The
   channel is 222 sites, the largest whole number under 12 um.
 - Spine: the edge queue is 84 um tall, and it stands 6 um clear of the partitions below and
   above, so a pair of M5 straps passes on each side. That is 96 um, rounded up to 356 rows, or
   96.12 um.
-- Height: 2 x 130.68 + 96.12 = 357.48 um.
+- Height: 2 x 123.12 + 96.12 = 342.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +141,19 @@ The die follows from the partition and the spine:
      - R0
    * - SE
      - 1
-     - 142.668, 0
+     - 135.108, 0
      - MY
    * - NW
      - 2
-     - 0, 226.8
+     - 0, 219.24
      - MX
    * - NE
      - 3
-     - 142.668, 226.8
+     - 135.108, 219.24
      - R180
 
 The floorplan script reads each partition's place from the ties on its ``partition_id`` pins.
-Each clock pin then lies at (129.68, 130.68) or its mirror image, 48.6 um from the die centre.
+Each clock pin then lies at the partition corner nearest the die centre.
 
 The spine SRAMs stand 6 um above the south partitions, all mirrored so that their pins face
 east: the edge queue at x = 12, behind the edge skid buffer, the sine table at x = 70, and the
@@ -427,10 +429,8 @@ unbuffered net (1.5 ns).
 Still open:
 
 - A balanced tree at the partition (SRAM and clock-gate pins, above), then routing and
-  sign-off at both levels. The partition's core must grow to about 130 um if it stays at 56%
-  after the tree.
+  sign-off at both levels. The core was sized for about 54% to 58% after the tree.
 - The partition's views from a routed block, one corner a session, from an SDC without a
   driving cell, and then the top's port paths and flat timing across the hierarchy.
 - Static IR drop of both levels, and the M9 feed points in the top's sign-off configuration.
-- Twenty chains in the top's RTL.
 - The SRAM clock pins on the register tree, and an own trunk to the partition clock pins.

@@ -44,9 +44,14 @@ expected result can serve several copies of an edge.
      - Surface cells of four boxes and four cylinders at half-voxel pitch, 496 to 512 points a body,
        in row order of the body frame
    * - ``storm``
-     - Identity links on a base at (32, 32, 0), so each body turns about the grid's vertical axis by
-       the sum of the angles before it
+     - Identity rotations on a base at (32, 32, 0), so each body turns about the grid's vertical axis
+       by the sum of the angles before it. Link 1 lowers body 1 by 8 voxels and link 2 lifts the
+       chain back, so only body 1 has a negative z translation.
      - Bodies made for the hazards (below), with unused points invalid
+   * - ``lanes``
+     - As ``storm``
+     - As ``storm``, with bodies 5 and 7 replaced (below). The bench writes only the words that
+       differ.
 
 The storm bodies are:
 
@@ -56,7 +61,8 @@ The storm bodies are:
    * - Body
      - Content
    * - 0, 1
-     - x-aligned plates of 32 x 2 x 8 voxels, 32 sets in a row on one lane
+     - x-aligned plates of 32 x 2 x 8 voxels, 32 sets in a row on one lane. Body 1 is lifted by
+       8 voxels in its template against its link, so it lands on the grid.
    * - 2
      - Runs of 2, 3 and 16 sets to one of four rows of one bank, with 0 to 7 idle points between
        runs, so the runs meet the bank in every read-slot phase
@@ -68,10 +74,16 @@ The storm bodies are:
      - Points on voxels -1, 0, 63 and 64 of every axis, far points, and invalid points inside the grid
    * - 7
      - Random points, then 256 invalid points that the reset runs use as write probes
+   * - 5, 7 in ``lanes``
+     - 512 sets each to the same 16 rows of NE bank 3, a different row every set. Body 5 comes from
+       NW and body 7 from NE on its own lane, so the NE lane buffer fills behind a full queue.
 
 The arm edges of the workload are drawn so that at least 99.5% of the valid points of every pose
 land on the grid, which leaves the end-to-end ceiling of 4P/(P + 1) in reach. The ``config`` run
 adds an edge with the arm partly off the grid and one that turns the short way across zero.
+Its last edge has 8 poses, and at pose 3 every joint has d_j * f_k mod 2^16 within 64 of the next
+step, so the floor of the interpolation must be exact. Of 60 such edges the model keeps the one in
+which one LSB more on those angles changes the most voxels.
 
 Testbench
 ---------
@@ -123,7 +135,7 @@ Runs
        pose, two poses, 32 poses, the arm off the grid, angle wrap. Configuration writes to a
        template, the sine table and a link while busy, ``ERROR`` cleared while busy, ``STATUS`` read
        throughout. Six edges with ``edge_valid`` low half the time and ``result_ready`` low 30% of
-       the time.
+       the time. The interpolation floor edge.
      - R6
      - both at 40 ns
    * - ``+test=rowstorm``
@@ -131,7 +143,9 @@ Runs
        plates at rest and the other bodies turned, which must finish within 1,178 cycles a pose
        plus 2,024. Quadrant boundaries at 0, 0x4000, 0x8000, 0xC000 and one step either side.
        ``result_ready`` low for 1,000 cycles at beats 0, 1 and 1,023, then 30% at random, each on
-       the storm bodies' unequal loads, then an edge that shows the grid empty.
+       the storm bodies' unequal loads, then an edge that shows the grid empty. ``result_ready``
+       low for 1,000 cycles at beat 1,022 with the next edge queued, so that beat 1,023 waits in the
+       output buffer while the next edge starts. The ``lanes`` edge at rest.
      - R1, R2, R3, R4, R5
      - both at 40 ns
    * - ``+test=edgereset``
@@ -207,3 +221,7 @@ Not covered
 - A register write whose effect counts its repeats. Every configuration write is idempotent, so a
   write performed twice cannot be seen at the ports.
 - Scan shift and ``test_mode``, which are held at 0.
+- The latency of the set path. Without the queue bypass a set reaches its read one cycle later,
+  but the interface specifies no latency, and the bank port limits the rate either way.
+- A write to the edge queue in the cycle of a read. It could only land in the slot just read,
+  which the write pointer fills again before that slot is read.

@@ -95,6 +95,8 @@ check-floorplan-fault: place-partition
 
 # CI
 ci-flow:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) synth
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) floorplan
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) 3_3_place_gp
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) GATE_ODB=$(PARTITION_RUN)/3_3_place_gp.odb \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/gate.tcl RUN_LOG_NAME_STEM=gate run

@@ -2,7 +2,7 @@
 package voxelizer_pkg;
 
   // SIZING
-  localparam int BANK_QUEUE_DEPTH   = 8;     // entries per bank queue, 4 to 16
+  localparam int BANK_QUEUE_DEPTH   = 4;     // entries per bank queue, 4 to 16
   localparam int SET_FIFO_DEPTH     = 8;     // set_output FIFO in each partition
   localparam int XBAR_LANE_DEPTH    = 4;     // crossbar buffer per lane, covers the source credit loop
   localparam int LANE_FIFO_DEPTH    = 4;     // lane_input buffer per source, covers the crossbar credit loop

@@ -506,6 +506,21 @@ module voxelizer_tb;
       write_register(REG_TEMPLATE_BASE + 16'(i), template_words[i]);
   endtask
 
+  // Only the words that differ from the loaded configuration are written
+  task automatic update_templates(input string name);
+    logic [31:0] words [4096];
+    int written;
+    $readmemh($sformatf("tests/cases/templates_%s.hex", name), words);
+    written = 0;
+    for (int i = 0; i < 4096; i++)
+      if (words[i] !== template_words[i]) begin
+        write_register(REG_TEMPLATE_BASE + 16'(i), words[i]);
+        template_words[i] = words[i];
+        written++;
+      end
+    $display("templates %s: %0d words written", name, written);
+  endtask
+
   task automatic load_cases(input string run);
     for (int i = 0; i < MAX_SLOTS * BEATS; i++)
       expected_beats[i] = '0;
@@ -755,6 +770,13 @@ module voxelizer_tb;
     read_expect(REG_EDGE_COUNT, 32'd11);
     read_expect(REG_STATUS, 32'h0000_0002);
     read_expect(REG_ERROR, 32'h0);
+
+    // Interpolation floor
+    edge_gap_percent = 0;
+    ready_percent = 100;
+    send(11);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'd12);
   endtask
 
   // RUN: ROW STORM
@@ -797,6 +819,17 @@ module voxelizer_tb;
     wait_idle();
     ready_percent = 100;
     send(8);
+    wait_idle();
+
+    // Last beat held in the output skid while the next edge starts
+    stall_beat = 1022;
+    send(1);
+    send(9);
+    wait_idle();
+
+    // Two sources into one bank, one of them on its own lane
+    update_templates("lanes");
+    send(10);
     wait_idle();
     read_expect(REG_EDGE_COUNT, 32'(edges_done));
   endtask

@@ -32,9 +32,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Square core of 476 rows (128.52 um) with 1.08 um to the die edge
-export DIE_AREA        = 0 0 130.68 130.68
-export CORE_AREA       = 1.08 1.08 129.6 129.6
+# Square core of 448 rows (120.96 um) with 1.08 um to the die edge
+export DIE_AREA        = 0 0 123.12 123.12
+export CORE_AREA       = 1.08 1.08 122.04 122.04
 export FOOTPRINT_TCL   = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL         = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -34,10 +34,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxe
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_fast.lib
 
 # FLOORPLAN
-# Two partitions of 130.68 um and the 11.988 um channel across, two partitions and the
+# Two partitions of 123.12 um and the 11.988 um channel across, two partitions and the
 # 96.12 um spine up. The rows fill the die, and the partitions cut them.
-export DIE_AREA        = 0 0 273.348 357.48
-export CORE_AREA       = 0 0 273.348 357.48
+export DIE_AREA        = 0 0 258.228 342.36
+export CORE_AREA       = 0 0 258.228 342.36
 export FOOTPRINT_TCL   = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL         = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

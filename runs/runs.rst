@@ -1,0 +1,67 @@
+Runs
+====
+
+Every figure below is from placement, with ideal clocks and estimated wires, and rests on the
+SRAMs' typical-only timing views, so it is an estimate. Nothing has been routed yet, so the
+overflow and DRC columns are empty. Runs are named by level and step under ``build/flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``voxel_partition`` place 1, core 132.84 um
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - 8,311 um2, 47.1%
+   * - ``voxel_partition`` place 2, core 128.52 um
+     - detailed placement
+     - 0 (worst register path +49.5)
+     - 0
+     - -8.0 (SRAM address pins)
+     - not routed
+     - not routed
+     - 8,314 um2, 50.3%, 25,091 cells
+   * - ``voxel_partition`` clock tree 1
+     - CTS, stopped
+     - not recorded
+     - not recorded
+     - -61 (RSZ-0060 at 5,624 buffers)
+     - not routed
+     - not routed
+     - not recorded
+   * - ``voxel_partition`` clock tree 2
+     - CTS with repair
+     - -5.9 (bank-queue clock-gate enables)
+     - -42.6
+     - -27.4 (SRAM clock 448 ps after the port)
+     - not routed
+     - not routed
+     - 56%
+   * - ``voxelizer`` place 1, die 273.35 x 357.48 um
+     - detailed placement
+     - -1,417.5 (partition views without a clock tree)
+     - -1,360,241
+     - -11.5 (edge-queue SRAM)
+     - not routed
+     - not routed
+     - 79,013 um2 with partitions, 39,835 top cells at synthesis
+
+The records below say what each run decided.
+
+.. toctree::
+
+   partition_place
+   partition_clock_tree
+   top_place
+   function
