@@ -47,9 +47,16 @@ layout-ci:
 	$(MAKE) -f flow/Makefile synth-top
 	signoff run signoff/voxelizer.toml --early $(TOP_PLACED)/1_2_yosys.v --out $(BUILD)/signoff/voxelizer.early -j 4
 
-# CI: the function checks and the partition's flow side by side
+# CI: the function checks and the partition's flow side by side. The flow runs under a make
+# without -j, because the flow's own makefile races on its floorplan steps under a job server.
 ci:
-	$(MAKE) -j 3 --output-sync=target function function-partition layout-ci
+	mkdir -p $(BUILD)
+	( $(MAKE) function function-partition > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
+	$(MAKE) layout-ci; layout=$$?; \
+	wait; cat $(BUILD)/ci_function.log; \
+	function=$$(cat $(BUILD)/ci_function.status); \
+	echo "layout checks exit $$layout, function checks exit $$function"; \
+	test $$layout -eq 0 -a $$function -eq 0
 
 
 clean:

@@ -256,6 +256,11 @@ is low from the cycle ``drain_start`` is registered until the drain ends, and ``
 the edge that writes the last zero. After reset all four banks write zero to rows 0 to 255 together,
 so ``clear_done`` comes about 257 cycles after release.
 
+The queue depth is 4. At 8 the partition synthesized to 29,161 cells against an estimate of
+21,000, and at 4 it gives 21,482. Same-row sets merge so often on surface templates that the
+sustained workload loses only 0.01 sets a cycle (3.73 at 8, 3.72 at 4), well above the 3.2 that
+a depth of 4 must reach.
+
 On the point side a point issues at edge e, reaches the point register at e+3 and the set FIFO at
 e+7, and leaves on ``set_*`` at e+8. A FIFO slot is therefore held for eight cycles, which is why
 ``SET_FIFO_DEPTH`` is eight. A longer point pipeline needs a deeper FIFO to keep one point a cycle.

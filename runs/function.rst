@@ -25,5 +25,16 @@ control logic (75%, bar 70%), in 574 s:
 
 The survivors are a Booth constant bit in the pose interpolator, bit 18 of the second body's z
 translation, the edge queue's write enable stuck at 1, an inverted credit return on the NE-to-NE
-crossbar lane, and one bank's empty-queue bypass. The bench is being extended for them, and the
-miss stays listed until a run catches enough.
+crossbar lane, and one bank's empty-queue bypass. The bench then gave body 1 a negative z
+translation, added an edge whose pose fractions sit next to a carry step, and drove two sources
+into one bank of the NE partition with its own lane among them. The second run, at queue depth
+4, catches 28 of 30 (93%) and 16 of 20 in control logic (80%):
+
+::
+
+    93.333 % (at least 85), 28 of 30 caught
+    80 % (at least 70), 16 of 20 caught
+
+The two survivors over all modules are the edge queue's write enable stuck at 1, which writes
+only the slot just read, and a bypass stuck off, which only adds a cycle of latency. Neither can
+be seen at the ports. The depth change moved the workload figure from 3.73 to 3.72.

@@ -30,3 +30,22 @@ and scan check passes on this run, and rejects the damaged copy (turned SRAM, mo
 chain). The early sign-off run passes lock, placement, sdc, constrained and exceptions.
 
 Not checked: routing, parasitics and every figure after the clock tree.
+
+Queue depth 4
+-------------
+
+At a bank queue depth of 8 the partition synthesized to 29,161 cells against the estimate of
+21,000, so we set the depth to 4, the low end of the accepted range. Synthesis then gives 21,482
+cells and 4,294 flops, and the workload still reaches 3.72 sets a cycle. A trial placement on a
+116.64 um core read 56.0%, at the top of the check's window, so the core became 120.96 um
+(448 rows), where the third placement reads:
+
+::
+
+    tns max 0.00
+    wns max 0.00
+    Design area 7626 um^2 52% utilization.
+
+The worst register path, from ``g_lane[1].port_valid`` to a lane buffer entry, has +59.7 ps,
+and hold at FF is -7.2 ps before repair. The 16 chains hold 268 to 269 flops. The floorplan
+check, its fault test, the flow gate and the early sign-off run pass on this run.

@@ -16,7 +16,7 @@ overflow and DRC columns are empty. Runs are named by level and step under ``bui
      - Overflow
      - DRC
      - Area
-   * - ``voxel_partition`` place 1, core 132.84 um
+   * - ``voxel_partition`` place 1, depth 8, core 132.84 um
      - detailed placement
      - not recorded
      - not recorded
@@ -24,7 +24,7 @@ overflow and DRC columns are empty. Runs are named by level and step under ``bui
      - not routed
      - not routed
      - 8,311 um2, 47.1%
-   * - ``voxel_partition`` place 2, core 128.52 um
+   * - ``voxel_partition`` place 2, depth 8, core 128.52 um
      - detailed placement
      - 0 (worst register path +49.5)
      - 0
@@ -32,7 +32,15 @@ overflow and DRC columns are empty. Runs are named by level and step under ``bui
      - not routed
      - not routed
      - 8,314 um2, 50.3%, 25,091 cells
-   * - ``voxel_partition`` clock tree 1
+   * - ``voxel_partition`` place 3, depth 4, core 120.96 um
+     - detailed placement
+     - 0 (worst register path +59.7)
+     - 0
+     - -7.2
+     - not routed
+     - not routed
+     - 7,626 um2, 52%, 21,482 cells at synthesis
+   * - ``voxel_partition`` clock tree 1, depth 8
      - CTS, stopped
      - not recorded
      - not recorded
@@ -40,7 +48,7 @@ overflow and DRC columns are empty. Runs are named by level and step under ``bui
      - not routed
      - not routed
      - not recorded
-   * - ``voxel_partition`` clock tree 2
+   * - ``voxel_partition`` clock tree 2, depth 8
      - CTS with repair
      - -5.9 (bank-queue clock-gate enables)
      - -42.6
@@ -48,7 +56,7 @@ overflow and DRC columns are empty. Runs are named by level and step under ``bui
      - not routed
      - not routed
      - 56%
-   * - ``voxelizer`` place 1, die 273.35 x 357.48 um
+   * - ``voxelizer`` place 1, depth 8, die 273.35 x 357.48 um
      - detailed placement
      - -1,417.5 (partition views without a clock tree)
      - -1,360,241

@@ -16,34 +16,35 @@ The design is **not signed off**. Both levels are placed; nothing is routed yet.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained sets a cycle, 32-pose edges, drains included | at least 3.4 at queue depth 8 | 3.73 | bench `workload`, RTL |
-| Sets a cycle while sets flow | reported | 3.84 | bench `workload`, RTL |
-| Sets a cycle, 8-pose edges | reported | 3.41 | bench `workload`, RTL |
+| Sustained sets a cycle, 32-pose edges, drains included | at least 3.4 (3.2 at queue depth 4) | 3.72 at depth 4 | bench `workload`, RTL |
+| Sets a cycle while sets flow | reported | 3.83 | bench `workload`, RTL |
+| Sets a cycle, 8-pose edges | reported | 3.40 | bench `workload`, RTL |
 | Bench runs passing on RTL | all | 6 of 6, 34 to 41 s | signoff lock, design, bench |
-| Mutants caught, all modules | 85% | 83% (25 of 30) | signoff mutants, first run |
-| Mutants caught, control | 70% | 75% (15 of 20) | signoff mutants, first run |
-| Setup at SS, partition | 0 ps | 0 ps (ideal clock, placement) | partition place 2 |
-| Setup at SS, partition after clock tree | 0 ps | -5.9 ps | partition clock tree 2 |
-| Hold at FF, partition after clock tree | 0 ps | -27.4 ps | partition clock tree 2 |
+| Mutants caught, all modules | 85% | 93% (28 of 30) | signoff mutants, second run |
+| Mutants caught, control | 70% | 80% (16 of 20) | signoff mutants, second run |
+| Setup at SS, partition | 0 ps | 0 ps, worst register path +59.7 ps (ideal clock) | partition place 3 |
+| Setup at SS, partition after clock tree | 0 ps | -5.9 ps (depth 8) | partition clock tree 2 |
+| Hold at FF, partition after clock tree | 0 ps | -27.4 ps (depth 8) | partition clock tree 2 |
 | Setup at SS, top | 0 ps | -1,417 ps (views without a tree) | top place 1 |
-| Partition utilization | 54% | 50.3% at placement, 56% after the tree | partition place 2, clock tree 2 |
-| Partition shape | square | 130.68 um square die | partition place 2 |
-| Partition cells | about 21,000 | 29,161 at synthesis, 25,091 placed | partition synthesis, place 2 |
+| Partition utilization | 54% | 52% at placement, sized for 54% to 58% after the tree | partition place 3 |
+| Partition shape | square | 123.12 um square die, 120.96 um core | partition place 3 |
+| Partition cells | about 21,000 | 21,482 at synthesis (29,161 at depth 8) | partition synthesis at depth 4 |
 | Top cells | about 16,000 | 39,835 at synthesis | top place 1 |
-| SLVT share | at most 28% a level | 12.8% (partition) | partition place 2 |
-| Partition clock latency | 220 ps inside | 193 to 204 ps | partition clock tree 2 |
-| Scan chain length | at most 400 | 341 to 342 (partition) | partition place 2 |
+| SLVT share | at most 28% a level | 12.8% (partition, depth 8) | partition place 2 |
+| Partition clock latency | 220 ps inside | 193 to 204 ps (depth 8) | partition clock tree 2 |
+| Scan chain length | at most 400 | 268 to 269 (partition) | partition place 3 |
 | Insertion delay, skew, IR drop, DRC, LVS | per the statement of work | not run | |
 
 Every timing figure is from placement or the clock tree, with estimated wires, and rests on the
 SRAMs' typical-only views, so it is an estimate. `runs/` holds the table of runs and a record of
-each run that decided something. The figures come from commit `37aa8af` and its working tree.
+each run that decided something. The figures come from the commit that adds this table, except those marked depth 8, which come
+from the runs of commit `37aa8af`.
 
 ## Open items
 
 - Routing, parasitics and full sign-off at both levels, flat timing, insertion delay, skew and
   static IR drop have not been run.
-- The bench catches 83% of the sign-off mutants against a bar of 85% (listed in `tb/pending`).
+- Two mutants that cannot be seen at the ports survive (doc/verification.rst says why).
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
   the drain buffers and the transform unit's multipliers.
 - The bank model in Murphi admits sets to a full queue slightly differently from the RTL; the
