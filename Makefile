@@ -55,8 +55,11 @@ ci:
 	$(MAKE) layout-ci; layout=$$?; \
 	wait; cat $(BUILD)/ci_function.log; \
 	function=$$(cat $(BUILD)/ci_function.status); \
+	passed=0; failed=0; \
+	for status in $$layout $$function; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
 	echo "layout checks exit $$layout, function checks exit $$function"; \
-	test $$layout -eq 0 -a $$function -eq 0
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 
 clean:

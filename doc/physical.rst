@@ -156,7 +156,7 @@ The floorplan script reads each partition's place from the ties on its ``partiti
 Each clock pin then lies at the partition corner nearest the die centre.
 
 The spine SRAMs stand 6 um above the south partitions, all mirrored so that their pins face
-east: the edge queue at x = 12, behind the edge skid buffer, the sine table at x = 70, and the
+east: the edge queue at x = 12, behind the edge skid buffer, the sine table at x = 62, and the
 transform buffer ending 12 um west of the centre. PDN-0179 (a rail strip that no strap reaches)
 stopped the grid when they stood 2 um above the partitions.
 

@@ -64,6 +64,15 @@ overflow and DRC columns are empty. Runs are named by level and step under ``bui
      - not routed
      - not routed
      - 79,013 um2 with partitions, 39,835 top cells at synthesis
+   * - ``voxelizer`` place 2, depth 4, die 258.23 x 342.36 um
+     - detailed placement
+     - -1,520.3 (partition views without a clock tree); own registers +12.0; ``result_ready`` to
+       ``EDGE_COUNT`` -198.8
+     - -1,305,906
+     - -11.6
+     - not routed
+     - not routed
+     - 71,330 um2 with partitions, 80.7%
 
 The records below say what each run decided.
 

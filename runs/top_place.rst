@@ -24,3 +24,23 @@ The failing paths all cross into the partitions, whose timing views come from a 
 without a clock tree and so carry about 1.5 ns of clock arrival. The top's own register paths
 have +27.8 ps left, and hold at FF is -11.5 ps at the edge-queue SRAM. Paths between the top
 and the partitions are therefore not judged yet.
+
+Second placement
+----------------
+
+With the partition at a queue depth of 4 the die shrank to 258.23 x 342.36 um. The first try of
+the floorplan check on it failed one macro rule:
+
+::
+
+    FAIL macros: 1 problems
+        u_front_end.u_sine_lookup.u_sine_table.u_ram has
+        u_front_end.u_transform_unit.u_transform_buffer.u_ram within 8 um of its pin edge
+
+The sine table moved from x = 70 to x = 62, which leaves 13.5 um before the transform buffer, and the check
+then passes every rule, with 19 ``clk`` chains of 353 to 354 flops and the ``reg_clk`` chain of 83.
+Placement reads WNS -1,520.3 ps, again on the paths into the partitions' clockless views. The
+top's own register paths have +12.0 ps. One real miss showed up: ``result_ready`` (360 ps of
+input delay) reached the 32-bit ``EDGE_COUNT`` increment through 14 levels, -198.8 ps. The count
+now follows a registered copy of the last beat's handshake, one cycle later, which moves the
+increment off the port path. That change has not been placed yet.

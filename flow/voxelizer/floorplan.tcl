@@ -48,7 +48,7 @@ set transform_buffer [lindex [macros_of fakeram7_64x256] 0]
 set sine_table [lindex [macros_of fakeram7_256x32] 0]
 set base_y [expr {$spine_y0 + 6.0}]
 place_flush $edge_queue 12.0 $base_y MY
-place_flush $sine_table 70.0 $base_y MY
+place_flush $sine_table 62.0 $base_y MY
 place_flush $transform_buffer [expr {$centre_x - 12.0 - 33.25}] $base_y MY
 
 # PINS

@@ -223,11 +223,17 @@ module drain_merge
   // after the partitions report the clear.
   assign rows_pending = |row_present || result_valid || beat_index != '0;
 
+  // The count follows the last beat by one cycle, to keep result_ready off the 32-bit increment
+  logic last_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      last_taken <= 1'b0;
       edge_count <= '0;
-    end else if (beat_taken && result_last) begin
-      edge_count <= edge_count + 1'b1;
+    end else begin
+      last_taken <= beat_taken && result_last;
+      if (last_taken)
+        edge_count <= edge_count + 1'b1;
     end
   end
 

@@ -25,11 +25,12 @@ The design is **not signed off**. Both levels are placed; nothing is routed yet.
 | Setup at SS, partition | 0 ps | 0 ps, worst register path +59.7 ps (ideal clock) | partition place 3 |
 | Setup at SS, partition after clock tree | 0 ps | -5.9 ps (depth 8) | partition clock tree 2 |
 | Hold at FF, partition after clock tree | 0 ps | -27.4 ps (depth 8) | partition clock tree 2 |
-| Setup at SS, top | 0 ps | -1,417 ps (views without a tree) | top place 1 |
+| Setup at SS, top | 0 ps | -1,520 ps into the partitions (views without a tree), +12.0 ps on its own register paths | top place 2 |
 | Partition utilization | 54% | 52% at placement, sized for 54% to 58% after the tree | partition place 3 |
 | Partition shape | square | 123.12 um square die, 120.96 um core | partition place 3 |
 | Partition cells | about 21,000 | 21,482 at synthesis (29,161 at depth 8) | partition synthesis at depth 4 |
-| Top cells | about 16,000 | 39,835 at synthesis | top place 1 |
+| Top cells | about 16,000 | 39,835 at synthesis (2.5 times the estimate) | top place 1 |
+| Top scan chains | at most 400 | 353 to 354 (19 clk), 83 (reg_clk) | top place 2 |
 | SLVT share | at most 28% a level | 12.8% (partition, depth 8) | partition place 2 |
 | Partition clock latency | 220 ps inside | 193 to 204 ps (depth 8) | partition clock tree 2 |
 | Scan chain length | at most 400 | 268 to 269 (partition) | partition place 3 |
@@ -45,6 +46,8 @@ from the runs of commit `37aa8af`.
 - Routing, parasitics and full sign-off at both levels, flat timing, insertion delay, skew and
   static IR drop have not been run.
 - Two mutants that cannot be seen at the ports survive (doc/verification.rst says why).
+- The top's `result_ready` to `EDGE_COUNT` path missed by 199 ps at placement; the RTL fix is in
+  but not yet placed.
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
   the drain buffers and the transform unit's multipliers.
 - The bank model in Murphi admits sets to a full queue slightly differently from the RTL; the
