@@ -3,7 +3,9 @@ Voxelizer verification
 
 The voxelizer is verified at its top level by one self-checking testbench, ``tb/voxelizer_tb.sv``,
 against a bit-exact reference model, ``model/voxelizer_model.py``. We wrote both from the interface
-specification, the plan and the design review, without reading the RTL. The bench drives only the
+specification, the plan and the design review. The stimulus added later for surviving mutants
+was chosen after reading what each mutant changes in the RTL, but every expected result still
+comes from the model alone. The bench drives only the
 ports of ``voxelizer``. It has no hierarchical reference, bind, DPI or parameter override and writes
 no file, so the same runs serve the RTL and both netlists.
 
