@@ -9,7 +9,7 @@ RTL := rtl/voxelizer_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/memories/
 MODELS := $(wildcard tb/models/*.sv) tb/models/ICGx1_ASAP7_75t_R.v
 BENCH := tb/voxelizer_tb.sv
 
-.PHONY: all lint cases model function function-partition layout-ci ci clean
+.PHONY: all lint cases model function function-partition layout-ci ci signoff own-checks clean
 
 all: ci
 
@@ -61,6 +61,33 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+
+# FULL SIGN-OFF, OUTSIDE CI
+# Every level from RTL to GDS, the partition first since the top reads its views, then the
+# sign-off command on each and the project's own checks. A failure in one step does not stop
+# the rest, and the summary counts them.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	mkdir -p $(BUILD)
+	failed=0; \
+	$(MAKE) -f flow/Makefile finish-partition FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/Makefile views-partition || failed=$$((failed + 1)); \
+	signoff run signoff/voxel_partition.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/Makefile finish-top FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	signoff run signoff/voxelizer.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(MAKE) -k own-checks || failed=$$((failed + 1)); \
+	echo "make signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+OWN_CHECKS := fourstate scan-flush-partition scan-flush-top flat-timing clock-skew slvt-share utilization
+OWN_FAULTS := fourstate-fault scan-flush-fault flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault
+
+own-checks: SCAN_STAGE = 6_final
+own-checks: $(OWN_CHECKS) $(OWN_FAULTS)
+
+include scripts/sim.mk
+include scripts/phys.mk
 
 clean:
 	rm -rf $(BUILD)/*

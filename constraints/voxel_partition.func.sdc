@@ -20,7 +20,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for the top are written without the driver, which write_timing_model would
+# count into every arc, the clock's too.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORTS

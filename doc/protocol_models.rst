@@ -6,10 +6,10 @@ edge: the lane protocol between the partitions and the crossbar, and the read-mo
 of each bank. We model-checked both in Murphi before their RTL was written. The models are
 ``model/murphi/lane_protocol.m`` and ``model/murphi/bank_engine.m``. ``model/murphi/run.sh`` (the
 ``model`` target of the Makefile, outside CI) generates each verifier with Rumur (Debian package
-``rumur``), compiles it with ``-O2 -mcx16`` and runs it on four threads. A model that runs past five
-minutes fails and must be cut down.
+``rumur``), compiles it with ``-O2 -mcx16`` and runs it on four threads, or on ``MODEL_THREADS``
+when that is set. A model that runs past five minutes fails and must be cut down.
 
-The script also runs four variants that each undo one rule. Each must fail with its own message,
+The script also runs five variants that each undo one rule. Each must fail with its own message,
 which shows that the check behind it can fail.
 
 Lane protocol model
@@ -82,27 +82,42 @@ Bank engine model
 -----------------
 
 The model is one bank, cycle by cycle, with exactly the five rules of the section Bank engine of
-the Voxelizer plan and no other stall or bypass. One rule firing is one clock cycle. In each cycle the lane
-offers one set (a row and one mask bit), nothing, or the last marker of the edge. A set that the
-queue refuses is not taken, and the lane may offer it again later. After the markers, the pipeline
-empties, ``drain_start`` may come in any cycle, and the drain reads every row in order against a
-credit that may be withheld in any cycle and writes zero two cycles later. The model starts from
-any SRAM contents and runs the reset clear first.
+the Voxelizer plan and no other stall or bypass. One rule firing is one clock cycle. In each cycle
+the lane side offers one set (a row and one mask bit), nothing, or the last marker of the edge.
+After the markers, the pipeline empties, ``drain_start`` may come in any cycle, and the drain reads
+every row in order against a credit that may be withheld in any cycle and writes zero two cycles
+later. The model starts from any SRAM contents and runs the reset clear first.
 
 Each cycle the port goes to the write of the row read two cycles earlier. Otherwise the queue head
-reads unless its row was read in the previous cycle. The offered set then merges into the row read
-in the previous cycle, or into the head chosen for issue in this cycle, or into the youngest entry,
-or bypasses to the read when the queue is empty and the port is free, or takes a new entry. The
-checks are:
+reads. The head has no pending-write check, as in ``bank_queue``, so rule 4 is an assertion here and
+not a stall. The queue then admits the offered set as the RTL does:
+
+- The queue has room when fewer than ``BANK_QUEUE_DEPTH`` entries are held at the start of the
+  cycle, or when the port is free. A free port means the head issues in that cycle.
+- Without room, every set is refused, including one that would merge into the read stage or the
+  tail. The decision does not depend on the set's row.
+- With room, the set merges into the row read in the previous cycle, or into the head chosen for
+  issue, or into the youngest entry. Otherwise it bypasses to the read when the queue is empty and
+  the port is free, or takes a new entry. In a full queue the new entry takes the slot that the
+  issuing head frees.
+- A taken set leaves its lane, which returns its ``lane_credit``. A refused set stays at the head of
+  its lane with its credit, and is offered again.
+
+The lane side is left free to choose the offered set, because the round robin may grant another
+lane after a refusal. It keeps the refused sets, though. While any is held, a set is offered in
+every cycle, and the end-of-edge markers cannot complete, since each marker waits behind the sets of
+its lane. The checks are:
 
 - No set is lost (R1). After every cycle, the OR of all sets taken in the edge equals, bit by bit,
   the SRAM contents ORed with the masks in the queue and in flight.
 - No read and write in one cycle (R2), and no read of a row with a write pending.
+- No new entry in a queue that is still full after the head issues.
 - At most two rows in flight, never the same row twice.
 - Every drained row equals the OR of its sets, and the SRAM is zero after the drain and after the
   reset clear.
 - The queue head waits at most two cycles for the port.
-- The pipeline can always empty, and every edge can always finish its drain (liveness properties).
+- Every refused set is taken in the end, the pipeline can always empty, and every edge can always
+  finish its drain (liveness properties).
 
 .. list-table:: Bank model sizes
    :header-rows: 1
@@ -122,10 +137,20 @@ checks are:
    * - Rows in flight
      - 2
      - 2
+   * - Refused sets held by the lanes
+     - up to 4, one a lane
+     - up to 6, one for each row and bit
 
-The model leaves out the round-robin over the four lanes, which only chooses the offered set, and
-the timing of the set path (seven edges, six through the bypass) and the 0.5 rows a cycle rate. The
-bench covers those.
+The model leaves out:
+
+- The round robin over the four lanes. Any set may be offered, so the model covers every grant
+  order, and also orders that the round robin never gives.
+- The number of lanes. Refused sets are kept as one flag for each row and bit, so two lanes that
+  hold the same voxel count as one. The second copy would only set a bit that is already set.
+- The credit loop timing. The ``lane_credit`` pulse and its return delay are in the lane model, which
+  lets them take any time.
+- The timing of the set path (seven edges, six through the bypass) and the 0.5 rows a cycle rate.
+  The bench covers those.
 
 Decisions
 ---------
@@ -145,11 +170,11 @@ We had to decide the following to write the models. They are part of the specifi
   youngest entry or takes a new one, and is read after the write. Merging into the write data
   would put the lane comparison in front of the SRAM data input in the same cycle. The in-flight
   rows of rule 1 are therefore the row read in the previous cycle and the head chosen for issue.
-- Rule 4 needs only the row read in the previous cycle, because the row in its write cycle holds
-  the port.
-- The queue is full when all its entries are held at the start of the cycle. A set that needs a new
-  entry is then refused even if the head issues in that cycle. A set that merges is taken when the
-  queue is full.
+- Rule 4 needs no stall. The head issues whenever the port is free, and the model checks that it
+  never reads a row with a write pending.
+- The queue is full when all its entries are held at the start of the cycle. A full queue refuses
+  every set while the port is busy, and takes one set, of any kind, in a cycle when the head issues.
+  The lanes therefore never wait on the row comparisons.
 - The bypass applies only with an empty queue, no write due and no in-flight match.
 - The drain uses the same port rules. Its zero write two cycles after its read has priority over
   its next read.
@@ -157,7 +182,8 @@ We had to decide the following to write the models. They are part of the specifi
 Findings
 --------
 
-Both models pass under the plan's rules. The variants reproduce the hazards that the rules fix.
+Both models pass. The bank model now has the RTL's admission rule, and it passes, so that rule
+is the one proved. The variants reproduce the hazards that the rules fix.
 
 - With a registered ready in place of the source credits and a one-entry lane, the model overflows
   the crossbar lane after eight steps. The source sends its set and then its marker before the ready
@@ -165,11 +191,14 @@ Both models pass under the plan's rules. The variants reproduce the hazards that
 - If ``sets_done`` does not fall before ``clear_done`` reaches the top, the top sees all four still
   high after the next broadcast and sends ``drain_start`` to partitions that have no markers.
 - Without rule 1's "chosen for issue" clause, a set merges into the entry that leaves for the read
-  and is lost (R1). From an idle bank this takes four cycles, as in the first bench case below.
+  and is lost (R1). From an idle bank the shortest trace found takes four cycles, as in the first
+  bench case below.
 - With a head-wait limit of one cycle, the model fails. Two cycles is the exact bound, reached when
-  the head's row was read in the previous cycle while another write holds the port.
+  two reads in consecutive cycles are followed by their two writes.
+- If a full queue takes a set while its head waits for the port, a new entry overflows the queue
+  after ten cycles in the shortest trace found. The room check must therefore include the port.
 
-.. list-table:: Runs of ``model/murphi/run.sh``, four threads
+.. list-table:: Runs of ``model/murphi/run.sh`` with ``MODEL_THREADS=2``
    :header-rows: 1
 
    * - Model
@@ -180,12 +209,12 @@ Both models pass under the plan's rules. The variants reproduce the hazards that
    * - ``lane_protocol``
      - 4,646,490
      - 29,980,573
-     - 224 to 237
-     - no error
+     - 510
+     - no error, but past the five-minute limit
    * - ``bank_engine``
-     - 105,574
-     - 596,263
-     - 2
+     - 2,686,813
+     - 16,081,753
+     - 129 to 149
      - no error
    * - ``lane_registered_ready``
      - 17
@@ -193,24 +222,33 @@ Both models pass under the plan's rules. The variants reproduce the hazards that
      - under 1
      - crossbar lane overflow, trace of 8 steps
    * - ``lane_stale_sets_done``
-     - 77,315
-     - 382,526
-     - 1
-     - ``drain_start`` before ``sets_done``, trace of 36 steps
+     - 191,112
+     - 1,045,206
+     - 1 to 8
+     - ``drain_start`` before ``sets_done``, trace of 35 to 38 steps
    * - ``bank_merge_into_issue``
-     - 203
-     - 223
+     - 151
+     - 173
      - under 1
-     - set lost, trace of 8 cycles including the reset clear
+     - set lost, trace of 7 to 8 cycles including the reset clear
    * - ``bank_head_wait``
-     - 1,034
-     - 1,752
+     - 3,421
+     - 6,322
      - under 1
-     - queue head waits a third cycle
+     - queue head waits a third cycle, trace of 10 to 11 cycles including the reset clear
+   * - ``bank_full_admits``
+     - 115,686
+     - 340,991
+     - 1 to 2
+     - queue overflow, trace of 13 to 14 cycles including the reset clear
 
-Most of the lane model's time is the liveness check. Its exploration alone takes about 65 s. The
-variants stop at their first error, so their counts change a little from run to run with the
-threads' timing.
+The lane model needs four threads to finish in five minutes. Its earlier runs on four threads took
+224 to 237 s, and most of that time is the liveness check. On two threads the script stops it at
+300 s and reports a failure, and the 510 s above come from a run without that limit. The bank
+model explores its states in about 50 s and spends the rest on its three liveness properties. Its
+state count was 105,574 under the old admission rule. The RTL's rule alone, with refused sets
+dropped as before, gives 202,126 states, and keeping the refused sets accounts for the rest. The variants stop at their first error, so their counts change a little from run to run with
+the threads' timing. The table gives the counts of the last run and the range of two runs.
 
 Bench cases
 -----------
@@ -235,6 +273,12 @@ are rows of that bank.
      - Two back-to-back edges of one pose. Every voxel of the second edge lies in rows of partition 0.
      - The second result holds every voxel of that edge and nothing of the first. Each edge gives
        1,024 beats.
+   * - Set offered to a full queue while the head waits
+     - Fill one bank queue with ``BANK_QUEUE_DEPTH`` entries of different rows while two reads are in
+       flight. Offer a set of another row in the first write cycle, and a set that matches the
+       youngest entry in the second.
+     - Both sets wait at their lane heads until the queue has room. Both are in the result, and the
+       queue overflow assertion stays silent.
    * - Marker into a lane with one free slot
      - Lane (s, d) holds ``XBAR_LANE_DEPTH`` - 1 items because destination d is stalled by sets to one
        of its banks. Source s sends its last set of the edge to d and its markers in the next cycles.
@@ -248,15 +292,8 @@ its depth. The head-wait bound of two cycles is not asserted in the RTL.
 Differences from the RTL
 ------------------------
 
-The bank model admits sets a little differently from the RTL, which was written at the same time.
-Both rules are safe, but only the model's is proved.
-
-- The model takes a merging set when the queue is full and refuses a new entry while the head
-  issues. The RTL refuses every set when the queue is full, unless the head issues in that cycle,
-  in which case it takes one.
-- The RTL's ``drain_merge`` starts a drain once for each rise of the four ``sets_done`` levels,
-  and each partition holds ``sets_done`` low for the whole drain, so the stale-level case above
-  cannot start a second drain.
-
-Closing the first difference needs the model changed to the RTL's rule and run again, which has
-not been done yet.
+The bank model now admits sets exactly as ``bank_queue`` does. One difference remains in the lane
+model. The RTL's ``drain_merge`` starts a drain once for each rise of the four ``sets_done`` levels,
+and each partition holds ``sets_done`` low for the whole drain, so the stale-level case above cannot
+start a second drain. The model's top starts the drain whenever it sees every level high, which is
+the weaker rule, and the model passes with it.

@@ -18,7 +18,8 @@ TOP_CONFIG       := flow/voxelizer/config.mk
 PARTITION_RUN    := $(FLOW_RESULTS)/voxel_partition/base
 TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
-.PHONY: synth-partition floorplan-partition place-partition abstract-partition \
+.PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
+        finish-partition finish-top \
         synth-top floorplan-top place-top report-partition report-top \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
@@ -33,11 +34,29 @@ floorplan-partition:
 place-partition:
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) place
 
-# One session a corner, so that each view keeps its own clock-to-output.
-abstract-partition: place-partition
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
+# VIEWS
+# One session a corner, so that each view keeps its own clock-to-output, and from the block's
+# SDC without the driving cell. PARTITION_VIEW_STAGE is 3_place for the top's early runs.
+PARTITION_VIEW_STAGE ?= 6_final
+VIEW = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ABSTRACT_ODB=$(PARTITION_RUN)/$(PARTITION_VIEW_STAGE).odb \
+       ABSTRACT_SDC=constraints/voxel_partition.func.sdc RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/abstract.tcl
+
+abstract-partition: PARTITION_VIEW_STAGE = 3_place
+abstract-partition: place-partition views
+
+views-partition: views
+
+views:
+	$(VIEW) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow run
+	$(VIEW) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast run
+	$(VIEW) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run
+
+# TO GDS
+finish-partition:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
+
+finish-top:
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 
 # TOP
 synth-top: abstract-partition

@@ -59,5 +59,5 @@ export PRE_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
 export BLOCK_SDC             = $(SDC_FILE)
-export HOLD_SLACK_MARGIN     = 15
+export HOLD_SLACK_MARGIN     = 10
 export SETUP_SLACK_MARGIN    = 0

@@ -56,3 +56,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# clock.tcl builds the trunk and the H to the partitions, and the tree builder builds only the
+# spine's register tree below it and the reg_clk tree.
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
+export BLOCK_SDC              = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL   = $(BLOCK_DIR)/final.tcl

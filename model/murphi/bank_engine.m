@@ -2,7 +2,7 @@ const
   QUEUE_DEPTH     : 3;
   ROWS            : 3;
   MASK_BITS       : 2;
-  HEAD_WAIT_LIMIT : 2;     -- a write in progress, then the write of the row the head wants
+  HEAD_WAIT_LIMIT : 2;     -- the writes of two back-to-back reads
   R1_FIX          : true;  -- false lets a set merge into the entry that leaves for the read
 
 type
@@ -36,6 +36,7 @@ var
   clear_row   : 0..ROWS;
   drain_row   : 0..ROWS;
   head_wait   : 0..HEAD_WAIT_LIMIT;
+  held        : array [row_t] of mask_t;   -- refused sets still at their lane heads
 
   -- OR of every set that the bank took in this edge
   expected : array [row_t] of mask_t;
@@ -81,6 +82,11 @@ begin
   return (stage1.valid & stage1.row = r) | (stage2.valid & stage2.row = r);
 end;
 
+function lanes_hold_sets() : boolean;
+begin
+  return exists row : row_t do exists b : bit_t do held[row][b] end end;
+end;
+
 function pipeline_empty() : boolean;
 begin
   return count = 0 & !stage1.valid & !stage2.valid;
@@ -104,14 +110,16 @@ procedure set_cycle(offered : boolean; r : row_t; b : bit_t);
 var
   write_now : boolean;
   issue     : boolean;
+  has_room  : boolean;
   bypass    : boolean;
   taken     : boolean;
   new_entry : boolean;
   read      : slot_t;
 begin
   -- port arbitration
+  -- The head issues whenever the port is free. Rule 4 is left to the pending-write assertion below.
   write_now := stage2.valid;
-  issue := !write_now & count > 0 & !write_pending(queue[0].row);
+  issue := !write_now & count > 0;
   bypass := false;
   taken := false;
   new_entry := false;
@@ -123,32 +131,37 @@ begin
     read.mask := queue[0].mask;
   end;
 
+  -- admission
+  -- A full queue refuses every set unless its head issues, whatever the set's row.
+  has_room := count < QUEUE_DEPTH | !write_now;
+
   -- fate of the offered set
   -- The row in its write cycle (stage2) takes no merge, which keeps the lane compare off the SRAM data input.
-  if offered then
+  if offered & has_room then
+    taken := true;
     if stage1.valid & stage1.row = r then
       stage1.mask[b] := true;
-      taken := true;
     elsif R1_FIX & issue & read.row = r then
       read.mask[b] := true;
-      taken := true;
     elsif count > 0 & queue[count - 1].row = r & (!R1_FIX | !(issue & count = 1)) then
       queue[count - 1].mask[b] := true;
-      taken := true;
     elsif count = 0 & !write_now then
       bypass := true;
       read.valid := true;
       read.row := r;
       read.mask := one_bit(b);
-      taken := true;
-    -- Full is judged on the count at the start of the cycle, even when the head leaves.
-    elsif count < QUEUE_DEPTH then
+    else
       new_entry := true;
-      taken := true;
     end;
+  end;
+
+  -- lane heads
+  -- A taken set leaves its lane and returns its credit. A refused one stays at the lane head.
+  if offered then
     if taken then
       expected[r][b] := true;
     end;
+    held[r][b] := !taken;
   end;
 
   -- SRAM port
@@ -168,6 +181,7 @@ begin
     pop_queue();
   end;
   if new_entry then
+    assert count < QUEUE_DEPTH "queue overflow";
     queue[count].row := r;
     queue[count].mask := one_bit(b);
     count := count + 1;
@@ -196,15 +210,17 @@ ruleset r : row_t; b : bit_t do
   end;
 end;
 
+-- A lane that holds a refused set requests the bank in every cycle, so some set is offered.
 rule "no set offered"
-  phase = SETS
+  phase = SETS & !lanes_hold_sets()
 ==>
 begin
   set_cycle(false, 0, 0);
 end;
 
+-- Each marker waits behind the sets of its lane.
 rule "end-of-edge markers complete"
-  phase = SETS & !marker_held
+  phase = SETS & !marker_held & !lanes_hold_sets()
 ==>
 begin
   marker_held := true;
@@ -281,6 +297,7 @@ ruleset initial : 0..(1 << (ROWS * MASK_BITS)) - 1 do
       for b : bit_t do
         memory[row][b] := ((initial >> (row * MASK_BITS + b)) & 1) = 1;
         expected[row][b] := false;
+        held[row][b] := false;
       end;
     end;
     undefine queue;
@@ -307,6 +324,9 @@ invariant "every set taken is in memory, in the queue or in flight, and nothing 
 
 invariant "at most two rows in flight, never the same row twice"
   !(stage1.valid & stage2.valid & stage1.row = stage2.row);
+
+liveness "every refused set is taken in the end"
+  !lanes_hold_sets();
 
 liveness "the bank always comes back to empty"
   pipeline_empty();

@@ -4,7 +4,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=${1:-$root/build/murphi}
-threads=4
+threads=${MODEL_THREADS:-4}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
@@ -64,6 +64,10 @@ check bank_merge_into_issue "$out/bank_merge_into_issue.m" "every set taken is i
 sed -e 's/^  HEAD_WAIT_LIMIT : 2; /  HEAD_WAIT_LIMIT : 1; /' \
     "$here/bank_engine.m" > "$out/bank_head_wait.m"
 check bank_head_wait "$out/bank_head_wait.m" "queue head starved"
+
+sed -e 's/^  has_room := count < QUEUE_DEPTH | !write_now;/  has_room := true;/' \
+    "$here/bank_engine.m" > "$out/bank_full_admits.m"
+check bank_full_admits "$out/bank_full_admits.m" "queue overflow"
 
 if [ "$failures" -ne 0 ]; then
   echo "MODEL FAIL ($failures)"

@@ -1,0 +1,92 @@
+source $::env(PROJECT_ROOT)/flow/lib/floorplan.tcl
+
+# The tree is estimated on M5, as in the partition, and the trunk is routed on M7.
+set_wire_rc -clock -layer M5
+
+source $::env(PROJECT_ROOT)/flow/lib/sram_clock.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
+
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [micron $x] [micron $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# SINKS
+# Every sink leaves the port net, which keeps only the trunk.
+set port_net [[$block findBTerm clk] getNet]
+set partition_pins [dict create]
+set spine_sinks {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "voxel_partition"} {
+        dict set partition_pins [$inst getName] $iterm
+    } else {
+        lappend spine_sinks $iterm
+    }
+    $iterm disconnect
+}
+if {[dict size $partition_pins] != 4} { error "clock: expected four partition clock pins" }
+
+# TRUNK
+# The clock enters on M7 at the southwest corner and runs north over the SW partition, the
+# only way in, then east along the strip between the south partitions and the spine SRAMs, and
+# north up the channel axis to the die centre.
+set side [expr {[[$db findMaster voxel_partition] getWidth] / double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set strip_y [expr {$side + 1.5}]
+set net $port_net
+set index 0
+foreach {x y} [list 1.0 $strip_y 44.0 $strip_y 87.0 $strip_y $centre_x $strip_y \
+                   $centre_x [expr {($strip_y + $centre_y) / 2.0}]] {
+    set net [clock_buffer clk_trunk_$index $trunk_master $x $y $net]
+    incr index
+}
+set centre [clock_buffer clk_centre $trunk_master $centre_x $centre_y $net]
+
+# H TO THE PARTITIONS
+# Two branches of equal length from the centre, each splitting to the clock pins of one pair
+# of partitions, so the four pins see one delay from four distances to the clock port.
+set reach [expr {($centre_y - $side) / 2.0}]
+set south [clock_buffer clk_south $trunk_master $centre_x [expr {$centre_y - $reach}] $centre]
+set north [clock_buffer clk_north $trunk_master $centre_x [expr {$centre_y + $reach}] $centre]
+foreach name [dict keys $partition_pins] {
+    set pin [dict get $partition_pins $name]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set branch [expr {$y < $centre_y ? $south : $north}]
+    set y [expr {$y < $centre_y ? $y + 1.0 : $y - 1.5}]
+    set leaf [clock_buffer clk_[string map {u_ ""} $name] $leaf_master $x $y $branch]
+    $pin connect $leaf
+}
+
+# SPINE TREE
+# The spine's registers hang on a root at the centre. The tree builder builds below it only,
+# and the gated branch must be named to get a tree.
+set spine [clock_buffer clk_spine $trunk_master $centre_x $centre_y $centre]
+foreach iterm $spine_sinks { $iterm connect $spine }
+set tree_nets [list [$spine getName]]
+foreach iterm $spine_sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets]
+puts "clock: trees below [join $tree_nets {, }]"
+
+set_dont_touch [get_nets {clk clk_trunk_* clk_centre clk_south clk_north clk_partition_*}]

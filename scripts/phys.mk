@@ -1,0 +1,108 @@
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS    := $(BUILD)/checks
+FAULTS    := $(CHECKS)/fault
+CHECK_TIMEOUT ?= 3600
+
+.PHONY: flat-timing clock-skew slvt-share utilization \
+        flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault
+
+# LEVELS
+# Sign-off writes the final netlist and the parasitics of each level into its own folder. The
+# four partitions share one netlist and one SPEF, each read under its instance.
+PARTITION_SIGNOFF ?= $(BUILD)/signoff/voxel_partition
+TOP_SIGNOFF       ?= $(BUILD)/signoff/voxelizer
+PARTITION_NETLIST ?= $(PARTITION_SIGNOFF)/layout/final.v
+TOP_NETLIST       ?= $(TOP_SIGNOFF)/layout/final.v
+PARTITION_SPEF    ?= $(PARTITION_SIGNOFF)/parasitics/CORNER.spef
+TOP_SPEF          ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
+PARTITION_ODB     ?= $(BUILD)/flow/results/asap7/voxel_partition/base/6_final.odb
+TOP_ODB           ?= $(BUILD)/flow/results/asap7/voxelizer/base/6_final.odb
+
+FLAT_DESIGN    ?= voxelizer
+FLAT_SDC       ?= constraints/voxelizer.func.sdc
+FLAT_INSTANCES ?= u_partition_sw u_partition_se u_partition_nw u_partition_ne
+
+# FLAT SESSIONS
+# $(call flat,PARTITION NETLIST,CORNER,SCRIPT,LOG); CORNER in the SPEF names becomes SS or FF.
+flat = FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(2) FLAT_DESIGN=$(FLAT_DESIGN) FLAT_SDC=$(FLAT_SDC) \
+       FLAT_NETLISTS="$(1) $(TOP_NETLIST)" FLAT_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
+       FLAT_SPEF=$(subst CORNER,$(2),$(TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$(2),$(PARTITION_SPEF)) \
+       timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 2 -exit $(3) > $(4) 2>&1
+summary = grep -E '^(PASS|FAIL|Error|flat |parasitics|clk |sram |\S+ +[0-9]+ registers|\S+ boundary)' $(1)
+
+flat-timing:
+	mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in SS FF; do \
+	    log=$(CHECKS)/flat_timing_$$corner.log; \
+	    $(call flat,$(PARTITION_NETLIST),$$corner,scripts/flat_timing.tcl,$$log) || status=1; \
+	    $(call summary,$$log); echo "paths in $$log"; \
+	done; \
+	exit $$status
+
+clock-skew:
+	mkdir -p $(CHECKS)
+	@log=$(CHECKS)/clock_skew.log; \
+	$(call flat,$(PARTITION_NETLIST),SS,scripts/clock_skew.tcl,$$log); status=$$?; \
+	grep -v '^Warning' $$log; exit $$status
+
+# ODB CHECKS
+ODB_CHECK = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads 2
+
+slvt-share:
+	mkdir -p $(CHECKS)
+	@status=0; \
+	for odb in $(PARTITION_ODB) $(TOP_ODB); do \
+	    log=$(CHECKS)/slvt_share_$$(basename $$(dirname $$(dirname $$odb))).log; \
+	    CHECK_ODB=$$odb $(ODB_CHECK) scripts/slvt_share.tcl > $$log 2>&1 || status=1; \
+	    grep -v '^\[INFO\|^OpenROAD\|^Features\|license' $$log; \
+	done; \
+	exit $$status
+
+utilization:
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(PARTITION_ODB) $(ODB_CHECK) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|license' $(CHECKS)/utilization.log; exit $$status
+
+# FAULTS
+# Each check must reject a damaged copy of its real input, and for the reason it was damaged.
+DAMAGE = openroad -exit -no_init -threads 2 scripts/damage_checks.tcl
+
+DAMAGE_CLOCK = mkdir -p $(FAULTS) && DAMAGE_KIND=clock DAMAGE_SOURCE=$(PARTITION_NETLIST) \
+               DAMAGE_TARGET=$(FAULTS)/partition_clock.v $(DAMAGE)
+
+flat-timing-fault:
+	$(DAMAGE_CLOCK)
+	if $(call flat,$(FAULTS)/partition_clock.v,SS,scripts/flat_timing.tcl,$(FAULTS)/flat_timing.log); then \
+	    echo "flat timing passed a partition with a slow clock branch"; exit 1; fi
+	$(call summary,$(FAULTS)/flat_timing.log)
+	grep -q '^FAIL flat setup SS$$' $(FAULTS)/flat_timing.log
+	@echo "flat timing rejected the partition with a slow clock branch"
+
+clock-skew-fault:
+	$(DAMAGE_CLOCK)
+	if $(call flat,$(FAULTS)/partition_clock.v,SS,scripts/clock_skew.tcl,$(FAULTS)/clock_skew.log); then \
+	    echo "clock skew passed a partition with a slow clock branch"; exit 1; fi
+	$(call summary,$(FAULTS)/clock_skew.log)
+	grep -q '^FAIL clock insertion$$' $(FAULTS)/clock_skew.log
+	grep -q '^FAIL clock skew$$' $(FAULTS)/clock_skew.log
+	@echo "clock skew rejected the partition with a slow clock branch"
+
+slvt-share-fault:
+	mkdir -p $(FAULTS)
+	DAMAGE_KIND=slvt DAMAGE_SOURCE=$(PARTITION_ODB) DAMAGE_TARGET=$(FAULTS)/partition_slvt.odb $(DAMAGE)
+	if CHECK_ODB=$(FAULTS)/partition_slvt.odb $(ODB_CHECK) scripts/slvt_share.tcl > $(FAULTS)/slvt_share.log 2>&1; then \
+	    echo "SLVT share passed a partition with every RVT cell swapped to SLVT"; exit 1; fi
+	grep -E '^(PASS|FAIL|SLVT)' $(FAULTS)/slvt_share.log
+	grep -q '^FAIL SLVT share$$' $(FAULTS)/slvt_share.log
+	@echo "SLVT share rejected the partition with every RVT cell swapped to SLVT"
+
+utilization-fault:
+	mkdir -p $(FAULTS)
+	DAMAGE_KIND=sram DAMAGE_SOURCE=$(PARTITION_ODB) DAMAGE_TARGET=$(FAULTS)/partition_sram.odb $(DAMAGE)
+	if CHECK_ODB=$(FAULTS)/partition_sram.odb $(ODB_CHECK) scripts/utilization.tcl > $(FAULTS)/utilization.log 2>&1; then \
+	    echo "utilization passed a partition without its template store"; exit 1; fi
+	grep -E '^(PASS|FAIL|utilization)' $(FAULTS)/utilization.log
+	grep -q '^FAIL utilization$$' $(FAULTS)/utilization.log
+	@echo "utilization rejected the partition without its template store"
