@@ -4,8 +4,8 @@ Voxelizer verification
 The voxelizer is verified at its top level by one self-checking testbench, ``tb/voxelizer_tb.sv``,
 against a bit-exact reference model, ``model/voxelizer_model.py``. We wrote both from the interface
 specification, the plan and the design review. The stimulus added later for surviving mutants
-was chosen after reading what each mutant changes in the RTL, but every expected result still
-comes from the model alone. The bench drives only the
+and for unreached lines was chosen after reading what each mutant changes in the RTL and what the
+coverage report lists, but every expected result still comes from the model alone. The bench drives only the
 ports of ``voxelizer``. It has no hierarchical reference, bind, DPI or parameter override and writes
 no file, so the same runs serve the RTL and both netlists.
 
@@ -54,6 +54,10 @@ expected result can serve several copies of an edge.
      - As ``storm``
      - As ``storm``, with bodies 5 and 7 replaced (below). The bench writes only the words that
        differ.
+   * - ``tail``
+     - As ``storm``
+     - As ``lanes``, with the last eight points of bodies 3, 5 and 7 set to nothing, four of them
+       invalid and four on voxel x = 64
 
 The storm bodies are:
 
@@ -83,9 +87,11 @@ The storm bodies are:
 The arm edges of the workload are drawn so that at least 99.5% of the valid points of every pose
 land on the grid, which leaves the end-to-end ceiling of 4P/(P + 1) in reach. The ``config`` run
 adds an edge with the arm partly off the grid and one that turns the short way across zero.
-Its last edge has 8 poses, and at pose 3 every joint has d_j * f_k mod 2^16 within 64 of the next
-step, so the floor of the interpolation must be exact. Of 60 such edges the model keeps the one in
-which one LSB more on those angles changes the most voxels.
+Its edge at slot 11 has 8 poses, and at pose 3 every joint has d_j * f_k mod 2^16 within 64 of the
+next step, so the floor of the interpolation must be exact. Of 60 such edges the model keeps the one
+in which one LSB more on those angles changes the most voxels. The 22 edges after it take every pose
+count from 9 to 31 that no other edge uses. For each count the model keeps, of six arm edges, the one
+in which one LSB more in round(65536 / (P - 1)) changes the most voxels.
 
 Testbench
 ---------
@@ -102,7 +108,8 @@ Every run checks the following throughout:
   judged against the bench's own count of accepted and finished edges at the request and at the
   acknowledge.
 - During a reset, from the second edge after edge R on, ``edge_ready`` and ``result_valid`` (or
-  ``reg_ack`` and ``reg_rdata``) are low, and no record or beat is taken.
+  ``reg_ack`` and ``reg_rdata``) are low, and no record or beat is taken. With ``test_mode`` high,
+  edge R is the first edge after the port falls.
 - After ``rst_n`` is released, ``edge_ready`` stays low for at least 256 cycles, the least a bank
   needs to clear its rows.
 
@@ -137,7 +144,7 @@ Runs
        pose, two poses, 32 poses, the arm off the grid, angle wrap. Configuration writes to a
        template, the sine table and a link while busy, ``ERROR`` cleared while busy, ``STATUS`` read
        throughout. Six edges with ``edge_valid`` low half the time and ``result_ready`` low 30% of
-       the time. The interpolation floor edge.
+       the time. The interpolation floor edge. Every other pose count, in two batches.
      - R6
      - both at 40 ns
    * - ``+test=rowstorm``
@@ -147,7 +154,9 @@ Runs
        ``result_ready`` low for 1,000 cycles at beats 0, 1 and 1,023, then 30% at random, each on
        the storm bodies' unequal loads, then an edge that shows the grid empty. ``result_ready``
        low for 1,000 cycles at beat 1,022 with the next edge queued, so that beat 1,023 waits in the
-       output buffer while the next edge starts. The ``lanes`` edge at rest.
+       output buffer while the next edge starts. The ``lanes`` edge at rest, then the ``tail``
+       edge at rest, whose last points set nothing while three partitions still hold sets for a
+       full bank.
      - R1, R2, R3, R4, R5
      - both at 40 ns
    * - ``+test=edgereset``
@@ -166,8 +175,9 @@ Runs
      - ``reg_rst_n`` alone at 40 ns, mid-traffic, in each cycle of a transfer, first access after,
        old waiting write
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
-     - Random start state. Both resets during a read while results flow. Both resets at every
-       ``clk`` cycle of a probe write, each followed by a read of ``ID``.
+     - Random start state. Both resets during a read while results flow, once as usual and once with
+       ``test_mode`` high. Both resets at every ``clk`` cycle of a probe write, each followed by a
+       read of ``ID``.
      - R7
      - both at 40 ns from a random state, mid-traffic, in each cycle of a transfer
 
@@ -183,6 +193,48 @@ edge accepted to the last result beat, with sets taken as the valid, on-grid poi
 poses. It also prints ``FIGURE flow_sets_per_cycle`` over the same edges with the drain beats taken
 out, ``FIGURE sets_per_cycle_8pose`` end to end on the 8-pose edges, and ``FIGURE cycles``. The bench
 checks the data of every beat but does not hold the figure to its goal.
+
+Coverage
+--------
+
+The sign-off coverage check counts the lines and branches of the RTL reached by the runs that a
+level's configuration names. We ran it on both levels with two jobs:
+
+.. code-block:: sh
+
+   signoff run signoff/voxelizer.toml --only coverage --out build/signoff/cov.voxelizer -j 2
+   signoff run signoff/voxel_partition.toml --only coverage --out build/signoff/cov.voxel_partition -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs counted
+     - Lines
+     - Branches
+   * - ``voxelizer``
+     - All six
+     - 1,157 of 1,157 (100%)
+     - 523 of 523 (100%)
+   * - ``voxel_partition``
+     - ``workload``, on the SW partition
+     - 372 of 373 (99.7%)
+     - 154 of 156 (98.7%)
+
+The bar is 90% of each. The pose count sweep of the ``config`` run, the ``tail`` edge of the
+``rowstorm`` run and the test-mode reset of the ``resets`` run were added for lines that no run
+reached before.
+
+One exclusion stands in the top's configuration. The ``WAIT`` state of ``transform_unit`` and the
+branch into it are left out, since the chain never has to wait for a sine and cosine pair. The sine
+lookup presents the next pair 9 cycles after the chain takes one, and the chain asks for it 12
+cycles after the take. The angle bank holds every joint of the pose by then, and sine table writes
+are taken only while the block is idle, so nothing can delay the lookup. No run reaches the state.
+
+The partition level counts only the ``workload`` run, in which ``test_mode`` is low and no
+partition drops points behind a full set FIFO at the end of an edge. Those two points are the
+test-mode arm of ``reset_sync`` and the arm of ``set_output`` that releases two FIFO slots in one
+cycle. The top-level runs reach both.
 
 Running
 -------
@@ -222,8 +274,12 @@ Not covered
   internals.
 - A register write whose effect counts its repeats. Every configuration write is idempotent, so a
   write performed twice cannot be seen at the ports.
-- Scan shift and ``test_mode``, which are held at 0.
+- Scan shift, which is held at 0. ``test_mode`` is raised only around one reset of the
+  ``resets`` run.
 - The latency of the set path. Without the queue bypass a set reaches its read one cycle later,
   but the interface specifies no latency, and the bank port limits the rate either way.
+- The slot count of the set FIFO when a point is dropped in the cycle a set leaves. A count that
+  releases one slot instead of two there loses a slot, which only slows later edges, and the loss
+  stops once the FIFO holds fewer sets at the end of an edge. No result at the ports changes.
 - A write to the edge queue in the cycle of a read. It could only land in the slot just read,
   which the write pointer fills again before that slot is read.

@@ -76,3 +76,16 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, and the RTL ties the chain outputs low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "transform_unit"
+text = ["else if (!pair_valid)", "WAIT: begin", "if (pair_valid)"]
+reason = "the sine lookup has the next pair ready 9 cycles after a take and the chain asks 12 cycles after it, since the angle bank holds the whole pose and sine writes are taken only while idle, so the chain never enters WAIT"
+
+# STATIC DROP
+# The block is fed from bumps on its M9 straps, one every 40 um along each strap, where Physical
+# design, Power grid, places them, rather than over every strap end.
+[power]
+sources.VDD = [["M9", 13.2, 20.0], ["M9", 13.2, 60.0], ["M9", 13.2, 100.0], ["M9", 13.2, 140.0], ["M9", 13.2, 180.0], ["M9", 13.2, 220.0], ["M9", 13.2, 260.0], ["M9", 13.2, 300.0], ["M9", 13.2, 340.0], ["M9", 53.2, 20.0], ["M9", 53.2, 60.0], ["M9", 53.2, 100.0], ["M9", 53.2, 140.0], ["M9", 53.2, 180.0], ["M9", 53.2, 220.0], ["M9", 53.2, 260.0], ["M9", 53.2, 300.0], ["M9", 53.2, 340.0], ["M9", 93.2, 20.0], ["M9", 93.2, 60.0], ["M9", 93.2, 100.0], ["M9", 93.2, 140.0], ["M9", 93.2, 180.0], ["M9", 93.2, 220.0], ["M9", 93.2, 260.0], ["M9", 93.2, 300.0], ["M9", 93.2, 340.0], ["M9", 133.2, 20.0], ["M9", 133.2, 60.0], ["M9", 133.2, 100.0], ["M9", 133.2, 140.0], ["M9", 133.2, 180.0], ["M9", 133.2, 220.0], ["M9", 133.2, 260.0], ["M9", 133.2, 300.0], ["M9", 133.2, 340.0], ["M9", 173.2, 20.0], ["M9", 173.2, 60.0], ["M9", 173.2, 100.0], ["M9", 173.2, 140.0], ["M9", 173.2, 180.0], ["M9", 173.2, 220.0], ["M9", 173.2, 260.0], ["M9", 173.2, 300.0], ["M9", 173.2, 340.0], ["M9", 213.2, 20.0], ["M9", 213.2, 60.0], ["M9", 213.2, 100.0], ["M9", 213.2, 140.0], ["M9", 213.2, 180.0], ["M9", 213.2, 220.0], ["M9", 213.2, 260.0], ["M9", 213.2, 300.0], ["M9", 213.2, 340.0], ["M9", 253.2, 20.0], ["M9", 253.2, 60.0], ["M9", 253.2, 100.0], ["M9", 253.2, 140.0], ["M9", 253.2, 180.0], ["M9", 253.2, 220.0], ["M9", 253.2, 260.0], ["M9", 253.2, 300.0], ["M9", 253.2, 340.0]]
+sources.VSS = [["M9", 10.0, 20.0], ["M9", 10.0, 60.0], ["M9", 10.0, 100.0], ["M9", 10.0, 140.0], ["M9", 10.0, 180.0], ["M9", 10.0, 220.0], ["M9", 10.0, 260.0], ["M9", 10.0, 300.0], ["M9", 10.0, 340.0], ["M9", 50.0, 20.0], ["M9", 50.0, 60.0], ["M9", 50.0, 100.0], ["M9", 50.0, 140.0], ["M9", 50.0, 180.0], ["M9", 50.0, 220.0], ["M9", 50.0, 260.0], ["M9", 50.0, 300.0], ["M9", 50.0, 340.0], ["M9", 90.0, 20.0], ["M9", 90.0, 60.0], ["M9", 90.0, 100.0], ["M9", 90.0, 140.0], ["M9", 90.0, 180.0], ["M9", 90.0, 220.0], ["M9", 90.0, 260.0], ["M9", 90.0, 300.0], ["M9", 90.0, 340.0], ["M9", 130.0, 20.0], ["M9", 130.0, 60.0], ["M9", 130.0, 100.0], ["M9", 130.0, 140.0], ["M9", 130.0, 180.0], ["M9", 130.0, 220.0], ["M9", 130.0, 260.0], ["M9", 130.0, 300.0], ["M9", 130.0, 340.0], ["M9", 170.0, 20.0], ["M9", 170.0, 60.0], ["M9", 170.0, 100.0], ["M9", 170.0, 140.0], ["M9", 170.0, 180.0], ["M9", 170.0, 220.0], ["M9", 170.0, 260.0], ["M9", 170.0, 300.0], ["M9", 170.0, 340.0], ["M9", 210.0, 20.0], ["M9", 210.0, 60.0], ["M9", 210.0, 100.0], ["M9", 210.0, 140.0], ["M9", 210.0, 180.0], ["M9", 210.0, 220.0], ["M9", 210.0, 260.0], ["M9", 210.0, 300.0], ["M9", 210.0, 340.0], ["M9", 250.0, 20.0], ["M9", 250.0, 60.0], ["M9", 250.0, 100.0], ["M9", 250.0, 140.0], ["M9", 250.0, 180.0], ["M9", 250.0, 220.0], ["M9", 250.0, 260.0], ["M9", 250.0, 300.0], ["M9", 250.0, 340.0]]

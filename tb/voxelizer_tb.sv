@@ -171,7 +171,12 @@ module voxelizer_tb;
   // CORE SIDE PORTS
   // A reset takes hold at edge R, the second edge after the port falls, and the output flops are
   // driven low at R+1. Outputs are therefore judged from R+2 on, and a record taken at R+1 must
-  // be discarded like one taken at R.
+  // be discarded like one taken at R. In test mode the port is the reset itself, so R is the first
+  // edge after the fall and outputs are judged one edge earlier.
+  function automatic int reset_judged_edge();
+    return test_mode ? 3 : 4;
+  endfunction
+
   always @(posedge clk) begin : core_ports
     if (!rst_n)
       core_low_edges = core_low_edges + 1;
@@ -186,7 +191,7 @@ module voxelizer_tb;
       disable core_ports;
     end
 
-    if (core_low_edges >= 4 && (edge_ready !== 1'b0 || result_valid !== 1'b0))
+    if (core_low_edges >= reset_judged_edge() && (edge_ready !== 1'b0 || result_valid !== 1'b0))
       fail($sformatf("edge_ready=%b result_valid=%b while the core is in reset", edge_ready, result_valid));
 
     if (rst_n && !ready_seen && edge_ready === 1'b1) begin
@@ -198,7 +203,7 @@ module voxelizer_tb;
 
     // Edge stream
     if (edge_valid && edge_ready === 1'b1) begin
-      if (core_low_edges >= 4)
+      if (core_low_edges >= reset_judged_edge())
         fail("edge record accepted after the core reset took hold");
       if (core_low_edges > 0 && core_low_edges < 4)
         discarded_records[core_low_edges - 1]++;
@@ -228,7 +233,7 @@ module voxelizer_tb;
     offered_result_last = result_last;
 
     if (result_valid === 1'b1 && result_ready) begin
-      if (core_low_edges >= 4)
+      if (core_low_edges >= reset_judged_edge())
         fail("result beat taken after the core reset took hold");
       check_beat();
     end
@@ -320,7 +325,7 @@ module voxelizer_tb;
     else
       req_high_edges = 0;
 
-    if (reg_low_edges >= 4) begin
+    if (reg_low_edges >= reset_judged_edge()) begin
       if (reg_ack !== 1'b0 || reg_rdata !== '0)
         fail($sformatf("reg_ack=%b reg_rdata=%h while the register port is in reset", reg_ack, reg_rdata));
     end else if (reg_low_edges == 0 && reg_judged) begin
@@ -777,6 +782,14 @@ module voxelizer_tb;
     send(11);
     wait_idle();
     read_expect(REG_EDGE_COUNT, 32'd12);
+
+    // Every pose count not used above, in two batches for the progress limit
+    for (int i = 12; i < 34; i++) begin
+      send(i);
+      if (i == 22 || i == 33)
+        wait_idle();
+    end
+    read_expect(REG_EDGE_COUNT, 32'd34);
   endtask
 
   // RUN: ROW STORM
@@ -830,6 +843,11 @@ module voxelizer_tb;
     // Two sources into one bank, one of them on its own lane
     update_templates("lanes");
     send(10);
+    wait_idle();
+
+    // Points that set nothing at the end of the edge, behind full queues
+    update_templates("tail");
+    send(11);
     wait_idle();
     read_expect(REG_EDGE_COUNT, 32'(edges_done));
   endtask
@@ -1049,6 +1067,28 @@ module voxelizer_tb;
     send_fifo.delete();
     wait_ready();
     read_expect(REG_ID, BLOCK_ID);
+    read_check(REG_EDGE_COUNT, value);
+    send(2);
+    wait_idle();
+    read_expect(REG_EDGE_COUNT, 32'(edges_done));
+
+    // The same in test mode, where the reset ports bypass their synchronizers
+    send(1, 2);
+    wait_beat(200);
+    @(negedge clk);
+    test_mode = 1'b1;
+    fork
+      reg_access(1'b0, REG_STATUS, '0, value, acked);
+      begin
+        after_request(10);
+        both_resets();
+      end
+    join
+    send_fifo.delete();
+    wait_ready();
+    read_expect(REG_ID, BLOCK_ID);
+    @(negedge clk);
+    test_mode = 1'b0;
     read_check(REG_EDGE_COUNT, value);
     send(2);
     wait_idle();
