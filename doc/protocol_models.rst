@@ -273,7 +273,7 @@ are rows of that bank.
      - Two back-to-back edges of one pose. Every voxel of the second edge lies in rows of partition 0.
      - The second result holds every voxel of that edge and nothing of the first. Each edge gives
        1,024 beats.
-   * - Set offered to a full queue while the head waits
+   * - Set offered to a full queue while the head waits (``queue`` edge of ``+test=rowstorm``)
      - Fill one bank queue with ``BANK_QUEUE_DEPTH`` entries of different rows while two reads are in
        flight. Offer a set of another row in the first write cycle, and a set that matches the
        youngest entry in the second.

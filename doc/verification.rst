@@ -58,6 +58,9 @@ expected result can serve several copies of an edge.
      - As ``storm``
      - As ``lanes``, with the last eight points of bodies 3, 5 and 7 set to nothing, four of them
        invalid and four on voxel x = 64
+   * - ``queue``
+     - As ``storm``
+     - As ``tail``, with body 1 replaced (below)
 
 The storm bodies are:
 
@@ -83,6 +86,9 @@ The storm bodies are:
    * - 5, 7 in ``lanes``
      - 512 sets each to the same 16 rows of NE bank 3, a different row every set. Body 5 comes from
        NW and body 7 from NE on its own lane, so the NE lane buffer fills behind a full queue.
+   * - 1 in ``queue``
+     - One set every eighth point from SW to the rows of body 3 in SE bank 2, at x = 32 and above,
+       each to the row that body 3 has just put in the youngest queue entry
 
 The arm edges of the workload are drawn so that at least 99.5% of the valid points of every pose
 land on the grid, which leaves the end-to-end ceiling of 4P/(P + 1) in reach. The ``config`` run
@@ -92,6 +98,19 @@ next step, so the floor of the interpolation must be exact. Of 60 such edges the
 in which one LSB more on those angles changes the most voxels. The 22 edges after it take every pose
 count from 9 to 31 that no other edge uses. For each count the model keeps, of six arm edges, the one
 in which one LSB more in round(65536 / (P - 1)) changes the most voxels.
+
+The ``queue`` edge is the test of the bank model's ``bank_full_admits`` counterexample, in which a
+full queue takes a set while its head waits for the port. Body 3 keeps the SE bank 2 queue full with
+entries of different rows, and the bank reads two rows and then writes them. In the first write
+cycle the lane head of body 3 holds a new row, and in the second a set of body 1 arrives for the row
+of the youngest entry. The queue must refuse both until its head issues, and both voxels must be in
+the result. The arrival phase rests on the timing of the set path in the RTL, which the bench cannot
+see, so we checked it once with a probe on the queue and engine state in a copy of the bench. All 60
+sets of body 1 met a full queue in the second write cycle after a refused new row, and all 120
+refused sets were taken later. No other edge of the run gives that pair. A change to the set path's
+timing needs the check again. With the room check removed from a copy of the RTL, the queue overflow
+assertion stops the run in this edge, and when the assertion is ignored the result check fails in
+it.
 
 Testbench
 ---------
@@ -156,7 +175,8 @@ Runs
        low for 1,000 cycles at beat 1,022 with the next edge queued, so that beat 1,023 waits in the
        output buffer while the next edge starts. The ``lanes`` edge at rest, then the ``tail``
        edge at rest, whose last points set nothing while three partitions still hold sets for a
-       full bank.
+       full bank. Last, the ``queue`` edge at rest, with sets offered to a full queue in both
+       write cycles of a read pair.
      - R1, R2, R3, R4, R5
      - both at 40 ns
    * - ``+test=edgereset``

@@ -398,6 +398,23 @@ def tail_templates(lanes):
     return words
 
 
+def queue_templates(tail):
+    """Tail templates with body 1 replaced by one set every eighth point to the rows of the bank
+    storm of body 3 (SE bank 2), at x = 32 and above so that none meets a set of body 3."""
+    # Body 3 keeps SE bank 2 reading and writing in turn, two cycles each. Point 31 reaches the
+    # bank in the second write cycle of a read pair, when row 5 of the storm is the youngest entry,
+    # and every eighth point after it meets the same phase four rows on. Both numbers follow from
+    # the set path's timing, so a change there moves them.
+    words = list(tail)
+    body = [grid_point(0, 0, 0, False)] * POINTS_PER_BODY
+    first, row = 31, 5
+    for j in range((POINTS_PER_BODY - first) // 8):
+        yh = (row + 4 * j) % 16
+        body[first + 8 * j] = grid_point(32 + j // 4, 4 * yh + 1, 22 + LIFT)
+    words[512:1024] = body
+    return words
+
+
 def probes(config, record, rng):
     """Probe points for the probe region of body 7, each on its own voxel left clear by record."""
     grid, _ = config.edge(record)
@@ -537,7 +554,7 @@ def config_run(config, rng):
     return run
 
 
-def rowstorm_run(config, lanes, tail, rng):
+def rowstorm_run(config, lanes, tail, queue, rng):
     run = Run("rowstorm", config)
     zero = [0] * JOINTS
     run.add(tagged(zero, zero, 1, 1, 0), "storm bodies at rest")
@@ -559,6 +576,7 @@ def rowstorm_run(config, lanes, tail, rng):
     run.add(tagged(zero, zero, 1, 1, 0), "next edge behind a stalled last beat")
     run.add(tagged(zero, zero, 1, 1, 9), "NW and NE into one NE bank", config=lanes)
     run.add(tagged(zero, zero, 1, 1, 10), "points that set nothing behind full queues", config=tail)
+    run.add(tagged(zero, zero, 1, 1, 11), "sets offered to a full queue in both write cycles", config=queue)
     return run
 
 
@@ -644,9 +662,11 @@ def main():
     write_config(args.out, "arm", arm)
     write_config(args.out, "storm", storm)
     write_config(args.out, "lanes", lanes)
+    queue = Configuration(table, storm_links(), queue_templates(tail.templates))
     write_config(args.out, "tail", tail)
+    write_config(args.out, "queue", queue)
 
-    runs = [workload_run(arm, rng), config_run(arm, rng), rowstorm_run(storm, lanes, tail, rng)]
+    runs = [workload_run(arm, rng), config_run(arm, rng), rowstorm_run(storm, lanes, tail, queue, rng)]
     runs += [reset_run(name, storm, rng) for name in ("edgereset", "regreset", "resets")]
     for run in runs:
         write_run(args.out, run)

@@ -849,6 +849,11 @@ module voxelizer_tb;
     update_templates("tail");
     send(11);
     wait_idle();
+
+    // Sets offered to a full queue in both write cycles of a read pair
+    update_templates("queue");
+    send(12);
+    wait_idle();
     read_expect(REG_EDGE_COUNT, 32'(edges_done));
   endtask
 
