@@ -29,10 +29,10 @@ model:
 # SIGN-OFF, FUNCTION
 
 function:
-	signoff run signoff/voxelizer.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/voxelizer.function -j 6
+	signoff run signoff/voxelizer.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/voxelizer.function -j 6
 
 function-partition:
-	signoff run signoff/voxel_partition.toml --only lock,design,bench --out $(BUILD)/signoff/voxel_partition.function -j 2
+	signoff run signoff/voxel_partition.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/voxel_partition.function -j 2
 
 # LAYOUT, THROUGH PLACEMENT
 

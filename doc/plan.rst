@@ -461,3 +461,13 @@ The edge tag travels with the pose through the transform buffer, in bits [251:24
 Configuration writes need no flow control. A register access takes well over eight ``clk`` cycles
 from one write to the next, and every unit finishes a write within eight cycles. After broadcasting a
 pose marked last, ``transform_broadcast`` holds the next edge's first pose until ``grid_cleared``.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The bench reaches every line and
+branch of the top but one excluded state, the mutants pass, and both levels have been routed to
+GDS and run through the sign-off command. From here on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason. Coverage runs in CI from
+the freeze on. Layout work continues on the frozen RTL: the clock trees, the top's setup and the
+partition's gated branches are open, as the README lists.

@@ -47,11 +47,11 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $best
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block clk_sram_$index]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         $pin connect $net
-        puts "clock: [[$pin getInst] getName] on $name from [$best getName]"
+        puts "clock: [[$pin getInst] getName] on [$net getName] from [$best getName]"
         incr index
     }
 }

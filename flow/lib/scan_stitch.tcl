@@ -32,6 +32,21 @@ proc take_output_port {name net} {
     $bterm connect $net
 }
 
+# The flow buffered its ports before the chains existed, so each chain port gets its buffer here.
+set ::port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc buffer_at {name bterm input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::port_buffer $name]
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
 # GROUPS
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -71,7 +86,7 @@ foreach {clock first last} $::env(SCAN_CHAIN_GROUPS) {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set index [expr {$first + $chain}]
         set members [lrange $ordered [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-        set net [port_net "scan_in\[$index\]"]
+        set net [buffer_at scan_in_buffer_$index [$block findBTerm "scan_in\[$index\]"] [port_net "scan_in\[$index\]"]]
         foreach flop $members {
             [$flop findITerm SI] connect $net
             set output [$flop findITerm QN]
@@ -81,6 +96,7 @@ foreach {clock first last} $::env(SCAN_CHAIN_GROUPS) {
                 $output connect $net
             }
         }
+        set net [buffer_at scan_out_buffer_$index [$block findBTerm "scan_out\[$index\]"] $net]
         take_output_port "scan_out\[$index\]" $net
         puts "scan: chain $index on $clock, [llength $members] flops"
     }

@@ -25,7 +25,9 @@ place_flush $template $core_x0 $core_y0 MY
 place_flush [lindex $banks 0] [expr {$core_x0 + $sram_width + $channel}] $core_y0 R0
 place_flush [lindex $banks 1] [edge_of [lindex $banks 0] xMax] $core_y0 MY
 place_flush [lindex $banks 2] [expr {$core_x1 - $sram_width}] $core_y0 R0
-place_flush [lindex $banks 3] [expr {$core_x1 - $sram_width}] [edge_of [lindex $banks 2] yMax] R0
+# Bank 3 stands 0.2 um above bank 2, since a wire to its lowest pin is too near bank 2's M4
+# obstruction when the two abut (Metal_Spacing on M4).
+place_flush [lindex $banks 3] [expr {$core_x1 - $sram_width}] [expr {[edge_of [lindex $banks 2] yMax] + 0.2}] R0
 
 # PINS
 # Every port is on the north edge, which faces the spine. The clock pin takes the northeast

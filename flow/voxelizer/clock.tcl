@@ -12,7 +12,8 @@ set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
+    # An instance and a net of one name make SPEF names ambiguous (STA-1652).
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
     $inst setLocation [micron $x] [micron $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -76,7 +77,15 @@ foreach name [dict keys $partition_pins] {
 # SPINE TREE
 # The spine's registers hang on a root at the centre. The tree builder builds below it only,
 # and the gated branch must be named to get a tree.
-set spine [clock_buffer clk_spine $trunk_master $centre_x $centre_y $centre]
+# The partitions' own trees are deeper than the spine's, so the spine root waits behind
+# CLOCK_SPINE_DELAY buffers at the centre, which bring the spine's registers level with the
+# partitions' registers.
+set net $centre
+set stages [expr {[info exists ::env(CLOCK_SPINE_DELAY)] ? $::env(CLOCK_SPINE_DELAY) : 0}]
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [clock_buffer clk_delay_$stage $leaf_master $centre_x $centre_y $net]
+}
+set spine [clock_buffer clk_spine $trunk_master $centre_x $centre_y $net]
 foreach iterm $spine_sinks { $iterm connect $spine }
 set tree_nets [list [$spine getName]]
 foreach iterm $spine_sinks {
@@ -89,4 +98,4 @@ lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets]
 puts "clock: trees below [join $tree_nets {, }]"
 
-set_dont_touch [get_nets {clk clk_trunk_* clk_centre clk_south clk_north clk_partition_*}]
+set_dont_touch [get_nets -quiet {clk clk_trunk_* clk_centre clk_delay_* clk_south clk_north clk_partition_*}]

@@ -25,6 +25,7 @@ export ABC_AREA       = 0
 export SRAM_NAMES      = fakeram7_256x256 fakeram7_64x256 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) \
                          $(PARTITION_RUN)/voxel_partition.lef
+export ADDITIONAL_GDS  = $(PARTITION_RUN)/6_final.gds
 export SRAM_LIBS       = $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_slow.lib
 
@@ -61,11 +62,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clock.tcl builds the trunk and the H to the partitions, and the tree builder builds only the
 # spine's register tree below it and the reg_clk tree.
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+export CLOCK_SPINE_DELAY      = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
 export BLOCK_SDC              = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).

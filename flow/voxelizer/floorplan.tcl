@@ -54,9 +54,9 @@ place_flush $transform_buffer [expr {$centre_x - 12.0 - 33.25}] $base_y MY
 # PINS
 # Edge stream on the west end of the spine and result stream on its east end, the register port
 # in the mouth of the south channel, chain ports above the north partitions on M7, and the
-# clock on M7 in the southwest corner, where it enters over the SW partition. The chain ports
+# clock on M7 at the southwest corner, where it enters over the SW partition. The chain ports
 # and the clock are placed by hand, since place_pins would also use M5, which the partitions hold.
-place_pin -pin_name clk -layer M7 -location {0.042 1.0} -pin_size {0.084 0.032}
+source $::env(BLOCK_DIR)/clock_pin.tcl
 
 set north [ports_matching {scan_in* scan_out*}]
 set pitch [expr {($die_x1 - 4.0) / [llength $north]}]

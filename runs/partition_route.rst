@@ -1,0 +1,67 @@
+Partition routing
+=================
+
+Route 1: no access to the east banks' pins
+------------------------------------------
+
+The first detailed route of the partition stopped in its first iteration:
+
+::
+
+    Failed to find a path between pin u_voxel_grid.g_bank\[2\].u_ram.u_ram/rd_out[0] and source aps:
+    [ERROR DRT-0255] Maze Route cannot find path of net u_voxel_grid.g_bank\[2\].ram_read_data\[0\]
+    in worker of routeBox ( 103740 0 ) ( 107730 3990 ).
+
+Every failing net ended on a pin of bank 2 or bank 3. The SRAM pins are 24 nm squares on M4 at
+the macro's west edge. The M4 tracks lie at 12 + 48k nm and the floorplan had put every pin
+centre at 24 + 48k nm, so no pin sat on an M4 track (823 DRT-0419 warnings, all SRAMs). The
+other SRAMs were still reached by a via from an M5 track crossing the pin, but at x = 105.300 um
+the nearest M5 tracks of banks 2 and 3 touch the pin only at its edge, and those pins had no
+access at all.
+
+The floorplan now places each SRAM so that its pin centres lie on both the M4 and the M5 track
+grid, checked for every signal pin of the five SRAMs.
+
+Route 2: routed, four sign-off misses
+-------------------------------------
+
+The second run reached GDS in 75 minutes on 8 threads. The layout and timing checks of the
+sign-off command (run ``part_try``, without the function and deck checks) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup +26.6 ps, hold -6.5 ps at FF (1 endpoint)
+     - chain input ``scan_in[0]`` reaches its first flop's SI with no buffer
+   * - electrical
+     - 11 ports meet logic with no buffer
+     - the flow buffers its ports before the chains are stitched
+   * - routing
+     - 1 M4 spacing marker at (105.324, 43.128)
+     - the lowest pin of bank 3 sits 24 nm above the obstruction of bank 2, which it abutted
+   * - parasitics
+     - 5 SRAM clock nets without parasitics
+     - each net had its buffer's name, which makes the SPEF names ambiguous (STA-1652)
+   * - clocks, sdc, constrained, exceptions, grid, placement, macros
+     - pass
+     -
+
+The clock tree left 5,250 hold buffers after the tree (utilization 58.0% at CTS), almost all on
+scan links. Of 4,278 links, 2,710 joined flops on different clock leaves, and every same-leaf
+link still needed a buffer, since SDFH's SI hold and the 8 ps uncertainty exceed a flop's
+clock-to-QN at FF.
+
+Fixes for route 3:
+
+- the stitch script buffers every chain port,
+- bank 3 stands 0.2 um above bank 2,
+- the SRAM clock nets are named apart from their buffers,
+- the chains are reordered by clock leaf after the tree (565 links cross leaves), and
+- the HB delay cells are allowed for hold repair.
+
+A trial of the last two on route 2's placement used 2.2% more area for hold instead of 8.4%,
+and left 54.6% utilization at CTS.
