@@ -32,7 +32,12 @@
     "seconds": 40,
     "instance": "dut.u_partition_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config",
+      "+test=rowstorm",
+      "+test=edgereset",
+      "+test=regreset",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/interface.rst",

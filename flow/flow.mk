@@ -58,8 +58,14 @@ views:
 finish-partition:
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
 
+# The top's global route is its own step (flow/voxelizer/global_route.tcl), and the later steps
+# are run by name after it.
 finish-top:
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(PROJECT_ROOT)/flow/voxelizer/global_route.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt run
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    do-finish do-gds
 
 # TOP
 synth-top: abstract-partition

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every figure below is from placement, with ideal clocks and estimated wires, and rests on the
-SRAMs' typical-only timing views, so it is an estimate. Nothing has been routed yet, so the
-overflow and DRC columns are empty. Runs are named by level and step under ``build/flow``.
+Every timing figure rests on the SRAMs' typical-only timing views, so it is an estimate. Figures
+up to the clock trees come from placement with estimated wires, those of routed runs from the
+sign-off command on the extracted layout. Runs are named by level and step under ``build/flow``.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,46 @@ overflow and DRC columns are empty. Runs are named by level and step under ``bui
      - not routed
      - not routed
      - 71,330 um2 with partitions, 80.7%
+   * - ``voxel_partition`` route 1, depth 4
+     - detailed route, stopped (DRT-0255)
+     - +0.1 at global route
+     - not recorded
+     - +15.0 in the flow
+     - 0
+     - stopped in iteration 0
+     - 5,032 hold buffers
+   * - ``voxel_partition`` route 2
+     - GDS, sign-off layout and timing checks
+     - +26.6
+     - 0
+     - -6.5 (chain input)
+     - 0
+     - 1 (M4 spacing at bank 3)
+     - 3,965.6 um2 of cells, 5,250 hold buffers, 58.0% at CTS
+   * - ``voxel_partition`` route 3
+     - GDS, full sign-off run
+     - +12.0
+     - 0
+     - -13.9 (6 chain-input endpoints)
+     - 0
+     - 0, DRC and LVS pass
+     - 3,745.9 um2 of cells, 54.7%
+   * - ``voxelizer`` clock tree, partition views of route 2
+     - CTS with repair
+     - -105.6 (``edge_ready``, estimated)
+     - -7,300.7
+     - +15.0 in the flow, 1,190 buffers
+     - not routed
+     - not routed
+     - spine registers 441 to 667 ps after the port
+   * - ``voxelizer`` route 1 and 2
+     - global route, stopped (DRT-0073, then GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 1,807, then 4,007, all chain nets over the north partitions
+     - not reached
+     - not reached
 
 The records below say what each run decided.
 
@@ -81,4 +121,7 @@ The records below say what each run decided.
    partition_place
    partition_clock_tree
    top_place
+   partition_route
+   top_clock_tree
+   top_route
    function

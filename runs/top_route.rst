@@ -45,3 +45,32 @@ grid.
 The same run showed that the top's own clock pin had no access point either (DRT-0074): it was a
 stub on M7 at the west edge, 26 nm off the M7 tracks. It is now on the south edge at
 x = 0.976 um, on an M7 track, where its wire runs straight north over the SW partition.
+
+Congestion over the north partitions
+------------------------------------
+
+With pin access through, global routing left overflow that 30 extra iterations did not remove:
+
+::
+
+    M2              645751        147872           22.90%             2 /  0 / 882
+    M3              840465        219234           26.08%             0 /  2 / 365
+    M4              641006        134363           20.96%             1 /  0 / 415
+    M5             2739321        175382            6.40%             0 /  1 / 124
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 1,795 congested cells lie over the NW and NE partitions, and every net in them is a chain
+port net (``scan_in``, ``scan_out`` and the top chains' output buffers). The chain ports sit on
+the north die edge above the north partitions, where only M7 is free. The router puts horizontal
+runs there, over layers that the partitions' obstructions close, and cannot move them off. The
+extra M5 track patterns also counted four times as M5 capacity (2,739,321 against 657,326 with
+one pattern), so the top now derates M5 to its one-pattern capacity.
+
+The stock global-route step stops on the overflow in its incremental routes after repair, which
+take no ``-allow_congestion``. The top's global route is therefore a step of its own
+(``flow/voxelizer/global_route.tcl``): one route with the overflow allowed (4,007 overflowing
+cells with M5 derated), no repair after it, and a detailed route capped at four iterations so
+that the run reaches GDS.
+
+The fix is in the floorplan and is open: the chain ports belong where the spine reaches a die
+edge (the mouth of the north channel or the spine's ends), not over a partition.

@@ -117,3 +117,14 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, and the RTL ties the chain outputs low"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset registered from the top and has no synchronizer to bypass, so test_mode is a port of the common scan interface only"
+
+[[allow]]
+what = "unread_input"
+names = ["xform_data[244]", "xform_data[245]", "xform_data[246]", "xform_data[247]", "xform_data[248]", "xform_data[249]", "xform_data[250]", "xform_data[251]", "xform_data[252]", "xform_data[253]", "xform_data[254]", "xform_data[255]"]
+reason = "the broadcast drives the word's top twelve bits as zero, and a partition reads only the transform fields below them"

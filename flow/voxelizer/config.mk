@@ -70,7 +70,10 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route.tcl
+# The global route is the top's own step, which sources route.tcl (flow.mk, finish-top). Its
+# overflow on the chain nets over the north partitions stays, and the detailed router is not
+# expected to clear it, so it stops after four iterations and sign-off reports what remains.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).

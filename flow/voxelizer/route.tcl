@@ -16,3 +16,7 @@ foreach offset {0 -4 12 16} {
     $grid addGridPatternX [expr {$x_origin + $offset}] $x_count $x_step
 }
 $grid addGridPatternY $y_origin $y_count $y_step
+
+# The global router counts every M5 track pattern as capacity, so M5 is derated to about its
+# capacity with one pattern.
+set_global_routing_layer_adjustment M5 0.81
