@@ -182,7 +182,7 @@ Pins
      - north, evenly spread
      - M7
    * - ``clk``
-     - west, 1 um above the southwest corner
+     - south, 0.976 um from the southwest corner, on an M7 track
      - M7
 
 The chain ports and the clock are placed by hand, since ``place_pins`` would also use M5,
@@ -214,11 +214,20 @@ The top's own registers are balanced to the partitions' arrival. Clock wires are
 the flow sets ``clock_tree_built`` and reads the block's SDC again, so that the port delays
 count from the mean clock arrival, and only then repairs timing.
 
+The trunk and the H are built by script (``flow/voxelizer/clock.tcl``). The clock runs north on
+M7 over the SW partition without a buffer, then through five BUFx16f stages east along the strip
+below the spine SRAMs and north to the centre. There one BUFx16f drives two equal arms, south and
+north, each ending in a BUFx6f beside the clock pins of one pair of partitions, and the root of
+the spine's register tree, which the tree builder builds. The first tree met neither the
+insertion cap nor the skew limit (the top clock-tree run record), because each trunk stage costs
+about 25 ps at SS and the spine tree spreads 227 ps over eight levels.
+
 The tree builder gives the SRAMs a macro tree of their own. On the partition that clocked them
 so far from their flops that hold repair stopped at its buffer limit (RSZ-0060, 5,624 buffers)
 with -61 ps left at the SRAM inputs. The SRAM clock pins are therefore taken off before the
-tree and joined after it to the nearest ungated leaf of the register tree. Every link of a scan
-chain also needs a hold buffer, so the repair after the tree may add buffers up to 50% of the
+tree, and each gets a buffer of its own after it, fed from the input of the nearest ungated leaf
+of its own clock. Scan chains are reordered by clock leaf after the tree. Every link of a scan
+chain still needs a hold buffer, so the repair after the tree may add buffers up to 50% of the
 instances. The first partition tree built this way (estimated parasitics, slow and fast corners)
 gives:
 

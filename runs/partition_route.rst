@@ -65,3 +65,49 @@ Fixes for route 3:
 
 A trial of the last two on route 2's placement used 2.2% more area for hold instead of 8.4%,
 and left 54.6% utilization at CTS.
+
+Route 3: full sign-off run
+--------------------------
+
+Route 3 took 64 minutes on 8 threads to GDS. Detailed routing was clean after five iterations
+(6,685, 850, 520, 15 and 0 markers). Its hold repair after
+the tree inserted buffers worth 2.2% of the area, and utilization ended at 54.7%. The full
+sign-off run (``signoff run signoff/voxel_partition.toml --record``) gives:
+
+::
+
+    SIGNOFF OPEN voxel_partition (not signed off): 26 passed; open: slack
+    figures: synth_cells=21477 die_area_um2=15159 core_area_um2=14631 cell_area_um2=3745.9
+             wire_length_um=1.383e+05 power_mw=42.668 period_ns=0.909 setup_slack_ns=0.012031
+             hold_slack_ns=-0.013858
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 2
+     - Route 3
+   * - Setup at SS
+     - +26.6 ps
+     - +12.0 ps
+   * - Hold at FF
+     - -6.5 ps, 1 endpoint
+     - -13.9 ps, 6 chain-input endpoints
+   * - Chain ports without a buffer
+     - 11
+     - 0
+   * - Routing markers
+     - 1
+     - 0
+   * - Nets without parasitics
+     - 5
+     - 0
+   * - Cell area
+     - 3,965.6 um2
+     - 3,745.9 um2
+
+DRC, LVS, equivalence, gate-level simulation, crossings, IR drop and power pass. The mutants
+pass at 26 of 30 and 18 of 20 now that the partition is tested by all six bench runs; with the
+workload alone they read 24 of 30. The hold misses are on paths from the chain inputs, whose new
+port buffers stand at the edge, and the flow's repair with a 10 ps margin saw them as met. They
+are left for a scripted hold ECO on the routed database, which is not written yet.
