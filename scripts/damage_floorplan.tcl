@@ -20,9 +20,19 @@ odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] 60000 0 60024 84
 $pin setPlacementStatus FIRM
 
 # BROKEN CHAIN
-set net [[$block findBTerm {scan_in[3]}] getNet]
-foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect; break }
+# The chain input reaches its first flop through the port buffer.
+set nets [list [[$block findBTerm {scan_in[3]}] getNet]]
+set broken 0
+while {!$broken && [llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect; set broken 1; break }
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
 }
+if {!$broken} { error "damage: no chain flop found behind scan_in\[3\]" }
 
 write_db $target
