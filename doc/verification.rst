@@ -251,10 +251,10 @@ lookup presents the next pair 9 cycles after the chain takes one, and the chain 
 cycles after the take. The angle bank holds every joint of the pose by then, and sine table writes
 are taken only while the block is idle, so nothing can delay the lookup. No run reaches the state.
 
-The partition level counts only the ``workload`` run, in which ``test_mode`` is low and no
-partition drops points behind a full set FIFO at the end of an edge. Those two points are the
-test-mode arm of ``reset_sync`` and the arm of ``set_output`` that releases two FIFO slots in one
-cycle. The top-level runs reach both.
+The partition level was first measured with the ``workload`` run alone, in which ``test_mode``
+is low and no partition drops points behind a full set FIFO at the end of an edge. Those two points
+are the test-mode arm of ``reset_sync`` and the arm of ``set_output`` that releases two FIFO slots
+in one cycle. The partition is now tested by all six runs, which reach both.
 
 Running
 -------
@@ -294,8 +294,11 @@ Not covered
   internals.
 - A register write whose effect counts its repeats. Every configuration write is idempotent, so a
   write performed twice cannot be seen at the ports.
-- Scan shift, which is held at 0. ``test_mode`` is raised only around one reset of the
-  ``resets`` run.
+- Scan shift in the bench, which holds it at 0. ``test_mode`` is raised only around one reset
+  of the ``resets`` run. Shift is covered instead by the scan flush simulation (``make
+  scan-flush-partition`` and ``scan-flush-top``), which shifts three patterns through every chain
+  of the flow's netlist, and the reset values by the four-state simulation in Icarus (``make
+  fourstate``), in which no control output may be unknown after reset.
 - The latency of the set path. Without the queue bypass a set reaches its read one cycle later,
   but the interface specifies no latency, and the bank port limits the rate either way.
 - The slot count of the set FIFO when a point is dropped in the cycle a set leaves. A count that
