@@ -11,8 +11,8 @@ SRAMs, around four hardened copies of `voxel_partition`, each with 5 SRAMs.
 ![Partition after routing](runs/voxel_partition_route.png)
 
 The design is **not signed off**. The partition is routed to GDS and its full sign-off run gives
-SIGNOFF OPEN, on one hold miss of 13.9 ps. The top is placed with its clock tree and globally routed with
-4,007 overflowing cells, all on chain-port nets over the north partitions; its detailed route,
+SIGNOFF OPEN, on one hold miss of 13.9 ps. The top is placed with its clock tree and globally
+routed with 4,007 overflowing cells, all on chain-port nets over the north partitions; its detailed route,
 GDS and sign-off run have not been completed.
 
 The RTL is frozen (the plan, RTL freeze). The partition measures 123.12 um square (15,159 um2),
@@ -41,13 +41,13 @@ route 3.
 | SLVT share | at most 28% a level | partition 15.4%, top 7.9% after its clock tree | `make slvt-share` |
 | Partition clock latency inside | 220 ps planned | 220 to 300 ps (extracted) | partition route 2 |
 | Scan chains | at most 400 flops | partition 16 of 268 to 269, top 19 of 353 to 354 and 83 on `reg_clk` | `make scan-flush-partition` |
-| Scan flush, every chain | pass | partition pass | `make scan-flush-partition` |
+| Scan flush, every chain | pass | partition pass (routed), top pass (after its clock tree, 84 chains, 23,972 flops) | `make scan-flush-partition`, `scan-flush-top` |
 | Four-state reset simulation | no unknown control output | pass | `make fourstate` |
 | Top cells | about 16,000 | 39,835 at synthesis (2.5 times the estimate) | top synthesis |
 | Top setup at SS after its clock tree | 0 ps | -105.6 ps, 223 endpoints (estimated wires) | top clock tree |
 | Clock insertion delay | at most 595 ps | top registers 441 to 667 ps, partition registers about 500 to 620 ps (estimated) | top clock tree |
 | Clock skew over the die | at most 100 ps | not met: 227 ps among the top's registers, 80 ps inside a partition | top clock tree, partition route 2 |
-| Top routing, DRC, LVS, IR drop, flat timing | per the statement of work | not reached | top route 1 to 3 |
+| Top routing, DRC, LVS, IR drop, flat timing | per the statement of work | not reached | top route 1 and 2 |
 
 Timing figures rest on the SRAMs' typical-only views, with 10% derates, so they are estimates.
 `runs/` holds the table of runs and a record of each run that decided something.
