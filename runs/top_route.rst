@@ -74,3 +74,7 @@ that the run reaches GDS.
 
 The fix is in the floorplan and is open: the chain ports belong where the spine reaches a die
 edge (the mouth of the north channel or the spine's ends), not over a partition.
+
+Route 3 ran this step to global routing (the same 4,007 overflowing cells) and started the capped
+detailed route, which was stopped after 10% of its first iteration for lack of time. The top has
+no routed database yet.
