@@ -33,9 +33,15 @@ place_flush [lindex $banks 3] [expr {$core_x1 - $sram_width}] [expr {[edge_of [l
 # Every port is on the north edge, which faces the spine. The clock pin takes the northeast
 # corner, which the four orientations bring nearest the die centre, and the interfaces follow
 # westward in the order of their partners in the spine.
+# The clock pin's centre sits on the M5 track nearest 1 um from the corner, so that the router
+# reaches it in every orientation of the partition at the top.
 set pin_layer M5
 set edge_y [expr {[$die yMax] / double($dbu)}]
-place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_x1 - 1.0}] [expr {$edge_y - 0.042}]] \
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridPatternX 0] \
+    track_origin track_count track_step
+set clock_x [micron [expr {$die_x1 - 1.0}]]
+set clock_x [expr {$track_origin + $track_step * round(($clock_x - $track_origin) / double($track_step))}]
+place_pin -pin_name clk -layer $pin_layer -location [list [expr {$clock_x / double($dbu)}] [expr {$edge_y - 0.042}]] \
     -pin_size {0.024 0.084}
 
 set groups [list \
