@@ -56,6 +56,12 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 set chain_inputs [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[83]}]]
 set chain_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[83]}]]
 set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
+# Both are constant in each sign-off mode, by case analysis here and in the shift constraints, so
+# they launch no data while a clock runs. Left free in the flow, their trees were timed from the
+# core clock's mean arrival into reg_clk flops, 68 ps short after the tree, and drew repair.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -from [get_ports {scan_en test_mode}]
+}
 set_input_delay {*}$core_clock -max 364 $chain_inputs
 set_input_delay {*}$core_clock -min 0 $chain_inputs
 set_output_delay {*}$core_clock -max 364 $chain_outputs

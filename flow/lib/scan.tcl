@@ -8,6 +8,24 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# Input pins of one name on flops that a net reaches through buffers and inverters
+proc flop_pins_below {net pin} {
+    if {$net eq "NULL"} { return {} }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst] && [[$iterm getMTerm] getName] eq $pin} {
+            lappend found $iterm
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend found {*}[flop_pins_below [$output getNet] $pin] }
+            }
+        }
+    }
+    return $found
+}
+
 # The driver of a net, looking back through buffers and inverters: {port NAME}, {inst INST} or {}.
 proc source_of {net} {
     while {$net ne "NULL"} {

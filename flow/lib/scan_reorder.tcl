@@ -5,25 +5,6 @@
 # flops of one leaf net follow each other, with the leaf groups in the chain's own order.
 set block [ord::get_db_block]
 
-proc scan_loads {net} {
-    if {$net eq "NULL"} { return {} }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-            lappend loads [list si $inst $net]
-        } elseif {[is_buffer $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend loads {*}[scan_loads [$output getNet]]
-                }
-            }
-        }
-    }
-    return $loads
-}
-
 proc reaches_port {net} {
     if {$net eq "NULL"} { return 0 }
     if {[llength [$net getBTerms]]} { return 1 }
@@ -44,10 +25,10 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     set members {}
     set head ""
     while {1} {
-        set loads [scan_loads $net]
+        set loads [flop_pins_below $net SI]
         if {[llength $loads] == 0} break
         if {[llength $loads] > 1} { error "scan: chain $index forks after [llength $members] flops" }
-        lassign [lindex $loads 0] kind flop si_net
+        set flop [[lindex $loads 0] getInst]
         if {$head eq ""} { set head [[$flop findITerm SI] getNet] }
         lappend members $flop
         set net [[$flop findITerm QN] getNet]

@@ -7,7 +7,7 @@ source $::env(PROJECT_ROOT)/flow/lib/sram_clock.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 
 proc clock_buffer {name master x y input} {
@@ -42,7 +42,9 @@ if {[dict size $partition_pins] != 4} { error "clock: expected four partition cl
 # TRUNK
 # The clock enters on M7 at the southwest corner and runs north over the SW partition, the
 # only way in, then east along the strip between the south partitions and the spine SRAMs, and
-# north up the channel axis to the die centre.
+# north up the channel axis to the die centre. Each BUFx24 stage costs about 30 ps at SS
+# whatever it drives, and a wire of 130 um adds less than half that, so the trunk has one stage
+# at the corner and one where it turns north (five stages of BUFx16f took 220 ps to the centre).
 set side [expr {[[$db findMaster voxel_partition] getWidth] / double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
@@ -50,8 +52,7 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / [$block getDbUnitsPerMic
 set strip_y [expr {$side + 1.5}]
 set net $port_net
 set index 0
-foreach {x y} [list 1.0 $strip_y 44.0 $strip_y 87.0 $strip_y $centre_x $strip_y \
-                   $centre_x [expr {($strip_y + $centre_y) / 2.0}]] {
+foreach {x y} [list 1.0 $strip_y $centre_x $strip_y] {
     set net [clock_buffer clk_trunk_$index $trunk_master $x $y $net]
     incr index
 }
@@ -95,7 +96,13 @@ foreach iterm $spine_sinks {
     }
 }
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
-set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets]
+# Clusters of up to 40 registers within 50 um, with buffers at most 100 um apart, make the
+# spine's tree shallower than the stock settings. At SS with estimated wires, its registers'
+# arrivals went from 491 to 625 ps (1st to 99th percentile) to 480 to 570 ps, and its slowest
+# leaf from 69 to 60 ps. Clusters of 80 um gave leaves of 136 ps after placement, and
+# -balance_levels changed nothing.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets \
+                         -sink_clustering_size 40 -sink_clustering_max_diameter 50 -distance_between_buffers 100]
 puts "clock: trees below [join $tree_nets {, }]"
 
 set_dont_touch [get_nets -quiet {clk clk_trunk_* clk_centre clk_delay_* clk_south clk_north clk_partition_*}]

@@ -41,6 +41,8 @@ export DIE_AREA        = 0 0 258.228 342.36
 export CORE_AREA       = 0 0 258.228 342.36
 export FOOTPRINT_TCL   = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL         = $(BLOCK_DIR)/pdn.tcl
+# M7 straps of the grid, offset, width, spacing and pitch in um: the chain ports stand between them
+export TOP_M7_STRAPS   = 2.0 0.544 0.544 10.8
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 2
@@ -64,16 +66,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export CLOCK_SPINE_DELAY      = 0
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
+export GATED_BALANCE_CLOCK    = clk
 export BLOCK_SDC              = $(SDC_FILE)
+export SKIP_REPORT_METRICS    = 1
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
-
-# ROUTING
-# The global route is the top's own step, which sources route.tcl (flow.mk, finish-top). Its
-# overflow on the chain nets over the north partitions stays, and the detailed router is not
-# expected to clear it, so it stops after four iterations and sign-off reports what remains.
-export DETAILED_ROUTE_END_ITERATION = 4
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).

@@ -32,7 +32,28 @@ foreach inst $partitions {
         2 { $inst setOrient MX;   $inst setLocation 0 [micron $north_y] }
         3 { $inst setOrient R180; $inst setLocation [micron $east_x] [micron $north_y] }
     }
+}
+
+# The partition's M5 pins lie on its own M5 tracks. A mirrored copy brings them off the top's,
+# so each copy moves west by the pins' common offset from the top's M5 grid (12 nm for MY and
+# R180), which leaves the channel 11.976 um wide.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
+foreach inst $partitions {
+    set offsets [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        dict incr offsets [expr {(([$box xMin] + [$box xMax]) / 2 - $m5_origin) % $m5_step}]
+    }
+    set offset [lindex [lsort -stride 2 -index 1 -integer -decreasing $offsets] 0]
+    if {$offset != 0} {
+        lassign [$inst getLocation] x y
+        set x [expr {$x - $offset}]
+        if {$x < [$die xMin]} { set x [expr {$x + $m5_step}] }
+        $inst setLocation $x $y
+    }
     $inst setPlacementStatus FIRM
+    puts "floorplan: [$inst getName] [$inst getOrient] at [$inst getLocation], pins $offset nm off the M5 grid before"
 }
 set spine_y0 $side
 set spine_y1 $north_y
@@ -58,12 +79,66 @@ place_flush $transform_buffer [expr {$centre_x - 12.0 - 33.25}] $base_y MY
 # and the clock are placed by hand, since place_pins would also use M5, which the partitions hold.
 source $::env(BLOCK_DIR)/clock_pin.tcl
 
-set north [ports_matching {scan_in* scan_out*}]
-set pitch [expr {($die_x1 - 4.0) / [llength $north]}]
-set x [expr {2.0 + $pitch / 2}]
-foreach name $north {
-    place_pin -pin_name $name -layer M7 -location [list [format %.3f $x] [expr {$die_y1 - 0.042}]] -pin_size {0.032 0.084}
-    set x [expr {$x + $pitch}]
+# Chain ports stand on M7 tracks between the M7 power straps (TOP_M7_STRAPS, which the grid
+# script also reads), so that each runs straight south over its partition to its buffer in the
+# spine. The chains of the west partitions and the first half of the top's chains take the west
+# half of the edge, the rest the east half.
+lassign $::env(TOP_M7_STRAPS) strap_offset strap_width strap_spacing strap_pitch
+set m7 [[ord::get_db_tech] findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
+set keep_out [expr {[$m7 getSpacing] / double($dbu) + 0.016}]
+set strap_span [expr {2 * $strap_width + $strap_spacing}]
+proc chain_tracks {x0 x1} {
+    upvar track_origin origin track_step step dbu dbu
+    upvar strap_offset offset strap_pitch pitch strap_span span keep_out keep_out
+    set tracks {}
+    for {set t [expr {int(ceil(([micron $x0] - $origin) / double($step)))}]} \
+        {$origin + $t * $step <= [micron $x1]} {incr t} {
+        set x [expr {($origin + $t * $step) / double($dbu)}]
+        set phase [expr {fmod($x - $offset + 100 * $pitch, $pitch)}]
+        if {$phase > $span + $keep_out && $phase < $pitch - $keep_out} { lappend tracks $x }
+    }
+    return $tracks
+}
+# A chain's side is that of the partition that its scan_in port feeds; the top's own chains,
+# which feed no partition yet, are shared between the halves.
+set west_chains {}
+set east_chains {}
+set top_chains {}
+foreach name [ports_matching {scan_in*}] {
+    regexp {\[([0-9]+)\]} $name -> c
+    set side_of ""
+    set net [[$block findBTerm $name] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set side_of [expr {[lindex [$inst getLocation] 0] < [micron $centre_x] ? "west" : "east"}]
+            }
+        }
+    }
+    switch $side_of {
+        west { lappend west_chains $c }
+        east { lappend east_chains $c }
+        default { lappend top_chains $c }
+    }
+}
+set half [expr {[llength $top_chains] / 2}]
+lappend west_chains {*}[lrange $top_chains 0 [expr {$half - 1}]]
+lappend east_chains {*}[lrange $top_chains $half end]
+foreach {chain_list x0 x1} [list $west_chains 2.0 [expr {$side - 2.0}] \
+                               $east_chains [expr {$east_x + 2.0}] [expr {$die_x1 - 2.0}]] {
+    set names {}
+    foreach c $chain_list { lappend names "scan_in\[$c\]" "scan_out\[$c\]" }
+    set tracks [chain_tracks $x0 $x1]
+    if {[llength $tracks] < [llength $names]} { error "floorplan: too few M7 tracks for the chain ports" }
+    set index 0
+    foreach name $names {
+        set x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / [llength $names])}]]
+        place_pin -pin_name $name -layer M7 -location [list [format %.3f $x] [expr {$die_y1 - 0.042}]] \
+            -pin_size {0.032 0.084}
+        incr index
+    }
 }
 
 set west [ports_matching {edge_valid edge_ready edge_data* rst_n scan_en test_mode}]

@@ -1,0 +1,101 @@
+# GATED BRANCHES
+# Sourced after the tree is built. The tree builder gives the net behind a clock gate a tree of
+# its own when the net is named to it, and does not balance that tree with the register tree
+# around it: the gate's registers then see the clock earlier than the rest. Each gate whose
+# registers' mean arrival at the slow corner lies more than half a buffer's delay before the
+# mean of the clock's other registers gets delay buffers at its output, one at a time, until it
+# does not. GATED_BALANCE_CLOCK names the clock.
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+
+namespace eval gated_balance {
+    variable buffer_cell BUFx12f_ASAP7_75t_L
+    variable max_buffers 4
+
+    # Arrivals by pin name, read afresh after each change
+    variable arrivals {}
+    proc measure {} {
+        variable arrivals
+        set arrivals [dict create]
+        foreach pin [all_registers -clock_pins -edge_triggered] {
+            dict set arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+        }
+    }
+
+    proc arrival {iterm} {
+        variable arrivals
+        # The database escapes brackets in names, and the timer does not
+        set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![dict exists $arrivals $name]} { error "gated_balance: no arrival at $name" }
+        set value [dict get $arrivals $name]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            error "gated_balance: no arrival at $name"
+        }
+        return $value
+    }
+
+    proc mean {iterms} {
+        set sum 0.0
+        foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+        return [expr {$sum / [llength $iterms]}]
+    }
+
+    proc run {clock} {
+        variable buffer_cell
+        variable max_buffers
+        set block [ord::get_db_block]
+        set gates {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^ICG} [[$inst getMaster] getName]] && [clock_root $inst] eq $clock} {
+                lappend gates $inst
+            }
+        }
+        if {![llength $gates]} { puts "gated_balance: no clock gates on $clock"; return }
+
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        measure
+        set gated {}
+        foreach gate $gates {
+            lappend gated {*}[flop_pins_below [[$gate findITerm GCLK] getNet] CLK]
+        }
+        set gated_ids [lmap iterm $gated {$iterm getId}]
+        set free {}
+        foreach inst [$block getInsts] {
+            if {![is_flop $inst] || [clock_root $inst] ne $clock} continue
+            set pin [$inst findITerm CLK]
+            if {[$pin getId] ni $gated_ids} { lappend free $pin }
+        }
+        set target [mean $free]
+        puts [format "gated_balance: %d free registers on %s, mean arrival %.1f ps" [llength $free] $clock $target]
+
+        set count 0
+        foreach gate $gates {
+            set net [[$gate findITerm GCLK] getNet]
+            set sinks [flop_pins_below $net CLK]
+            if {![llength $sinks]} continue
+            set before [mean $sinks]
+            set now $before
+            # A buffer's delay is taken as 25 ps until the first one is in and measured.
+            set step 25.0
+            set added 0
+            set stem [string map {. _ [ _ ] _} [$gate getName]]
+            while {$added < $max_buffers && $target - $now > $step / 2.0} {
+                set driven [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+                insert_buffer -net $driven -buffer_cell $buffer_cell \
+                    -buffer_name ${stem}_delay_$added -net_name ${stem}_delayed_$added
+                estimate_parasitics -placement
+                measure
+                set later [mean $sinks]
+                set step [expr {$later - $now}]
+                set now $later
+                incr added
+                incr count
+            }
+            puts [format "gated_balance: %s, %d registers, mean %.1f ps, %d buffers, now %.1f ps" \
+                      [$gate getName] [llength $sinks] $before $added $now]
+        }
+        puts "gated_balance: $count delay buffers on $clock"
+    }
+}
+
+gated_balance::run $::env(GATED_BALANCE_CLOCK)
