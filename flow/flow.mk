@@ -55,17 +55,22 @@ views:
 	$(VIEW) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run
 
 # TO GDS
+# After the stock flow, the hold ECO on the routed database (flow/lib/eco_hold.tcl): the sign-off
+# command extracts the layout, the ECO mends hold at the fast corner alone on that extraction,
+# and the final report and GDS are written again from its database.
+ECO_HOLD_MARGIN ?= 5
+ECO_PARASITICS  := $(FLOW_WORK)/eco/voxel_partition.parasitics
+
 finish-partition:
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
+	signoff run signoff/voxel_partition.toml --only parasitics --out $(ECO_PARASITICS) -j 4
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) CORNERS=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) do-6_report do-gds
 
-# The top's global route is its own step (flow/voxelizer/global_route.tcl), and the later steps
-# are run by name after it.
 finish-top:
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(PROJECT_ROOT)/flow/voxelizer/global_route.tcl \
-	    RUN_LOG_NAME_STEM=5_1_grt run
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	    do-finish do-gds
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 
 # TOP
 synth-top: abstract-partition
