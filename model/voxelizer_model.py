@@ -415,6 +415,83 @@ def queue_templates(tail):
     return words
 
 
+def body_point(b, x, y, z, valid=True):
+    """grid_point for body b under the storm links, which lower body 1 by LIFT voxels."""
+    return grid_point(x, y, z + (LIFT if b == 1 else 0), valid)
+
+
+def body_slice(b):
+    first = (b // 2) * 1024 + (b % 2) * 512
+    return slice(first, first + POINTS_PER_BODY)
+
+
+def stream_templates(queue):
+    """Every source sends all its points to its own partition, 32 sets a row, the rows taking the
+    four banks in turn, so that each source fills its own lane at one set a cycle."""
+    words = list(queue)
+    for b in range(BODIES):
+        p, j = b // 2, b % 2
+        body = []
+        for r in range(16):
+            row = 16 * j + r
+            y, z = row_of(p, row % 4, row // 4)
+            body += [body_point(b, x + 32 * (r % 2), y, z) for x in range(32)]
+        words[body_slice(b)] = body
+    return words
+
+
+def starve_templates(stream):
+    """Stream templates with SW sending every point to SW bank 2, a different row every set, and
+    SE sending its first twelve points there before its own stream."""
+    words = list(stream)
+    for b in (0, 1):
+        words[body_slice(b)] = [body_point(b, (512 * b + k) // 64, *row_of(0, 2, (512 * b + k) % 64))
+                                for k in range(POINTS_PER_BODY)]
+    first = body_slice(2).start
+    for k in range(12):
+        words[first + k] = body_point(2, 1, *row_of(0, 2, 64 + k))
+    return words
+
+
+def rotate_templates(stream, bank=1):
+    """Stream templates with SW, SE and NW sending every point to one SW bank, a different row
+    every set, and NE sending bursts of twelve sets there between runs of its own stream. SE and NW
+    start one point late, so that the first set finds the bank idle and alone."""
+    words = list(stream)
+    for b in range(6):
+        p = b // 2
+        body = [body_point(b, (512 * (b % 2) + k) // 64, *row_of(0, bank, 64 * p + (512 * (b % 2) + k) % 64))
+                for k in range(POINTS_PER_BODY)]
+        if b in (2, 4):
+            body[0] = body_point(b, 0, 0, 0, False)
+        words[body_slice(b)] = body
+    burst = 0
+    for start in range(0, 1024 - 12, 61):
+        for k in range(12):
+            point = start + k
+            words[3 * 1024 + point] = body_point(6 + point // 512, 2, *row_of(0, bank, 192 + (12 * burst + k) % 64))
+        burst += 1
+    return words
+
+
+def reissue_templates(stream):
+    """Stream templates with SW sending about one set in two points to SW bank 3 at random, a
+    different row every set, and nothing on the other points."""
+    words = list(stream)
+    rng = random.Random(41)
+    count = 0
+    for b in (0, 1):
+        body = []
+        for k in range(POINTS_PER_BODY):
+            if rng.random() < 0.5:
+                body.append(body_point(b, count // 128, *row_of(0, 3, count % 128)))
+                count += 1
+            else:
+                body.append(body_point(b, 0, 0, 0, False))
+        words[body_slice(b)] = body
+    return words
+
+
 def probes(config, record, rng):
     """Probe points for the probe region of body 7, each on its own voxel left clear by record."""
     grid, _ = config.edge(record)
@@ -554,7 +631,7 @@ def config_run(config, rng):
     return run
 
 
-def rowstorm_run(config, lanes, tail, queue, rng):
+def rowstorm_run(config, lanes, tail, queue, paced, rng):
     run = Run("rowstorm", config)
     zero = [0] * JOINTS
     run.add(tagged(zero, zero, 1, 1, 0), "storm bodies at rest")
@@ -577,6 +654,11 @@ def rowstorm_run(config, lanes, tail, queue, rng):
     run.add(tagged(zero, zero, 1, 1, 9), "NW and NE into one NE bank", config=lanes)
     run.add(tagged(zero, zero, 1, 1, 10), "points that set nothing behind full queues", config=tail)
     run.add(tagged(zero, zero, 1, 1, 11), "sets offered to a full queue in both write cycles", config=queue)
+    run.add(tagged(zero, zero, 8, 1, 12), "every source on its own lane at one set a cycle", config=paced["stream"])
+    run.add(tagged(zero, zero, 1, 1, 13), "SW holds SW bank 2 while SE waits for it", config=paced["starve"])
+    run.add(tagged(zero, zero, 1, 1, 14), "four sources into SW bank 1", config=paced["rotate"])
+    run.add(tagged(zero, zero, 1, 1, 15), "four sources into SW bank 0", config=paced["rotate0"])
+    run.add(tagged(zero, zero, 4, 1, 16), "SW bank 3 near its row rate", config=paced["reissue"])
     return run
 
 
@@ -666,7 +748,16 @@ def main():
     write_config(args.out, "tail", tail)
     write_config(args.out, "queue", queue)
 
-    runs = [workload_run(arm, rng), config_run(arm, rng), rowstorm_run(storm, lanes, tail, queue, rng)]
+    paced = {}
+    words = queue.templates
+    for name, build in (("stream", stream_templates), ("starve", starve_templates),
+                        ("rotate", rotate_templates), ("rotate0", lambda w: rotate_templates(w, 0)),
+                        ("reissue", reissue_templates)):
+        base = words if name == "stream" else paced["stream"].templates
+        paced[name] = Configuration(table, storm_links(), build(base))
+        write_lines(os.path.join(args.out, f"templates_{name}.hex"), [f"{w:08x}" for w in paced[name].templates])
+
+    runs = [workload_run(arm, rng), config_run(arm, rng), rowstorm_run(storm, lanes, tail, queue, paced, rng)]
     runs += [reset_run(name, storm, rng) for name in ("edgereset", "regreset", "resets")]
     for run in runs:
         write_run(args.out, run)

@@ -809,8 +809,33 @@ module voxelizer_tb;
       $display("edge %0d of %0d poses took %0d cycles", index, poses, last_beat_cycle - first_accept_cycle + 1);
   endtask
 
+  // Sends one edge of the named templates alone and gives its cycles from acceptance to last beat
+  task automatic paced_edge(input int index, input string name, output longint cycles);
+    update_templates(name);
+    wait_cycles(100);
+    first_accept_cycle = -1;
+    send(index);
+    wait_idle();
+    cycles = last_beat_cycle - first_accept_cycle + 1;
+    $display("edge %0d (%s) took %0d cycles", index, name, cycles);
+  endtask
+
+  task automatic check_limit(input string name, input longint cycles, input longint limit);
+    if (cycles > limit)
+      fail($sformatf("edge %s took %0d cycles, more than %0d", name, cycles, limit));
+  endtask
+
+  // The partitions, lanes and banks are identical, so mirrored traffic must take the same cycles
+  task automatic check_mirror(input string name, input longint cycles, input string mirror,
+                              input longint mirror_cycles);
+    if (cycles != mirror_cycles)
+      fail($sformatf("edge %s took %0d cycles and its mirror %s %0d", name, cycles, mirror, mirror_cycles));
+  endtask
+
   task automatic run_rowstorm();
     int stall_beats [3] = '{0, 1, 1023};
+    longint cycles;
+    longint mirror_cycles;
     load_configuration("storm");
 
     send(0);
@@ -854,6 +879,22 @@ module voxelizer_tb;
     update_templates("queue");
     send(12);
     wait_idle();
+
+    // PACED EDGES
+    // A source issues one point a cycle, a lane carries one set a cycle and a bank retires one
+    // row every two cycles, so an edge takes the larger of 1,024 cycles a pose and two cycles a
+    // row of its busiest bank, plus the 2,024 cycles of fill and drain allowed above. The starve
+    // and rotate edges hold that only if the round robin serves every waiting lane in turn.
+    paced_edge(13, "stream", cycles);
+    check_limit("stream", cycles, 8 * 1024 + 2024);
+    paced_edge(14, "starve", cycles);
+    check_limit("starve", cycles, 2 * 1036 + 2024);
+    paced_edge(15, "rotate", cycles);
+    check_limit("rotate", cycles, 2 * 3276 + 2024);
+    paced_edge(16, "rotate0", mirror_cycles);
+    check_mirror("rotate", cycles, "rotate0", mirror_cycles);
+    paced_edge(17, "reissue", cycles);
+    check_limit("reissue", cycles, 4 * 1024 + 2024);
     read_expect(REG_EDGE_COUNT, 32'(edges_done));
   endtask
 

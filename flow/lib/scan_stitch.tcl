@@ -35,39 +35,11 @@ proc take_output_port {name net} {
 # The flow buffered its ports before the chains existed, so each chain port gets its buffer here.
 set ::port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-# A port that stands over a hardened block (the top's chain ports over the north partitions)
-# gets its buffer straight inward from it, just clear of the block, so that the wire between
-# them is one straight run on the port's layer. Left at the port, the buffer was legalized into
-# the channel mouth, and its wire ran along the die edge over the block, where no horizontal
-# layer is free (global-route overflow).
-proc buffer_site {bterm} {
-    set block [ord::get_db_block]
-    set box [$bterm getBBox]
-    set die [$block getDieArea]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distances [list [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] \
-                       [expr {$y - [$die yMin]}] [expr {[$die yMax] - $y}]]
-    set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
-    set clear [expr {2 * [$block getDbUnitsPerMicron]}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set outline [$inst getBBox]
-        if {$x < [$outline xMin] || $x > [$outline xMax] || $y < [$outline yMin] || $y > [$outline yMax]} continue
-        switch $side {
-            0 { set x [expr {[$outline xMax] + $clear}] }
-            1 { set x [expr {[$outline xMin] - $clear}] }
-            2 { set y [expr {[$outline yMax] + $clear}] }
-            3 { set y [expr {[$outline yMin] - $clear}] }
-        }
-    }
-    return [list $x $y]
-}
-
 proc buffer_at {name bterm input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $::port_buffer $name]
-    $inst setLocation {*}[buffer_site $bterm]
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_net]
@@ -129,27 +101,6 @@ foreach {clock first last} $::env(SCAN_CHAIN_GROUPS) {
         puts "scan: chain $index on $clock, [llength $members] flops"
     }
     dict unset flops_by_clock $clock
-}
-
-# CHAIN PORTS OVER BLOCKS
-# A chain port over a hardened block joins its buffer straight below it, just clear of the
-# block, by one run on the port's layer. The net is kept from later repair, whose wire buffers
-# were legalized into the channel mouth and pulled the run along the die edge over the block,
-# where no horizontal layer is free (global-route overflow).
-foreach bterm [$block getBTerms] {
-    if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    set box [$bterm getBBox]
-    set site [buffer_site $bterm]
-    if {[lindex $site 0] == ([$box xMin] + [$box xMax]) / 2 && [lindex $site 1] == ([$box yMin] + [$box yMax]) / 2} continue
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            $inst setLocation {*}$site
-            $inst setPlacementStatus PLACED
-        }
-    }
-    $net setDoNotTouch 1
 }
 
 if {[dict size $flops_by_clock]} {
