@@ -143,3 +143,33 @@ Second round
      - Each partition instance is loaded at the top with its own sign-off run's power, which is
        the sign-off tool's default for a hardened block.
      - Static IR of the top (not run yet)
+
+Faults found in layout
+----------------------
+
+These were found by the flow runs, not by a review of the plan, and changed the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan puts the 168 chain ports on the north edge over the north partitions. Their nets
+       left 4,007 overflowing cells in the top's global route, and 2,722 once each port's buffer
+       stood straight below it in the spine, all over the north partitions.
+     - serious
+     - The chain ports stand at the two ends of the spine beside the streams, each on the side of
+       the partition whose chains it serves.
+     - Top global route; floorplan check ``pins``
+   * - L2
+     - The partition's M5 pins lie on its own tracks, and the copies mirrored in x bring them half
+       a pitch off the top's M5 tracks, where four pins had no access point (DRT-0073).
+     - serious
+     - The mirrored copies stand 12 nm further west (a channel of 11.976 um), and the
+       partition's clock pin is centred on its track.
+     - Top detailed route

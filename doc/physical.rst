@@ -141,7 +141,7 @@ The die follows from the partition and the spine:
      - R0
    * - SE
      - 1
-     - 135.108, 0
+     - 135.096, 0
      - MY
    * - NW
      - 2
@@ -149,11 +149,14 @@ The die follows from the partition and the spine:
      - MX
    * - NE
      - 3
-     - 135.108, 219.24
+     - 135.096, 219.24
      - R180
 
 The floorplan script reads each partition's place from the ties on its ``partition_id`` pins.
-Each clock pin then lies at the partition corner nearest the die centre.
+Each clock pin then lies at the partition corner nearest the die centre. The partition's M5 pins
+lie on its own M5 tracks, which a copy mirrored in x brings 12 nm off the top's, so the script
+moves the SE and NE copies 12 nm west by the pins' measured offset. The channel is then
+11.976 um, and every pin of every copy is on the top's grid.
 
 The spine SRAMs stand 6 um above the south partitions, all mirrored so that their pins face
 east: the edge queue at x = 12, behind the edge skid buffer, the sine table at x = 62, and the
@@ -169,24 +172,27 @@ Pins
    * - Ports
      - Edge
      - Layer
-   * - ``edge_*``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - ``edge_*``, ``rst_n``, ``scan_en``, ``test_mode``, chain ports of the SW and NW
+       partitions and of the top's chains 64 to 73
      - west, within the spine
      - M4, M6
-   * - ``result_*``
+   * - ``result_*``, chain ports of the SE and NE partitions and of the top's chains 74 to 83
      - east, within the spine
      - M4, M6
    * - ``reg_*``
      - south, in the mouth of the channel (x 131.18 to 142.17)
      - M5
-   * - ``scan_in``, ``scan_out``
-     - north, evenly spread
-     - M7
    * - ``clk``
      - south, 0.976 um from the southwest corner, on an M7 track
      - M7
 
-The chain ports and the clock are placed by hand, since ``place_pins`` would also use M5,
-which the partitions below them occupy.
+The plan put the chain ports on the north edge over the north partitions, on M7. There their
+nets left 2,722 overflowing cells in global routing, all over the north partitions, even once
+their port buffers stood straight below the ports in the spine, so the chain ports moved to the
+ends of the spine beside the streams. Each partition's chain pins are at the end of its port
+row nearest its outer die edge, so they are a few um from the spine end on their side. The
+clock pin is placed by hand, since ``place_pins`` would also use M5, which the partition below
+it occupies.
 
 Power grid
 ~~~~~~~~~~

@@ -55,3 +55,79 @@ near the spine's. Two faults remain, and both are open:
 
 Setup repair after the tree ended at -105.6 ps (223 endpoints, the worst ``edge_ready`` in the
 edge input) and hold repair used 1,190 buffers. The route that follows uses this tree as it is.
+
+Clock tree 2
+------------
+
+Reading the worst paths of the first tree with the port budgets counted from the spine's mean
+arrival showed that most top setup misses were port paths of registers far from that mean, and
+that the spine tree's spread came from its depth. We measured each change with the tree alone
+(no repair), estimated wires at SS and the partition views of route 3, first on the placed top
+of route 3 and then on the trial placement with the new floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Placement
+     - Partition pins (ps)
+     - Spine registers, 1st to 99th percentile (ps)
+     - Slowest leaf (ps)
+   * - five BUFx16f trunk stages, stock clustering (clock tree 1)
+     - route 3
+     - 317 to 322
+     - 441 to 667 (all)
+     - not read
+   * - two BUFx24 trunk stages, stock clustering
+     - route 3
+     - 298 to 302
+     - 491 to 625
+     - not read
+   * - the same, clusters of 30 within 60 um, ``-balance_levels``
+     - route 3
+     - 298 to 302
+     - 485 to 595
+     - not read
+   * - clusters of 40 within 80 um, buffers 80 um apart
+     - route 3
+     - 298 to 302
+     - 476 to 567
+     - not read
+   * - the same with ``-balance_levels``
+     - route 3
+     - 298 to 302
+     - 476 to 567 (unchanged)
+     - not read
+   * - clusters of 40 within 80 um, buffers 80 um apart
+     - trial
+     - 302
+     - 475 to 612
+     - 70
+   * - clusters of 30 within 40 um, buffers 80 um apart
+     - trial
+     - 302
+     - 477 to 575
+     - 62
+   * - clusters of 40 within 50 um, buffers 100 um apart (taken)
+     - trial
+     - 302
+     - 480 to 570
+     - 60
+
+A trial placement with clusters of 80 um went through the post-tree steps and showed why large
+clusters hurt: one leaf, ``clkbuf_leaf_23_clk_spine_regs``, drove 40 registers over 49 um and
+took 136 ps at SS and 142 ps at FF, since its delay was the wire's. Its registers were the edge
+input's skid registers, so the edge ports missed setup by 97 ps after hold repair had padded them
+against that late clock.
+
+The trunk stage after the turn north still takes 71 ps with estimated wires, because the tree's
+wires are estimated as M5 while the trunk is routed on M7.
+
+The broadcast registers behind their clock gate get their own tree, which the tree builder does
+not balance with the rest. ``flow/lib/gated_balance.tcl`` now adds delay buffers at the gate
+output until the gated registers meet the free registers' mean arrival. In the trial, two
+buffers took the 244 gated registers from a mean of 482.8 ps to 512.3 ps, against 518.8 ps for
+the other 6,473.
+
+With these, setup repair after the tree of the trial ended at -98.7 ps on 4 endpoints (the worst
+``edge_ready``), and hold repair used 1,132 buffers, mostly on chain links.

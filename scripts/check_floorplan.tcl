@@ -181,7 +181,7 @@ if {$level eq "partition"} {
             edge_* { set ok [expr {[$box xMin] == $die_x0 && $in_spine}] }
             result_* { set ok [expr {[$box xMax] == $die_x1 && $in_spine}] }
             reg_* { set ok [expr {[$box yMin] == $die_y0 && [$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1}] }
-            scan_in* - scan_out* { set ok [expr {[$box yMax] == $die_y1 && $::pin_layer($name) eq "M7"}] }
+            scan_in* - scan_out* { set ok [expr {([$box xMin] == $die_x0 || [$box xMax] == $die_x1) && $in_spine}] }
             clk {
                 # Within 2 um of the southwest corner, on the west edge or, for a vertical
                 # layer such as M7, on the south edge

@@ -41,8 +41,6 @@ export DIE_AREA        = 0 0 258.228 342.36
 export CORE_AREA       = 0 0 258.228 342.36
 export FOOTPRINT_TCL   = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL         = $(BLOCK_DIR)/pdn.tcl
-# M7 straps of the grid, offset, width, spacing and pitch in um: the chain ports stand between them
-export TOP_M7_STRAPS   = 2.0 0.544 0.544 10.8
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 2

@@ -73,35 +73,15 @@ place_flush $sine_table 62.0 $base_y MY
 place_flush $transform_buffer [expr {$centre_x - 12.0 - 33.25}] $base_y MY
 
 # PINS
-# Edge stream on the west end of the spine and result stream on its east end, the register port
-# in the mouth of the south channel, chain ports above the north partitions on M7, and the
-# clock on M7 at the southwest corner, where it enters over the SW partition. The chain ports
-# and the clock are placed by hand, since place_pins would also use M5, which the partitions hold.
+# Edge stream and the west partitions' chain ports on the west end of the spine, result stream
+# and the east partitions' chain ports on its east end, the top's own chains shared between the
+# two, the register port in the mouth of the south channel, and the clock on M7 at the
+# southwest corner, where it enters over the SW partition. On the north edge over the north
+# partitions, the chain ports' nets left 2,722 overflowing cells in global routing, all over
+# those partitions, even with their buffers straight below the ports.
 source $::env(BLOCK_DIR)/clock_pin.tcl
 
-# Chain ports stand on M7 tracks between the M7 power straps (TOP_M7_STRAPS, which the grid
-# script also reads), so that each runs straight south over its partition to its buffer in the
-# spine. The chains of the west partitions and the first half of the top's chains take the west
-# half of the edge, the rest the east half.
-lassign $::env(TOP_M7_STRAPS) strap_offset strap_width strap_spacing strap_pitch
-set m7 [[ord::get_db_tech] findLayer M7]
-lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
-set keep_out [expr {[$m7 getSpacing] / double($dbu) + 0.016}]
-set strap_span [expr {2 * $strap_width + $strap_spacing}]
-proc chain_tracks {x0 x1} {
-    upvar track_origin origin track_step step dbu dbu
-    upvar strap_offset offset strap_pitch pitch strap_span span keep_out keep_out
-    set tracks {}
-    for {set t [expr {int(ceil(([micron $x0] - $origin) / double($step)))}]} \
-        {$origin + $t * $step <= [micron $x1]} {incr t} {
-        set x [expr {($origin + $t * $step) / double($dbu)}]
-        set phase [expr {fmod($x - $offset + 100 * $pitch, $pitch)}]
-        if {$phase > $span + $keep_out && $phase < $pitch - $keep_out} { lappend tracks $x }
-    }
-    return $tracks
-}
-# A chain's side is that of the partition that its scan_in port feeds; the top's own chains,
-# which feed no partition yet, are shared between the halves.
+# A chain's side is that of the partition that its scan_in port feeds
 set west_chains {}
 set east_chains {}
 set top_chains {}
@@ -126,23 +106,14 @@ foreach name [ports_matching {scan_in*}] {
 set half [expr {[llength $top_chains] / 2}]
 lappend west_chains {*}[lrange $top_chains 0 [expr {$half - 1}]]
 lappend east_chains {*}[lrange $top_chains $half end]
-foreach {chain_list x0 x1} [list $west_chains 2.0 [expr {$side - 2.0}] \
-                               $east_chains [expr {$east_x + 2.0}] [expr {$die_x1 - 2.0}]] {
+proc chain_ports {chains} {
     set names {}
-    foreach c $chain_list { lappend names "scan_in\[$c\]" "scan_out\[$c\]" }
-    set tracks [chain_tracks $x0 $x1]
-    if {[llength $tracks] < [llength $names]} { error "floorplan: too few M7 tracks for the chain ports" }
-    set index 0
-    foreach name $names {
-        set x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / [llength $names])}]]
-        place_pin -pin_name $name -layer M7 -location [list [format %.3f $x] [expr {$die_y1 - 0.042}]] \
-            -pin_size {0.032 0.084}
-        incr index
-    }
+    foreach c $chains { lappend names "scan_in\[$c\]" "scan_out\[$c\]" }
+    return $names
 }
 
-set west [ports_matching {edge_valid edge_ready edge_data* rst_n scan_en test_mode}]
-set east [ports_matching {result_*}]
+set west [concat [ports_matching {edge_valid edge_ready edge_data* rst_n scan_en test_mode}] [chain_ports $west_chains]]
+set east [concat [ports_matching {result_*}] [chain_ports $east_chains]]
 set south [ports_matching {reg_*}]
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$spine_y0 + 1}] [expr {$spine_y1 - 1}]]
 set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" [expr {$spine_y0 + 1}] [expr {$spine_y1 - 1}]]
