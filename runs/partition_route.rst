@@ -111,3 +111,46 @@ pass at 26 of 30 and 18 of 20 now that the partition is tested by all six bench 
 workload alone they read 24 of 30. The hold misses are on paths from the chain inputs, whose new
 port buffers stand at the edge, and the flow's repair with a 10 ps margin saw them as met. They
 are left for a scripted hold ECO on the routed database, which is not written yet.
+
+Route 4
+-------
+
+Route 4 is route 3 with the clock pin centred on its M5 track (x = 122.124 um), so that the top
+reaches every copy's clock pin on its own tracks. It routed with no violation, at 55% utilization
+in the flow's count.
+
+Hold ECO
+~~~~~~~~
+
+``flow/lib/eco_hold.tcl`` was written for route 3's hold miss and run on both routes. The first
+finding was that the flow cannot judge port hold with both corners loaded. On route 3, with the
+sign-off command's own extraction, the worst hold read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst hold (ps)
+   * - slow and fast corners loaded, as in the flow
+     - -1.1
+   * - fast corner alone
+     - -15.7
+   * - sign-off, FF
+     - -13.9
+
+So the ECO loads the fast corner alone. On route 4 it found 5 endpoints within its 5 ps margin
+(worst -2.2 ps) and added one hold buffer. Its detailed route then failed twice:
+
+- The first try stopped on ``u_pose_control.next_first[129]`` (DRT-1231, a pin without an access
+  point) on a net that the ECO had not touched. The script now destroys that net's wires and
+  routes again, which took the route through.
+- The new cells reused the ids of the removed fillers, so the script's list of old cells held
+  them, and they were locked in place instead of legalized (DPL-0033 at the end). The list is now
+  kept by name, and the placement is checked before routing.
+- The corrected run routed, and ended with 175 metal spacing faults between clock nets and the
+  M1 and M2 rails that 64 iterations did not clear. The first, stopped try had left those nets
+  half rerouted, which we think is the cause; it is not proved.
+
+Route 4 therefore goes on without the ECO. Its database before the ECO was restored and the final
+report, GDS and views written again from it, and the hold figure below is sign-off's on that
+database.

@@ -39,24 +39,26 @@ if {$violating > 0} {
         if {[$net getSigType] in {POWER GROUND}} continue
         dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
     }
-    set old_insts [dict create]
-    foreach inst [$block getInsts] { dict set old_insts [$inst getId] [$inst getPlacementStatus] }
-
+    # Instances are known by name, since the new cells reuse the removed fillers' ids
     remove_fillers
+    set old_insts [dict create]
+    foreach inst [$block getInsts] { dict set old_insts [$inst getName] [$inst getPlacementStatus] }
+
     global_route -start_incremental
     repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
 
     foreach inst [$block getInsts] {
-        if {[dict exists $old_insts [$inst getId]] && [$inst getPlacementStatus] ne "FIRM"} {
+        if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
             $inst setPlacementStatus LOCKED
         }
     }
     detailed_placement
     foreach inst [$block getInsts] {
-        if {[dict exists $old_insts [$inst getId]] && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus [dict get $old_insts [$inst getId]]
+        if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $old_insts [$inst getName]]
         }
     }
+    check_placement -verbose
 
     set touched 0
     foreach net [$block getNets] {
