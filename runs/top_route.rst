@@ -78,3 +78,48 @@ edge (the mouth of the north channel or the spine's ends), not over a partition.
 Route 3 ran this step to global routing (the same 4,007 overflowing cells) and started the capped
 detailed route, which was stopped after 10% of its first iteration for lack of time. The top has
 no routed database yet.
+
+Route 4
+-------
+
+The overflow came in two layers. The chain stitch placed each top chain's port buffer at its
+port, on the die edge over a north partition, and the legalizer moved it into the north channel
+mouth; the repair after placement also buffered the long port nets, and its buffers landed
+there too (``wire2409`` at 125.3, 336.7 um for ``scan_in[15]``, whose port is at x = 45.1 um).
+Every such net then ran along the die edge over the partition. With the buffers placed straight
+below their ports in the spine and the nets kept from repair, a trial route still left 2,722
+overflowing cells, all on chain-port nets over the north partitions:
+
+::
+
+    M2              645806        143764           22.26%             2 /  0 / 1579
+    M3              840465        229166           27.27%             0 /  2 / 616
+    M4              641006        126528           19.74%             1 /  0 / 330
+    M5              667820        144214           21.59%             0 /  1 / 194
+    Total          3736218        717219           19.20%             4 /  3 / 2722
+
+M7's capacity in the router (473,953) is about what the spine and channels alone give it, beside
+M5's 667,820 there, which suggests that the router counts M7 over the partitions as closed too. We
+did not check this further. The chain ports now stand at the two ends of the
+spine, where each partition's chain pins are a few um away. The first global route of route 4
+has no overflow:
+
+::
+
+    M2              645784        141483           21.91%             0 /  0 /  0
+    M3              840465        189630           22.56%             0 /  0 /  0
+    M4              641006        111166           17.34%             0 /  0 /  0
+    M5              667820        127467           19.09%             0 /  0 /  0
+    M6              467168         61733           13.21%             0 /  0 /  0
+    M7              473953          7625            1.61%             0 /  0 /  0
+    Total          3736196        639104           17.11%             0 /  0 /  0
+
+The stock global-route step then repairs timing on the routed estimate, and its hold pass
+stopped after 28 minutes on a buffer that its setup pass had removed:
+
+::
+
+    [ERROR DRT-9419] Inst place5935 not found in insts_set_
+
+The top now skips that repair (``SKIP_INCREMENTAL_REPAIR``) and keeps the repair of its clock-tree
+step, which ended at -98.5 ps setup on 23 endpoints and +8.0 ps hold with estimated wires.

@@ -71,6 +71,11 @@ export SKIP_REPORT_METRICS    = 1
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
+# ROUTING
+# The repair after global routing stopped in its hold pass on a buffer it had just removed
+# (DRT-9419), so the top routes with the repair of the clock-tree step alone.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL   = $(BLOCK_DIR)/final.tcl
