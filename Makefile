@@ -65,11 +65,13 @@ ci:
 # FULL SIGN-OFF, OUTSIDE CI
 # Every level from RTL to GDS, the partition first since the top reads its views, then the
 # sign-off command on each and the project's own checks. A failure in one step does not stop
-# the rest, and the summary counts them.
+# the rest, and the summary counts them. Files whose content is unchanged since the last run
+# keep that run's dates (scripts/stage_dates.py), so only the stages behind a change are redone.
 SIGNOFF_JOBS ?= 8
 
 signoff:
 	mkdir -p $(BUILD)
+	python3 scripts/stage_dates.py restore
 	failed=0; \
 	$(MAKE) -f flow/Makefile finish-partition FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -f flow/Makefile views-partition || failed=$$((failed + 1)); \
@@ -77,6 +79,7 @@ signoff:
 	$(MAKE) -f flow/Makefile finish-top FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	signoff run signoff/voxelizer.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -k own-checks || failed=$$((failed + 1)); \
+	python3 scripts/stage_dates.py record; \
 	echo "make signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
