@@ -40,6 +40,8 @@ module edge_input
   logic [8:0]             stored_count;
   logic [8:0]             stored_count_next;
   logic [8:0]             queue_count_next;
+  (* keep *) logic [8:0] count_hold;  // kept apart, or synthesis folds accept back into the adder
+  (* keep *) logic [8:0] count_take;
   logic                   read_next;
   logic                   write_next;
 
@@ -81,7 +83,12 @@ module edge_input
   // A record counts as stored from the cycle of its SRAM write, which keeps edge_valid
   // out of the path to record_available.
   assign stored_count_next = stored_count + {8'd0, pop} - {8'd0, read_next};
-  assign queue_count_next  = queue_count + {8'd0, accept} - {8'd0, read_next};
+
+  // Both queue counts are formed from registers alone and accept only selects between them,
+  // since edge_valid arrives late in the cycle (410 ps of the period outside).
+  assign count_hold        = queue_count - {8'd0, read_next};
+  assign count_take        = queue_count + 9'd1 - {8'd0, read_next};
+  assign queue_count_next  = accept ? count_take : count_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
