@@ -1,10 +1,11 @@
-# GATED BRANCHES
+# GATED BRANCHES AND LEAVES
 # Sourced after the tree is built. The tree builder gives the net behind a clock gate a tree of
 # its own when the net is named to it, and does not balance that tree with the register tree
 # around it: the gate's registers then see the clock earlier than the rest. Each gate whose
 # registers' mean arrival at the slow corner lies more than half a buffer's delay before the
 # mean of the clock's other registers gets delay buffers at its output, one at a time, until it
-# does not. GATED_BALANCE_CLOCK names the clock.
+# does not. The leaves are then balanced the same way, all but the latest ones delayed towards
+# the mean. GATED_BALANCE_CLOCK names the clock.
 source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
 
 namespace eval gated_balance {
@@ -95,6 +96,46 @@ namespace eval gated_balance {
                       [$gate getName] [llength $sinks] $before $added $now]
         }
         puts "gated_balance: $count delay buffers on $clock"
+
+        # LEAVES
+        # A leaf whose registers see the clock more than half a buffer's delay before the mean of
+        # all the clock's registers gets delay buffers ahead of it, in two passes.
+        set registers [concat $free $gated]
+        for {set pass 1} {$pass <= 2} {incr pass} {
+            measure
+            set arrivals_now [lmap pin $registers {arrival $pin}]
+            set target [mean $registers]
+            puts [format "gated_balance: pass %d, %d registers at %.1f to %.1f ps, mean %.1f ps" $pass \
+                      [llength $registers] [tcl::mathfunc::min {*}$arrivals_now] [tcl::mathfunc::max {*}$arrivals_now] $target]
+            set leaves [dict create]
+            foreach pin $registers {
+                foreach iterm [[$pin getNet] getITerms] {
+                    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+                        dict lappend leaves [[$iterm getInst] getName] $pin
+                    }
+                }
+            }
+            set delayed 0
+            dict for {name pins} $leaves {
+                set deficit [expr {$target - [mean $pins]}]
+                set needed [expr {min($max_buffers, int(round($deficit / $step)))}]
+                if {$deficit <= $step / 2.0 || $needed < 1} continue
+                for {set k 0} {$k < $needed} {incr k} {
+                    set stem [string map {. _ [ _ ] _} $name]_delay_${pass}_$k
+                    insert_buffer -buffer_cell $buffer_cell -buffer_name $stem -net_name ${stem}_net \
+                        -load_pins [get_pins [string map {[ \\[ ] \\]} "$name/A"]]
+                    incr count
+                }
+                incr delayed
+            }
+            estimate_parasitics -placement
+            puts "gated_balance: pass $pass delayed $delayed leaves"
+        }
+        measure
+        set arrivals_now [lmap pin $registers {arrival $pin}]
+        puts [format "gated_balance: %d registers now at %.1f to %.1f ps, mean %.1f ps, %d delay buffers in all" \
+                  [llength $registers] [tcl::mathfunc::min {*}$arrivals_now] [tcl::mathfunc::max {*}$arrivals_now] \
+                  [mean $registers] $count]
     }
 }
 

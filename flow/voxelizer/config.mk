@@ -54,6 +54,9 @@ export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
 
 # PLACEMENT
+# buffer_ports takes the smallest buffer it may use, which with the HB delay cells freed for hold
+# is HB3xp67 (69 ps at SS on edge_valid)
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4f_ASAP7_75t_L
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
