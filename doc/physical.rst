@@ -221,12 +221,19 @@ the flow sets ``clock_tree_built`` and reads the block's SDC again, so that the 
 count from the mean clock arrival, and only then repairs timing.
 
 The trunk and the H are built by script (``flow/voxelizer/clock.tcl``). The clock runs north on
-M7 over the SW partition without a buffer, then through five BUFx16f stages east along the strip
-below the spine SRAMs and north to the centre. There one BUFx16f drives two equal arms, south and
-north, each ending in a BUFx6f beside the clock pins of one pair of partitions, and the root of
-the spine's register tree, which the tree builder builds. The first tree met neither the
-insertion cap nor the skew limit (the top clock-tree run record), because each trunk stage costs
-about 25 ps at SS and the spine tree spreads 227 ps over eight levels.
+M7 over the SW partition without a buffer, then through two BUFx24 stages, one at the corner of
+the strip below the spine SRAMs and one where the trunk turns north up the channel axis, to the
+centre. There one BUFx24 drives two equal arms, south and north, each ending in a BUFx6f beside
+the clock pins of one pair of partitions, and the root of the spine's register tree. Each stage
+costs about 30 ps at SS whatever it drives, so two stages in place of five took the partition
+pins from 317 to 322 ps to 298 to 302 ps with estimated wires.
+
+The tree builder builds only the spine's register tree, the gated broadcast branch and
+``reg_clk``. Clusters of at most 40 registers within 50 um, with buffers at most 100 um apart,
+keep the spine's tree shallow. Larger clusters left single leaves driving 50 um of wire (136 ps
+at SS). After the tree, ``flow/lib/gated_balance.tcl`` delays the gated branch and then every
+early leaf with buffers until their registers meet the mean arrival of all the clock's
+registers. The figures of each step are in the top clock-tree record.
 
 The tree builder gives the SRAMs a macro tree of their own. On the partition that clocked them
 so far from their flops that hold repair stopped at its buffer limit (RSZ-0060, 5,624 buffers)
@@ -375,6 +382,22 @@ Flow
    * - ``ci-flow``
      - the partition through global placement, then a gate on constraints that match nothing,
        unconstrained endpoints, illegal macros and unconnected supplies
+   * - ``finish-partition``
+     - the partition to GDS
+   * - ``eco-hold-partition``
+     - the hold ECO on the routed partition, outside the normal flow (below)
+   * - ``views-partition``
+     - the partition's LEF and Liberty from its final database, one corner a session
+   * - ``finish-top``
+     - the top from its clock tree to GDS
+
+The hold ECO (``flow/lib/eco_hold.tcl``) reads the sign-off command's own extraction of the
+routed partition with the fast corner alone, since with both corners loaded the port delays'
+reference arrival mixes them and the flow read hold 14 ps better than sign-off. It adds hold
+buffers within a 5 ps margin, legalizes only the new cells, destroys the wires of every net
+whose pins changed and routes again. On route 4 it left 175 metal spacing faults on clock nets
+(the partition route record), so that route was signed off without it, and the ECO is left out
+of ``finish-partition`` until it routes clean.
 
 Synthesis uses an empty adder map, ``-noabc`` and the speed script of ABC, with LVT first, so
 that flops and clock buffers are LVT, then RVT and SLVT. Setup and hold are repaired against

@@ -22,7 +22,7 @@ PARTITION_RUN    := $(FLOW_RESULTS)/voxel_partition/base
 TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
-        finish-partition finish-top \
+        finish-partition eco-hold-partition finish-top \
         synth-top floorplan-top place-top report-partition report-top \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
@@ -55,14 +55,18 @@ views:
 	$(VIEW) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run
 
 # TO GDS
-# After the stock flow, the hold ECO on the routed database (flow/lib/eco_hold.tcl): the sign-off
-# command extracts the layout, the ECO mends hold at the fast corner alone on that extraction,
-# and the final report and GDS are written again from its database.
+finish-partition:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
+
+# HOLD ECO
+# The sign-off command extracts the routed partition, flow/lib/eco_hold.tcl mends hold at the
+# fast corner alone on that extraction, and the final report and GDS are written again from its
+# database. It is not part of finish-partition: on route 4 its detailed route left 175 metal
+# spacing faults on clock nets.
 ECO_HOLD_MARGIN ?= 5
 ECO_PARASITICS  := $(FLOW_WORK)/eco/voxel_partition.parasitics
 
-finish-partition:
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
+eco-hold-partition:
 	signoff run signoff/voxel_partition.toml --only parasitics --out $(ECO_PARASITICS) -j 4
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) CORNERS=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics \

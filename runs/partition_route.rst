@@ -117,7 +117,9 @@ Route 4
 
 Route 4 is route 3 with the clock pin centred on its M5 track (x = 122.124 um), so that the top
 reaches every copy's clock pin on its own tracks. It routed with no violation, at 55% utilization
-in the flow's count.
+in the flow's count. It ran with a version of the chain stitch that starts each chain-port
+buffer at its pin's centre rather than its lower left corner; that version was reverted once the
+top's chain ports left the north edge, so a rebuild may legalize those 32 buffers differently.
 
 Hold ECO
 ~~~~~~~~
