@@ -113,6 +113,46 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 1,807, then 4,007, all chain nets over the north partitions
      - not reached
      - not reached
+   * - ``voxel_partition`` route 4, clock pin on its track
+     - GDS, full sign-off run
+     - +23.9
+     - 0
+     - -5.6 (2 chain-input endpoints)
+     - 0
+     - 0, DRC and LVS pass
+     - 3,730.0 um2 of cells, 54.6%
+   * - ``voxelizer`` place 4, chain ports at the spine ends (commit 3ead65f)
+     - detailed placement
+     - own registers +64.5; ``edge_valid`` to ``queue_count[8]`` -199.7
+     - -16,931
+     - not read
+     - not routed
+     - not routed
+     - 80.4%
+   * - ``voxelizer`` clock tree 2 (route 4)
+     - CTS with repair
+     - -98.5 (``edge_ready``, estimated, 23 endpoints)
+     - -244.9
+     - +8.0 in the flow
+     - not routed
+     - not routed
+     - gated branch 490.0 to 515.6 ps mean
+   * - ``voxelizer`` route 4
+     - detailed route, not finished
+     - as clock tree 2
+     - as clock tree 2
+     - as clock tree 2
+     - 0
+     - 1,259 after iteration 2
+     - not recorded
+   * - ``voxelizer`` place 5 and clock tree 3, route-3 partition views (commit df26a40)
+     - CTS with repair
+     - placed -23.0 (``edge_valid`` to ``edge_ready``); +0.5 after the tree
+     - placed -241.9; 0 after the tree
+     - -6.9 in the flow
+     - not routed
+     - not routed
+     - spine registers 516 to 592 ps, 124 delay buffers
 
 The records below say what each run decided.
 

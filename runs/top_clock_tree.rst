@@ -131,3 +131,42 @@ the other 6,473.
 
 With these, setup repair after the tree of the trial ended at -98.7 ps on 4 endpoints (the worst
 ``edge_ready``), and hold repair used 1,132 buffers, mostly on chain links.
+
+Clock tree 3
+------------
+
+Route 4's tree (clock tree 2, the settings above) ended at -98.5 ps setup on 23 endpoints after
+repair. The worst, ``edge_valid`` to ``edge_ready``, had two causes. The path itself ran through
+the queue counter's adder (the top placement record), and its capture register was 80 ps earlier
+than the mean arrival that the port delays count from (444 ps against 524 ps at SS), because its
+leaf hangs on a short branch of the tree.
+
+The balancing step now also delays every leaf whose registers see the clock more than half a
+buffer's delay before the mean, in two passes. Clock tree 3 is commit df26a40 (edge-input
+change, BUFx4f port buffers, leaf balancing) run from synthesis through the tree with the
+route-3 partition views, since the route-4 views were not written when it started:
+
+::
+
+    gated_balance: pass 1, 6717 registers at 479.1 to 590.1 ps, mean 518.7 ps
+    gated_balance: pass 2, 6717 registers at 506.4 to 591.7 ps, mean 524.8 ps
+    gated_balance: 6717 registers now at 515.9 to 591.7 ps, mean 528.4 ps, 124 delay buffers in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's repair, estimated wires
+     - Clock tree 2 (route 4)
+     - Clock tree 3
+   * - Setup at SS
+     - -98.5 ps, 23 endpoints
+     - +0.5 ps, none
+   * - Hold in the flow
+     - +8.0 ps
+     - -6.9 ps, TNS -29.3 ps
+   * - Spine registers
+     - not read
+     - 515.9 to 591.7 ps
+
+The latest registers are not moved, so the spread that is left (76 ps) is the tree's late tail.
+Clock tree 3 is not routed.

@@ -44,3 +44,43 @@ top's own register paths have +12.0 ps. One real miss showed up: ``result_ready`
 input delay) reached the 32-bit ``EDGE_COUNT`` increment through 14 levels, -198.8 ps. The count
 now follows a registered copy of the last beat's handshake, one cycle later, which moves the
 increment off the port path. That change has not been placed yet.
+
+Place 4 and 5
+-------------
+
+Place 4 is route 4's placement, with the chain ports at the spine ends. With ideal clocks the top's
+own register paths have +64.5 ps, and the worst path is an input:
+
+::
+
+    410.0  410.0 v input external delay
+     80.8  519.1 v input338/Y (HB3xp67_ASAP7_75t_L)
+    ...
+    117.8 1014.0 v _66585_/Y (XNOR2x2_ASAP7_75t_R)
+     23.8 1037.8 ^ _66586_/Y (NOR2x1_ASAP7_75t_R)
+                 -199.7   slack (VIOLATED)   edge_valid to u_edge_input.queue_count[8]
+
+Two causes show in it. ``accept`` entered the queue counter's adder, and its full test then fed
+``edge_ready``. And ``buffer_ports`` had taken HB3xp67 as the port buffer, the smallest buffer
+left usable once the HB delay cells were freed for hold. The edge input now forms both counts
+from registers and lets ``accept`` select between them (commit 20d914f), and the top's port
+buffers are BUFx4f. Place 5 is that commit with the route-3 partition views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst placed path at SS, ideal clocks
+     - Place 4
+     - Place 5
+   * - ``edge_valid`` to ``edge_ready``
+     - -198.4 ps
+     - -23.0 ps
+   * - ``edge_valid`` to ``queue_count[8]``
+     - -199.7 ps
+     - met
+   * - TNS
+     - -16,931 ps
+     - -241.9 ps
+
+A first try without the keep on the two counts, and still with HB3xp67 port buffers, read
+-73.6 ps: synthesis had folded ``accept`` back into the adder as a carry.
