@@ -175,8 +175,13 @@ Runs
        low for 1,000 cycles at beat 1,022 with the next edge queued, so that beat 1,023 waits in the
        output buffer while the next edge starts. The ``lanes`` edge at rest, then the ``tail``
        edge at rest, whose last points set nothing while three partitions still hold sets for a
-       full bank. Last, the ``queue`` edge at rest, with sets offered to a full queue in both
-       write cycles of a read pair.
+       full bank. Then the ``queue`` edge at rest, with sets offered to a full queue in both
+       write cycles of a read pair. Last, five paced edges, each timed from acceptance to its last
+       beat against one point a cycle a source, one set a cycle a lane and one row every two
+       cycles a bank, plus 2,024 cycles: every source on its own lane (``stream``), SW holding SW
+       bank 2 while SE waits for it (``starve``), four sources into SW bank 1 (``rotate``) and into
+       SW bank 0 (``rotate0``), which must take exactly the same cycles, and SW bank 3 near its row
+       rate (``reissue``).
      - R1, R2, R3, R4, R5
      - both at 40 ns
    * - ``+test=edgereset``
@@ -237,9 +242,9 @@ level's configuration names. We ran it on both levels with two jobs:
      - 1,157 of 1,157 (100%)
      - 523 of 523 (100%)
    * - ``voxel_partition``
-     - ``workload``, on the SW partition
-     - 372 of 373 (99.7%)
-     - 154 of 156 (98.7%)
+     - All six, on the SW partition (partition route 4 sign-off run)
+     - 373 of 373 (100%)
+     - 156 of 156 (100%)
 
 The bar is 90% of each. The pose count sweep of the ``config`` run, the ``tail`` edge of the
 ``rowstorm`` run and the test-mode reset of the ``resets`` run were added for lines that no run
@@ -255,6 +260,25 @@ The partition level was first measured with the ``workload`` run alone, in which
 is low and no partition drops points behind a full set FIFO at the end of an edge. Those two points
 are the test-mode arm of ``reset_sync`` and the arm of ``set_output`` that releases two FIFO slots
 in one cycle. The partition is now tested by all six runs, which reach both.
+
+Partition mutants
+-----------------
+
+The partition's sign-off run on route 4 catches 28 of 30 mutants and 18 of 20 in control logic.
+The paced row-storm edges caught two that had survived: a bank queue that always grants lane 1
+(``starve`` took 4,314 cycles against its bound of 4,096 on a hand-mutated copy) and a bank that
+loses its bypass (``rotate`` took one cycle more than ``rotate0``). These remain:
+
+- ``set_output``: the set credit left out of a lane's open test. The credit count never reaches
+  zero at full rate, so the mutant loses a cycle only when a stalled lane restarts, well inside
+  every bound.
+- ``bank_queue``: the issue test left out of ``push``. The mutant adds a redundant read and write
+  of the same row, and the results stay correct; ``reissue`` took 5,472 cycles against 5,448 and
+  its bound of 6,120. The engine's assertion on a read with its write pending fires in RTL
+  simulation, but the mutants run without assertions.
+- ``bank_engine`` (control): ``drain_read`` left out of ``port_free``. A drain read happens only
+  while no set can reach the queue, since every source has sent its markers and the next edge
+  waits for every ``clear_done``, so we know of no legal sequence that shows it at the ports.
 
 Running
 -------
