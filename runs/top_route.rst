@@ -123,3 +123,31 @@ stopped after 28 minutes on a buffer that its setup pass had removed:
 
 The top now skips that repair (``SKIP_INCREMENTAL_REPAIR``) and keeps the repair of its clock-tree
 step, which ended at -98.5 ps setup on 23 endpoints and +8.0 ps hold with estimated wires.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The detailed route of route 4 took 73 minutes on 8 threads and went from 12,934 violations in its
+first iteration through 1,725, 1,259 and 58 to 3 by the fifth, and ended after 64 iterations with
+one:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:reg_rdata[27] net:VSS
+        bbox = (129.9600, 0.0000) - (129.9840, 0.1310) on Layer M5
+
+The register port's M5 pins in the mouth of the south channel stand beside the channel's VSS
+strap there, and the pin placer did not keep them clear of it. The flow's own drop analysis in
+the final report then stopped on the same region:
+
+::
+
+    [WARNING PSM-0039] Unconnected instance input339/VSS at location (131.220um, 0.000um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The 31 cells of the channel's bottom row, between x = 125 and 133 um, have their VSS rail cut off
+from the grid. Both faults need the register pins kept off the channel's M5 straps, which is a
+floorplan change and is open. For route 4, the final report was written again with the flow's
+drop analysis left out (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty on the command line),
+so that the sign-off command judges the grid and the drop itself.

@@ -89,3 +89,9 @@ reason = "the sine lookup has the next pair ready 9 cycles after a take and the 
 [power]
 sources.VDD = [["M9", 13.2, 20.0], ["M9", 13.2, 60.0], ["M9", 13.2, 100.0], ["M9", 13.2, 140.0], ["M9", 13.2, 180.0], ["M9", 13.2, 220.0], ["M9", 13.2, 260.0], ["M9", 13.2, 300.0], ["M9", 13.2, 340.0], ["M9", 53.2, 20.0], ["M9", 53.2, 60.0], ["M9", 53.2, 100.0], ["M9", 53.2, 140.0], ["M9", 53.2, 180.0], ["M9", 53.2, 220.0], ["M9", 53.2, 260.0], ["M9", 53.2, 300.0], ["M9", 53.2, 340.0], ["M9", 93.2, 20.0], ["M9", 93.2, 60.0], ["M9", 93.2, 100.0], ["M9", 93.2, 140.0], ["M9", 93.2, 180.0], ["M9", 93.2, 220.0], ["M9", 93.2, 260.0], ["M9", 93.2, 300.0], ["M9", 93.2, 340.0], ["M9", 133.2, 20.0], ["M9", 133.2, 60.0], ["M9", 133.2, 100.0], ["M9", 133.2, 140.0], ["M9", 133.2, 180.0], ["M9", 133.2, 220.0], ["M9", 133.2, 260.0], ["M9", 133.2, 300.0], ["M9", 133.2, 340.0], ["M9", 173.2, 20.0], ["M9", 173.2, 60.0], ["M9", 173.2, 100.0], ["M9", 173.2, 140.0], ["M9", 173.2, 180.0], ["M9", 173.2, 220.0], ["M9", 173.2, 260.0], ["M9", 173.2, 300.0], ["M9", 173.2, 340.0], ["M9", 213.2, 20.0], ["M9", 213.2, 60.0], ["M9", 213.2, 100.0], ["M9", 213.2, 140.0], ["M9", 213.2, 180.0], ["M9", 213.2, 220.0], ["M9", 213.2, 260.0], ["M9", 213.2, 300.0], ["M9", 213.2, 340.0], ["M9", 253.2, 20.0], ["M9", 253.2, 60.0], ["M9", 253.2, 100.0], ["M9", 253.2, 140.0], ["M9", 253.2, 180.0], ["M9", 253.2, 220.0], ["M9", 253.2, 260.0], ["M9", 253.2, 300.0], ["M9", 253.2, 340.0]]
 sources.VSS = [["M9", 10.0, 20.0], ["M9", 10.0, 60.0], ["M9", 10.0, 100.0], ["M9", 10.0, 140.0], ["M9", 10.0, 180.0], ["M9", 10.0, 220.0], ["M9", 10.0, 260.0], ["M9", 10.0, 300.0], ["M9", 10.0, 340.0], ["M9", 50.0, 20.0], ["M9", 50.0, 60.0], ["M9", 50.0, 100.0], ["M9", 50.0, 140.0], ["M9", 50.0, 180.0], ["M9", 50.0, 220.0], ["M9", 50.0, 260.0], ["M9", 50.0, 300.0], ["M9", 50.0, 340.0], ["M9", 90.0, 20.0], ["M9", 90.0, 60.0], ["M9", 90.0, 100.0], ["M9", 90.0, 140.0], ["M9", 90.0, 180.0], ["M9", 90.0, 220.0], ["M9", 90.0, 260.0], ["M9", 90.0, 300.0], ["M9", 90.0, 340.0], ["M9", 130.0, 20.0], ["M9", 130.0, 60.0], ["M9", 130.0, 100.0], ["M9", 130.0, 140.0], ["M9", 130.0, 180.0], ["M9", 130.0, 220.0], ["M9", 130.0, 260.0], ["M9", 130.0, 300.0], ["M9", 130.0, 340.0], ["M9", 170.0, 20.0], ["M9", 170.0, 60.0], ["M9", 170.0, 100.0], ["M9", 170.0, 140.0], ["M9", 170.0, 180.0], ["M9", 170.0, 220.0], ["M9", 170.0, 260.0], ["M9", 170.0, 300.0], ["M9", 170.0, 340.0], ["M9", 210.0, 20.0], ["M9", 210.0, 60.0], ["M9", 210.0, 100.0], ["M9", 210.0, 140.0], ["M9", 210.0, 180.0], ["M9", 210.0, 220.0], ["M9", 210.0, 260.0], ["M9", 210.0, 300.0], ["M9", 210.0, 340.0], ["M9", 250.0, 20.0], ["M9", 250.0, 60.0], ["M9", 250.0, 100.0], ["M9", 250.0, 140.0], ["M9", 250.0, 180.0], ["M9", 250.0, 220.0], ["M9", 250.0, 260.0], ["M9", 250.0, 300.0], ["M9", 250.0, 340.0]]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["edge_data[245]", "edge_data[246]", "edge_data[247]", "edge_data[248]", "edge_data[249]", "edge_data[250]", "edge_data[251]", "edge_data[252]", "edge_data[253]", "edge_data[254]", "edge_data[255]"]
+reason = "bits 255 to 245 of an edge record are reserved, and the block ignores them"

@@ -5,13 +5,17 @@
 # flops of one leaf net follow each other, with the leaf groups in the chain's own order.
 set block [ord::get_db_block]
 
-proc reaches_port {net} {
+# Only the chain's own output port counts. A last flop that also drives a functional output keeps
+# that load: moving every load that reached a port took result_data[75] to another flop.
+proc reaches_port {net port} {
     if {$net eq "NULL"} { return 0 }
-    if {[llength [$net getBTerms]]} { return 1 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
         foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [reaches_port [$output getNet]]} { return 1 }
+            if {[$output isOutputSignal] && [reaches_port [$output getNet] $port]} { return 1 }
         }
     }
     return 0
@@ -40,12 +44,16 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     set tail_loads {}
     set tail_ports {}
     set tail_net [[$last findITerm QN] getNet]
-    foreach bterm [$tail_net getBTerms] { lappend tail_ports $bterm }
+    foreach bterm [$tail_net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} { lappend tail_ports $bterm }
+    }
     foreach iterm [$tail_net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [is_buffer $inst]} {
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [reaches_port [$output getNet]]} { lappend tail_loads $iterm }
+                if {[$output isOutputSignal] && [reaches_port [$output getNet] "scan_out\[$index\]"]} {
+                    lappend tail_loads $iterm
+                }
             }
         }
     }
