@@ -138,13 +138,13 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - not routed
      - gated branch 490.0 to 515.6 ps mean
    * - ``voxelizer`` route 4
-     - detailed route, not finished
-     - as clock tree 2
-     - as clock tree 2
-     - as clock tree 2
+     - GDS, sign-off run without the function checks and the deck
+     - -59.2 (extracted); flat -93.4
+     - flat -3,642.1
+     - -31.1 (107 endpoints)
      - 0
-     - 1,259 after iteration 2
-     - not recorded
+     - 1 (M5 spacing at the register pins)
+     - 40,657 cells, 7.7% SLVT
    * - ``voxelizer`` place 5 and clock tree 3, route-3 partition views (commit df26a40)
      - CTS with repair
      - placed -23.0 (``edge_valid`` to ``edge_ready``); +0.5 after the tree

@@ -151,3 +151,52 @@ from the grid. Both faults need the register pins kept off the channel's M5 stra
 floorplan change and is open. For route 4, the final report was written again with the flow's
 drop analysis left out (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty on the command line),
 so that the sign-off command judges the grid and the drop itself.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/voxelizer.toml`` ran on route 4 in three parts for time: the logic, layout
+and timing checks, the deck alone, and power with IR drop. The function checks (bench, coverage,
+mutants) were left to CI, and ``rtl`` and ``gatesim`` were not run. The first part gave SIGNOFF
+FAIL, with 11 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route 4
+   * - equiv
+     - ``result_data[75]`` differs from the synthesized netlist
+   * - slack
+     - setup -59.2 ps at SS (48 endpoints, ``edge_valid`` to ``edge_ready``), hold -31.1 ps at FF
+       (107 endpoints), -44.8 ps in shift (``rst_n`` to the reset synchronizer)
+   * - clocks
+     - port registers up to 90 ps from the mean arrival (285 of 1,089 over 45 ps)
+   * - electrical
+     - 145 pins over the 320 ps slew limit
+   * - routing, lvs, grid
+     - the register pins on the south channel's VSS strap: one spacing fault, one short, and 33
+       VSS pins cut off
+   * - structure
+     - the edge record's reserved bits unread and not yet listed
+   * - levels
+     - the partition's run predates the edge-input change
+
+Power and IR drop stopped: the workload fails on the final netlist at result beat 407, bit 75.
+The equivalence fault explains both. The chain ending at ``u_drain_merge.result_data[75]`` was
+reordered after the tree, and the reorder moved every load of the old last flop that reached a
+port onto the new last flop, including the functional output buffer. The reorder now moves only
+loads that reach the chain's own ``scan_out``; it has not been run through the flow yet. The deck
+was started beside the other parts and had not finished when the session ended.
+
+The project's own checks on route 4:
+
+::
+
+    clk insertion 587.0 ps (limit 595), skew 134.7 ps (limit 100) over 23893 registers
+    flat setup SS: WNS -93.4 ps, TNS -3642.1 ps, 165 failing endpoints
+    u_partition_nw boundary setup slack 17.3 ps
+    SCAN FLUSH PASS top: 84 chains, 23972 flops, 1442 shifts at 10.0 ns
+    SLVT share of voxelizer: 3131 of 40657 cells, 7.7% (limit 28%)
+
+The scan flush passes because it shifts chains and does not see the functional output.
