@@ -195,6 +195,7 @@ The project's own checks on route 4:
 
     clk insertion 587.0 ps (limit 595), skew 134.7 ps (limit 100) over 23893 registers
     flat setup SS: WNS -93.4 ps, TNS -3642.1 ps, 165 failing endpoints
+    flat hold FF: WNS -17.6 ps, TNS -314.2 ps, 44 failing endpoints
     u_partition_nw boundary setup slack 17.3 ps
     SCAN FLUSH PASS top: 84 chains, 23972 flops, 1442 shifts at 10.0 ns
     SLVT share of voxelizer: 3131 of 40657 cells, 7.7% (limit 28%)

@@ -61,7 +61,7 @@ route-3 partition views.
 | Top equivalence with its synthesized netlist | equal | `result_data[75]` differs (scan reorder fault, fixed after route 4) | top route 4, sign-off equiv |
 | Top setup and hold, extracted | 0 ps | setup -59.2 ps at SS (48 endpoints), hold -31.1 ps at FF (107 endpoints) | top route 4, sign-off slack |
 | Top grid and LVS | clean | 33 VSS pins of the south channel's bottom row cut off, one port shorted to VSS | top route 4, sign-off grid and lvs |
-| Flat setup at SS across the hierarchy | 0 ps | -93.4 ps on 165 endpoints; partition boundaries +17.3 to +109.3 ps | `make flat-timing`, top route 4 |
+| Flat timing across the hierarchy | 0 ps | setup -93.4 ps at SS on 165 endpoints (partition boundaries +17.3 to +109.3 ps), hold -17.6 ps at FF on 44 | `make flat-timing`, top route 4 |
 | Flat clock insertion and skew over every register | 595 ps, 100 ps | 587.0 ps (pass), 134.7 ps (fail) over 23,893 registers | `make clock-skew`, top route 4 |
 | Top scan flush, routed | pass | pass, 84 chains, 23,972 flops | `make scan-flush-top`, top route 4 |
 | Top SLVT share | at most 28% | 7.7% | `make slvt-share`, top route 4 |
