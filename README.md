@@ -37,7 +37,7 @@ route-3 partition views.
 | Sets a cycle while sets flow | reported | 3.83 | signoff bench, `workload` |
 | Sets a cycle, 8-pose edges | reported | 3.40 | signoff bench, `workload` |
 | Coverage, lines and branches | 90% | top 100% and 100% (one exclusion), partition 100% and 100% | signoff coverage, partition route 4 |
-| Mutants caught at the top, all and control | 85%, 70% | 93% (28 of 30), 80% (16 of 20) | signoff mutants, top (before the paced row-storm edges) |
+| Mutants caught at the top, all and control | 85%, 70% | 93% (28 of 30), 80% (16 of 20) | signoff mutants, top, `make ci` at df26a40 |
 | Mutants caught at the partition, all and control | 85%, 70% | 93% (28 of 30), 90% (18 of 20) | partition sign-off run |
 | Partition setup at SS | 0 ps | +23.9 ps | partition sign-off run |
 | Partition hold at FF | 0 ps | -5.6 ps on 2 chain-input endpoints (pending) | partition sign-off run |
@@ -52,7 +52,7 @@ route-3 partition views.
 | Partition scan flush, routed | pass | pass, 16 chains, 4,294 flops | `make scan-flush-partition`, route 4 |
 | Four-state reset simulation | no unknown control output | pass | `make fourstate` |
 | Top cells | about 16,000 | 39,835 at synthesis (2.5 times the estimate) | top synthesis |
-| Top placed setup at SS, ideal clocks | within 45 ps | -199.7 ps (route 4, `edge_valid` to the queue count); -23.0 ps after the edge-input change and BUFx4f port buffers | top place 4, top place 5 |
+| Top placed setup at SS, ideal clocks | within 45 ps | -199.7 ps (route 4, `edge_valid` to the queue count); -23.0 ps after the edge-input change and BUFx4f port buffers, with the route-3 partition views | top place 4, top place 5 |
 | Top setup at SS after its clock tree | 0 ps | -98.5 ps on 23 endpoints (route 4); +0.5 ps (clock tree 3) | top clock tree |
 | Clock insertion after leaf balancing | at most 595 ps | spine registers 516 to 592 ps at SS, estimated; partition pins 302 ps | top clock tree 3 |
 | Spine skew before and after leaf balancing | at most 100 ps over the die | 113 ps and 76 ps among the spine's registers, estimated; partition 28 ps inside | top clock tree 3, partition sign-off run |
@@ -91,8 +91,8 @@ Timing figures rest on the SRAMs' typical-only views, with 10% derates, so they 
   is outside the normal flow until it routes clean.
 - The partition's internal clock latency is 262 ps against 220 ps planned.
 - Two partition mutants survive, and a control mutant in the bank engine cannot be seen at the
-  ports (the verification plan). The top's mutants were last run before the paced row-storm
-  edges, and one coverage exclusion (the transform chain's WAIT state) is given with its reason.
+  ports (the verification plan). Four top mutants survive, and one coverage exclusion (the
+  transform chain's WAIT state) is given with its reason.
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
   the drain buffers and the transform unit's multipliers.
 - The bench's six runs take 116 s together, above the sign-off command's 40 s guide for keeping
