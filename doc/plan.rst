@@ -471,3 +471,18 @@ GDS and run through the sign-off command. From here on an RTL change needs a rea
 report, a review or a failing test, and its commit names that reason. Coverage runs in CI from
 the freeze on. Layout work continues on the frozen RTL: the clock trees, the top's setup and the
 partition's gated branches are open, as the README lists.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``edge_input``
+     - The queue count is formed from registers for both outcomes, and ``accept`` selects
+       between them. The function is unchanged.
+     - The top's placed timing report: ``edge_valid`` to ``queue_count[8]`` at -199.7 ps
+       (top place 4).
+
