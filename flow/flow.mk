@@ -22,7 +22,7 @@ PARTITION_RUN    := $(FLOW_RESULTS)/voxel_partition/base
 TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
-        finish-partition eco-hold-partition finish-top \
+        finish-partition eco-hold-partition eco-hold-partition-swaps finish-top \
         synth-top floorplan-top place-top report-partition report-top \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
@@ -59,18 +59,28 @@ finish-partition:
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
 
 # HOLD ECO
-# The sign-off command extracts the routed partition, flow/lib/eco_hold.tcl mends hold at the
-# fast corner alone on that extraction, and the final report and GDS are written again from its
-# database. It is not part of finish-partition: on route 4 its detailed route left 175 metal
-# spacing faults on clock nets.
-ECO_HOLD_MARGIN ?= 5
+# The sign-off command extracts the routed partition, and the hold misses at FF on that
+# extraction are mended by threshold swaps (flow/lib/eco_vt_hold.tcl, the fast corner alone),
+# checked for setup at SS (flow/lib/eco_vt_apply.tcl, the slow corner alone) and written as
+# 6_1_fill.odb, from which the final report and GDS are written again. The swaps keep every
+# footprint and wire. flow/lib/eco_hold.tcl, the ECO with new buffers, stays for reference: its
+# detailed route on route 4 left 175 spacing faults on clock nets, three reroutes of those nets
+# included, so no target runs it.
+# The flow read the worst hold miss of route 4 as -2.2 ps where sign-off read -5.6 ps, on the same
+# extraction, hence a margin of 10 ps.
+ECO_HOLD_MARGIN ?= 10
 ECO_PARASITICS  := $(FLOW_WORK)/eco/voxel_partition.parasitics
+ECO_SWAP_FILE   := $(FLOW_WORK)/eco/voxel_partition.swaps
+ECO_RUN = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+          ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics ECO_SWAP_FILE=$(abspath $(ECO_SWAP_FILE))
 
 eco-hold-partition:
 	signoff run signoff/voxel_partition.toml --only parasitics --out $(ECO_PARASITICS) -j 4
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) CORNERS=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-hold-partition-swaps
+
+eco-hold-partition-swaps:
+	$(ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_hold run
+	$(ECO_RUN) CORNERS=slow RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply run
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) do-6_report do-gds
 
 finish-top:

@@ -24,6 +24,20 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS.spef fast FF.spef} $corner]
 }
 
+# Faults in a router report: their count and the signal nets that they name
+proc eco_route_faults {report} {
+    if {![file exists $report]} { error "eco: no route report $report" }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set count [regexp -all {violation type:} $text]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
+    }
+    return [dict create count $count nets $nets]
+}
+
 set margin $::env(ECO_HOLD_MARGIN)
 report_worst_slack -min -digits 1
 set violating [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
@@ -103,6 +117,28 @@ if {$violating > 0} {
             puts "eco: no access point at $inst_name/$pin_name, net [$net getName] routed again"
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
+    }
+    # The route can end with faults on nets that the ECO did not touch: on route 4 it left 175
+    # metal spacing faults between clock nets and the rails, unchanged over 64 iterations.
+    # The closing notes' cure for DRT-1231 serves here too: the wires of every net that a fault
+    # names are destroyed and routed again, up to three rounds, and a fault left after them
+    # stops the ECO.
+    for {set round 1} {1} {incr round} {
+        set faults [eco_route_faults $::env(REPORTS_DIR)/eco_route_drc.rpt]
+        puts "eco: detailed route left [dict get $faults count] faults"
+        if {[dict get $faults count] == 0} break
+        if {$round > 3} { error "eco: [dict get $faults count] route faults left after three rounds" }
+        set nets [dict get $faults nets]
+        if {![llength $nets]} { error "eco: route faults name no signal net" }
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "eco: no net $name in the database" }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: round $round, wires of [llength $nets] faulty nets destroyed"
+        set route_log $::env(LOG_DIR)/6_0_eco_reroute_$round.log
+        tee -file $route_log [concat detailed_route $route_args]
     }
     if {![design_is_routed]} { error "eco: the design has unrouted nets after the hold ECO" }
 

@@ -75,9 +75,10 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-# The repair after global routing stopped in its hold pass on a buffer it had just removed
-# (DRT-9419), so the top routes with the repair of the clock-tree step alone.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing stopped in its hold pass on a buffer that its setup pass had
+# just removed (DRT-9419). Route 4 skipped that repair and kept 145 slew faults; the repair now
+# runs with buffer removal off in that step alone (pre_grt.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).

@@ -72,6 +72,20 @@ place_flush $edge_queue 12.0 $base_y MY
 place_flush $sine_table 62.0 $base_y MY
 place_flush $transform_buffer [expr {$centre_x - 12.0 - 33.25}] $base_y MY
 
+# BOTTOM ROW
+# The row at the die's south edge serves only the south channel, since the south partitions
+# cover the rest of it. Its VSS rail lies on the die edge, and pdngen removed all 219 of the
+# rail's M1 to M2 vias there (PDN-0195), which left the row's cells cut off from VSS in route 4
+# (33 pins). The row goes, and the channel's cells start one row up.
+set bottom_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == 0} {
+        odb::dbRow_destroy $row
+        incr bottom_rows
+    }
+}
+if {$bottom_rows != 1} { error "floorplan: $bottom_rows rows at the south edge, one expected" }
+
 # PINS
 # Edge stream and the west partitions' chain ports on the west end of the spine, result stream
 # and the east partitions' chain ports on its east end, the top's own chains shared between the
@@ -118,4 +132,24 @@ set south [ports_matching {reg_*}]
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$spine_y0 + 1}] [expr {$spine_y1 - 1}]]
 set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" [expr {$spine_y0 + 1}] [expr {$spine_y1 - 1}]]
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr {$side + 0.5}] [expr {$east_x - 0.5}]]
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks
+# The register pins stay off the core grid's M5 strap pairs in the channel. In route 4 the pin
+# placer set them on the straps, which gave a short to VSS, a spacing fault and a VSS rail cut
+# off from the grid. The pair's place follows the core grid's M5 stripe (width 0.12 um, spacing
+# 0.072 um, pitch 5.4 um, offset 0.3 um): pdngen sets the first strap's centre on the offset, so
+# a pair spans 0.24 to 0.552 um of each pitch, as route 4's layout shows (VSS 129.84 to 129.96,
+# VDD 130.032 to 130.152). Each pair is kept clear by 0.3 um either side.
+set strap_pitch 5.4
+set strap_lo 0.24
+set strap_hi 0.552
+set strap_clear 0.3
+set excludes {}
+for {set k 0} {$k * $strap_pitch < $die_x1} {incr k} {
+    set lo [expr {$k * $strap_pitch + $strap_lo - $strap_clear}]
+    set hi [expr {$k * $strap_pitch + $strap_hi + $strap_clear}]
+    if {$hi > $side && $lo < $east_x} {
+        lappend excludes -exclude [format "bottom:%.3f-%.3f" $lo $hi]
+    }
+}
+puts "floorplan: register pins kept off the M5 straps: $excludes"
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks \
+    {*}$excludes
