@@ -486,3 +486,11 @@ Changes since the freeze:
      - The top's placed timing report: ``edge_valid`` to ``queue_count[8]`` at -199.7 ps
        (top place 4).
 
+   * - ``check_arm`` (new), ``drain_merge``, ``set_crossbar``, ``bank_queue``, ``lane_input``,
+       ``drain_output``, ``bank_engine``
+     - The assertions arm once reset has been seen on three edges in a row, in place of the
+       first edge in reset. The logic feeds only assertions, so no netlist changes.
+     - The top's gate-level simulation of route 5 from all-ones start states: the partition's
+       registered reset starts at 1, falls on the first edge, and armed the drain check before
+       the real reset arrived ("drain start while the grid is busy" at 2 ns, synthesized netlist,
+       every test).

@@ -32,12 +32,11 @@ module bank_engine
   // Assertions wait for the first reset, because any start state is legal until then.
   logic checks_armed;
 
-  initial
-    checks_armed = 1'b0;
-
-  always_ff @(posedge clk)
-    if (rst)
-      checks_armed <= 1'b1;
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
 
   localparam int ADDRESS_BITS = $clog2(BANK_WORDS);
 

@@ -27,12 +27,11 @@ module bank_queue
   // Assertions wait for the first reset, because any start state is legal until then.
   logic checks_armed;
 
-  initial
-    checks_armed = 1'b0;
-
-  always_ff @(posedge clk)
-    if (rst)
-      checks_armed <= 1'b1;
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
 
   localparam int DEPTH        = BANK_QUEUE_DEPTH;
   localparam int STORED       = DEPTH - 1;            // entries behind the open one

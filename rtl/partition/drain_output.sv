@@ -29,12 +29,11 @@ module drain_output
   // Assertions wait for the first reset, because any start state is legal until then.
   logic checks_armed;
 
-  initial
-    checks_armed = 1'b0;
-
-  always_ff @(posedge clk)
-    if (rst)
-      checks_armed <= 1'b1;
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
 
   localparam int INDEX_BITS  = $clog2(LOCAL_ROWS);
   localparam int CREDIT_BITS = $clog2(DRAIN_BUFFER_DEPTH + 1);

@@ -23,12 +23,11 @@ module lane_input
   // Assertions wait for the first reset, because any start state is legal until then.
   logic checks_armed;
 
-  initial
-    checks_armed = 1'b0;
-
-  always_ff @(posedge clk)
-    if (rst)
-      checks_armed <= 1'b1;
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
 
   localparam int BUFFER_ENTRIES = LANE_FIFO_DEPTH - 1;   // behind the port register
   localparam int COUNT_BITS     = $clog2(LANE_FIFO_DEPTH);

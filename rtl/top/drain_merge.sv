@@ -31,12 +31,11 @@ module drain_merge
   // Assertions wait for the first reset, because any start state is legal until then.
   logic checks_armed;
 
-  initial
-    checks_armed = 1'b0;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (!rst_n),
+    .armed (checks_armed)
+  );
 
   localparam int POINTER_BITS = $clog2(DRAIN_BUFFER_DEPTH);
   localparam int COUNT_BITS   = $clog2(DRAIN_BUFFER_DEPTH + 1);

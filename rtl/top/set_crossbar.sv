@@ -20,12 +20,11 @@ module set_crossbar
   // Assertions wait for the first reset, because any start state is legal until then.
   logic checks_armed;
 
-  initial
-    checks_armed = 1'b0;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (!rst_n),
+    .armed (checks_armed)
+  );
 
   localparam int CREDIT_BITS = $clog2(LANE_FIFO_DEPTH + 1);
 
