@@ -63,8 +63,8 @@ ci:
 
 
 # FULL SIGN-OFF, OUTSIDE CI
-# Every level from RTL to GDS, the partition first since the top reads its views, then the
-# sign-off command on each and the project's own checks. A failure in one step does not stop
+# Every level from RTL to GDS, the partition first with its hold ECO since the top reads its
+# views, then the sign-off command on each and the project's own checks. A failure in one step does not stop
 # the rest, and the summary counts them. Files whose content is unchanged since the last run
 # keep that run's dates (scripts/stage_dates.py), so only the stages behind a change are redone.
 SIGNOFF_JOBS ?= 8
@@ -74,6 +74,7 @@ signoff:
 	python3 scripts/stage_dates.py restore
 	failed=0; \
 	$(MAKE) -f flow/Makefile finish-partition FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/Makefile eco-hold-partition FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -f flow/Makefile views-partition || failed=$$((failed + 1)); \
 	signoff run signoff/voxel_partition.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -f flow/Makefile finish-top FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \

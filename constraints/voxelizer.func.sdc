@@ -75,7 +75,15 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[83]}]
 # rst_n and reg_rst_n are asynchronous and meet only the first stages of their reset
 # synchronizers, so they are bounded instead of timed against a clock, and have no hold check.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+} else {
+    # In shift the reset ports are plain inputs, held 0 ps after the mean arrival of their clock
+    # (the shift constraints). The flow reads only this file, so it gets the same hold bound
+    # here; route 5 had no hold check on them and missed shift hold by 12.5 ps on reg_rst_n.
+    set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+    set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
+}
 
 # CLOCK CROSSINGS
 # clk and reg_clk are asynchronous. Every path between them ends at a two-flop synchronizer or

@@ -74,9 +74,16 @@ ECO_SWAP_FILE   := $(FLOW_WORK)/eco/voxel_partition.swaps
 ECO_RUN = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
           ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics ECO_SWAP_FILE=$(abspath $(ECO_SWAP_FILE))
 
+# A database that is already the ECO's output (its digest in ECO_DONE) is left as it is, since a
+# second round would swap the cells that the first left within the margin.
+ECO_DONE := $(FLOW_WORK)/eco/voxel_partition.done
+
 eco-hold-partition:
-	signoff run signoff/voxel_partition.toml --only parasitics --out $(ECO_PARASITICS) -j 4
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-hold-partition-swaps
+	if [ -f $(ECO_DONE) ] && [ "$$(sha1sum < $(PARTITION_RUN)/6_final.odb)" = "$$(cat $(ECO_DONE))" ]; then \
+	    echo "eco: $(PARTITION_RUN)/6_final.odb is already the hold ECO's output"; exit 0; fi; \
+	signoff run signoff/voxel_partition.toml --only parasitics --out $(ECO_PARASITICS) -j 4 && \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-hold-partition-swaps && \
+	sha1sum < $(PARTITION_RUN)/6_final.odb > $(ECO_DONE)
 
 eco-hold-partition-swaps:
 	$(ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_hold run

@@ -72,7 +72,13 @@ export GATED_BALANCE_CLOCK    = clk
 export BLOCK_SDC              = $(SDC_FILE)
 export SKIP_REPORT_METRICS    = 1
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+# Route 5 missed setup at sign-off by 0.7 ps on two edge-input endpoints that the flow had met.
+export SETUP_SLACK_MARGIN     = 10
+# The transform broadcast's inverters drive the four partitions' pins across the die. The flow
+# met the 320 ps slew limit on them with its estimated wires, and sign-off's extraction of
+# route 5 read up to 436 ps (163 pins over at SS), so repair aims 35% under the limit.
+export SLEW_MARGIN            = 35
+export CAP_MARGIN             = 20
 
 # ROUTING
 # The repair after global routing stopped in its hold pass on a buffer that its setup pass had
