@@ -156,3 +156,57 @@ So the ECO loads the fast corner alone. On route 4 it found 5 endpoints within i
 Route 4 therefore goes on without the ECO. Its database before the ECO was restored and the final
 report, GDS and views written again from it, and the hold figure below is sign-off's on that
 database.
+
+Hold ECO by threshold swaps (route 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer ECO was run once more on route 4 with a round added after its detailed route: the
+wires of every net that a remaining fault names are destroyed and routed again. The first route
+(after the DRT-1231 round) again ended with 175 faults, all between 62 clock nets and the M1 and
+M2 rails, such as:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_voxel_grid.g_bank\[0\].u_queue.open_clk net:VDD
+        bbox = (49.8060, 51.5430) - (49.8420, 51.5610) on Layer M1
+
+The 62 nets routed again gave the same 175 faults, so the half-routed first try, which the
+record above suspected, is not the cause. The nets named are the tree's root nets, which carry
+its non-default rule (CTS_NDR_0 to CTS_NDR_17, double spacing); the flow's own route of the same
+nets from global routing had no fault. We did not find why the router judges them only on a
+routed database, and the second round was stopped.
+
+The ECO now changes no wire. ``flow/lib/eco_vt_hold.tcl`` loads the fast corner alone with the
+sign-off command's extraction, and for each endpoint within 10 ps of a hold miss swaps the cells
+of its path, from the endpoint back, to the next slower threshold flavor of the same cell (SLVT
+to LVT to RVT) while that improves the endpoint. ``flow/lib/eco_vt_apply.tcl`` then loads the
+slow corner alone, applies the swaps and takes back any swap through which a path misses setup
+at SS. The footprints and pins stay, so only the GDS and the views are written again.
+
+Its first version swapped only the cells between the startpoint and the endpoint. The path to
+``reading_row[2]`` has one cell there, ``scan_in_buffer_7``, and LVT to RVT took it from -2.2 ps
+to +1.3 ps in the flow. The endpoint's register is now a candidate too, which took the path to
++4.5 ps. The flow reads this endpoint 3.4 ps better than sign-off (-2.2 ps against -5.6 ps on
+the same extraction), hence the margin of 10 ps.
+
+::
+
+    eco: 71 hold endpoints within 10 ps at FF
+    eco: u_voxel_grid.g_bank[3].u_engine.reading_row[2]$_DFF_P_/SI at -2.2 ps
+    eco:   u_voxel_grid.g_bank\[3\].u_engine.reading_row\[2\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, slack 1.0 ps
+    eco:   scan_in_buffer_7 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, slack 4.5 ps
+    eco: unmet u_voxel_grid.g_bank[3].u_engine.reading_row[2]$_DFF_P_/SI at 4.5 ps, no swap left
+    eco: u_template_store.u_ram.u_ram/wd_in[113] at -1.2 ps
+    eco:   u_template_store.word\[113\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, slack 8.8 ps
+    eco: 82 of 82 swaps kept, 0 taken back for setup
+
+The 82 swaps are mostly registers (LVT to RVT) on the banks' queues and the pose control. The
+least setup through a swapped cell at SS is +158.5 ps (``scan_in_buffer_1``). After the ECO
+the flow reads the worst hold at FF as +5.7 ps.
+
+The full sign-off run on the ECO's database (``signoff run signoff/voxel_partition.toml --record``)
+gives SIGNOFF PASS with 27 checks passed: setup +23.9 ps at SS, hold +1.1 ps at FF on the same
+``reading_row[2]`` path, IR drop 0.57%, power 42.6 mW, mutants 28 of 30 and 18 of 20, coverage
+100% of lines and branches. It was run again after the assertion-arming change in the RTL, with
+the same result. The ECO's LEF is unchanged, and the top's GDS was merged again with its GDS.

@@ -153,6 +153,30 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - not routed
      - not routed
      - spine registers 516 to 592 ps, 124 delay buffers
+   * - ``voxel_partition`` route 4 with the threshold-swap hold ECO (commit 1f36c6f)
+     - GDS, full sign-off run, SIGNOFF PASS
+     - +23.9
+     - 0
+     - +1.1 (82 swaps, -5.6 before)
+     - 0
+     - 0, DRC and LVS pass
+     - 3,730.0 um2 of cells, 54.6%, 15.3% SLVT
+   * - ``voxelizer`` route 5 (commit 5cbf0a6, route-4 partition views)
+     - GDS, full sign-off run, SIGNOFF FAIL
+     - -0.7 (2 endpoints, extracted)
+     - -1.2
+     - met at FF; -12.5 in shift (``reg_rst_n``)
+     - 0
+     - 0 in the router; DRC, LVS, grid and routing pass
+     - 40,904 cells, 5.1% SLVT
+   * - ``voxelizer`` route 6 (commit 1f36c6f), from route 5's placement
+     - GDS, not yet signed off
+     - +12.0 in the flow after global routing
+     - 0 in the flow
+     - +4.5 in the flow
+     - 0
+     - 0 in the router
+     - not read
 
 The records below say what each run decided.
 

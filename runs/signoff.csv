@@ -8,10 +8,26 @@ voxel_partition,core_area_um2,14631.3
 voxel_partition,die_area_um2,15158.5
 voxel_partition,excepted_endpoints,0
 voxel_partition,exceptions,2
-voxel_partition,hold_slack_ns,-0.005611
+voxel_partition,hold_slack_ns,0.001141
 voxel_partition,period_ns,0.909
-voxel_partition,power_mw,42.6218
+voxel_partition,power_mw,42.6211
 voxel_partition,setup_slack_ns,0.023865
 voxel_partition,synth_cells,21477
 voxel_partition,timed_endpoints,18300
 voxel_partition,wire_length_um,138357
+voxelizer,bench_cycles,209284
+voxelizer,bench_flow_sets_per_cycle,3.8336
+voxelizer,bench_sets_per_cycle,3.721
+voxelizer,bench_sets_per_cycle_8pose,3.4007
+voxelizer,cell_area_um2,5888.45
+voxelizer,core_area_um2,88406.9
+voxelizer,die_area_um2,88406.9
+voxelizer,excepted_endpoints,340
+voxelizer,exceptions,12
+voxelizer,hold_slack_ns,-0.012549
+voxelizer,max_delays_ns,0.9
+voxelizer,period_ns,0.909
+voxelizer,setup_slack_ns,-0.000713
+voxelizer,synth_cells,39871
+voxelizer,timed_endpoints,32164
+voxelizer,wire_length_um,371075

@@ -201,3 +201,102 @@ The project's own checks on route 4:
     SLVT share of voxelizer: 3131 of 40657 cells, 7.7% (limit 28%)
 
 The scan flush passes because it shifts chains and does not see the functional output.
+
+Route 5
+-------
+
+Route 5 is the top built again from synthesis at the commit that adds this record, with every fix
+found after route 4 and the route-4 partition views (the partition's threshold-swap ECO below
+changed its timing views after the top's placement; its LEF is unchanged, and the top's GDS was
+merged again with the ECO's partition GDS). What changed against route 4:
+
+- The scan reorder moves only the loads that reach the chain's own ``scan_out``.
+- The edge input's late select (commit 20d914f), BUFx4f port buffers and the clock-leaf
+  balancing after the tree.
+- The register pins stay off the channel's M5 strap pairs: the pin placer is given the pairs,
+  0.3 um clear either side, as exclusions (``-exclude bottom:124.140-125.052`` and two more).
+- The row at the die's south edge is taken out. Its VSS rail lies on the die edge, and pdngen
+  removed every M1 to M2 via on it in route 4 as in route 5's first floorplan:
+
+  ::
+
+      [WARNING PDN-0195] Removing 219 via(s) between M1 and M2 at (129.1140 um, 0.0010 um) for VSS
+
+  That is the cause of route 4's 33 VSS pins cut off in the channel's bottom row, beside the
+  pin on the strap. Without the row the warning is gone, and the final report's connectivity
+  check reads ``All shapes on net VSS are connected``.
+- The repair after global routing runs again, with buffer removal off in that step alone
+  (``pre_grt.tcl``), since route 4's setup pass removed a buffer that its hold pass then
+  looked for (DRT-9419).
+
+Figures from the flow, on estimated or global-route parasitics with both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Route 5
+   * - leaf balancing after the tree
+     - 6,717 spine registers at 506.7 to 578.2 ps, mean 519.4 ps, 89 delay buffers
+   * - repair after the tree
+     - setup -64.7 ps on 194 endpoints to +16.7 ps; 1,225 hold buffers for 1,297 endpoints
+   * - global route
+     - no overflow (17.18% of the capacity used)
+   * - repair after global routing
+     - 138 slew faults mended (35 cells resized, 7 buffers); setup +10.3 ps; 40 hold buffers
+   * - detailed route, 8 threads
+     - 52 minutes; 13,153, 1,812, 1,180, 54, 1, 1 and 0 violations by iteration
+   * - synthesis to GDS
+     - 87 minutes
+
+Route 5 sign-off run
+~~~~~~~~~~~~~~~~~~~~
+
+The full run (``signoff run signoff/voxelizer.toml -j 14 --record``, 37 minutes, the deck on 182
+of the die's 910 windows) gave SIGNOFF FAIL with 17 checks passed. DRC, LVS, the grid, routing
+and levels are clean: their fails are only the route-4 pending rows with nothing left under
+them. Coverage, mutants (six survivors named in the run's notes), bench, crossings, macros,
+corners, SDC and constraints pass. What fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route 5
+   * - equiv, rtl
+     - ``u_edge_queue.u_ram/wd_in[114]`` differs: after the tree, the scan reorder moved the
+       repair buffer ``wire6153``, which fed both ``scan_out`` and the SRAM input, from
+       ``head_record[114]`` to ``skid_record[189]``; rtl also names the 16 ``fraction``
+       registers of the pose interpolator, which the netlist holds under ``reciprocal``
+   * - gatesim, power, ir
+     - the final netlist fails the bench (the equivalence fault); the synthesized netlist fails
+       only from all-ones start states, on the drain check in the partition's RTL
+   * - slack
+     - setup -0.7 ps at SS on 2 endpoints (``edge_data[240]``); hold in shift -12.5 ps on
+       ``reg_rst_n`` and -1.4 ps on ``rst_n`` into their synchronizers' first stages
+   * - electrical
+     - 163 pins over the 320 ps slew limit at SS, the transform broadcast's inverters, each
+       driving the four partitions' pins (worst 436 ps)
+   * - clocks
+     - port skew 52.9 ps on one of 1,089 port registers (limit 45.5 ps), clock slew 60.08 ps on
+       2 pins at TT (limit 60 ps)
+
+Against route 4, setup went from -59.2 ps to -0.7 ps, hold at FF from -31.1 ps to met in the
+functional mode, port registers over the skew limit from 285 to 1, and the register pins' short,
+spacing fault and cut VSS rail are gone.
+
+Route 6
+-------
+
+Route 6 restarts from route 5's placement (commit 1f36c6f) with the fixes for route 5's misses:
+the scan reorder moves a buffer with the chain's end only if all it drives leads to that chain's
+``scan_out``, and stops if any flop's functional loads change; the flow times hold from
+``rst_n`` and ``reg_rst_n`` as the shift constraints do; repair after global routing aims 35%
+under the slew limit, and setup repair keeps 10 ps of margin. In the flow, the repair after
+global routing mended 402 slew faults (299 cells resized, 158 buffers) and ended at +12.0 ps
+setup and +4.5 ps hold with global-route parasitics. The detailed route took 58 minutes on 8
+threads (13,488, 1,709, 1,230, 47 and 0 violations), and ``wd_in[114]`` is driven from
+``head_record[114]`` again. Route 6 has not been run through the sign-off command, flat timing
+or the clock skew check; the session ended first.
+
+``runs/voxelizer_route.png`` is the flow's picture of route 5's final layout.
