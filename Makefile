@@ -78,14 +78,15 @@ signoff:
 	$(MAKE) -f flow/Makefile views-partition || failed=$$((failed + 1)); \
 	signoff run signoff/voxel_partition.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -f flow/Makefile finish-top FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/Makefile eco-top FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	signoff run signoff/voxelizer.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -k own-checks || failed=$$((failed + 1)); \
 	python3 scripts/stage_dates.py record; \
 	echo "make signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
-OWN_CHECKS := fourstate scan-flush-partition scan-flush-top flat-timing clock-skew slvt-share utilization
-OWN_FAULTS := fourstate-fault scan-flush-fault flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault
+OWN_CHECKS := fourstate scan-flush-partition scan-flush-top scan-reorder flat-timing clock-skew slvt-share utilization
+OWN_FAULTS := fourstate-fault scan-flush-fault scan-reorder-fault flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault
 
 own-checks: SCAN_STAGE = 6_final
 own-checks: $(OWN_CHECKS) $(OWN_FAULTS)

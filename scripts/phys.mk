@@ -4,8 +4,8 @@ CHECKS    := $(BUILD)/checks
 FAULTS    := $(CHECKS)/fault
 CHECK_TIMEOUT ?= 3600
 
-.PHONY: flat-timing clock-skew slvt-share utilization \
-        flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault
+.PHONY: flat-timing clock-skew slvt-share utilization scan-reorder \
+        flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault scan-reorder-fault
 
 # LEVELS
 # Sign-off writes the final netlist and the parasitics of each level into its own folder. The
@@ -18,6 +18,7 @@ PARTITION_SPEF    ?= $(PARTITION_SIGNOFF)/parasitics/CORNER.spef
 TOP_SPEF          ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 PARTITION_ODB     ?= $(BUILD)/flow/results/asap7/voxel_partition/base/6_final.odb
 TOP_ODB           ?= $(BUILD)/flow/results/asap7/voxelizer/base/6_final.odb
+TOP_CTS_ODB       ?= $(BUILD)/flow/results/asap7/voxelizer/base/4_cts.odb
 
 FLAT_DESIGN    ?= voxelizer
 FLAT_SDC       ?= constraints/voxelizer.func.sdc
@@ -65,6 +66,15 @@ utilization:
 	CHECK_ODB=$(PARTITION_ODB) $(ODB_CHECK) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
 	status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|license' $(CHECKS)/utilization.log; exit $$status
 
+# The scan reorder's guard, on the top's database after the tree: a sound reorder of a chain
+# whose end must move passes it (here), a faulty one is stopped (scan-reorder-fault).
+REORDER_CHECK = PROJECT_ROOT=$(CURDIR) CHECK_ODB=$(TOP_CTS_ODB) $(ODB_CHECK) scripts/scan_reorder_check.tcl
+
+scan-reorder:
+	mkdir -p $(CHECKS)
+	@REORDER_MODE=good $(REORDER_CHECK) > $(CHECKS)/scan_reorder.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|setup|Error)' $(CHECKS)/scan_reorder.log; exit $$status
+
 # FAULTS
 # Each check must reject a damaged copy of its real input, and for the reason it was damaged.
 DAMAGE = openroad -exit -no_init -threads 2 scripts/damage_checks.tcl
@@ -106,3 +116,11 @@ utilization-fault:
 	grep -E '^(PASS|FAIL|utilization)' $(FAULTS)/utilization.log
 	grep -q '^FAIL utilization$$' $(FAULTS)/utilization.log
 	@echo "utilization rejected the partition without its template store"
+
+scan-reorder-fault:
+	mkdir -p $(FAULTS)
+	if REORDER_MODE=fault $(REORDER_CHECK) > $(FAULTS)/scan_reorder.log 2>&1; then \
+	    echo "the scan reorder's guard passed a reorder that moves functional loads"; exit 1; fi
+	grep -E '^(PASS|FAIL|setup|reorder)' $(FAULTS)/scan_reorder.log
+	grep -q '^reorder guard: the faulty reorder was stopped$$' $(FAULTS)/scan_reorder.log
+	@echo "the scan reorder's guard stopped the reorder that moves functional loads"
