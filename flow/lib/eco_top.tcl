@@ -48,29 +48,34 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
 }
 if {![llength $mend]} { error "eco: no path from $ports within $margin ps of hold" }
 
-eco_open
-set block [ord::get_db_block]
-set added 0
-foreach end $mend {
-    set name [get_full_name $end]
-    set iterm [sta::sta_to_db_pin $end]
-    if {$iterm eq "NULL" || $iterm eq ""} { error "eco: no database pin $name" }
+# One delay cell ahead of a pin, placed at its instance
+set ::eco_added 0
+proc insert_delay {at} {
+    global cell
+    set iterm [sta::sta_to_db_pin $at]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "eco: no database pin [get_full_name $at]" }
     lassign [[$iterm getInst] getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set slack [hold_slack $end]
+    insert_buffer -load_pins [list $at] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$::eco_added -net_name eco_hold_net_$::eco_added
+    incr ::eco_added
+}
+
+# Delay cells ahead of an endpoint pin, one at a time, until its hold slack reaches the margin
+proc mend_hold {end} {
+    global margin most cell
     set count 0
-    while {$slack < $margin} {
-        if {$count == $most} { error "eco: $name still at [format %.1f $slack] ps after $most delay cells" }
-        set net [$iterm getNet]
-        insert_buffer -net [$net getName] -load_pins [list $end] -buffer_cell $cell -location $location \
-            -buffer_name eco_port_hold_$added -net_name eco_port_hold_net_$added
-        incr added
+    while {[hold_slack $end] < $margin} {
+        if {$count == $most} { error "eco: [get_full_name $end] still at [format %.1f [hold_slack $end]] ps after $most delay cells" }
+        insert_delay $end
         incr count
-        set slack [hold_slack $end]
-        puts "eco: $name after $count $cell, hold [format %.1f $slack] ps (new wires not yet extracted)"
+        puts "eco: [get_full_name $end] after $count $cell, hold [format %.1f [hold_slack $end]] ps (new wires not yet extracted)"
     }
 }
-puts "eco: $added delay cells added"
+
+eco_open
+set block [ord::get_db_block]
+foreach end $mend { mend_hold $end }
 
 # The clock arrival at a register's clock pin, in ps
 proc clock_arrival {inst} {
@@ -120,7 +125,43 @@ foreach name [split [string trim $skew_regs]] {
             puts [format "eco: %s %s through %s %.1f ps (moved wire not yet extracted)" $name $kind $pin [get_property [lindex $paths 0] slack]]
         }
     }
+    # The earlier launch takes hold from the paths that start at the register. Each endpoint
+    # within the margin gets delay cells ahead of the load pin of the register's output net that
+    # leads to it, so that only the register's own paths are slowed, by about what the move took
+    # off; cells at the endpoint itself would slow every path into it (on the third trial, two at
+    # core_rdata[27]'s D broke setup from the core reset by 69.5 ps at SS).
+    # The endpoints are taken first: a new cell invalidates the paths found before it.
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -from [get_pins "[get_full_name [sta_inst $inst]]/CLK"] \
+                      -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+        puts "eco: [get_full_name [get_property $path endpoint]] from $name, hold [format %.1f [get_property $path slack]] ps: mended"
+        lappend ends [get_property $path endpoint]
+    }
+    # A register's output can reach an endpoint over several branches: the branch with the
+    # worst hold is chosen again before each cell.
+    foreach end $ends {
+        set count 0
+        while {[hold_slack $end] < $margin} {
+            if {$count == 2 * $most} { error "eco: [get_full_name $end] still within the margin after $count delay cells" }
+            set at ""
+            set worst ""
+            foreach load [[[$inst findITerm QN] getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                if {$pin eq "NULL" || $pin eq ""} { error "eco: no timing pin for [[$load getInst] getName]" }
+                set paths [find_timing_paths -path_delay min -through $pin -to $end -group_path_count 1]
+                if {![llength $paths]} continue
+                set slack [get_property [lindex $paths 0] slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack; set at $pin }
+            }
+            if {$at eq "" || $worst >= $margin} { error "eco: the hold miss at [get_full_name $end] does not come from $name" }
+            insert_delay $at
+            incr count
+            puts "eco: [get_full_name $end] after $count $cell, the last at [get_full_name $at], hold [format %.1f [hold_slack $end]] ps (new wires not yet extracted)"
+        }
+    }
 }
+puts "eco: $::eco_added delay cells added"
 eco_close
 
 # The new wires have no extraction here: sign-off's own run judges the result.
