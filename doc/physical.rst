@@ -202,8 +202,12 @@ Power grid
   that meets both the partitions' M6 pins and the M8 mesh, since M6 and M8 are both
   horizontal. The pitch leaves about 150 free M7 tracks in every 10.8 um for the clock, chain and
   register-port routes over the partitions.
-- M8 horizontal straps 1.6 um wide at 20 um, and M9 vertical straps 1.6 um wide at 40 um. The
-  supply pins are on M9, so the feed points for the drop lie on M9 at 40 um a rail.
+- M8 horizontal straps 1.6 um wide at 20 um, and M9 vertical straps 1.6 um wide at 40 um, as the
+  floorplan builds them. The supply pins are on M9, so the feed points for the drop lie on M9 at
+  40 um a rail. After routing, the top's ECO (``flow/lib/eco_grid.tcl``) adds straps of the same
+  width, which brings M8 to 10 um and M9 to 8 um a rail: route 6 dropped 5.44% on VDD with the
+  floorplan's straps and 4.61% with the ECO's. The drop is still over the top's 2%, and the
+  grid below M8 is the next change (``runs/top_route.rst``).
 - The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9
   one of 0.114 um, because the default arrays break the deck's cut spacing.
 

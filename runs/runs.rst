@@ -170,13 +170,29 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0 in the router; DRC, LVS, grid and routing pass
      - 40,904 cells, 5.1% SLVT
    * - ``voxelizer`` route 6 (commit 1f36c6f), from route 5's placement
-     - GDS, not yet signed off
-     - +12.0 in the flow after global routing
-     - 0 in the flow
-     - +4.5 in the flow
+     - GDS, full sign-off run, SIGNOFF FAIL
+     - +2.2 (extracted); flat -29.7 (95 endpoints)
+     - 0; flat -710.2
+     - +1.3 at FF; -19.2 in shift (``rst_n``)
      - 0
-     - 0 in the router
-     - not read
+     - 0 in the router; DRC, LVS, grid and routing pass
+     - 41,080 cells; IR drop 5.44%
+   * - ``voxelizer`` route 6, top ECO third trial (commit 95cee58)
+     - GDS, full sign-off run, SIGNOFF FAIL
+     - -69.5 (1 endpoint, two delay cells at ``core_rdata[27]`` D)
+     - -69.5
+     - +1.0 at FF, shift met
+     - 0
+     - 0 in the router; DRC (with the new M8 and M9 straps), LVS pass
+     - 41,087 cells; IR drop 4.61%
+   * - ``voxelizer`` route 6, top ECO fourth trial (commit 30bd671)
+     - GDS, full sign-off run, SIGNOFF FAIL (IR drop, and route 5's rows read at its start)
+     - +1.9 (extracted); flat -28.0 (81 endpoints)
+     - 0; flat -577.3
+     - +1.0 at FF, shift met; flat +1.0
+     - 0
+     - 0 in the router; DRC, LVS, grid and routing pass
+     - 41,088 cells, 5.0% SLVT; IR drop 4.61%
 
 The records below say what each run decided.
 

@@ -19,15 +19,16 @@ voxelizer,bench_cycles,209284
 voxelizer,bench_flow_sets_per_cycle,3.8336
 voxelizer,bench_sets_per_cycle,3.721
 voxelizer,bench_sets_per_cycle_8pose,3.4007
-voxelizer,cell_area_um2,5888.45
+voxelizer,cell_area_um2,5933.72
 voxelizer,core_area_um2,88406.9
 voxelizer,die_area_um2,88406.9
 voxelizer,excepted_endpoints,340
 voxelizer,exceptions,12
-voxelizer,hold_slack_ns,-0.012549
+voxelizer,hold_slack_ns,0.001023
 voxelizer,max_delays_ns,0.9
 voxelizer,period_ns,0.909
-voxelizer,setup_slack_ns,-0.000713
+voxelizer,power_mw,211.543
+voxelizer,setup_slack_ns,0.001941
 voxelizer,synth_cells,39871
 voxelizer,timed_endpoints,32164
-voxelizer,wire_length_um,371075
+voxelizer,wire_length_um,371249

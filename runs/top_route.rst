@@ -296,7 +296,147 @@ under the slew limit, and setup repair keeps 10 ps of margin. In the flow, the r
 global routing mended 402 slew faults (299 cells resized, 158 buffers) and ended at +12.0 ps
 setup and +4.5 ps hold with global-route parasitics. The detailed route took 58 minutes on 8
 threads (13,488, 1,709, 1,230, 47 and 0 violations), and ``wd_in[114]`` is driven from
-``head_record[114]`` again. Route 6 has not been run through the sign-off command, flat timing
-or the clock skew check; the session ended first.
+``head_record[114]`` again. Its sign-off run and the ECO that followed are below.
 
-``runs/voxelizer_route.png`` is the flow's picture of route 5's final layout.
+``runs/voxelizer_route.png`` is the picture of the final layout, route 6 after the top ECO.
+
+Route 6 sign-off run
+~~~~~~~~~~~~~~~~~~~~
+
+The full run (``signoff run signoff/voxelizer.toml -j 14 --record``, 52 minutes, on the
+route-4 partition with its hold ECO) gave SIGNOFF FAIL with 21 checks passed. Equivalence,
+rtl, gate-level simulation, power, slew, setup and clock slew now pass: their fails were only
+route 5's pending rows with nothing left under them. ``wd_in[114]`` matches the synthesized
+netlist again. The 16 ``fraction`` registers that route 5's rtl check left unmatched are matched
+on the same synthesized netlist (sha256 ``00511f6e...``): route 5's run had ABC at a conflict
+limit of 100 (``rtl/abc.log``) beside the real ``wd_in[114]`` fault, route 6's at 3,000; a
+trial synthesis with ``-nordff``, which keeps the RTL's interval register out of the table's
+read port, passed rtl as well and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 6
+   * - setup, functional mode
+     - +2.2 ps at SS (``edge_data[222]`` into the edge input), +141.6 at TT, +202.2 at FF
+   * - hold, functional mode
+     - +1.3 ps at FF (``head_record[53]`` into the edge queue's SRAM)
+   * - hold, shift
+     - -18.6 ps at SS, -19.2 at FF, ``rst_n`` into ``u_core_reset.first_stage``; -10.9 ps at FF,
+       ``reg_rst_n`` into ``u_register_reset.first_stage``: the first stages sit on leaves 51 ps
+       after the port's reference register
+   * - port skew
+     - 50.4 ps at SS on ``u_drain_merge.edge_count[27]`` (limit 45.5 ps), one of 1,089 port
+       registers, on a leaf 50 ps after the mean arrival
+   * - IR drop
+     - VDD 5.44% (38.1 mV), VSS 4.74%, at the partitions' nodes; 20 to 26 mV under the west
+       spine's cells and SRAMs; 211.5 mW in all, 170.5 of it the four partitions
+   * - DRC, LVS, routing, grid
+     - pass (DRC on 182 of 910 windows, 51 minutes)
+   * - mutants, coverage
+     - 93% (28 of 30), 80% of the control mutants; 100% of lines and branches
+
+Flat timing and the flat clock check on route 6 (``make flat-timing clock-skew``, on this run's
+final netlists and extraction and the partition's):
+
+- flat setup at SS -29.7 ps on 95 endpoints, TNS -710.2 ps, the worst 20 all ``edge_data`` into
+  ``head_record``. The partition boundaries have +72.7 to +138.6 ps. Flat, the SDC's reference
+  for the ports is the register nearest the mean over every register of the die, partitions'
+  included (544.8 ps at SS); in sign-off it is the mean over the top's own registers (513.0 ps),
+  so the edge input's 410 ps budget is 32 ps shorter flat.
+- flat hold at FF +1.3 ps, no failing endpoint; boundaries +10.0 to +16.9 ps.
+- clock insertion 575.4 ps (limit 595), skew 79.0 ps over 23,893 registers (limit 100): both
+  pass, against route 4's 134.7 ps.
+
+Top ECO on route 6
+------------------
+
+Route 6's three layout misses are mended on its routed database by ``make -f flow/Makefile
+eco-top`` (part of ``make signoff``), on the sign-off command's own extraction of route 6:
+
+- ``flow/lib/eco_top.tcl``, one session at FF in the shift constraints, one ECO round
+  (``flow/lib/eco_route.tcl``: fillers out, incremental global route, new cells legalized alone,
+  the wires of the 13 changed nets destroyed, detailed route, fillers back):
+
+  - reset ports: the flow read ``rst_n`` at -13.8 ps and ``reg_rst_n`` at -11.0 ps (sign-off
+    -19.2 and -10.9); one HB4xp67 ahead of each first stage gives +26.7 and +28.5 ps before the
+    new wires are extracted. The other nine endpoints within the 10 ps margin (+1.3 to +9.9 ps,
+    the edge queue's SRAM inputs and two chain links) are listed and left.
+  - port skew: ``u_drain_merge.edge_count[27]`` moves from ``clknet_leaf_163_clk_spine_regs``
+    (408.5 ps at FF) to ``clknet_leaf_157_clk_spine_regs`` (362.1 ps), 8.9 um away. The earlier
+    launch takes hold from the register's own paths: -47.6 ps at the next flop of its chain,
+    -37.9 ps at ``core_rdata[27]`` D, -19.7 ps at ``edge_count[28]`` D. Four trials:
+
+    1. The report showed those misses after the move; the trial was stopped before its route.
+    2. Delay cells at each such endpoint: OpenSTA crashed (signal 11 in ``Path::vertex``) on
+       paths found before the first new cell. The endpoints are now taken first.
+    3. Completed, and signed off (below): shift hold, port skew and clock checks pass, but the
+       two cells at ``core_rdata[27]`` D slowed every path into it, and setup from the core
+       reset's synchronizer missed by 69.5 ps at SS.
+    4. The cells go ahead of the register's own load pin on the worst branch to each endpoint,
+       chosen again before each cell: two at the chain link's SI, two at ``_44187_/B2`` for
+       ``core_rdata[27]``, one each at ``_38302_/A`` and ``_38294_/A`` for ``edge_count[28]``,
+       whose second branch held the miss after the first cell.
+
+  - 10 delay cells in all on the fourth trial (two at the reset ports, eight for the move).
+
+- ``flow/lib/eco_grid.tcl``: M8 and M9 carry only supply straps, so straps can be added to the
+  routed top without touching a signal. Each rail gets four more M9 straps between each pair of
+  the old (a pitch of 8 um in place of 40) and one more M8 strap (10 um in place of 20), copies
+  of the existing 1.6 um straps (the deck's M8.W.5 and M9.W.5 allow 2 um at most), with the
+  existing V7 and V8 via masters at every new crossing: 82 straps and 2,686 vias. The feed
+  points stay where they were. Tried on route 6 alone with ``signoff run --only ir`` (13
+  minutes): VDD 5.44% to 4.61%, VSS 4.74% to 3.94%; the west spine's cells 23.2 to 20.3 mV. The
+  worst nodes stay the partitions' own.
+
+The IR check's worst nodes are where the check feeds each partition: it gives a hardened
+block's current to its supply pins, and each of the partition's 23 M6 pins (straps of 121 um)
+takes its share at its midpoint, so all 61 mA of a partition enter the top's grid along one
+column at x = 61.56 um of the partition, between two M7 straps 10.8 um apart. The partition's
+own cells draw that current all along the straps. Beside those nodes, the spine's cells read
+up to 20.3 mV (2.9%) with the ECO: the grid under the spine's SRAMs and the single 1.6 um feed
+points carry most of that, and neither changes in a metal-only ECO above M7.
+
+ECO sign-off runs
+~~~~~~~~~~~~~~~~~
+
+Both ran in full (``signoff run signoff/voxelizer.toml -j 14`` and ``-j 15``, ``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - third trial
+     - fourth trial (final)
+   * - setup, functional mode, SS
+     - -69.5 ps, ``u_core_reset.second_stage`` into ``core_rdata[27]`` D through the two new cells
+     - +1.9 ps (``edge_data[222]`` into ``head_record[222]``)
+   * - hold, functional and shift, FF
+     - +1.0 ps, shift met
+     - +1.0 ps (``head_record[53]`` into the edge queue's SRAM), shift met
+   * - port skew, clock slew
+     - pass
+     - pass
+   * - IR drop
+     - VDD 4.61% (32.3 mV), VSS 3.94%
+     - the same; the worst non-partition node is the sine table's SRAM (22.8 mV), the worst
+       cell 20.3 mV
+   * - DRC, LVS, routing, grid
+     - pass, with the new M8 and M9 straps (DRC 43 minutes)
+     - pass (DRC 37 minutes)
+
+Both runs read route 5's pending rows at their start; the rows were rewritten during the fourth
+trial's run, so its verdict counts, in equiv, electrical, slack, clocks, gatesim, power and rtl,
+one item each of the form 'nothing fails under the pending row', beside the open IR drop. Every
+other item of those checks passes. Run again on the same files with the rewritten list
+(``signoff run signoff/voxelizer.toml --only equiv,electrical,slack,clocks,gatesim,power,rtl,ir``,
+16 minutes), equiv, rtl, electrical, slack, clocks, gatesim and power pass, and IR drop is open
+(SIGNOFF PARTIAL, as any ``--only`` run).
+
+The project's own checks on the final top: flat setup at SS -28.0 ps on 81 endpoints (TNS -577.3
+ps, the worst 20 the edge input's ports; boundaries +74.3 to +139.3 ps), flat hold at FF +1.0 ps
+(boundaries +8.5 to +15.9 ps), clock insertion 576.5 ps and skew 77.5 ps over 23,893 registers
+(both pass), scan flush of 84 chains and 23,972 flops (pass), SLVT share 5.0%. The scan
+reorder's guard passes a sound reorder of a rotated chain and stops a faulty one on the top's
+database after the tree (``make scan-reorder scan-reorder-fault``).
