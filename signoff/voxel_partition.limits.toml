@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.5, fakeram_256x128 = 5.0 }
+
+[[goal]]
+figure = "die_area_um2"
+min = 14900
+max = 15400

@@ -66,3 +66,7 @@ macro_mw = { fakeram7_256x256 = 8.0, fakeram7_64x256 = 6.0, fakeram7_256x32 = 2.
 [[goal]]
 figure = "bench_sets_per_cycle"
 min = 3.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 89000
