@@ -9,8 +9,10 @@ FLOW_LOGS    := $(FLOW_WORK)/logs
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
 # Of the platform's weak xp cells, the HB delay cells stay in use for hold repair, where one
 # replaces two or three buffers on a scan link.
+# Flops and latches stay LVT, so repair may not swap them to SLVT.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
-                 INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* ICG* DFFHQx4*
+                 INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* ICG* DFFHQx4* \
+                 *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(FLOW_WORK) \

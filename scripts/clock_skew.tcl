@@ -1,6 +1,9 @@
 source [file dirname [info script]]/flat_session.tcl
 
-set insertion_limit 595.0
+source [file dirname [info script]]/clock_reference.tcl
+
+# The ECO's build keeps 15 ps less in hand and passes CLOCK_INSERTION_LIMIT=595.
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 580.0}]
 set skew_limit 100.0
 
 # SINKS
@@ -61,12 +64,34 @@ foreach entry [lrange $ranked 0 4] { puts [format "    %.1f ps %s" [lindex $entr
 puts "latest registers:"
 foreach entry [lreverse [lrange $ranked end-4 end]] { puts [format "    %.1f ps %s" [lindex $entry 1] [lindex $entry 0]] }
 
+# PUBLISHED FIGURE AND PORT REGISTERS
+set plain [plain_arrivals $sdc]
+set figure [mean_of [dict values $plain]]
+puts [format "clk published insertion %.1f ps at %s: mean over %d registers without derate" $figure $corner [dict size $plain]]
+set offsets [port_offsets $plain $figure]
+set outside [lmap entry $offsets { expr {abs([lindex $entry 1]) > $port_window ? $entry : [continue]} }]
+puts [format "port registers: %d, offset %.1f to %.1f ps from the figure (window %.0f ps)" [llength $offsets] \
+    [lindex $offsets end 1] [lindex $offsets 0 1] $port_window]
+foreach entry [lrange [lsort -real -decreasing -index 1 [lmap e $outside { list [lindex $e 0] [expr {abs([lindex $e 1])}] [lindex $e 1] }]] 0 9] {
+    puts [format "    %+.1f ps %s" [lindex $entry 2] [lindex $entry 0]]
+}
+
 set earliest [lindex $ranked 0 1]
 set insertion [lindex $ranked end 1]
 set skew [expr {$insertion - $earliest}]
 puts [format "clk insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f) over %d registers" \
     $insertion $insertion_limit $skew $skew_limit [llength $registers]]
 set failed 0
+if {[llength $outside]} {
+    puts "FAIL clock reference: [llength $outside] port registers outside the window at $corner"
+    set failed 1
+} else {
+    puts "PASS clock reference $corner"
+}
+if {$corner ne "SS"} {
+    puts "insertion and skew are judged at SS"
+    exit $failed
+}
 if {$insertion > $insertion_limit} {
     puts "FAIL clock insertion"
     set failed 1

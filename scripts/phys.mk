@@ -124,3 +124,45 @@ scan-reorder-fault:
 	grep -E '^(PASS|FAIL|setup|reorder)' $(FAULTS)/scan_reorder.log
 	grep -q '^reorder guard: the faulty reorder was stopped$$' $(FAULTS)/scan_reorder.log
 	@echo "the scan reorder's guard stopped the reorder that moves functional loads"
+
+# BUMP FEED POINTS
+# The top's sign-off configuration lists the bumps' feed points. They are written from the
+# floorplan's M9 straps, and this check writes them again and compares.
+TOP_FLOORPLAN_ODB ?= $(BUILD)/flow/results/asap7/voxelizer/base/2_floorplan.odb
+TOP_CONFIG_TOML   ?= signoff/voxelizer.toml
+FEEDS_CHECK = FEED_ODB=$(TOP_FLOORPLAN_ODB) FEED_TOML=$(CHECKS)/bump_feeds.toml $(ODB_CHECK) scripts/bump_feeds.tcl
+
+bump-feeds-check:
+	mkdir -p $(CHECKS)
+	$(FEEDS_CHECK) > $(CHECKS)/bump_feeds.log 2>&1 || { cat $(CHECKS)/bump_feeds.log; exit 1; }
+	grep '^feeds:' $(CHECKS)/bump_feeds.log
+	python3 scripts/feed_compare.py $(CHECKS)/bump_feeds.toml $(TOP_CONFIG_TOML)
+
+bump-feeds-fault:
+	mkdir -p $(FAULTS)
+	sed -e 's/^sources\.VDD/sources.SWAP/; s/^sources\.VSS/sources.VDD/; s/^sources\.SWAP/sources.VSS/' \
+	    $(TOP_CONFIG_TOML) > $(FAULTS)/voxelizer_swapped.toml
+	if $(MAKE) --no-print-directory -f scripts/phys.mk bump-feeds-check TOP_CONFIG_TOML=$(FAULTS)/voxelizer_swapped.toml; then \
+	    echo "the feed point check passed a configuration with the rails swapped"; exit 1; fi
+	@echo "the feed point check rejected the configuration with the rails swapped"
+
+# STATIC DROP ESTIMATE
+# The top's drop on a placed or routed database before sign-off, loaded as sign-off loads it:
+# cells at a sign-off power report's figures, each partition at its own sign-off power, the SRAMs'
+# added power, and the bumps' feed points from the configuration. IR_IDEAL takes layers out.
+IR_ODB      ?= $(BUILD)/flow/results/asap7/voxelizer/base/3_place.odb
+IR_REPORT   ?= $(TOP_SIGNOFF)/power/instances.tsv
+IR_MACRO_W  ?= voxel_partition $(shell python3 -c "import json; print(json.load(open('$(PARTITION_SIGNOFF)/report.json'))['figures']['power_mw'] / 1000)" 2>/dev/null) \
+               fakeram7_256x256 0.008 fakeram7_64x256 0.006 fakeram7_256x32 0.002
+IR_IDEAL    ?=
+IR_OUT      ?= $(CHECKS)/ir
+
+ir-estimate:
+	mkdir -p $(IR_OUT)
+	python3 scripts/feed_boxes.py $(TOP_CONFIG_TOML) $(IR_OUT)/feeds.boxes
+	@for net in VDD VSS; do \
+	    IR_NET=$$net IR_ODB=$(IR_ODB) IR_POWER=$(IR_REPORT) IR_MACRO_W="$(IR_MACRO_W)" IR_IDEAL="$(IR_IDEAL)" \
+	    IR_SOURCES=$(IR_OUT)/feeds.boxes IR_OUT=$(IR_OUT)/$$net IR_THREADS=4 \
+	    timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash scripts/ir_grid.tcl > $(IR_OUT)/$$net.log 2>&1 || { tail -5 $(IR_OUT)/$$net.log; exit 1; }; \
+	    grep -E '^ir:|Worstcase IR|Percentage' $(IR_OUT)/$$net.log; \
+	done

@@ -40,6 +40,27 @@ namespace eval gated_balance {
         return [expr {$sum / [llength $iterms]}]
     }
 
+    # GATED_BALANCE_BLOCKS lists the hardened blocks' master, the registers in one copy and its
+    # clock latency in ps from its clock pin.
+    proc block_target {registers} {
+        set sum [expr {[mean $registers] * [llength $registers]}]
+        set count [llength $registers]
+        if {![info exists ::env(GATED_BALANCE_BLOCKS)]} { return [mean $registers] }
+        lassign $::env(GATED_BALANCE_BLOCKS) master block_registers latency
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/clk"]]
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                error "gated_balance: no arrival at [$inst getName]/clk"
+            }
+            set sum [expr {$sum + $block_registers * ($arrival + $latency)}]
+            incr count $block_registers
+            puts [format "gated_balance: %s clock pin at %.1f ps, its registers at %.1f ps" [$inst getName] $arrival [expr {$arrival + $latency}]]
+        }
+        return [expr {$sum / $count}]
+    }
+
     proc run {clock} {
         variable buffer_cell
         variable max_buffers
@@ -98,13 +119,15 @@ namespace eval gated_balance {
         puts "gated_balance: $count delay buffers on $clock"
 
         # LEAVES
-        # A leaf whose registers see the clock more than half a buffer's delay before the mean of
-        # all the clock's registers gets delay buffers ahead of it, in two passes.
+        # A leaf whose registers see the clock more than half a buffer's delay before the target
+        # gets delay buffers ahead of it, in two passes. The target is the mean of all the
+        # clock's registers, and at a top with hardened blocks the blocks' registers count too,
+        # each block's at its clock pin's arrival plus its own latency (block_target).
         set registers [concat $free $gated]
         for {set pass 1} {$pass <= 2} {incr pass} {
             measure
             set arrivals_now [lmap pin $registers {arrival $pin}]
-            set target [mean $registers]
+            set target [block_target $registers]
             puts [format "gated_balance: pass %d, %d registers at %.1f to %.1f ps, mean %.1f ps" $pass \
                       [llength $registers] [tcl::mathfunc::min {*}$arrivals_now] [tcl::mathfunc::max {*}$arrivals_now] $target]
             set leaves [dict create]

@@ -69,6 +69,11 @@ export CLOCK_SPINE_DELAY      = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export GATED_BALANCE_CLOCK    = clk
+# The block publishes the mean clock arrival over every register of the die, and the spine's
+# registers are balanced to it: each partition copy counts with its 4,294 registers at its clock
+# pin's arrival plus its own latency of 262 ps at SS (the partition's sign-off, route 4 with its
+# hold ECO). Route 6, balanced to the spine's own mean, had its port registers up to 45 ps early.
+export GATED_BALANCE_BLOCKS   = voxel_partition 4294 262
 export BLOCK_SDC              = $(SDC_FILE)
 export SKIP_REPORT_METRICS    = 1
 export HOLD_SLACK_MARGIN      = 15
