@@ -81,12 +81,15 @@ signoff:
 	$(MAKE) -f flow/Makefile eco-top FLOW_CORES=$(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	signoff run signoff/voxelizer.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -k own-checks || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/handoff.mk handoff handoff-check handoff-check-fault || failed=$$((failed + 1)); \
 	python3 scripts/stage_dates.py record; \
 	echo "make signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
-OWN_CHECKS := fourstate scan-flush-partition scan-flush-top scan-reorder flat-timing clock-skew slvt-share utilization
-OWN_FAULTS := fourstate-fault scan-flush-fault scan-reorder-fault flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault
+OWN_CHECKS := fourstate scan-flush-partition scan-flush-top scan-reorder flat-timing clock-skew slvt-share utilization \
+              bump-feeds-check
+OWN_FAULTS := fourstate-fault scan-flush-fault scan-reorder-fault flat-timing-fault clock-skew-fault slvt-share-fault \
+              utilization-fault bump-feeds-fault
 
 own-checks: SCAN_STAGE = 6_final
 own-checks: $(OWN_CHECKS) $(OWN_FAULTS)

@@ -76,13 +76,14 @@ First round
        480 + 86 + 360 = 926 ps against 882 ps required.
      - serious
      - Port delays count from the mean clock arrival at the port registers, which sit within
-       30 ps of that mean.
-     - Port timing at SS and FF on the routed top (not run yet)
+       15 ps of the published insertion (T2 replaces the 30 ps first written here).
+     - Sign-off's port skew on route 6 after its ECO: 0 of the port registers over, at SS, TT and
+       FF; the 15 ps window is C1 and T2 below
    * - R10
      - M6 and M8 are both horizontal, so M8 straps miss the mirrored north partitions' M6 pins.
      - serious
      - M7 vertical straps over the partitions and spine join the partitions' M6 pins to the M8 mesh.
-     - Supply check of the top after the grid is built (not run yet)
+     - Sign-off's grid check (every supply net connected) on route 6 and route 7
    * - R11
      - Sixteen chains a partition overflow 400 flops at a queue depth of 16.
      - minor at depth 8
@@ -142,7 +143,185 @@ Second round
      - serious
      - Each partition instance is loaded at the top with its own sign-off run's power, which is
        the sign-off tool's default for a hardened block.
-     - Static IR of the top (not run yet)
+     - Sign-off IR check on route 6 (42.6 mW a partition, 211.5 mW in all, VDD 4.61%, which made
+       the grid of G1 to G6) and on route 7
+
+Third round
+-----------
+
+Cases read from the plan as revised at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan gave the top 12 chains, but the built top has 6,711 ``clk`` flops, more than 12
+       chains of 400 can hold.
+     - wrong for the design as built
+     - 19 ``clk`` chains and one ``reg_clk`` chain, 84 scan ports, as the plan now states.
+     - Floorplan and scan check; scan flush of 84 chains and 23,972 flops (route 6)
+   * - T2
+     - Sign-off times the ports from the mean arrival of the top's own registers, but neighbours
+       balance to the die-wide mean, about 32 ps later on route 6, so the real ``edge_*`` setup
+       is that much shorter and ``result_*`` hold at FF loses the same.
+     - serious
+     - One window: every ``edge_*`` and ``result_*`` port register within 15 ps of the published
+       insertion. Flat timing times the ports from the figure itself, at SS and FF, and the ECO
+       publishes its own.
+     - ``make clock-skew`` (figure and window, SS and FF) and ``make flat-timing``; route 6 had
+       872 of 1,062 port registers outside, down to -44.8 ps
+   * - T3
+     - Denser M7 straps over a partition put an upper neighbour over its M6 wires that the
+       partition's own extraction does not see, mirrored in the north copies.
+     - serious
+     - The strap pattern is symmetric about each partition's centre lines, and M7 over a
+       partition carries no top signal but the clock trunk (blockage before global routing).
+     - Extraction of the partition with the straps added, compared with its own (open, see the
+       README)
+   * - T4
+     - Eighteen AOI and OAI functions exist only at xp33, so the ECO could swap such an instance
+       only for two cells, which the frozen logic check rejects.
+     - serious, avoided
+     - The stock flow bars every xp33 cell, and the ECO's ban is a dont_use mark.
+     - Banned-instance count (``flow/kit/kit.mk``): no xp33 instance on either stock database
+   * - T5
+     - A grid sized to 2.0% reaches about 2.01% once the ECO's heavier wires add 4% to the
+       logic's power, and a frozen database takes no more straps.
+     - serious
+     - The top grid is budgeted to 1.8% and the partition kept under 0.9% at stock.
+     - Top IR estimate and sign-off IR (Physical design, Power grid); partition sign-off 0.57%
+
+Review of the grid redesign
+---------------------------
+
+The grid built at the floorplan was reviewed from the requirements and the plan alone, with a
+small resistor model of the VDD net and hand checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sign-off feeds each partition pin's current at its midpoint, so the crossings on the
+       partition's centre line carry most of it, and a budget that spreads it over every crossing
+       reads about three times too low.
+     - serious
+     - The budget takes the midpoint load. A strap of each net stands 0.6 um from the centre
+       line. Wider partition M6 pins (2 um pins gave 0.70% in the model) need the partition
+       rebuilt and are open.
+     - IR estimate with layers made ideal in turn (Physical design, Power grid)
+   * - G2
+     - A symmetric pattern with an even strap count leaves no strap on the centre line, where
+       all four copies' midpoints lie: 5.0 mV through 4 um of M6 against 0.87 mV.
+     - serious
+     - A VSS and a VDD strap 0.6 um either side of the line in every copy, with V6 arrays of
+       21 cuts on every pin they cross.
+     - IR estimate of the four copies (within 1.0 mV of each other)
+   * - G3
+     - No 40 um bump grid lines up alike with all four centre lines, and the north 34 um of the
+       die had no pad row.
+     - serious
+     - Pad columns every 40 um on the die's centre line, VDD and VSS alternating every 20 um up
+       each column, nine VDD rows from 11.18 um: each copy's centre line is 12.45 um from a
+       column, and both channels have a column of each rail.
+     - ``make bump-feeds-check``; sign-off IR with the generated feed points
+   * - G4
+     - A pad feeds only straps of its own net beneath it, so an M9 pitch not phased to the pads
+       leaves pads with no feed at all.
+     - wrong as written
+     - M9 at 5 um a net, phased so every pad covers three straps of its net. The feed point
+       script fails on a pad that covers none.
+     - ``make bump-feeds-check`` and its fault target
+   * - G5
+     - The plan puts the scan ports on the north edge on M7, so 168 wires cross the north
+       partitions on M7, which the rule of T3 forbids.
+     - wrong as written
+     - The chain ports already stand at the spine's ends (L1), and M7 over the partitions is
+       blocked for signals but the clock trunk's corridor.
+     - Top global and detailed route of route 7
+   * - G6
+     - The budget had no figure for the top's own cells and SRAMs.
+     - minor
+     - The budget takes the top's cells and SRAMs from route 6's sign-off power report, each SRAM
+       with its added macro power.
+     - Sign-off power of route 7 against route 6's
+
+Review of the clock reference
+-----------------------------
+
+The published insertion and the 15 ps window were reviewed from the requirements and the plan
+alone. Latency ratios and delays that neither gives were assumed where a case needed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The figure exists only at SS, yet ports are timed against it at FF too: against a 480 ps
+       figure, port registers at 288 ps at FF read ``result_*`` hold at -174 ps, a false fail, and
+       hide real ``edge_*`` misses.
+     - serious
+     - The figure is published at SS and at FF, each measured flat, and each corner's ports are
+       timed from its own figure and held to the window.
+     - ``make clock-skew`` and ``make flat-timing`` at SS and FF
+   * - C2
+     - Taken from the partition's timing view, the partition's latency includes the clock
+       driver's 25 ps, which puts the port registers 18 ps off the figure.
+     - minor
+     - The top balances to the partition's own sign-off latency (262 ps at SS), and the views
+       are written from an SDC without a driving cell.
+     - ``make clock-skew`` window on the routed top
+   * - C3
+     - The figure's derate is not stated: 504, 456 or 480 ps at SS, a spread wider than the window.
+     - wrong as written
+     - The figure is the mean arrival without derate. Insertion and skew keep the late derate.
+     - ``scripts/clock_reference.tcl``
+   * - C4
+     - After the ECO a port register may sit 30 ps from a neighbour still balanced to the stock
+       figure.
+     - minor
+     - The ECO publishes its own figure, and the integration notes ask the neighbours to balance
+       to the ECO's. Timing against both figures is not done.
+     - Flat timing of the ECO top (open)
+   * - C5
+     - ``reg_clk`` registers, at about 100 ps, would drag the mean and the skew.
+     - wrong as written
+     - The figure, insertion and skew count ``clk`` registers only, SRAM clock pins apart.
+     - ``make clock-skew`` (registers counted in its report)
+   * - C6
+     - Only one figure is published, but the register port is timed against ``reg_clk``.
+     - minor
+     - The integration notes give the ``reg_clk`` reference as sign-off's mean at the register
+       port's registers.
+     - Sign-off port skew on ``reg_clk``
+   * - C7
+     - "Insertion under 595 ps" does not say mean or latest arrival.
+     - wrong as written
+     - Insertion is the latest ``clk`` register arrival, flat at SS with the late derate, at most
+       580 ps at stock and 595 ps after the ECO. The mean is the published figure.
+     - ``make clock-skew``
+   * - C8
+     - No hold-side port delays are stated, so the window's effect at FF cannot be checked.
+     - minor
+     - The limits give 0 ps on the hold side of every stream port, which the SDC carries and the
+       integration notes state.
+     - Sign-off hold at FF on the port paths; flat timing at FF
 
 Faults found in layout
 ----------------------

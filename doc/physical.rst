@@ -197,19 +197,103 @@ it occupies.
 Power grid
 ~~~~~~~~~~
 
-- In the spine and channels, the partition's rails and M5 and M6 straps.
-- M7 vertical straps, 0.544 um wide at 10.8 um, over the whole die. These are the only layer
-  that meets both the partitions' M6 pins and the M8 mesh, since M6 and M8 are both
-  horizontal. The pitch leaves about 150 free M7 tracks in every 10.8 um for the clock, chain and
-  register-port routes over the partitions.
-- M8 horizontal straps 1.6 um wide at 20 um, and M9 vertical straps 1.6 um wide at 40 um, as the
-  floorplan builds them. The supply pins are on M9, so the feed points for the drop lie on M9 at
-  40 um a rail. After routing, the top's ECO (``flow/lib/eco_grid.tcl``) adds straps of the same
-  width, which brings M8 to 10 um and M9 to 8 um a rail: route 6 dropped 5.44% on VDD with the
-  floorplan's straps and 4.61% with the ECO's. The drop is still over the top's 2%, and the
-  grid below M8 is the next change (``runs/top_route.rst``).
-- The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9
-  one of 0.114 um, because the default arrays break the deck's cut spacing.
+The whole grid is built at the floorplan (``flow/voxelizer/pdn.tcl``), and nothing is added
+after routing. Sign-off feeds each partition's current (60.9 mA at 42.6 mW) into the midpoints of
+its 23 M6 supply pins, which all lie on the partition's vertical centre line, and feeds the grid
+only at the bumps. The grid is shaped around those two facts.
+
+- Rails on M1 and M2. M5 straps 0.12 um and M6 straps 0.288 um wide at 5.4 um in the spine and
+  channels, and at 2.7 um over the three SRAMs, whose M4 rails take M5 vias. The SRAM grid keeps
+  a 1 um halo, inside the rows' 2 um, so that the core's M5 straps still reach the first row
+  beside each SRAM. With a 2 um halo that row was fed only along its rails, 10.3 mV down.
+- M7 straps 0.544 um wide (the deck allows at most 0.64 um) in VSS and VDD pairs every 5.4 um.
+  Over each partition the pairs come from a grid of the partition's own, and one pair stands
+  0.6 um either side of the partition's vertical centre line, so the pattern is symmetric about
+  that line in every copy. Each crossing with a partition M6 pin has a V6 array of 21 cuts
+  (3 by 7 at a 78 by 80 nm pitch, for the deck's 45 nm cut spacing).
+- M8 straps 1.0 um wide in pairs every 5.4 um, VSS and VDD 2 um apart (the deck wants 1 um
+  between long M8 edges). Over the partitions they are phased so that each M6 pin of the upright
+  and of the mirrored copies is at most 0.88 um of M7 away from an M8 strap of its net.
+- M9 straps 1.5 um wide at 5 um a net, VDD and VSS 2.5 um apart, with the block's supply pins.
+- Bumps in seven columns 40 um apart, one on the die's centre line (x = 129.114 um) and so over
+  both channels, VDD and VSS alternating every 20 um up each column from y = 11.18 um: 63 VDD and
+  56 VSS bumps, one of each in every 40 x 40 um cell. Each 16 um pad stands midway between a VDD
+  and a VSS strap and covers three M9 straps of its net. The feed points are those straps under
+  each pad, every 1.6 um (``scripts/bump_feeds.tcl``, listed in the sign-off configuration and
+  compared with the floorplan's grid by ``make bump-feeds-check``). The integration notes give
+  the bump plan as the chip's obligation.
+- M7 over a partition carries no top signal but the clock trunk. A routing blockage on M7 over
+  each partition, with a 3 um corridor above the clock port, is placed before global routing
+  (``flow/voxelizer/pre_grt.tcl``), since pdngen lays no strap under a blockage.
+
+Current budget
+^^^^^^^^^^^^^^
+
+The budget takes route 6's sign-off power (211.5 mW, 302 mA a rail) on route 6's placement, with
+the grid above in place of route 6's, and the drop comes from the project's estimate
+(``make ir-estimate``, ``scripts/ir_grid.tcl``), which loads the grid the way the sign-off IR check
+states its load: each cell at its sign-off power, each partition at its own sign-off power at its
+M6 pins, the SRAMs with their added macro power, and current only at the feed points. On route 6's
+own grid and feed points it reproduced sign-off's 32.3 mV exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Current
+   * - Each rail
+     - 302 mA: 4 x 60.9 mA in the partitions, 36.0 mA in the three SRAMs, 22.5 mA in the spine's
+       cells
+   * - A VDD bump (63)
+     - 4.7 mA mean, 14.7 mA at most (the column 12.45 um east of the NE and SE centre lines)
+   * - A VSS bump (56)
+     - 5.0 mA mean, 16.4 mA at most
+   * - A partition M6 pin
+     - 2.65 mA, at its midpoint
+   * - A V6 array on a centre-line pair
+     - 2.0 mA (VDD), 2.5 mA (VSS) at most
+   * - An M7 strap segment
+     - 1.8 mA (VDD), 1.9 mA (VSS) at most
+   * - A V7 array
+     - 0.8 mA at most
+   * - An M8 strap segment
+     - 1.9 mA (VDD), 2.0 mA (VSS) at most
+   * - A V8 array
+     - 0.7 mA (VDD), 0.8 mA (VSS) at most
+   * - An M9 strap segment
+     - 2.7 mA (VDD), 2.6 mA (VSS) at most
+
+The drop at the worst partition node is split by layer by making the layers above a level ideal
+in turn (``IR_IDEAL``), from the top down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD, SW copy (mV)
+     - VSS, NE copy (mV)
+   * - Feed points, M9, V8 and M8
+     - 4.2
+     - 4.4
+   * - M7 and V7
+     - 1.1
+     - 1.2
+   * - V6 arrays
+     - 0.8
+     - 0.8
+   * - Partition M6 pins
+     - 1.9
+     - 1.9
+   * - Sum
+     - 8.0 (1.14%)
+     - 8.2 (1.17%)
+
+The spine's worst cells read 5.5 mV (VDD, beside the sine table) and 6.1 mV (VSS, at the foot of
+the north channel), almost all of it below M7. The 1.8% budget (12.6 mV) leaves 4.4 mV for the
+ECO's 4% more power and its heavier wires. Route 6's sign-off drop of 32.3 mV split the same way
+(feed points first): 16.4 mV at the single 1.6 um feed points, 3.8 mV in M8 and M9, 1.2 mV in M7,
+1.8 mV in the V6 arrays and 9.2 mV in the SW copy's M6 pins, whose midpoints stood up to 5.4 um
+from an M7 strap. Route 7 is the first top built with this grid (``runs/top_grid.rst``).
 
 The top's share of the static drop is 2%. Signals are routed on M2 to M7.
 

@@ -98,17 +98,15 @@ finish-top:
 # TOP ECO
 # On the routed top, with the sign-off command's extraction: delay cells ahead of the reset
 # synchronizers' first stages for shift hold, the late port register onto an earlier leaf
-# (flow/lib/eco_top.tcl, at FF, in the shift constraints), then M8 and M9 straps at a finer
-# pitch for IR drop (flow/lib/eco_grid.tcl). Guarded by the database's digest as the
-# partition's ECO is.
+# (flow/lib/eco_top.tcl, at FF, in the shift constraints). The grid is whole from the floorplan
+# on, so no strap is added here. Guarded by the database's digest as the partition's ECO is.
 TOP_ECO_PARASITICS := $(FLOW_WORK)/eco/voxelizer.parasitics
 TOP_ECO_DONE       := $(FLOW_WORK)/eco/voxelizer.done
 TOP_ECO_RUN = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
               ECO_SPEF_DIR=$(abspath $(TOP_ECO_PARASITICS))/parasitics \
               ECO_SDC=$(PROJECT_ROOT)/constraints/voxelizer.shift.sdc ECO_PORTS='rst_n reg_rst_n' \
               ECO_DELAY_CELL=HB4xp67_ASAP7_75t_R ECO_SKEW_RADIUS=20 ECO_SKEW_MOST=60 \
-              ECO_SKEW_REGS='u_drain_merge.edge_count[27]' \
-              ECO_GRID_M9_SPLIT=5 ECO_GRID_M8_SPLIT=2
+              ECO_SKEW_REGS='u_drain_merge.edge_count[27]'
 
 eco-top:
 	if [ -f $(TOP_ECO_DONE) ] && [ "$$(sha1sum < $(TOP_RUN)/6_final.odb)" = "$$(cat $(TOP_ECO_DONE))" ]; then \
@@ -119,7 +117,6 @@ eco-top:
 
 eco-top-run:
 	$(TOP_ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top run
-	$(TOP_ECO_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid run
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report do-gds
 
 # TOP

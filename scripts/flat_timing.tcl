@@ -1,4 +1,24 @@
 source [file dirname [info script]]/flat_session.tcl
+source [file dirname [info script]]/clock_reference.tcl
+
+# PORT REFERENCE
+# The SDC times the edge and result ports from a register near the mean clock arrival. Flat, they
+# are timed from the published figure itself: each of the SDC's delays on core_clock is set again
+# on the ideal clock, with the figure added on the inputs and taken off the outputs.
+set figure [mean_of [dict values [plain_arrivals $sdc]]]
+puts [format "flat %s: ports timed from the published insertion %.1f ps" $corner $figure]
+set moved 0
+foreach line [split [read [open $sdc]] "\n"] {
+    if {![regexp {^set_(input|output)_delay \{\*\}\$core_clock (-max|-min) ([0-9.]+) (.*)$} $line -> kind side value ports]} continue
+    set ports [subst $ports]
+    set shifted [expr {$kind eq "input" ? $value + $figure : $value - $figure}]
+    set_${kind}_delay -clock clk $side $shifted $ports
+    incr moved
+}
+if {$moved < 8} {
+    puts "FAIL flat $corner: the SDC's port delays on core_clock were not found"
+    exit 1
+}
 
 # Setup is judged at SS and hold at FF, both in functional mode.
 if {$corner eq "SS"} {

@@ -42,11 +42,16 @@ flat-timing:
 	done; \
 	exit $$status
 
+# The published insertion and the port registers' window at SS and FF; insertion and skew at SS.
 clock-skew:
 	mkdir -p $(CHECKS)
-	@log=$(CHECKS)/clock_skew.log; \
-	$(call flat,$(PARTITION_NETLIST),SS,scripts/clock_skew.tcl,$$log); status=$$?; \
-	grep -v '^Warning' $$log; exit $$status
+	@status=0; \
+	for corner in SS FF; do \
+	    log=$(CHECKS)/clock_skew_$$corner.log; \
+	    $(call flat,$(PARTITION_NETLIST),$$corner,scripts/clock_skew.tcl,$$log) || status=1; \
+	    grep -E '^(PASS|FAIL|clk |port registers|    [-+]|\S+ +[0-9]+ registers|Error)' $$log; \
+	done; \
+	exit $$status
 
 # ODB CHECKS
 ODB_CHECK = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads 2
@@ -97,6 +102,7 @@ clock-skew-fault:
 	$(call summary,$(FAULTS)/clock_skew.log)
 	grep -q '^FAIL clock insertion$$' $(FAULTS)/clock_skew.log
 	grep -q '^FAIL clock skew$$' $(FAULTS)/clock_skew.log
+	grep -q '^FAIL clock reference' $(FAULTS)/clock_skew.log
 	@echo "clock skew rejected the partition with a slow clock branch"
 
 slvt-share-fault:
