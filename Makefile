@@ -89,7 +89,7 @@ signoff:
 OWN_CHECKS := fourstate scan-flush-partition scan-flush-top scan-reorder flat-timing clock-skew slvt-share utilization \
               bump-feeds-check
 OWN_FAULTS := fourstate-fault scan-flush-fault scan-reorder-fault flat-timing-fault clock-skew-fault slvt-share-fault \
-              utilization-fault bump-feeds-fault
+              utilization-fault bump-feeds-fault context-extraction-fault
 
 own-checks: SCAN_STAGE = 6_final
 own-checks: $(OWN_CHECKS) $(OWN_FAULTS)

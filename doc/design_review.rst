@@ -182,8 +182,9 @@ Cases read from the plan as revised at RTL freeze.
      - serious
      - The strap pattern is symmetric about each partition's centre lines, and M7 over a
        partition carries no top signal but the clock trunk (blockage before global routing).
-     - Extraction of the partition with the straps added, compared with its own (open, see the
-       README)
+     - ``make context-extraction``: the straps add 1.6% to the partition's M6 nets and move one
+       setup endpoint by 5.8 ps (it has 294 ps of slack), so flat timing takes each copy's SPEF
+       with the straps; hold at FF improves by up to 1.3 ps
    * - T4
      - Eighteen AOI and OAI functions exist only at xp33, so the ECO could swap such an instance
        only for two cells, which the frozen logic check rejects.

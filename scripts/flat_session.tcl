@@ -18,34 +18,31 @@ foreach file $inputs {
 }
 
 # LIBRARIES
-# The flow's NLDM lists for the three flavours, taken from the platform's own templates, and the
-# SRAMs' typical views, which serve both corners.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set config [read [open $::env(FLOW_HOME)/platforms/asap7/config.mk]]
-regsub -all {\\\n} $config " " config
-set template_list [dict get {SS WC_NLDM_LIB_FILES_T FF BC_NLDM_LIB_FILES_T} $corner]
-if {![regexp -line "^export\\s+$template_list\\s*=\\s*(.*)$" $config -> templates] || [llength $templates] != 5} {
-    error "platform config.mk has no list $template_list of five libraries"
-}
-# The kit's libraries give timing groups on output ports by the thousand (STA-1212).
-suppress_msg 1212
-foreach flavour {L R SL} {
-    foreach template $templates {
-        read_liberty [string map [list {$(LIB_DIR)} $library_dir PLACEHOLDER $flavour] $template]
-    }
-}
-foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_256x256 fakeram7_64x256 fakeram7_256x32} {
-    read_liberty $library_dir/$sram.lib
-}
+source [file dirname [info script]]/kit_libraries.tcl
+read_kit_libraries $corner {fakeram_256x64 fakeram_256x128 fakeram7_256x256 fakeram7_64x256 fakeram7_256x32}
 
 # NETLIST AND PARASITICS
 foreach netlist $netlists { read_verilog $netlist }
 link_design $design
 
 # Each copy of the partition takes the same block SPEF under its own instance.
+# Under the top's straps the copies differ by orientation, and FLAT_BLOCK_SPEFS names each
+# copy's SPEF in place of the one block SPEF.
+set block_spefs [dict create]
+foreach instance $block_instances { dict set block_spefs $instance $block_spef }
+if {[info exists ::env(FLAT_BLOCK_SPEFS)] && $::env(FLAT_BLOCK_SPEFS) ne ""} {
+    foreach {instance file} $::env(FLAT_BLOCK_SPEFS) {
+        if {$instance ni $block_instances} { error "FLAT_BLOCK_SPEFS names $instance, which is no block instance" }
+        if {![file readable $file]} {
+            puts "FAIL flat $corner: $file is missing"
+            exit 1
+        }
+        dict set block_spefs $instance $file
+    }
+}
 proc read_parasitics {} {
     read_spef $::top_spef
-    foreach instance $::block_instances { read_spef -path $instance $::block_spef }
+    dict for {instance file} $::block_spefs { read_spef -path $instance $file }
 }
 read_parasitics
 

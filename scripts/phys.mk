@@ -4,6 +4,8 @@ CHECKS    := $(BUILD)/checks
 FAULTS    := $(CHECKS)/fault
 CHECK_TIMEOUT ?= 3600
 
+include $(dir $(lastword $(MAKEFILE_LIST)))context.mk
+
 .PHONY: flat-timing clock-skew slvt-share utilization scan-reorder \
         flat-timing-fault clock-skew-fault slvt-share-fault utilization-fault scan-reorder-fault
 
@@ -26,13 +28,20 @@ FLAT_INSTANCES ?= u_partition_sw u_partition_se u_partition_nw u_partition_ne
 
 # FLAT SESSIONS
 # $(call flat,PARTITION NETLIST,CORNER,SCRIPT,LOG); CORNER in the SPEF names becomes SS or FF.
+# The partition's extraction under the top's straps moved an endpoint by 5.8 ps, over the 3 ps
+# that flat timing may leave out, so each copy takes the SPEF of its orientation (floorplan.tcl:
+# SW R0, SE MY, NW MX, NE R180). The extraction serves every corner.
+CONTEXT_OUT ?= $(BUILD)/checks/context
+FLAT_CONTEXT_SPEFS ?= u_partition_sw $(CONTEXT_OUT)/straps_R0.spef u_partition_se $(CONTEXT_OUT)/straps_MY.spef \
+                      u_partition_nw $(CONTEXT_OUT)/straps_MX.spef u_partition_ne $(CONTEXT_OUT)/straps_R180.spef
 flat = FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(2) FLAT_DESIGN=$(FLAT_DESIGN) FLAT_SDC=$(FLAT_SDC) \
+       FLAT_BLOCK_SPEFS="$(FLAT_CONTEXT_SPEFS)" \
        FLAT_NETLISTS="$(1) $(TOP_NETLIST)" FLAT_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
        FLAT_SPEF=$(subst CORNER,$(2),$(TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$(2),$(PARTITION_SPEF)) \
        timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 2 -exit $(3) > $(4) 2>&1
 summary = grep -E '^(PASS|FAIL|Error|flat |parasitics|clk |sram |\S+ +[0-9]+ registers|\S+ boundary)' $(1)
 
-flat-timing:
+flat-timing: context-extraction
 	mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in SS FF; do \
@@ -43,7 +52,7 @@ flat-timing:
 	exit $$status
 
 # The published insertion and the port registers' window at SS and FF; insertion and skew at SS.
-clock-skew:
+clock-skew: context-extraction
 	mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in SS FF; do \

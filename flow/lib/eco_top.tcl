@@ -46,7 +46,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
         puts "eco: $start to [get_full_name $end], hold $slack ps: not a reset port path, left"
     }
 }
-if {![llength $mend]} { error "eco: no path from $ports within $margin ps of hold" }
+if {![llength $mend]} { puts "eco: no path from $ports within $margin ps of hold, none to mend" }
 
 # One delay cell ahead of a pin, placed at its instance
 set ::eco_added 0
