@@ -109,7 +109,8 @@ Power grid
   every orientation.
 - M5 straps pass over the SRAMs and drop vias onto their M4 rails.
 
-The partition's share of the static drop is 1%. Its drop is not yet computed.
+The partition's share of the static drop is 1%, and it keeps under 0.9% at stock so that the
+ECO's extra power stays within it. Its sign-off run (route 4 after its hold ECO) reads 0.57%.
 
 Signals are routed on M2 to M6 (``MAX_ROUTING_LAYER = M6``).
 
@@ -560,3 +561,20 @@ Still open:
   driving cell, and then the top's port paths and flat timing across the hierarchy.
 - Static IR drop of both levels, and the M9 feed points in the top's sign-off configuration.
 - The SRAM clock pins on the register tree, and an own trunk to the partition clock pins.
+
+Kit-update ECO
+--------------
+
+The stock flow bars every xp33 cell, as the platform does for its weak xp cells. Eighteen AOI and
+OAI functions (A2O1A1I, AOI222, AOI311 and others) exist only at xp33, so a placed xp33 cell could
+not be swapped for an allowed cell of the same function, and two cells in its place would fail
+the frozen logic check. The kit update (``flow/kit/kit_update.py``) writes a copy of the kit under
+``build/kit``: a dont_use mark on every xp33 cell and every SLVT sequential cell in the Liberty of
+each corner and flavour, which leaves the stock cells readable by equivalence, and wire
+capacitance 10% higher on M1 to M3 and 6% higher on M4 to M7, in the layer RC and in every
+capacitance term of the extraction rules. The banned-instance count (``make -f flow/kit/kit.mk
+banned-cells-partition``) finds no xp33 instance at either stock level, as expected. It finds
+seven SLVT scan flops that repair had chosen, six in the partition and one in route 6's top,
+which the ECO swaps for their LVT twins. The stock flow now bars SLVT flops and latches as well
+(route 7 on), since the plan keeps flops at LVT.
+

@@ -181,7 +181,8 @@ Runs
        cycles a bank, plus 2,024 cycles: every source on its own lane (``stream``), SW holding SW
        bank 2 while SE waits for it (``starve``), four sources into SW bank 1 (``rotate``) and into
        SW bank 0 (``rotate0``), which must take exactly the same cycles, and SW bank 3 near its row
-       rate (``reissue``).
+       rate (``reissue``). Then the 33 mirrored edges (Mutants), in groups whose edges must take
+       exactly the same cycles.
      - R1, R2, R3, R4, R5
      - both at 40 ns
    * - ``+test=edgereset``
@@ -261,24 +262,135 @@ is low and no partition drops points behind a full set FIFO at the end of an edg
 are the test-mode arm of ``reset_sync`` and the arm of ``set_output`` that releases two FIFO slots
 in one cycle. The partition is now tested by all six runs, which reach both.
 
-Partition mutants
------------------
+Mutants
+-------
 
-The partition's sign-off run on route 4 catches 28 of 30 mutants and 18 of 20 in control logic.
-The paced row-storm edges caught two that had survived: a bank queue that always grants lane 1
-(``starve`` took 4,314 cycles against its bound of 4,096 on a hand-mutated copy) and a bank that
-loses its bypass (``rotate`` took one cycle more than ``rotate0``). These remain:
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic at each
+level. At the partition level the mutated ``voxel_partition`` stands in for all four partitions
+of the bench, so a mutant there acts in every partition at once. We ran the check on both levels
+with the bench as it is now:
 
-- ``set_output``: the set credit left out of a lane's open test. The credit count never reaches
-  zero at full rate, so the mutant loses a cycle only when a stalled lane restarts, well inside
-  every bound.
-- ``bank_queue``: the issue test left out of ``push``. The mutant adds a redundant read and write
-  of the same row, and the results stay correct; ``reissue`` took 5,472 cycles against 5,448 and
-  its bound of 6,120. The engine's assertion on a read with its write pending fires in RTL
-  simulation, but the mutants run without assertions.
-- ``bank_engine`` (control): ``drain_read`` left out of ``port_free``. A drain read happens only
-  while no set can reach the queue, since every source has sent its markers and the next edge
-  waits for every ``clear_done``, so we know of no legal sequence that shows it at the ports.
+.. code-block:: sh
+
+   signoff run signoff/voxelizer.toml --only lock,design,bench,mutants --out build/scratch/mutants/top -j 4
+   signoff run signoff/voxel_partition.toml --only lock,design,bench,mutants --out build/scratch/mutants/part -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``voxelizer``
+     - 29 of 30 (97%)
+     - 17 of 20 (85%)
+   * - ``voxel_partition``
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+
+Earlier paced row-storm edges had caught a bank queue that always grants lane 1 (``starve`` took
+4,314 cycles against its bound of 4,096 on a hand-mutated copy) and a bank that loses its bypass
+(``rotate`` took one cycle more than ``rotate0``).
+
+Mirrored edges
+~~~~~~~~~~~~~~
+
+Several survivors changed only the cycle in which a set reaches its bank, never which voxels are
+set. The ``rowstorm`` run therefore ends with mirrored edges, in which the same sets
+pass through other lanes or banks and must take exactly the same cycles. They use the ``mirror``
+templates, which add tour and storm points to the ``reissue`` templates. Under the storm links
+all of these points lie off the grid. Each mirror edge first writes its own base translation into
+LINK word 0, one or two register writes, and that translation puts exactly one tour or storm on the
+grid. The stream points left in the templates stay off the grid under every mirror translation,
+and the model checks that the points on the grid are exactly the planned ones.
+
+- Tours, two poses each. From point 584 on, one partition sends eight bursts of 32 distinct rows
+  to banks 0 and 1 of SW and SE in turn. A burst opens with one set, an idle point and then a set
+  every point, which is the case in which the open entry issues as a new set arrives. Each burst
+  waits for the bank of the one before, so a cycle lost at any bank or lane on the way delays the
+  whole tour. The last burst follows a pause of 64 points, by which time the other three
+  partitions have finished the pose. A base x of 128, 96, -32 or -64 voxels picks the partition
+  whose tour lands, and a base z of 0 to 3 voxels moves the tour to each quarter of the sixteen
+  banks. The four tours of one partition must take the same cycles. Tours of different partitions
+  are not compared, because the partitions take the transforms of a pose in turn and so start it
+  two cycles apart from one partition to the next.
+- Storms, one pose each. All four partitions send their first 256 points to eight rows of SW
+  bank 0, a quarter of them off the grid and about four sets in ten to the row before. The queue
+  is full most of the time, and its round robin decides which sets merge into the open entry. A
+  base y and z of 0 to 3 voxels each move the storm to all sixteen banks, and all sixteen must take
+  the same cycles.
+
+The 32 mirror edges and the last check edge take about 110,000 cycles, and the template writes
+about 1,800 register transfers. The ``rowstorm`` run went from 44 s to 51 s, and all six runs from
+116 s to 125 s.
+
+Earlier survivors
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 25
+     - Write enable of the edge queue SRAM stuck at 1
+     - Not visible at the ports (below)
+   * - top 30
+     - NW bank 2 loses its bypass for lane 2
+     - Caught. The NW tour of banks 2 and 3 of NW and NE takes 3,499 cycles against 3,495, one
+       cycle for each of its four bursts into NW bank 2
+   * - top 91
+     - NW copies the last-pose flag in every cycle but the pose start
+     - Caught. NW sends its end markers after the first pose, so all four partitions report done
+       in the pause before its last burst of the second. The NW tour took 3,327 cycles, and its
+       beats and those of the next edge differ from the model
+   * - top 95
+     - Reset value of ``write_valid`` in NE bank 0 inverted
+     - Not visible at the ports (below)
+   * - top 98
+     - ``has_first`` in SE never clears
+     - Not visible at the ports (below)
+   * - top 101
+     - ``pair_sin`` loaded without ``sum_valid``
+     - Not visible at the ports (below)
+   * - partition 4
+     - The set credit left out of the open test of the lane to SW
+     - Caught. A burst into an SW bank releases the next burst one cycle late, so the tours that
+       include SW take 8 cycles more than the others
+   * - partition 14
+     - The issue test left out of ``push`` in bank 3
+     - Caught. Each tour burst into bank 3 adds a redundant read and write of one row, so the tours
+       of banks 2 and 3 take 16 cycles more
+   * - partition 97
+     - ``drain_read`` left out of ``port_free`` in bank 1
+     - Not visible at the ports (below)
+   * - partition 105
+     - The round-robin pointer of bank 1 moves in every cycle, taken or not
+     - Caught. While the queue is full the pointer skips the lane it would have served, which
+       changes which sets merge, and the storms in bank 1 take 3,039 cycles against 3,078
+
+These stay, since no legal sequence at the ports shows them:
+
+- Top 25. Each read also writes the skid-buffer head into the slot being read. The SRAM returns
+  the old word, and that slot is written again by the write pointer before it is read again. With
+  records in slots 0 and 1, for example, the read of slot 0 overwrites slot 0, which is read next
+  only after the write pointer has come round to it.
+- Top 95. During a core reset the queue is empty and no lane holds a set, so from the third reset
+  cycle on the write row of the engine is row 0. The extra write therefore puts zero into row 0,
+  as the clear does in the same cycles and in the first cycle after release, and the clear then
+  writes rows 1 to 255 as usual.
+- Top 98. The broadcast sends the words of a pose in body order, so SE takes the word of body 2
+  one cycle before that of body 3 in every pose. ``has_second`` is never high without
+  ``has_first``, and a pose starts in the same cycle with or without the mutant.
+- Top 101. ``sum_cosine`` is low without ``sum_valid`` only while an angle waits behind a sine
+  table write, and the sine read that follows loads ``pair_sin`` again before ``pair_valid`` rises.
+  With a table write in the cycle an angle is taken, for example, the extra load comes one cycle
+  before the sine result.
+- Partition 97. A drain read happens only while every queue is empty and no set can arrive,
+  since every source sent its markers behind its last set and the next edge waits for every
+  ``clear_done``. In the drain cycles that the mutant frees the queue has nothing to issue.
 
 Running
 -------
@@ -323,8 +435,9 @@ Not covered
   scan-flush-partition`` and ``scan-flush-top``), which shifts three patterns through every chain
   of the flow's netlist, and the reset values by the four-state simulation in Icarus (``make
   fourstate``), in which no control output may be unknown after reset.
-- The latency of the set path. Without the queue bypass a set reaches its read one cycle later,
-  but the interface specifies no latency, and the bank port limits the rate either way.
+- The latency of the set path as a figure. The interface specifies none, so no run holds it to a
+  number. The mirrored edges compare it between banks and lanes of one partition, which is how a
+  bank that loses its bypass is now caught.
 - The slot count of the set FIFO when a point is dropped in the cycle a set leaves. A count that
   releases one slot instead of two there loses a slot, which only slows later edges, and the loss
   stops once the FIFO holds fewer sets at the end of an edge. No result at the ports changes.

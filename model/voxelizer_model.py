@@ -671,6 +671,114 @@ def reset_run(name, config, rng):
     return run
 
 
+# MIRROR CASES
+# The tour and storm points lie off the grid under the stock base translation, and the stream
+# points that stay in the templates lie off it under every mirror link set. Each mirror edge
+# writes its own base translation into LINK word 0, which brings exactly one case onto the grid.
+TOUR_SHIFT = (128, 96, -32, -64)        # base x in voxels that brings the tour of partition p on
+TOUR_X = (0, 32, 0, 32)                 # voxel x of its first set
+TOUR_FIRST = 584                        # first point of a tour within its partition
+TOUR_BANKS = ((0, 0), (1, 1), (0, 1), (1, 0)) * 2
+TOUR_SETS = 32
+STORM_LIFT = 64                         # base z in voxels that brings the storm on
+STORM_ROWS = (0, 5, 10, 15, 80, 85, 90, 95)
+STORM_POINTS = 256
+
+
+def mirror_links(x=32, y=32, z=0):
+    links = storm_links()
+    links[0] = pack_word([ONE, 0, 0, x << 10, 0, ONE, 0, y << 10, 0, 0, ONE, z << 10])
+    return links
+
+
+def tour_plan():
+    """Point index and voxel of every tour set, the same for every partition. A burst starts with
+    one set, an idle point and then a set every point, and the last burst follows a longer pause.
+    The second round takes rows 0 to 31, which the drain reads first."""
+    plan = []
+    index = TOUR_FIRST
+    for k, (partition, bank) in enumerate(TOUR_BANKS):
+        index += 64 if k == len(TOUR_BANKS) - 1 else 16
+        for j in range(TOUR_SETS):
+            address = j if k >= len(TOUR_BANKS) // 2 else TOUR_SETS + j
+            y, z = row_of(partition, bank, address)
+            plan.append((index, j, y, z))
+            index += 2 if j == 0 else 1
+    assert index == 2 * POINTS_PER_BODY
+    return plan
+
+
+def storm_plan(rng):
+    """Point index and voxel of every storm set of each partition, all in SW bank 0. About four
+    sets in ten repeat the row before them, so that some merge into the open entry."""
+    plans = []
+    for p in range(4):
+        plan = []
+        row = STORM_ROWS[0]
+        for index in range(STORM_POINTS):
+            if rng.random() < 0.25:
+                continue
+            if rng.random() < 0.7:
+                row = rng.choice(STORM_ROWS)
+            y, z = row_of(0, 0, row)
+            plan.append((index, rng.randrange(GRID), y, z))
+        plans.append(plan)
+    return plans
+
+
+def mirror_templates(reissue, plans):
+    """Reissue templates with a tour in body 2p+1 and a storm in body 2p of every partition p.
+    The points left over are stream points, which no mirror link set puts on the grid."""
+    words = list(reissue)
+    for p in range(4):
+        for index, j, y, z in tour_plan():
+            words[1024 * p + index] = body_point(2 * p + 1, TOUR_X[p] + j + 32 - TOUR_SHIFT[p], y, z)
+        for index, x, y, z in plans[p]:
+            words[1024 * p + index] = grid_point(x, y, z - STORM_LIFT)
+    return words
+
+
+def check_mirror(config, expected):
+    """The points on the grid under a mirror link set are exactly the planned ones."""
+    voxels = config.pose_voxels([0] * JOINTS)
+    assert sorted(map(tuple, voxels.tolist())) == sorted(expected)
+
+
+def mirror_run(reissue, rng):
+    plans = storm_plan(rng)
+    templates = mirror_templates(reissue, plans)
+    table = sine_table()
+    run = Run("mirror", None)
+    links = []
+    zero = [0] * JOINTS
+
+    # every partition tours banks 0 and 1 of SW and SE, moved in z to the other twelve banks
+    slot = 0
+    for p in range(4):
+        for dz in range(4):
+            config = Configuration(table, mirror_links(x=TOUR_SHIFT[p], z=dz), templates)
+            check_mirror(config, [(TOUR_X[p] + j, y, z + dz) for _, j, y, z in tour_plan()])
+            run.add(tagged(zero, zero, 2, 2, slot), f"tour of partition {p}, banks {2 * (dz >> 1)} and "
+                    f"{2 * (dz >> 1) + 1} of partitions {2 * (dz & 1)} and {2 * (dz & 1) + 1}", config=config)
+            links.append(config.link_words)
+            slot += 1
+
+    # four sources storm SW bank 0, moved to every bank of the grid
+    for dz in range(4):
+        for dy in range(4):
+            config = Configuration(table, mirror_links(y=32 + dy, z=STORM_LIFT + dz), templates)
+            check_mirror(config, [(x, y + dy, z + dz) for plan in plans for _, x, y, z in plan])
+            run.add(tagged(zero, zero, 1, 2, slot), f"storm in bank {2 * (dz >> 1) + (dy >> 1)} of "
+                    f"partition {2 * (dz & 1) + (dy & 1)}", config=config)
+            links.append(config.link_words)
+            slot += 1
+
+    # the first tour again, so that a set left behind by the last storm shows
+    run.add(run.records[0], "first tour again")
+    links.append(links[0])
+    return run, links, templates
+
+
 # FILES
 
 def write_lines(path, lines, comment=None):
@@ -711,6 +819,12 @@ def write_config(out, name, config):
     write_lines(os.path.join(out, f"links_{name}.hex"), words)
     write_lines(os.path.join(out, f"templates_{name}.hex"), [f"{w:08x}" for w in config.templates])
 
+
+def write_mirror(out, run, links, templates):
+    write_lines(os.path.join(out, "templates_mirror.hex"), [f"{w:08x}" for w in templates])
+    words = [f"{(word >> (32 * s)) & 0xFFFFFFFF:08x}" for edge in links for word in edge for s in range(8)]
+    write_lines(os.path.join(out, "links_mirror.hex"), words, "LINK words of each mirror edge, 64 an edge")
+    write_run(out, run)
 
 def self_check(table):
     assert sine_lookup(table, 0x0000) == 0
@@ -765,6 +879,11 @@ def main():
 
     probe_lines = [f"{word:08x}{beat:04x}{bit:04x}" for word, beat, bit in probes(storm, runs[3].slots[0], rng)]
     write_lines(os.path.join(args.out, "probes.hex"), probe_lines, "point, beat and bit under the probe check edge")
+
+    # Drawn from a generator of their own, so that the cases above stay as they are
+    mirror, links, templates = mirror_run(paced["reissue"].templates, random.Random(43))
+    write_mirror(args.out, mirror, links, templates)
+    print(f"mirror: {len(mirror.records)} edges, {len(mirror.slots)} slots")
 
 
 if __name__ == "__main__":

@@ -86,6 +86,7 @@ module voxelizer_tb;
   logic [31:0]  sine_words [256];
   logic [31:0]  link_words [64];
   logic [31:0]  template_words [4096];
+  logic [31:0]  edge_links [MAX_RECORDS * 64];   // LINK words of each mirror edge
   logic [63:0]  probe_table [PROBES];
   int           probe_state [PROBES];   // 0 unused, 1 must be set, 2 either
   int           probes_used;
@@ -810,13 +811,17 @@ module voxelizer_tb;
   endtask
 
   // Sends one edge of the named templates alone and gives its cycles from acceptance to last beat
-  task automatic paced_edge(input int index, input string name, output longint cycles);
-    update_templates(name);
-    wait_cycles(100);
+  task automatic timed_send(input int index, output longint cycles);
     first_accept_cycle = -1;
     send(index);
     wait_idle();
     cycles = last_beat_cycle - first_accept_cycle + 1;
+  endtask
+
+  task automatic paced_edge(input int index, input string name, output longint cycles);
+    update_templates(name);
+    wait_cycles(100);
+    timed_send(index, cycles);
     $display("edge %0d (%s) took %0d cycles", index, name, cycles);
   endtask
 
@@ -830,6 +835,34 @@ module voxelizer_tb;
                               input longint mirror_cycles);
     if (cycles != mirror_cycles)
       fail($sformatf("edge %s took %0d cycles and its mirror %s %0d", name, cycles, mirror, mirror_cycles));
+  endtask
+
+  // Only the LINK words that differ from the loaded ones are written
+  task automatic update_links(input int index);
+    for (int i = 0; i < 64; i++)
+      if (edge_links[64 * index + i] !== link_words[i]) begin
+        write_register(REG_LINK_BASE + 16'(i), edge_links[64 * index + i]);
+        link_words[i] = edge_links[64 * index + i];
+      end
+  endtask
+
+  task automatic mirror_edge(input int index, output longint cycles);
+    update_links(index);
+    wait_cycles(200);
+    timed_send(index, cycles);
+    $display("mirror edge %0d took %0d cycles", index, cycles);
+  endtask
+
+  // The edges of a group carry the same sets through other lanes or banks
+  task automatic mirror_group(input int first, input int count);
+    longint cycles;
+    longint first_cycles;
+    mirror_edge(first, first_cycles);
+    for (int i = first + 1; i < first + count; i++) begin
+      mirror_edge(i, cycles);
+      if (cycles != first_cycles)
+        fail($sformatf("mirror edge %0d took %0d cycles and mirror edge %0d %0d", i, cycles, first, first_cycles));
+    end
   endtask
 
   task automatic run_rowstorm();
@@ -895,6 +928,20 @@ module voxelizer_tb;
     check_mirror("rotate", cycles, "rotate0", mirror_cycles);
     paced_edge(17, "reissue", cycles);
     check_limit("reissue", cycles, 4 * 1024 + 2024);
+
+    // MIRRORED EDGES
+    // Each edge writes its own base translation, which puts one tour or one storm of the mirror
+    // templates on the grid. Tours are compared only within a partition, because the partitions
+    // take the transforms of a pose in turn and start it a few cycles apart.
+    load_cases("mirror");
+    $readmemh("tests/cases/links_mirror.hex", edge_links);
+    update_templates("mirror");
+    for (int p = 0; p < 4; p++)
+      mirror_group(4 * p, 4);
+    mirror_group(16, 16);
+    update_links(32);
+    send(32);
+    wait_idle();
     read_expect(REG_EDGE_COUNT, 32'(edges_done));
   endtask
 
