@@ -64,8 +64,8 @@ The chain ports sit at the ends of the spine beside the streams, each partition'
 side of its own outer edge, rather than on the north edge where the plan first put them (Physical
 design, Top, Pins). No pin is on the north edge.
 
-The supply pins' M9 shapes are 1.6 um wide, VDD at x = 13.2 + 40i um and VSS at x = 10.0 + 40i um.
-The M9 straps between them, at 8 um a net, belong to the grid but not to the pins.
+The supply pins are the M9 straps, 1.5 um wide at 5 um a net over the full height, VDD at
+x = 2.864 + 5k um and VSS at x = 0.364 + 5k um (route 7).
 
 Port timing
 -----------
@@ -115,16 +115,18 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner, and neighbours balance their clocks to one insertion
-delay that the block publishes, the mean arrival over every register of the die at SS, measured
-flat across the top and the four partitions. For the current build it is **512 ps** (511.7 ps over
-the 23,893 registers on ``clk``, each taken midway between its early and late arrival). We
-measured it in the flat timing session (``scripts/flat_session.tcl``) on the final netlists and SS
-extraction of the two sign-off runs named above. Every sign-off build measures it again in its flat
-timing (``make flat-timing``, part of ``make signoff``), which times the stream ports from the
-register nearest the mean, and the kit-update ECO publishes a figure of its own.
+delay that the block publishes at each corner: the mean arrival of ``clk`` over every register of
+the die, the four partitions' included, measured flat and without the OCV derate. SRAM clock pins
+and ``reg_clk`` registers do not count. For top route 7 it is **524.6 ps at SS and 352.7 ps at
+FF** (``make clock-skew``, over 23,893 registers), and each sign-off build publishes it again in
+that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
+in its hold-side port delays. The kit-update ECO publishes figures of its own, and neighbours
+balance to those for the ECO build. The ``reg_*`` port is timed against ``reg_clk`` from the mean
+arrival at the register port's registers, as sign-off reports it.
 
-The sign-off report gives 483.1 ps (``clock_arrival_clk_func_SS_ns``), which is the mean over the
-top's own registers only. That figure is not the one to balance to.
+The stream port registers are meant to sit within 15 ps of the figure. Route 7 misses that for
+184 of its 1,062 port registers at SS (-19.5 to +11.4 ps), so until it is met the stream ports
+are timed in flat timing from the figure itself and the miss is open.
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +218,14 @@ Power
 -----
 
 The chip must place one VDD and one VSS bump in every 40 by 40 um cell over the block, each with
-a 16 um pad that covers the block's M9 straps of its own net beneath it. The M9 straps are 1.6 um
-wide and run the full height, VDD at x = 13.2 + 8k um and VSS at x = 10.0 + 8k um (31 of each).
-The sign-off drop analysis feeds the block at 63 points of each net, on M9 at x = 13.2 + 40i (VDD)
-and 10.0 + 40i (VSS), y = 20 + 40j, and a sparser bump pattern will give a larger drop than the
-one below.
+a 16 um pad that covers the block's M9 straps of its own net beneath it. The bumps stand in seven
+columns 40 um apart, at x = 9.114 + 40i um (one on the die's centre line, x = 129.114 um), and
+alternate VDD and VSS every 20 um up each column, VDD at y = 11.18 + 40j um (nine rows) and VSS at
+y = 31.18 + 40j um (eight rows): 63 VDD and 56 VSS bumps. The M9 straps are 1.5 um wide at 5 um a
+net and run the full height, VDD at x = 2.864 + 5k um and VSS at x = 0.364 + 5k um, so each pad
+covers three straps of its net. The sign-off drop analysis feeds the block at those straps under
+each pad, every 1.6 um (``signoff/voxelizer.toml``), and a sparser or offset bump pattern will give
+a larger drop than the one below.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +240,11 @@ one below.
      - 302 mA on each rail, 4.8 mA a bump on average
      - from the power above
    * - Static drop, VDD and VSS
-     - 4.61% and 3.94% against the top's 2%
-     - top sign-off run
+     - 1.14% and 1.19% against the top's 2%
+     - top sign-off run, route 7
+   * - Largest current a bump
+     - 14.7 mA (VDD), 16.4 mA (VSS), the columns nearest the partitions' centre lines
+     - the top's drop estimate, Physical design, Power grid
 
 The drop is over its limit, worst where the partitions' current enters their M6 supply pins, and
 is an open item of the block. The SRAM power in these figures is the specification's estimate for

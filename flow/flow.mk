@@ -97,8 +97,9 @@ finish-top:
 
 # TOP ECO
 # On the routed top, with the sign-off command's extraction: delay cells ahead of the reset
-# synchronizers' first stages for shift hold, the late port register onto an earlier leaf
-# (flow/lib/eco_top.tcl, at FF, in the shift constraints). The grid is whole from the floorplan
+# synchronizers' first stages for shift hold (flow/lib/eco_top.tcl, at FF, in the shift
+# constraints). ECO_SKEW_REGS may name port registers to move onto an earlier leaf; route 6 needed
+# one, and route 7's port skew passes without. The grid is whole from the floorplan
 # on, so no strap is added here. Guarded by the database's digest as the partition's ECO is.
 TOP_ECO_PARASITICS := $(FLOW_WORK)/eco/voxelizer.parasitics
 TOP_ECO_DONE       := $(FLOW_WORK)/eco/voxelizer.done
@@ -106,7 +107,7 @@ TOP_ECO_RUN = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ECO_HOLD_MARGIN=$(ECO_HOLD_MAR
               ECO_SPEF_DIR=$(abspath $(TOP_ECO_PARASITICS))/parasitics \
               ECO_SDC=$(PROJECT_ROOT)/constraints/voxelizer.shift.sdc ECO_PORTS='rst_n reg_rst_n' \
               ECO_DELAY_CELL=HB4xp67_ASAP7_75t_R ECO_SKEW_RADIUS=20 ECO_SKEW_MOST=60 \
-              ECO_SKEW_REGS='u_drain_merge.edge_count[27]'
+              ECO_SKEW_REGS=''
 
 eco-top:
 	if [ -f $(TOP_ECO_DONE) ] && [ "$$(sha1sum < $(TOP_RUN)/6_final.odb)" = "$$(cat $(TOP_ECO_DONE))" ]; then \

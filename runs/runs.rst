@@ -193,6 +193,14 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - 0 in the router; DRC, LVS, grid and routing pass
      - 41,088 cells, 5.0% SLVT; IR drop 4.61%
+   * - ``voxelizer`` route 7 (commit 6de2584), grid at the floorplan, from route 6's synthesis
+     - GDS, full sign-off run (``build/signoff/voxelizer.route7``)
+     - +3.8 (extracted)
+     - 0
+     - +6.2 at FF; -23.6 in shift (``rst_n``)
+     - 0
+     - 0 in the router; LVS, grid and routing pass
+     - 41,526 cells, 5.1% SLVT; IR drop 1.14% (VDD), 1.19% (VSS)
 
 The records below say what each run decided.
 
@@ -204,4 +212,5 @@ The records below say what each run decided.
    partition_route
    top_clock_tree
    top_route
+   top_grid
    function

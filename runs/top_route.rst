@@ -440,3 +440,86 @@ ps, the worst 20 the edge input's ports; boundaries +74.3 to +139.3 ps), flat ho
 (both pass), scan flush of 84 chains and 23,972 flops (pass), SLVT share 5.0%. The scan
 reorder's guard passes a sound reorder of a rotated chain and stops a faulty one on the top's
 database after the tree (``make scan-reorder scan-reorder-fault``).
+
+Route 7: the grid at the floorplan
+----------------------------------
+
+Route 7 is the first top built with the grid of ``runs/top_grid.rst`` from the floorplan on,
+with three other changes: the spine's clock leaves balanced to the die-wide mean (each partition
+counted at its clock pin's arrival plus 262 ps), SLVT flops and latches barred, and M7 blocked
+for signals over the partitions before global routing. It started from route 6's synthesis
+(commit 6de2584; build variant ``route7``, 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Floorplan and placement
+     - 17 min
+     - routability overflow 161.5 (route 6: 148.6), as before
+   * - Clock tree and its repair
+     - 8 min
+     - leaves balanced to 558.1 ps against the partitions' 560.7 to 564.9 ps (estimated), 484
+       delay buffers; setup repaired from -49.5 to +19.9 ps, 1,289 hold buffers
+   * - Global route and repair
+     - 14 min
+     - no overflow on any layer, 447,136 um
+   * - Detailed route, fill, report, GDS
+     - 80 min
+     - 13,412 violations after the first pass, 0 after the sixth
+
+The full sign-off run on route 7 (``build/signoff/voxelizer.route7``, -j 12) passes every check
+but one:
+
+::
+
+    FAIL  slack        33 of 36 items passed, 293 s
+            fail hold/shift/SS: -0.023559 ns (at least 0), rst_n to u_core_reset.first_stage$_DFF_P_/D; 2 of 15687 endpoints miss, by 0.04252 ns in all
+    PASS  clocks       16 of 16 items passed, 1579 s
+    PASS  ir           2 of 2 items passed, 3973 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Route 6 after its ECO
+     - Route 7
+   * - IR drop, VDD and VSS
+     - 4.61% and 3.94%
+     - 1.14% and 1.19% (estimate on its placement: 1.13%)
+   * - Setup at SS, functional
+     - +1.9 ps
+     - +3.8 ps (``edge_data[87]`` into ``head_record[87]``)
+   * - Hold, functional
+     - +1.0 ps at FF
+     - +6.2 ps at FF, +2.9 ps at SS
+   * - Hold in shift, reset ports
+     - met after the ECO (-19.2 ps before)
+     - -23.6 ps at SS, -21.5 ps at FF (``rst_n``, and ``reg_rst_n``)
+   * - Port skew, clock slew, electrical, equivalence, rtl, gate-level simulation, LVS, routing
+     - pass
+     - pass
+   * - Flat clock insertion and skew
+     - 576.5 ps, 77.5 ps
+     - 571.3 ps, 62.4 ps
+   * - Port registers within 15 ps of the published insertion
+     - 872 of 1,062 outside (down to -44.8 ps)
+     - 184 outside at SS (-19.5 to +11.4 ps), 209 at FF
+   * - Cells, SLVT share
+     - 41,088, 5.0%
+     - 41,526, 5.1%
+
+The reset ports' shift hold is the miss that route 6's ECO mended, and route 7 makes it again,
+since the flow's hold repair does not see the shift constraints. The scripted top ECO
+(``flow/lib/eco_top.tcl``, delay cells ahead of the two synchronizers' first stages) was started on
+route 7 with sign-off's extraction and mended both in its placement (``rst_n`` from -24.2 ps,
+``reg_rst_n`` from -17.3 ps); its detailed route had not finished when this record was written, and
+the ECO'd database has no sign-off run yet.
+
+The port registers' window is missed because the leaves were balanced on the flow's estimated
+clock wires, which put the spine's registers later than extraction does (route 6: 519.4 ps
+estimated against about 499 ps extracted). The drain merge's result registers sit 18 to 20 ps
+early at SS, and some edge input registers 23 ps late at FF. A balance after extraction, as an
+ECO on the port registers' leaves, is the next step.

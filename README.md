@@ -8,101 +8,98 @@ register port on its own clock loads templates, link constants and the sine tabl
 written in SystemVerilog for ASAP7 at 1.1 GHz at SS (0.63 V, 100 C): a top, `voxelizer`, with 3
 SRAMs, around four hardened copies of `voxel_partition`, each with 5 SRAMs.
 
-![Partition after routing](runs/voxel_partition_route.png)
-![Top after routing and its ECO](runs/voxelizer_route.png)
+![Top after routing, from its GDS: the partitions' contents and the supply grid](runs/voxelizer_gds.png)
 
 The design is **not signed off**. The partition (route 4 with its threshold-swap hold ECO) gives
-SIGNOFF PASS in its full sign-off run. The top is route 6 with a scripted ECO on its routed
-database (delay cells for hold at the reset synchronizers and behind one port register moved to
-an earlier clock leaf, and M8 and M9 straps at a finer pitch). In its full sign-off run
-every item of the command passes but IR drop: VDD drops 4.61% (limit 2%), worst at the nodes
-where the check feeds each partition's current, and up to 20.3 mV (2.9%) at the spine's cells.
-The run's verdict is SIGNOFF FAIL, since it read the pending list of route 5, rewritten while it
-ran: seven of its checks fail only on items of the form 'nothing fails under the pending row'.
-Those seven and IR drop, run again on the same files with the new list (`--only`, 16 minutes),
-all pass but IR drop, which is open. Flat timing across the hierarchy misses setup at SS by 28.0 ps on the edge
-input, which the top's own timing passes; the flat clock skew is 77.5 ps (limit 100 ps).
+SIGNOFF PASS in its full sign-off run. The top is route 7, the first built with its whole supply
+grid at the floorplan from a written current budget (Physical design, Power grid). Its full
+sign-off run passes every check but one: static IR drop is now 1.14% on VDD and 1.19% on VSS
+(limit 2%, budget 1.8%; route 6 read 4.61%), setup +3.8 ps at SS and hold +6.2 ps at FF, and the
+one miss is hold in shift mode at the two reset ports' synchronizers (-23.6 ps), which the
+scripted top ECO mends and which has no sign-off run yet. Of the project's own checks, the
+published clock insertion puts 184 of the 1,062 stream port registers outside its 15 ps window.
+Each open item is in `signoff/pending` and below.
 
 The RTL is frozen (the plan, RTL freeze). Since the freeze, two changes were made, for a timing report and a simulation report:
 the edge input's queue count takes the accept signal as a late select (commit 20d914f), and the
 assertions arm after three edges in reset (commit 3a81f43, from the top's gate-level simulation). The
 partition measures 123.12 um square (15,159 um2), with 3,730.0 um2 of standard cells at 54.6%
-utilization.
+utilization, and the die 258.228 x 342.36 um (88,407 um2).
 
 ## Targets and results
 
 Figures come from the runs under `build/` named in the last column. The partition figures are
 from `signoff run signoff/voxel_partition.toml --record` on partition route 4 after its hold ECO
-(commit 1f36c6f). The top's figures are from `signoff run signoff/voxelizer.toml --record` on
-route 6 after the top ECO (the ECO's fourth trial, commit 30bd671), and the project's own checks
-on the same files; earlier routes are named where a figure is theirs.
+(commit 1f36c6f). The top's figures are from the full sign-off run on top route 7 (commit
+6de2584, `build/signoff/voxelizer.route7`) and the project's own checks on the same files;
+route 6, the top before the grid was rebuilt, is named where a figure is its.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained sets a cycle, 32-pose edges, drains included | at least 3.4 (3.2 at queue depth 4) | 3.72 at depth 4 | signoff bench, `workload` |
 | Sets a cycle while sets flow | reported | 3.83 | signoff bench, `workload` |
 | Sets a cycle, 8-pose edges | reported | 3.40 | signoff bench, `workload` |
-| Coverage, lines and branches | 90% | top 100% and 100% (one exclusion), partition 100% and 100% | signoff coverage, partition route 4 |
-| Mutants caught at the top, all and control | 85%, 70% | 93% (28 of 30), 80% (16 of 20) | signoff mutants, top, `make ci` at df26a40 |
-| Mutants caught at the partition, all and control | 85%, 70% | 93% (28 of 30), 90% (18 of 20) | partition sign-off run |
+| Coverage, lines and branches | 90% | top 100% and 100% (one exclusion), partition 100% and 100% | top route 7, partition route 4 |
+| Mutants caught at the top, all and control | 85%, 70% | 97% (29 of 30), 85% (17 of 20) | `--only lock,design,bench,mutants` with the mirrored edges |
+| Mutants caught at the partition, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | the same, partition |
 | Partition setup at SS | 0 ps | +23.9 ps | partition sign-off run |
-| Partition hold at FF | 0 ps | +1.1 ps (-5.6 ps before the threshold-swap ECO, 82 swaps) | partition sign-off run |
+| Partition hold at FF | at least 4 to 6 ps for flat timing | +1.1 ps (+2.0 ps under the top's straps) | partition sign-off run, `make context-extraction` |
 | Partition DRC, LVS, equivalence, gate-level simulation | clean | pass | partition sign-off run |
-| Partition IR drop | 1% | 0.57% | partition sign-off run |
+| Partition IR drop | 1% (0.9% at stock) | 0.57% | partition sign-off run |
 | Partition power, top workload | reported | 42.6 mW | partition sign-off run |
+| Partition outline | 14,900 to 15,400 um2 | 15,159 um2 | partition sign-off run |
 | Partition utilization | 54% | 54.6% | `make utilization`, route 4 |
-| Partition cells | about 21,000 | 21,477 at synthesis | partition sign-off run |
-| Partition clock latency and skew inside | 220 ps planned | 262 ps mean at SS, 27.8 ps skew (sign-off's own measure) | partition sign-off run |
+| Partition clock latency and skew inside | 220 ps planned | 262 ps mean at SS, 27.8 ps skew | partition sign-off run |
 | Partition SLVT share | at most 28% | 15.3% | `make slvt-share`, route 4 after its ECO |
+| Partition under the top's straps | move of at most 3 ps, else flat timing takes it | 1.6% more capacitance on its M6 nets, one setup endpoint 5.8 ps later, so flat timing takes the strapped SPEFs | `make context-extraction` |
 | Scan chains | at most 400 flops | partition 16 of 268 to 269, top 19 of 353 to 354 and 83 on `reg_clk` | scan flush, floorplan check |
-| Partition scan flush, routed | pass | pass, 16 chains, 4,294 flops | `make scan-flush-partition`, route 4 |
 | Four-state reset simulation | no unknown control output | pass | `make fourstate` |
-| Top cells | about 16,000 | 39,835 at synthesis (2.5 times the estimate) | top synthesis |
-| Top placed setup at SS, ideal clocks | within 45 ps | -199.7 ps (route 4, `edge_valid` to the queue count); -23.0 ps after the edge-input change and BUFx4f port buffers, with the route-3 partition views | top place 4, top place 5 |
-| Top setup at SS after its clock tree | 0 ps | -98.5 ps on 23 endpoints (route 4); +0.5 ps (clock tree 3) | top clock tree |
-| Clock insertion after leaf balancing | at most 595 ps | spine registers 516 to 592 ps at SS, estimated; partition pins 302 ps | top clock tree 3 |
-| Spine skew before and after leaf balancing | at most 100 ps over the die | 113 ps and 76 ps among the spine's registers, estimated; partition 28 ps inside | top clock tree 3, partition sign-off run |
-| Top global route overflow | none | 0 (4,007 in route 3) | top routes 4 to 6 |
-| Top detailed route | clean | 0 violations (route 6, 58 minutes; the ECO's route, 0); DRC, LVS, grid and routing pass in sign-off | top sign-off run |
-| Top equivalence with its synthesized netlist, rtl | equal | pass | top sign-off run |
-| Top setup at SS, extracted | 0 ps | +1.9 ps (`edge_data[222]` into the edge input); shift met | top sign-off run |
-| Top hold, extracted | 0 ps | +1.0 ps at FF, functional (`head_record[53]` into the edge queue SRAM); shift +6.9 ps at SS, +1.0 ps at FF (route 6 before the ECO: -19.2 ps) | top sign-off run |
-| Top port skew, clock slew | 45.5 ps, 60 ps | pass (route 6 before the ECO: 50.4 ps on one port register) | top sign-off run |
-| Top gate-level simulation, power | pass, reported | pass, 211.5 mW at TT with the four partitions | top sign-off run |
-| Top IR drop | 2% | VDD 4.61%, VSS 3.94%, at the partitions' nodes; cells up to 20.3 mV (2.9%) (route 6 before the ECO: 5.44%) | top sign-off run |
-| Top DRC and LVS | clean | pass | top sign-off run |
-| Flat timing across the hierarchy | 0 ps | setup -28.0 ps at SS (edge input, against the die-wide mean arrival), hold +1.0 ps at FF | `make flat-timing`, final top |
-| Flat clock insertion and skew over every register | 595 ps, 100 ps | 576.5 ps (pass), 77.5 ps (pass) over 23,893 registers | `make clock-skew`, final top |
-| Top scan flush, routed | pass | pass, 84 chains, 23,972 flops | `make scan-flush-top`, final top |
-| Top SLVT share | at most 28% | 5.0% (2,040 of 41,088 cells) | `make slvt-share`, final top |
+| Top cells | about 16,000 | 39,835 at synthesis, 41,526 routed | top route 7 |
+| Top die | at most 89,000 um2 | 88,407 um2 | top route 7 |
+| Top global and detailed route | clean | no overflow; 0 violations after six passes (80 minutes) | top route 7 |
+| Top equivalence, rtl, gate-level simulation | pass | pass | top sign-off run, route 7 |
+| Top setup at SS, extracted | 0 ps | +3.8 ps (`edge_data[87]` into the edge input) | top sign-off run, route 7 |
+| Top hold, extracted, functional | 0 ps | +6.2 ps at FF, +2.9 ps at SS | top sign-off run, route 7 |
+| Top hold in shift | 0 ps | -23.6 ps at SS, -21.5 ps at FF at the reset synchronizers (open) | top sign-off run, route 7 |
+| Top port skew, clock slew, electrical | pass | pass | top sign-off run, route 7 |
+| Top IR drop | 2% (1.8% budgeted) | VDD 1.14%, VSS 1.19% (route 6: 4.61% and 3.94%) | top sign-off run, route 7 |
+| Top LVS, routing, grid | clean | pass | top sign-off run, route 7 |
+| Published clock insertion | reported | 524.6 ps at SS, 352.7 ps at FF (mean clk arrival over 23,893 registers, flat, without derate) | `make clock-skew`, route 7 |
+| Stream port registers within 15 ps of it | all | 878 of 1,062 at SS (-19.5 to +11.4 ps), 853 at FF | `make clock-skew`, route 7 |
+| Flat clock insertion and skew | 580 ps, 100 ps | 571.3 ps, 62.4 ps over 23,893 registers | `make clock-skew`, route 7 |
+| Top SLVT share | at most 28% | 5.1% (2,123 of 41,526 cells) | `make slvt-share`, route 7 |
 
 Timing figures rest on the SRAMs' typical-only views, with 10% derates, so they are estimates.
-`runs/` holds the table of runs and a record of each run that decided something.
+`runs/` holds the table of runs and a record of each run that decided something, and the layout
+pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`).
 
 ## Open items
 
-- Top IR drop (`signoff/pending`): VDD 4.61% against 2%. The check feeds each partition's 61 mA
-  into the midpoints of its 23 M6 supply straps, all on one column, and its worst nodes are
-  there; the spine's cells read up to 20.3 mV (2.9%) beside them. The ECO's M8 and M9 straps took
-  VDD from 5.44%. What is left lies under M7 (the spine's grid under its SRAMs, the 10.8 um M7
-  pitch over the partitions, which carry signal routes) and at the single 1.6 um feed points:
-  it needs a denser grid at the floorplan and a rebuilt top.
-- Flat timing (`signoff/pending`, `flat_setup`): setup -28.0 ps at SS on the edge input's
-  ports. Flat, the SDC's port reference is the register nearest the mean arrival over every
-  register of the die, the partitions' included, about 32 ps later than the mean over the
-  top's own registers that sign-off uses, so the 410 ps input budget is that much shorter. The
-  top's registers sit early against the partitions' inside (262 ps of latency in a partition
-  against 220 planned).
-- The partition's hold ECO leaves the worst hold at +1.1 ps at FF alone; flat, hold passes at
-  +1.0 ps.
-- The partition's internal clock latency is 262 ps against 220 ps planned.
-- Surviving mutants at both levels are named in the sign-off runs' notes and the verification
-  plan. One coverage exclusion (the transform chain's WAIT state) is given with its reason.
+- Top hold in shift at the reset ports (`signoff/pending`): route 7 misses by 23.6 ps at SS at
+  `rst_n`'s and `reg_rst_n`'s first synchronizer stages, as route 6 did before its ECO. The top
+  ECO (`make -f flow/Makefile eco-top`) mends both in its placement; its routed result has not
+  been through sign-off yet. The flow's own hold repair does not see the shift constraints, so
+  the miss comes back in every build until the repair takes them.
+- Clock reference (`signoff/pending`, `clock_reference`): 184 of 1,062 stream port registers sit
+  more than 15 ps from the published insertion at SS, 209 at FF. The spine's leaves were
+  balanced on estimated clock wires, which read the spine about 20 ps later than extraction.
+- Partition hold margin (`signoff/pending`, `partition_hold_margin`): +1.1 ps at FF against the 4 to
+  6 ps that flat timing costs a block's inside. A second threshold-swap round found no swap left
+  on the two worst endpoints, so the partition needs hold buffers in its own flow and a rebuild,
+  which also brings its wider M6 pins (review G1) and its clock latency (262 ps against 220 ps).
+- The partition's hold ECO left 111 flops at RVT and the flow's repair 6 at SLVT, and route 7's
+  repair 139 at RVT, where the plan keeps flops at LVT. The flow now bars SLVT flops.
+- Route 7's M7 straps over a partition are 22 pairs from 7.56 um, one pair short of symmetric
+  about the centre line at the far edge; the context extraction measured each orientation as
+  built. An offset of 1.56 um gives 23 symmetric pairs.
+- Not run on route 7 yet: the scan flush, the four-state simulation on its netlist, the scan
+  reorder guard and the hand-off views of the top; they ran on route 6.
+- The kit-update ECO is scripted (`flow/kit/kit.mk`) and was tried on the partition; the top's
+  ECO and both ECO sign-off runs are still to come (`runs/partition_kit_eco.rst`).
+- One coverage exclusion (the transform chain's WAIT state) is given with its reason. The
+  surviving mutants that no port can show are argued in the verification plan.
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
   the drain buffers and the transform unit's multipliers.
-- The bench's six runs take 116 s together, above the sign-off command's 40 s guide for keeping
-  gate-level simulation and mutants fast; each run is within its 40 s.
-- `runs/voxelizer_route.png` shows cells and macros, not the wires.
 
 ## Building
 
@@ -114,14 +111,18 @@ Verilator, Icarus, KLayout, Python 3, and Debian's `rumur` for the protocol mode
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, mutants and coverage of the top, lock, design, bench and coverage of the partition, early sign-off of both levels, the partition through global placement with the flow gate, the floorplan and scan check and its fault test |
 | `make signoff` | Every level from RTL to GDS, views, the sign-off command on both levels, then the project's own checks and their fault tests (hours, outside CI) |
-| `make own-checks` | Four-state reset simulation, scan flush of both levels, the scan reorder's guard, flat timing at SS and FF, clock insertion and skew, SLVT share, utilization, each with its fault target |
+| `make own-checks` | Four-state reset simulation, scan flush of both levels, the scan reorder's guard, flat timing at SS and FF, the published clock insertion with the port registers' window, clock insertion and skew, SLVT share, utilization, the bumps' feed points, each with its fault target |
 | `make lint` | Verilator lint of the whole RTL |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the Murphi models (outside CI, about five minutes at four threads) |
 | `make -f flow/Makefile finish-partition views-partition` | Partition to GDS and its timing views, one corner a session |
 | `make -f flow/Makefile finish-top` | Top from synthesis to GDS, after the partition |
 | `make -f flow/Makefile eco-hold-partition` | The partition's hold ECO by threshold swaps on its routed database (part of `make signoff`) |
-| `make -f flow/Makefile eco-top` | The top's ECO on its routed database: delay cells for hold, the late port register's leaf, M8 and M9 straps (part of `make signoff`) |
+| `make -f flow/Makefile eco-top` | The top's ECO on its routed database: delay cells for hold at the reset synchronizers and a named port register's leaf (part of `make signoff`) |
+| `make ir-estimate`, `make bump-feeds-check` | The top's static drop on a placed database before sign-off, and the bumps' feed points against the grid |
+| `make context-extraction` | The partition extracted under the top's straps in each orientation, for flat timing |
+| `make -f flow/handoff.mk handoff handoff-check` | Hand-off views of both levels and their check (part of `make signoff`) |
+| `make -f flow/kit/kit.mk kit-update banned-cells-partition` | The kit update under `build/kit` and the banned-instance count |
 
 `.ci/run` checks that the tools are present and calls `make ci`. The documents are in `doc/`:
 the plan, the interface specification, the physical design, the design review, the protocol
