@@ -136,25 +136,21 @@ are timed in flat timing from the figure itself and the miss is open.
      - Limit
      - Run
    * - Published insertion delay
-     - 512 ps
+     - 524.6 ps (352.7 ps at FF)
      - reported
-     - flat session, sign-off netlists and SS extraction
+     - ``make clock-skew``, route 7
    * - Latest register
-     - 576.5 ps
-     - 595 ps
-     - ``make clock-skew``, final top
+     - 571.3 ps
+     - 580 ps (595 ps after the ECO)
+     - ``make clock-skew``, route 7
    * - Skew over every register of the die
-     - 77.5 ps
+     - 62.4 ps
      - 100 ps
-     - ``make clock-skew``, final top
+     - ``make clock-skew``, route 7
    * - Flat setup, stream ports against the published figure
-     - -28.0 ps (``edge_data`` into the edge input)
+     - +26.1 ps
      - 0 ps
-     - ``make flat-timing``, final top
-
-Note that the edge input misses its 410 ps budget by 28.0 ps at SS, because the top's own
-registers sit about 29 ps early against the die-wide mean. Until a rebuilt top closes it, the edge
-stream closes at SS only with at most 382 ps outside.
+     - ``make flat-timing``, route 7
 
 ``reg_clk`` is asynchronous to ``clk`` and needs no balancing. Its mean arrival at the register
 port is 73.6 ps at SS in the top's sign-off run.

@@ -199,8 +199,16 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - +6.2 at FF; -23.6 in shift (``rst_n``)
      - 0
-     - 0 in the router; LVS, grid and routing pass
+     - 0 in the router; DRC, LVS, grid and routing pass
      - 41,526 cells, 5.1% SLVT; IR drop 1.14% (VDD), 1.19% (VSS)
+   * - ``voxelizer`` route 7, top ECO (two delay cells at the reset synchronizers)
+     - GDS, ``--only`` run of slack, electrical, clocks, equivalence and routing
+     - +4.1 (extracted); flat +26.1 before the ECO
+     - 0
+     - +6.2 at FF, shift +2.6 at SS
+     - 0
+     - 0 in the router; DRC not run
+     - 41,528 cells
 
 The records below say what each run decided.
 

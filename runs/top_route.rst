@@ -498,7 +498,8 @@ but one:
    * - Hold in shift, reset ports
      - met after the ECO (-19.2 ps before)
      - -23.6 ps at SS, -21.5 ps at FF (``rst_n``, and ``reg_rst_n``)
-   * - Port skew, clock slew, electrical, equivalence, rtl, gate-level simulation, LVS, routing
+   * - Port skew, clock slew, electrical, equivalence, rtl, gate-level simulation, DRC, LVS,
+       routing, coverage, mutants
      - pass
      - pass
    * - Flat clock insertion and skew
@@ -512,11 +513,28 @@ but one:
      - 41,526, 5.1%
 
 The reset ports' shift hold is the miss that route 6's ECO mended, and route 7 makes it again,
-since the flow's hold repair does not see the shift constraints. The scripted top ECO
-(``flow/lib/eco_top.tcl``, delay cells ahead of the two synchronizers' first stages) was started on
-route 7 with sign-off's extraction and mended both in its placement (``rst_n`` from -24.2 ps,
-``reg_rst_n`` from -17.3 ps); its detailed route had not finished when this record was written, and
-the ECO'd database has no sign-off run yet.
+since the flow's hold repair does not see the shift constraints. DRC (99 minutes, with the top's
+signoff and CI sharing the machine), LVS, routing and power (214.4 mW) pass as well. The scripted
+top ECO (``flow/lib/eco_top.tcl``, 6 threads, 76 minutes, most of it in the detailed router) ran on
+route 7 with sign-off's extraction:
+
+::
+
+    eco: rst_n to u_core_reset.first_stage$_DFF_P_/D, hold -24.2 ps: mended
+    eco: reg_rst_n to u_register_reset.first_stage$_DFF_P_/D, hold -17.3 ps: mended
+    eco: 2 delay cells added
+    eco: detailed route left 0 faults
+
+An ``--only parasitics,slack,electrical,clocks,equiv,routing`` run on the ECO'd database
+(``build/signoff/voxelizer.route7eco``) reads shift hold +2.6 ps at SS and +6.2 ps at FF, setup
++4.1 ps, and passes equivalence, electrical and routing. Its slack check fails only on the pending
+row written for route 7's miss, which is now removed. The ECO'd database has had no DRC, LVS, IR or
+gate-level run yet.
+
+Flat timing on route 7 (``make flat-timing``, ports timed from the published insertion of
+524.6 ps, each partition copy with its SPEF under the straps) passes setup at SS at +26.1 ps, where
+route 6 missed by 28.0 ps; the partition boundaries have +87.2 to +169.0 ps. Flat hold at FF
+(ports from 352.7 ps) passes at +6.2 ps, boundaries +20.5 to +27.6 ps.
 
 The port registers' window is missed because the leaves were balanced on the flow's estimated
 clock wires, which put the spine's registers later than extraction does (route 6: 519.4 ps

@@ -12,13 +12,17 @@ SRAMs, around four hardened copies of `voxel_partition`, each with 5 SRAMs.
 
 The design is **not signed off**. The partition (route 4 with its threshold-swap hold ECO) gives
 SIGNOFF PASS in its full sign-off run. The top is route 7, the first built with its whole supply
-grid at the floorplan from a written current budget (Physical design, Power grid). Its full
-sign-off run passes every check but one: static IR drop is now 1.14% on VDD and 1.19% on VSS
-(limit 2%, budget 1.8%; route 6 read 4.61%), setup +3.8 ps at SS and hold +6.2 ps at FF, and the
-one miss is hold in shift mode at the two reset ports' synchronizers (-23.6 ps), which the
-scripted top ECO mends and which has no sign-off run yet. Of the project's own checks, the
-published clock insertion puts 184 of the 1,062 stream port registers outside its 15 ps window.
-Each open item is in `signoff/pending` and below.
+grid at the floorplan from a written current budget (Physical design, Power grid), followed by the
+scripted top ECO. Route 7's full sign-off run passes every check but one: static IR drop is 1.14%
+on VDD and 1.19% on VSS (limit 2%, budget 1.8%; route 6 read 4.61%), DRC, LVS and routing are
+clean, setup is +3.8 ps at SS and hold +6.2 ps at FF, and the one miss is hold in shift mode at
+the two reset synchronizers (-23.6 ps). The top ECO puts a delay cell ahead of each, and the
+ECO'd database passes slack, electrical, clocks, equivalence and routing in an `--only` run
+(shift hold +2.6 ps at SS); its full run, DRC and IR included, is still to come. Flat setup
+across the hierarchy now passes at +26.1 ps. Of the project's own checks, the published clock
+insertion puts 184 of the 1,062 stream port registers outside its 15 ps window, and the
+partition's hold margin is short of the 4 to 6 ps that flat timing costs it. Each open item is in
+`signoff/pending` and below.
 
 The RTL is frozen (the plan, RTL freeze). Since the freeze, two changes were made, for a timing report and a simulation report:
 the edge input's queue count takes the accept signal as a late select (commit 20d914f), and the
@@ -60,10 +64,13 @@ route 6, the top before the grid was rebuilt, is named where a figure is its.
 | Top equivalence, rtl, gate-level simulation | pass | pass | top sign-off run, route 7 |
 | Top setup at SS, extracted | 0 ps | +3.8 ps (`edge_data[87]` into the edge input) | top sign-off run, route 7 |
 | Top hold, extracted, functional | 0 ps | +6.2 ps at FF, +2.9 ps at SS | top sign-off run, route 7 |
-| Top hold in shift | 0 ps | -23.6 ps at SS, -21.5 ps at FF at the reset synchronizers (open) | top sign-off run, route 7 |
+| Top hold in shift | 0 ps | -23.6 ps at SS, -21.5 ps at FF at the reset synchronizers; +2.6 ps at SS and +6.2 ps at FF after the top ECO | top sign-off run, route 7; `--only` run after its ECO |
 | Top port skew, clock slew, electrical | pass | pass | top sign-off run, route 7 |
 | Top IR drop | 2% (1.8% budgeted) | VDD 1.14%, VSS 1.19% (route 6: 4.61% and 3.94%) | top sign-off run, route 7 |
-| Top LVS, routing, grid | clean | pass | top sign-off run, route 7 |
+| Top DRC, LVS, routing, grid | clean | pass (DRC 0, 99 minutes under load) | top sign-off run, route 7 |
+| Top power, sustained workload | reported | 214.4 mW at TT with the four partitions | top sign-off run, route 7 |
+| Flat setup at SS across the hierarchy, ports from the published insertion | 0 ps | +26.1 ps (partition boundaries +87.2 to +169.0 ps) | `make flat-timing`, route 7 |
+| Flat hold at FF across the hierarchy | 0 ps | +6.2 ps (partition boundaries +20.5 to +27.6 ps) | `make flat-timing`, route 7 |
 | Published clock insertion | reported | 524.6 ps at SS, 352.7 ps at FF (mean clk arrival over 23,893 registers, flat, without derate) | `make clock-skew`, route 7 |
 | Stream port registers within 15 ps of it | all | 878 of 1,062 at SS (-19.5 to +11.4 ps), 853 at FF | `make clock-skew`, route 7 |
 | Flat clock insertion and skew | 580 ps, 100 ps | 571.3 ps, 62.4 ps over 23,893 registers | `make clock-skew`, route 7 |
@@ -75,16 +82,17 @@ pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`).
 
 ## Open items
 
-- Top hold in shift at the reset ports (`signoff/pending`): route 7 misses by 23.6 ps at SS at
-  `rst_n`'s and `reg_rst_n`'s first synchronizer stages, as route 6 did before its ECO. The top
-  ECO (`make -f flow/Makefile eco-top`) mends both in its placement; its routed result has not
-  been through sign-off yet. The flow's own hold repair does not see the shift constraints, so
-  the miss comes back in every build until the repair takes them.
+- Route 7 after its ECO has had only the `--only` run (parasitics, slack, electrical, clocks,
+  equivalence, routing). Its full run is next. The flow's own hold repair does not see the shift
+  constraints, so the reset ports' miss comes back in every build and the ECO mends it each time.
+  `runs/signoff.csv` still holds route 6's recorded figures, so the full run's `record` check
+  reads route 7's shift hold against them.
 - Clock reference (`signoff/pending`, `clock_reference`): 184 of 1,062 stream port registers sit
   more than 15 ps from the published insertion at SS, 209 at FF. The spine's leaves were
   balanced on estimated clock wires, which read the spine about 20 ps later than extraction.
-- Partition hold margin (`signoff/pending`, `partition_hold_margin`): +1.1 ps at FF against the 4 to
-  6 ps that flat timing costs a block's inside. A second threshold-swap round found no swap left
+- Partition hold margin (`signoff/pending`, `partition_hold_margin`): +1.1 ps at FF (at a `scan_in`
+  port with its 0 ps input delay) against the 4 to 6 ps that flat timing costs a block's inside;
+  flat hold across the die passes at +6.2 ps. A second threshold-swap round found no swap left
   on the two worst endpoints, so the partition needs hold buffers in its own flow and a rebuild,
   which also brings its wider M6 pins (review G1) and its clock latency (262 ps against 220 ps).
 - The partition's hold ECO left 111 flops at RVT and the flow's repair 6 at SLVT, and route 7's
