@@ -221,4 +221,5 @@ The records below say what each run decided.
    top_clock_tree
    top_route
    top_grid
+   partition_kit_eco
    function

@@ -82,3 +82,186 @@ banned-cells-fault: $(KIT_DIR)/kit_update.txt
 	grep -q '(1 xp33, ' $(KIT_SCRATCH)/banned_fault.log
 	grep -q '^FAIL banned cells: ' $(KIT_SCRATCH)/banned_fault.log
 	@echo "the banned-cell count found the xp33 cell in the damaged partition"
+
+# KIT-UPDATE ECO
+# The stock flow's variables and its ORFS call, at four threads unless asked otherwise. The ECO
+# runs in a variant of its own, with the updated kit's Liberty, layer RC and extraction rules in
+# place of the platform's.
+FLOW_CORES ?= 4
+include flow/flow.mk
+
+KIT_ECO_WORK       ?= $(FLOW_WORK)/eco/kit
+KIT_ECO_JOBS       ?= 4
+KIT_ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
+KIT_STOCK_FILES    := 6_final.odb 6_final.sdc 6_1_fill.sdc
+
+KIT_ORFS = $(ORFS) LIB_DIR=$(abspath $(KIT_DIR))/lib/NLDM \
+           LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl \
+           RCX_RULES=$(abspath $(KIT_DIR))/rcx_patterns.rules KIT_ECO_DELAY_CELL=$(KIT_ECO_DELAY_CELL)
+
+.PHONY: eco-kit-partition eco-kit-partition-run views-kit-partition banned-cells-kit-partition \
+        eco-kit-top eco-kit-top-run banned-cells-kit-top eco-diff-partition eco-diff-top eco-diff-fault
+
+# PARTITION ECO
+# The sign-off configuration reads the partition's ECO from kit_eco, so the variant is fixed.
+# With both corners loaded the flow reads the chain inputs' hold about 2 ps better than sign-off
+# does at FF alone, so the hold margin of 10 ps leaves the partition at least 6 ps for flat timing.
+KIT_PARTITION_RUN        := $(FLOW_RESULTS)/voxel_partition/kit_eco
+KIT_PARTITION_DONE        = $(KIT_ECO_WORK)/voxel_partition.done
+KIT_PARTITION_SPEF        = $(KIT_ECO_WORK)/voxel_partition.parasitics
+KIT_PARTITION_VIEWS       = $(addprefix $(KIT_PARTITION_RUN)/,voxel_partition.lef voxel_partition_slow.lib \
+                              voxel_partition_fast.lib voxel_partition_typ.lib 6_final.gds)
+KIT_PARTITION_VIEWS_DONE  = $(KIT_ECO_WORK)/voxel_partition_views.done
+KIT_PARTITION_ORFS        = $(KIT_ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) FLOW_VARIANT=kit_eco \
+                            KIT_ECO_SETUP_MARGIN=5 KIT_ECO_HOLD_MARGIN=10
+
+# The ECO starts again whenever the stock database or the kit update changes, and otherwise
+# leaves its output as it is. The digests of the inputs and of the output are kept in
+# KIT_PARTITION_DONE.
+eco-kit-partition: $(KIT_DIR)/kit_update.txt
+	@mkdir -p $(KIT_ECO_WORK)
+	@input="$$(cat $(PARTITION_RUN)/6_final.odb $(KIT_DIR)/kit_update.txt | sha1sum)"; \
+	if [ -f $(KIT_PARTITION_DONE) ] && [ -f $(KIT_PARTITION_RUN)/6_final.odb ] && \
+	   [ "$$input $$(sha1sum < $(KIT_PARTITION_RUN)/6_final.odb)" = "$$(cat $(KIT_PARTITION_DONE))" ]; then \
+	    echo "eco: $(KIT_PARTITION_RUN)/6_final.odb is already the kit ECO of the stock partition"; exit 0; fi; \
+	rm -f $(KIT_PARTITION_DONE); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-kit-partition-run && \
+	echo "$$input $$(sha1sum < $(KIT_PARTITION_RUN)/6_final.odb)" > $(KIT_PARTITION_DONE)
+
+eco-kit-partition-run:
+	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/voxel_partition/kit_eco)
+	mkdir -p $(KIT_PARTITION_RUN)
+	cp $(addprefix $(PARTITION_RUN)/,$(KIT_STOCK_FILES)) $(KIT_PARTITION_RUN)/
+	signoff run signoff/voxel_partition_eco.toml --only parasitics --out $(KIT_PARTITION_SPEF) -j $(KIT_ECO_JOBS)
+	$(KIT_PARTITION_ORFS) ECO_SPEF_DIR=$(abspath $(KIT_PARTITION_SPEF))/parasitics \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit run
+	$(KIT_PARTITION_ORFS) do-6_report do-gds
+
+# One session a corner, from the ECO's own extraction on the updated rules, which the final
+# report writes beside the database.
+KIT_PARTITION_VIEW = $(KIT_PARTITION_ORFS) ABSTRACT_ODB=$(KIT_PARTITION_RUN)/6_final.odb \
+                     ABSTRACT_SDC=constraints/voxel_partition.func.sdc \
+                     RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/abstract.tcl
+
+views-kit-partition: eco-kit-partition
+	@test $(KIT_PARTITION_RUN)/6_final.spef -nt $(KIT_PARTITION_RUN)/6_final.odb || \
+	    { echo "eco: $(KIT_PARTITION_RUN)/6_final.spef is missing or older than the database"; exit 1; }
+	@source="$$(cat $(KIT_PARTITION_RUN)/6_final.odb $(KIT_PARTITION_RUN)/6_final.spef | sha1sum)"; \
+	if [ -f $(KIT_PARTITION_VIEWS_DONE) ] && [ "$$source" = "$$(cat $(KIT_PARTITION_VIEWS_DONE))" ] && \
+	   ls $(KIT_PARTITION_VIEWS) > /dev/null 2>&1; then \
+	    echo "eco: the partition's ECO views are those of its ECO database"; exit 0; fi; \
+	rm -f $(KIT_PARTITION_VIEWS_DONE); \
+	$(KIT_PARTITION_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow run && \
+	$(KIT_PARTITION_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast run && \
+	$(KIT_PARTITION_VIEW) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run && \
+	echo "$$source" > $(KIT_PARTITION_VIEWS_DONE)
+
+banned-cells-kit-partition: $(KIT_DIR)/kit_update.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) banned-cells-partition \
+	    PARTITION_ODB=$(KIT_PARTITION_RUN)/6_final.odb
+
+# TOP ECO
+# On the top's routed database, with the partition's ECO views in place of the stock ones and the
+# top's own repair margins. signoff/voxelizer_eco.toml reads kit_eco, and KIT_TOP_VARIANT keeps a
+# trial on another top database apart from it.
+KIT_TOP_VARIANT ?= kit_eco
+KIT_TOP_RUN      = $(FLOW_RESULTS)/voxelizer/$(KIT_TOP_VARIANT)
+KIT_TOP_DONE     = $(KIT_ECO_WORK)/voxelizer_$(KIT_TOP_VARIANT).done
+KIT_TOP_SPEF     = $(KIT_ECO_WORK)/voxelizer_$(KIT_TOP_VARIANT).parasitics
+KIT_TOP_ORFS     = $(KIT_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(KIT_TOP_VARIANT) \
+                   PARTITION_RUN=$(abspath $(KIT_PARTITION_RUN)) KIT_ECO_SETUP_MARGIN=10 KIT_ECO_HOLD_MARGIN=15
+
+eco-kit-top: views-kit-partition
+	@mkdir -p $(KIT_ECO_WORK)
+	@input="$$(cat $(TOP_RUN)/6_final.odb $(KIT_PARTITION_VIEWS) $(KIT_DIR)/kit_update.txt | sha1sum)"; \
+	if [ -f $(KIT_TOP_DONE) ] && [ -f $(KIT_TOP_RUN)/6_final.odb ] && \
+	   [ "$$input $$(sha1sum < $(KIT_TOP_RUN)/6_final.odb)" = "$$(cat $(KIT_TOP_DONE))" ]; then \
+	    echo "eco: $(KIT_TOP_RUN)/6_final.odb is already the kit ECO of the stock top"; exit 0; fi; \
+	rm -f $(KIT_TOP_DONE); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-kit-top-run && \
+	echo "$$input $$(sha1sum < $(KIT_TOP_RUN)/6_final.odb)" > $(KIT_TOP_DONE)
+
+eco-kit-top-run:
+	test -n "$(KIT_TOP_VARIANT)"
+	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/voxelizer/$(KIT_TOP_VARIANT))
+	mkdir -p $(KIT_TOP_RUN)
+	cp $(addprefix $(TOP_RUN)/,$(KIT_STOCK_FILES)) $(KIT_TOP_RUN)/
+	signoff run signoff/voxelizer_eco.toml -D eco=$(KIT_TOP_RUN) --only parasitics --out $(KIT_TOP_SPEF) \
+	    -j $(KIT_ECO_JOBS)
+	$(KIT_TOP_ORFS) ECO_SPEF_DIR=$(abspath $(KIT_TOP_SPEF))/parasitics \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit run
+	$(KIT_TOP_ORFS) do-6_report do-gds
+
+banned-cells-kit-top: $(KIT_DIR)/kit_update.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) banned-cells-top TOP_ODB=$(KIT_TOP_RUN)/6_final.odb
+
+# INSTANCES ADDED, RESIZED AND REMOVED
+ECO_DIFF = KIT_DIR=$(KIT_DIR) KIT_CORNER=$(KIT_CORNER) $(ODB_CHECK) scripts/eco_diff.tcl
+
+eco-diff-partition: $(KIT_DIR)/kit_update.txt
+	@mkdir -p $(KIT_ECO_WORK)
+	@FROZEN_ODB=$(PARTITION_RUN)/6_final.odb ECO_ODB=$(KIT_PARTITION_RUN)/6_final.odb \
+	    $(ECO_DIFF) > $(KIT_ECO_WORK)/eco_diff_partition.log 2>&1; status=$$?; \
+	$(QUIET) $(KIT_ECO_WORK)/eco_diff_partition.log; exit $$status
+
+eco-diff-top: $(KIT_DIR)/kit_update.txt
+	@mkdir -p $(KIT_ECO_WORK)
+	@FROZEN_ODB=$(TOP_RUN)/6_final.odb ECO_ODB=$(KIT_TOP_RUN)/6_final.odb \
+	    $(ECO_DIFF) > $(KIT_ECO_WORK)/eco_diff_top.log 2>&1; status=$$?; \
+	$(QUIET) $(KIT_ECO_WORK)/eco_diff_top.log; exit $$status
+
+# The damaged copy of the stock partition has one macro a row higher, one pin a track along its
+# edge, one NAND2 turned into a NOR2 and one inverter added, so the comparison must report all four.
+define DAMAGE_TCL
+read_db $$::env(DAMAGE_SOURCE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach inst [$$block getInsts] {
+    if {[[$$inst getMaster] isBlock]} {
+        lassign [$$inst getLocation] x y
+        $$inst setPlacementStatus PLACED
+        $$inst setLocation $$x [expr {$$y + 270}]
+        $$inst setPlacementStatus FIRM
+        puts "moved [$$inst getName]"
+        break
+    }
+}
+set bterm [lindex [$$block getBTerms] 0]
+foreach bpin [$$bterm getBPins] {
+    set box [lindex [$$bpin getBoxes] 0]
+    set layer [$$box getTechLayer]
+    lassign [list [$$box xMin] [$$box yMin] [$$box xMax] [$$box yMax]] x0 y0 x1 y1
+    odb::dbBox_destroy $$box
+    odb::dbBox_create $$bpin $$layer [expr {$$x0 + 48}] $$y0 [expr {$$x1 + 48}] $$y1
+    puts "moved pin [$$bterm getName]"
+    break
+}
+foreach inst [$$block getInsts] {
+    set name [[$$inst getMaster] getName]
+    if {[regexp {^NAND2(x[0-9p]+_ASAP7_75t_\w+)$$} $$name -> tail] && [$$inst swapMaster [$$db findMaster NOR2$$tail]]} {
+        puts "changed [$$inst getName] $$name NOR2$$tail"
+        break
+    }
+}
+set inverter [odb::dbInst_create $$block [$$db findMaster INVx1_ASAP7_75t_R] eco_fault_inverter]
+puts "added [$$inverter getName]"
+write_db $$::env(DAMAGE_TARGET)
+endef
+export DAMAGE_TCL
+
+eco-diff-fault: $(KIT_DIR)/kit_update.txt
+	mkdir -p $(KIT_SCRATCH)
+	printf '%s\n' "$$DAMAGE_TCL" > $(KIT_SCRATCH)/damage_eco.tcl
+	DAMAGE_SOURCE=$(PARTITION_RUN)/6_final.odb DAMAGE_TARGET=$(KIT_SCRATCH)/partition_damaged.odb \
+	    $(ODB_CHECK) $(KIT_SCRATCH)/damage_eco.tcl > $(KIT_SCRATCH)/damage_eco.log 2>&1
+	grep -E '^(moved|changed|added)' $(KIT_SCRATCH)/damage_eco.log
+	if FROZEN_ODB=$(PARTITION_RUN)/6_final.odb ECO_ODB=$(KIT_SCRATCH)/partition_damaged.odb \
+	        $(ECO_DIFF) > $(KIT_SCRATCH)/eco_diff_fault.log 2>&1; then \
+	    echo "the comparison passed a damaged partition"; exit 1; fi
+	grep '^FAIL' $(KIT_SCRATCH)/eco_diff_fault.log
+	grep -q 'resized instances changed function' $(KIT_SCRATCH)/eco_diff_fault.log
+	grep -q 'added instances are not buffers' $(KIT_SCRATCH)/eco_diff_fault.log
+	grep -q 'changes to the outline, pins or macros' $(KIT_SCRATCH)/eco_diff_fault.log
+	grep -q '^    macro ' $(KIT_SCRATCH)/eco_diff_fault.log
+	grep -q '^    pin ' $(KIT_SCRATCH)/eco_diff_fault.log
+	@echo "the comparison rejected the damaged partition"

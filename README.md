@@ -75,6 +75,7 @@ route 6, the top before the grid was rebuilt, is named where a figure is its.
 | Stream port registers within 15 ps of it | all | 878 of 1,062 at SS (-19.5 to +11.4 ps), 853 at FF | `make clock-skew`, route 7 |
 | Flat clock insertion and skew | 580 ps, 100 ps | 571.3 ps, 62.4 ps over 23,893 registers | `make clock-skew`, route 7 |
 | Top SLVT share | at most 28% | 5.1% (2,123 of 41,526 cells) | `make slvt-share`, route 7 |
+| Partition after the kit-update ECO | sign-off on the updated kit | every check passes but `record`; setup +7.5 ps, hold +7.5 ps, IR 0.58%, 0 banned instances (6 swapped, 3 delay cells added) | `signoff run signoff/voxel_partition_eco.toml` |
 
 Timing figures rest on the SRAMs' typical-only views, with 10% derates, so they are estimates.
 `runs/` holds the table of runs and a record of each run that decided something, and the layout
@@ -102,8 +103,12 @@ pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`).
   built. An offset of 1.56 um gives 23 symmetric pairs.
 - Not run on route 7 yet: the scan flush, the four-state simulation on its netlist, the scan
   reorder guard and the hand-off views of the top; they ran on route 6.
-- The kit-update ECO is scripted (`flow/kit/kit.mk`) and was tried on the partition; the top's
-  ECO and both ECO sign-off runs are still to come (`runs/partition_kit_eco.rst`).
+- Kit-update ECO: the partition's ECO (`make -f flow/kit/kit.mk eco-kit-partition`) swaps its six
+  SLVT flops, repairs on the new RC and routes clean; its full run on the updated kit passes every
+  check but `record` (no recorded row yet), with hold +7.5 ps at FF and no banned instance
+  (`runs/partition_kit_eco.rst`). The top's ECO is scripted (`eco-kit-top`) and has not run on
+  route 7; the ECO hand-off views and the ECO's flat timing and published insertion are still to
+  come.
 - One coverage exclusion (the transform chain's WAIT state) is given with its reason. The
   surviving mutants that no port can show are argued in the verification plan.
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
