@@ -56,9 +56,9 @@ Routing
 
 The earlier hold ECO with buffers on route 4 (Partition routing) left 175 spacing faults between
 the clock tree's root nets and the M1 and M2 rails, and rerouting those nets did not clear them.
-Those are the 49 nets with the tree's non-default rule. The script now takes that rule off every
-net before the route, and the wires keep the spacing that the flow gave them. The wires of the
-six changed nets were destroyed and routed again. The route converged in four passes (129, 3, 3
+Those nets carry the tree's non-default rule (double spacing). This script takes that rule off
+every net that has it (49 nets) before the route, and their wires keep the spacing that the flow
+gave them. The wires of the six changed nets were destroyed and routed again. The route converged in four passes (129, 3, 3
 and 0 faults), and antennas, placement, outline, pins and macros all check clean:
 
 ::
@@ -158,3 +158,35 @@ with ``--record``, which we did not make here.
 Not run: flat timing with the ECO views, the context extraction under the top's straps, and the
 scan flush on the ECO database. DRC ran on 36 of the 169 windows, as at stock. Every timing figure
 rests on the SRAMs' typical-only views, so it is an estimate.
+
+Top trial
+---------
+
+The top's stage (``eco-kit-top``) was tried in the variant ``kit_eco_trial`` on the routed top of
+route 6 after its top ECO, with the partition's ECO views. The final top is built apart from it.
+
+- Extraction with the updated rules took 4.4 minutes and the ECO session 65 minutes on 4 threads.
+  One SLVT flop was swapped (``u_drain_merge.read_pointer[1]``, SDFHx4 to its LVT twin).
+  ``repair_design`` mended 249 slew faults with 68 buffers and 76 resized cells, and
+  ``repair_timing`` took 19 setup endpoints from -9.4 ps to +2.0 ps in the flow by threshold swaps
+  and added 228 hold buffers for a margin of 15 ps.
+- The wires of 575 nets were routed again. The route converged in four passes (2,478, 65, 51 and
+  0 faults), with no antenna fault and the outline, 792 pins and the seven macros unchanged.
+- The session stopped after it had written its database, because its script was changed on disk
+  while it ran. The final report and GDS were then written by the target's last command, run
+  alone, so the target's digest file was not written.
+- The banned-instance count reads 0 of 41,384 instances. Compared with the route-6 database, the
+  ECO added 296 buffers, resized 96 cells and removed none.
+- ``signoff run signoff/voxelizer_eco.toml --only slack,electrical,clocks`` passes electrical and
+  clocks, and fails slack:
+
+::
+
+    fail setup/func/SS: -0.006155 ns (at least 0), u_drain_merge.read_pointer[1]$_SDFFE_PN0P_/QN to u_drain_merge.result_data[25]$_DFFE_PP_/D; 2 of 15691 endpoints miss, by 0.006351 ns in all
+    figures: period_ns=0.909 setup_slack_ns=-0.006155 hold_slack_ns=0.005614
+
+The setup miss starts at the swapped flop, whose LVT twin is slower into the drain merge's row
+mux. The flow's repair stopped at +2.0 ps, short of its 10 ps margin, and sign-off reads -6.2 ps. The trial's log also printed the
+worst setup of the ``reg_clk`` group in place of the least over all groups. The script now takes
+the least slack over every group. The setup margin and the moves allowed at the top are open
+until the final top is taken through the stage.
