@@ -9,7 +9,7 @@ RTL := rtl/voxelizer_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/memories/
 MODELS := $(wildcard tb/models/*.sv) tb/models/ICGx1_ASAP7_75t_R.v
 BENCH := tb/voxelizer_tb.sv
 
-.PHONY: all lint cases model function function-partition layout-ci ci signoff own-checks clean
+.PHONY: all lint cases model function function-partition layout-ci ci signoff own-checks own-checks-eco clean
 
 all: ci
 
@@ -64,8 +64,10 @@ ci:
 
 # FULL SIGN-OFF, OUTSIDE CI
 # Every level from RTL to GDS, the partition first with its hold ECO since the top reads its
-# views, then the sign-off command on each and the project's own checks. A failure in one step does not stop
-# the rest, and the summary counts them. Files whose content is unchanged since the last run
+# views, then the sign-off command on each and the project's own checks, then the kit-update ECO
+# the same way: the updated kit, the partition's ECO and its views, the top's ECO, the sign-off
+# command on both ECO levels, the own checks on the ECO and its hand-off views. A failure in one
+# step does not stop the rest, and the summary counts them. Files whose content is unchanged since the last run
 # keep that run's dates (scripts/stage_dates.py), so only the stages behind a change are redone.
 SIGNOFF_JOBS ?= 8
 
@@ -82,6 +84,12 @@ signoff:
 	signoff run signoff/voxelizer.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) -k own-checks || failed=$$((failed + 1)); \
 	$(MAKE) -f flow/handoff.mk handoff handoff-check handoff-check-fault || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/kit/kit.mk kit-update eco-kit-partition views-kit-partition || failed=$$((failed + 1)); \
+	signoff run signoff/voxel_partition_eco.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/kit/kit.mk eco-kit-top || failed=$$((failed + 1)); \
+	signoff run signoff/voxelizer_eco.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(MAKE) own-checks-eco || failed=$$((failed + 1)); \
+	$(MAKE) -f flow/handoff.mk handoff handoff-check HANDOFF_VARIANT=kit_eco || failed=$$((failed + 1)); \
 	python3 scripts/stage_dates.py record; \
 	echo "make signoff: $$failed steps failed"; \
 	test $$failed -eq 0
@@ -93,6 +101,24 @@ OWN_FAULTS := fourstate-fault scan-flush-fault scan-reorder-fault flat-timing-fa
 
 own-checks: SCAN_STAGE = 6_final
 own-checks: $(OWN_CHECKS) $(OWN_FAULTS)
+
+# The same checks on the kit-update ECO: its two databases, its sign-off netlists and extraction,
+# the partition's ECO extracted under the top's straps with the updated rules, and the insertion
+# limit of 595 ps that keeps 15 ps for the heavier wires. Their logs go to build/checks/eco.
+ECO_CHECK_VARS := CHECKS=$(BUILD)/checks/eco \
+                  PARTITION_SIGNOFF=$(BUILD)/signoff/voxel_partition_eco TOP_SIGNOFF=$(BUILD)/signoff/voxelizer_eco \
+                  PARTITION_ODB=$(BUILD)/flow/results/asap7/voxel_partition/kit_eco/6_final.odb \
+                  TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/kit_eco/6_final.odb \
+                  CONTEXT_ODB=$(BUILD)/flow/results/asap7/voxel_partition/kit_eco/6_final.odb \
+                  CONTEXT_RULES=$(BUILD)/kit/rcx_patterns.rules CONTEXT_OUT=$(BUILD)/checks/context_eco \
+                  SCAN_PARTITION_ODB=$(BUILD)/flow/results/asap7/voxel_partition/kit_eco/6_final.odb \
+                  SCAN_TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/kit_eco/6_final.odb \
+                  SIM_DIR=$(BUILD)/sim/eco
+OWN_CHECKS_ECO := scan-flush-partition scan-flush-top flat-timing clock-skew slvt-share utilization
+
+own-checks-eco:
+	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
+	$(MAKE) -k -f flow/kit/kit.mk banned-cells-kit-partition banned-cells-kit-top eco-diff-partition eco-diff-top
 
 include scripts/sim.mk
 include scripts/phys.mk

@@ -25,7 +25,7 @@ TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
         finish-partition eco-hold-partition eco-hold-partition-swaps finish-top \
-        synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run \
+        synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run clock-window-top clock-window-removals \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
 
@@ -119,6 +119,83 @@ eco-top:
 eco-top-run:
 	$(TOP_ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top run
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report do-gds
+
+# PORT REGISTERS' CLOCK WINDOW
+# The edge and result port registers must sit within 15 ps of the published insertion at SS and
+# at FF. Route 7's leaves were balanced on the flow's estimated clock wires, and on sign-off's
+# extraction 184 port registers lay outside at SS (the drain merge's, early) and 209 at FF (the
+# edge input's, late), the spine's wires weighing more at FF against the partitions' cells. Each
+# round measures both corners flat on sign-off's extraction (flow/lib/clock_window.tcl, the two
+# side by side) and moves each leaf outside the window by one flavour step of the leaf or of its
+# delay buffer (flow/lib/clock_window.py); the swaps keep every wire, so only the final report
+# and GDS are written again (flow/lib/clock_window_apply.tcl). The flat sessions read the
+# partition's sign-off netlist and extraction and its extractions under the top's straps.
+# CLOCK_WINDOW_RUN names the top's variant, CLOCK_WINDOW_SIGNOFF the configuration that extracts it.
+CLOCK_WINDOW_RUN     ?= $(TOP_RUN)
+CLOCK_WINDOW_SIGNOFF ?= signoff/voxelizer.toml
+CLOCK_WINDOW_WORK    ?= $(FLOW_WORK)/eco/clock_window
+CLOCK_WINDOW_ORFS    ?= $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)
+CLOCK_WINDOW_ROUNDS  ?= 5
+CLOCK_WINDOW_PARTITION ?= build/signoff/voxel_partition
+CLOCK_WINDOW_CONTEXT   ?= build/checks/context
+CLOCK_WINDOW_SPEFS = u_partition_sw $(CLOCK_WINDOW_CONTEXT)/straps_R0.spef u_partition_se $(CLOCK_WINDOW_CONTEXT)/straps_MY.spef \
+                     u_partition_nw $(CLOCK_WINDOW_CONTEXT)/straps_MX.spef u_partition_ne $(CLOCK_WINDOW_CONTEXT)/straps_R180.spef
+# $(call clock_window,CORNER,ROUND)
+clock_window = PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(1) FLAT_DESIGN=voxelizer \
+    FLAT_SDC=constraints/voxelizer.func.sdc FLAT_BLOCK_SPEFS="$(CLOCK_WINDOW_SPEFS)" \
+    FLAT_NETLISTS="$(CLOCK_WINDOW_PARTITION)/layout/final.v $(CLOCK_WINDOW_WORK)/voxelizer.v" \
+    FLAT_BLOCK_INSTANCES="u_partition_sw u_partition_se u_partition_nw u_partition_ne" \
+    FLAT_SPEF=$(CLOCK_WINDOW_WORK)/parasitics/parasitics/$(1).spef \
+    FLAT_BLOCK_SPEF=$(CLOCK_WINDOW_PARTITION)/parasitics/$(1).spef \
+    CLOCK_WINDOW_SWAPS=$(CLOCK_WINDOW_WORK)/swaps CLOCK_WINDOW_STATS=$(CLOCK_WINDOW_WORK)/$(1)_$(2).stats \
+    timeout 3600 sta -no_init -no_splash -threads 2 -exit flow/lib/clock_window.tcl > $(CLOCK_WINDOW_WORK)/$(1)_$(2).log 2>&1
+
+# CLOCK_WINDOW_CONTEXT_ARGS passes the partition's database and rules to the context extraction.
+CLOCK_WINDOW_SIGNOFF_ARGS ?=
+CLOCK_WINDOW_CONTEXT_ARGS ?=
+
+clock-window-top:
+	rm -rf $(CLOCK_WINDOW_WORK)
+	mkdir -p $(CLOCK_WINDOW_WORK)
+	signoff run $(CLOCK_WINDOW_SIGNOFF) $(CLOCK_WINDOW_SIGNOFF_ARGS) --only parasitics --out $(CLOCK_WINDOW_WORK)/parasitics -j 4
+	cp $(CLOCK_WINDOW_RUN)/6_final.v $(CLOCK_WINDOW_WORK)/voxelizer.v
+	$(MAKE) -f Makefile context-extraction CONTEXT_OUT=$(CLOCK_WINDOW_CONTEXT) $(CLOCK_WINDOW_CONTEXT_ARGS)
+	@round=1; \
+	while true; do \
+	    ( $(call clock_window,SS,$$round) ) & ss=$$!; ( $(call clock_window,FF,$$round) ) & ff=$$!; \
+	    wait $$ss || { tail -5 $(CLOCK_WINDOW_WORK)/SS_$$round.log; exit 1; }; \
+	    wait $$ff || { tail -5 $(CLOCK_WINDOW_WORK)/FF_$$round.log; exit 1; }; \
+	    grep -h '^clock_window' $(CLOCK_WINDOW_WORK)/SS_$$round.log $(CLOCK_WINDOW_WORK)/FF_$$round.log; \
+	    if [ $$round -gt $(CLOCK_WINDOW_ROUNDS) ]; then echo "clock_window: stopped after $(CLOCK_WINDOW_ROUNDS) rounds"; break; fi; \
+	    python3 flow/lib/clock_window.py --ss $(CLOCK_WINDOW_WORK)/SS_$$round.stats --ff $(CLOCK_WINDOW_WORK)/FF_$$round.stats \
+	        --swaps $(CLOCK_WINDOW_WORK)/swaps --history $(CLOCK_WINDOW_WORK)/history.json; status=$$?; \
+	    if [ $$status -eq 3 ]; then break; fi; \
+	    if [ $$status -ne 0 ]; then exit 1; fi; \
+	    round=$$((round + 1)); \
+	done
+	if [ -s $(CLOCK_WINDOW_WORK)/swaps ]; then \
+	    $(CLOCK_WINDOW_ORFS) CLOCK_WINDOW_SWAPS=$(abspath $(CLOCK_WINDOW_WORK))/swaps \
+	        RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/clock_window_apply.tcl RUN_LOG_NAME_STEM=6_0_clock_window run && \
+	    $(CLOCK_WINDOW_ORFS) do-6_report do-gds; \
+	else echo "clock_window: no leaf to move"; fi
+
+# Before a round that reroutes (the kit-update ECO): one measurement on an extraction already made
+# (CLOCK_WINDOW_SPEF, a sign-off parasitics folder) and the delay buffers to remove, in
+# $(CLOCK_WINDOW_WORK)/removals.
+CLOCK_WINDOW_SPEF ?=
+clock-window-removals:
+	test -d "$(CLOCK_WINDOW_SPEF)/parasitics"
+	rm -rf $(CLOCK_WINDOW_WORK)
+	mkdir -p $(CLOCK_WINDOW_WORK)/parasitics
+	ln -s $(abspath $(CLOCK_WINDOW_SPEF))/parasitics $(CLOCK_WINDOW_WORK)/parasitics/parasitics
+	cp $(CLOCK_WINDOW_RUN)/6_final.v $(CLOCK_WINDOW_WORK)/voxelizer.v
+	$(MAKE) -f Makefile context-extraction CONTEXT_OUT=$(CLOCK_WINDOW_CONTEXT) $(CLOCK_WINDOW_CONTEXT_ARGS)
+	@( $(call clock_window,SS,0) ) & ss=$$!; ( $(call clock_window,FF,0) ) & ff=$$!; \
+	wait $$ss || { tail -5 $(CLOCK_WINDOW_WORK)/SS_0.log; exit 1; }; \
+	wait $$ff || { tail -5 $(CLOCK_WINDOW_WORK)/FF_0.log; exit 1; }; \
+	grep -h '^clock_window' $(CLOCK_WINDOW_WORK)/SS_0.log $(CLOCK_WINDOW_WORK)/FF_0.log
+	python3 flow/lib/clock_window.py --ss $(CLOCK_WINDOW_WORK)/SS_0.stats --ff $(CLOCK_WINDOW_WORK)/FF_0.stats \
+	    --swaps $(CLOCK_WINDOW_WORK)/swaps --history $(CLOCK_WINDOW_WORK)/history.json --removals $(CLOCK_WINDOW_WORK)/removals
 
 # TOP
 synth-top: abstract-partition

@@ -151,9 +151,20 @@ The banned-instance count on the ECO database reads 0 of 23,285 instances, and t
      - 3,730.3 um2, 54.64%
 
 Every check of the design passes, frozen and equivalence included, and the hold margin at FF is
-7.5 ps against the 4 to 6 ps that flat timing takes from a block. The only failure is ``record``.
-``runs/signoff.csv`` has no row for ``voxel_partition_eco`` yet, and that row comes from a full run
-with ``--record``, which we did not make here.
+7.5 ps against the 4 to 6 ps that flat timing takes from a block. The only failure in that run was
+``record``, since ``runs/signoff.csv`` had no row for ``voxel_partition_eco``.
+
+The full run with ``--record`` (``signoff run signoff/voxel_partition_eco.toml --record -j 3``, into
+``build/signoff/voxel_partition_eco``, 64 minutes beside the top's sign-off run) writes those rows
+and gives the verdict, with the same figures (setup +7.5 ps, hold +7.5 ps, IR 0.58%, 42.7 mW):
+
+::
+
+    PASS  frozen       5 of 5 items passed, 154 s
+    PASS  drc          3 of 3 items passed, 3692 s
+    PASS  gatesim      12 of 12 items passed, 3805 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS voxel_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Not run: flat timing with the ECO views, the context extraction under the top's straps, and the
 scan flush on the ECO database. DRC ran on 36 of the 169 windows, as at stock. Every timing figure

@@ -209,6 +209,22 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - 0 in the router; DRC not run
      - 41,528 cells
+   * - ``voxelizer`` route 7 after its top ECO, full run with ``--record`` (``build/signoff/voxelizer``)
+     - SIGNOFF PASS
+     - +4.1 (extracted); flat +26.0
+     - 0
+     - +6.2 at FF, +2.6 at SS, shift met; flat +6.2
+     - 0
+     - DRC, LVS, grid and routing pass
+     - 41,528 cells; IR drop 1.14% (VDD), 1.19% (VSS); 214.4 mW
+   * - ``voxel_partition`` kit-update ECO (variant ``kit_eco``), full run with ``--record`` on the updated kit
+     - SIGNOFF PASS (``build/signoff/voxel_partition_eco``)
+     - +7.5 (extracted, new rules)
+     - 0
+     - +7.5 at FF
+     - 0
+     - DRC, LVS, frozen pass; 0 banned instances
+     - 6 flops swapped, 1 resized, 3 delay cells; IR drop 0.58%; 42.7 mW
 
 The records below say what each run decided.
 

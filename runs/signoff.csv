@@ -15,20 +15,36 @@ voxel_partition,setup_slack_ns,0.023865
 voxel_partition,synth_cells,21477
 voxel_partition,timed_endpoints,18300
 voxel_partition,wire_length_um,138357
+voxel_partition_eco,bench_cycles,209284
+voxel_partition_eco,bench_flow_sets_per_cycle,3.8336
+voxel_partition_eco,bench_sets_per_cycle,3.721
+voxel_partition_eco,bench_sets_per_cycle_8pose,3.4007
+voxel_partition_eco,cell_area_um2,3730.28
+voxel_partition_eco,core_area_um2,14631.3
+voxel_partition_eco,die_area_um2,15158.5
+voxel_partition_eco,excepted_endpoints,0
+voxel_partition_eco,exceptions,2
+voxel_partition_eco,hold_slack_ns,0.00747
+voxel_partition_eco,period_ns,0.909
+voxel_partition_eco,power_mw,42.6723
+voxel_partition_eco,setup_slack_ns,0.007482
+voxel_partition_eco,synth_cells,21477
+voxel_partition_eco,timed_endpoints,18300
+voxel_partition_eco,wire_length_um,138362
 voxelizer,bench_cycles,209284
 voxelizer,bench_flow_sets_per_cycle,3.8336
 voxelizer,bench_sets_per_cycle,3.721
 voxelizer,bench_sets_per_cycle_8pose,3.4007
-voxelizer,cell_area_um2,5933.72
+voxelizer,cell_area_um2,6041.11
 voxelizer,core_area_um2,88406.9
 voxelizer,die_area_um2,88406.9
 voxelizer,excepted_endpoints,340
 voxelizer,exceptions,12
-voxelizer,hold_slack_ns,0.001023
+voxelizer,hold_slack_ns,0.002569
 voxelizer,max_delays_ns,0.9
 voxelizer,period_ns,0.909
-voxelizer,power_mw,211.543
-voxelizer,setup_slack_ns,0.001941
+voxelizer,power_mw,214.446
+voxelizer,setup_slack_ns,0.00409
 voxelizer,synth_cells,39871
 voxelizer,timed_endpoints,32164
-voxelizer,wire_length_um,371249
+voxelizer,wire_length_um,373269

@@ -541,3 +541,52 @@ clock wires, which put the spine's registers later than extraction does (route 6
 estimated against about 499 ps extracted). The drain merge's result registers sit 18 to 20 ps
 early at SS, and some edge input registers 23 ps late at FF. A balance after extraction, as an
 ECO on the port registers' leaves, is the next step.
+
+Route 7 after its ECO: full sign-off run
+----------------------------------------
+
+The full run on the ECO'd route 7 (``signoff run signoff/voxelizer.toml --record -j 8``, into
+``build/signoff/voxelizer``, 64 minutes with the partition's ECO run and the top's kit-update ECO
+sharing the machine) gives the verdict:
+
+::
+
+    PASS  slack        36 of 36 items passed, 168 s
+    PASS  lvs          7 of 7 items passed, 828 s
+    PASS  gatesim      12 of 12 items passed, 1647 s
+    PASS  ir           2 of 2 items passed, 2073 s
+    PASS  drc          3 of 3 items passed, 3830 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS voxelizer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Route 7 before its ECO
+     - Route 7 after its ECO
+   * - Setup at SS, functional
+     - +3.8 ps
+     - +4.1 ps (``edge_data[87]`` into ``head_record[87]``)
+   * - Hold, functional
+     - +6.2 ps at FF, +2.9 ps at SS
+     - +6.2 ps at FF, +2.6 ps at SS
+   * - Hold in shift
+     - -23.6 ps at SS, -21.5 ps at FF (``rst_n``)
+     - +2.6 ps at SS, +6.2 ps at FF; the reset ports no longer the worst
+   * - IR drop, VDD and VSS
+     - 1.14% and 1.19%
+     - 1.14% and 1.19% (8.3 mV at ``u_partition_ne``)
+   * - Power at TT, sustained workload
+     - 214.4 mW
+     - 214.4 mW
+   * - DRC, LVS, routing, grid, equivalence, gate-level simulation, mutants, coverage
+     - pass
+     - pass
+   * - Cells, wire
+     - 41,526
+     - 41,528, 373,269 um
+
+The ``record`` check writes the top's rows of ``runs/signoff.csv`` on this run, so it reads N/A
+here and compares from the next run on. The DRC deck ran on 36 of the die's 169 windows, as the
+sign-off command draws them.

@@ -61,6 +61,12 @@ proc port_register_pins {} {
 proc port_offsets {arrivals figure} {
     set offsets {}
     foreach register [port_register_pins] {
+        # Every flop of the kit has its clock pin on CLK: the pin is looked up by name first, and
+        # the whole table is searched only for a register without it.
+        if {[dict exists $arrivals $register/CLK]} {
+            lappend offsets [list $register [expr {[dict get $arrivals $register/CLK] - $figure}]]
+            continue
+        }
         set found 0
         dict for {pin arrival} $arrivals {
             if {[string first $register/ $pin] == 0} {

@@ -100,7 +100,8 @@ KIT_ORFS = $(ORFS) LIB_DIR=$(abspath $(KIT_DIR))/lib/NLDM \
            RCX_RULES=$(abspath $(KIT_DIR))/rcx_patterns.rules KIT_ECO_DELAY_CELL=$(KIT_ECO_DELAY_CELL)
 
 .PHONY: eco-kit-partition eco-kit-partition-run views-kit-partition banned-cells-kit-partition \
-        eco-kit-top eco-kit-top-run banned-cells-kit-top eco-diff-partition eco-diff-top eco-diff-fault
+        eco-kit-top eco-kit-top-run banned-cells-kit-top eco-diff-partition eco-diff-top eco-diff-fault \
+        clock-removals-kit-top clock-window-kit-top
 
 # PARTITION ECO
 # The sign-off configuration reads the partition's ECO from kit_eco, so the variant is fixed.
@@ -188,9 +189,42 @@ eco-kit-top-run:
 	cp $(addprefix $(TOP_RUN)/,$(KIT_STOCK_FILES)) $(KIT_TOP_RUN)/
 	signoff run signoff/voxelizer_eco.toml -D eco=$(KIT_TOP_RUN) --only parasitics --out $(KIT_TOP_SPEF) \
 	    -j $(KIT_ECO_JOBS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-removals-kit-top
 	$(KIT_TOP_ORFS) ECO_SPEF_DIR=$(abspath $(KIT_TOP_SPEF))/parasitics \
+	    KIT_CLOCK_REMOVALS=$(abspath $(KIT_CLOCK_REMOVALS))/removals \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit run
 	$(KIT_TOP_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-window-kit-top
+
+# THE PORT REGISTERS' CLOCK WINDOW IN THE ECO
+# The ECO publishes its own insertion, and its port registers must sit within 15 ps of it at SS
+# and FF. Before the ECO's route, a flat measurement of the stock top on the new RC, with the
+# partition's ECO netlist and extraction and its extraction under the top's straps on the new
+# rules, chooses the delay buffers that the ECO takes out ahead of leaves late at FF
+# (clock-window-removals in flow/flow.mk); after the route, the stock stage's flavour rounds
+# (clock-window-top) run on the ECO database with the updated kit.
+KIT_PARTITION_SIGNOFF ?= build/signoff/voxel_partition_eco
+KIT_CONTEXT           ?= build/checks/context_eco
+KIT_CLOCK_REMOVALS     = $(KIT_ECO_WORK)/clock_removals_$(KIT_TOP_VARIANT)
+KIT_CONTEXT_ARGS       = CONTEXT_ODB=$(KIT_PARTITION_RUN)/6_final.odb CONTEXT_RULES=$(KIT_DIR)/rcx_patterns.rules
+
+clock-removals-kit-top: CLOCK_WINDOW_RUN = $(TOP_RUN)
+clock-removals-kit-top: CLOCK_WINDOW_SPEF = $(KIT_TOP_SPEF)
+clock-removals-kit-top: CLOCK_WINDOW_WORK = $(KIT_CLOCK_REMOVALS)
+clock-removals-kit-top: CLOCK_WINDOW_PARTITION = $(KIT_PARTITION_SIGNOFF)
+clock-removals-kit-top: CLOCK_WINDOW_CONTEXT = $(KIT_CONTEXT)
+clock-removals-kit-top: CLOCK_WINDOW_CONTEXT_ARGS = $(KIT_CONTEXT_ARGS)
+clock-removals-kit-top: clock-window-removals
+
+clock-window-kit-top: CLOCK_WINDOW_RUN = $(KIT_TOP_RUN)
+clock-window-kit-top: CLOCK_WINDOW_SIGNOFF = signoff/voxelizer_eco.toml
+clock-window-kit-top: CLOCK_WINDOW_SIGNOFF_ARGS = -D eco=$(KIT_TOP_RUN)
+clock-window-kit-top: CLOCK_WINDOW_WORK = $(KIT_ECO_WORK)/clock_window_$(KIT_TOP_VARIANT)
+clock-window-kit-top: CLOCK_WINDOW_PARTITION = $(KIT_PARTITION_SIGNOFF)
+clock-window-kit-top: CLOCK_WINDOW_CONTEXT = $(KIT_CONTEXT)
+clock-window-kit-top: CLOCK_WINDOW_CONTEXT_ARGS = $(KIT_CONTEXT_ARGS)
+clock-window-kit-top: CLOCK_WINDOW_ORFS = $(KIT_TOP_ORFS)
+clock-window-kit-top: clock-window-top
 
 banned-cells-kit-top: $(KIT_DIR)/kit_update.txt
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) banned-cells-top TOP_ODB=$(KIT_TOP_RUN)/6_final.odb

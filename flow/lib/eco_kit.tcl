@@ -114,6 +114,53 @@ foreach swap $swaps {
 puts "eco: [llength $swaps] banned instances swapped"
 report_state "after the swaps"
 
+# CLOCK LEAVES' DELAY BUFFERS
+# KIT_CLOCK_REMOVALS, where set, names the fanout-one delay buffers ahead of the clock leaves that
+# flow/lib/clock_window.py found late at FF with room at SS, on a flat measurement of this
+# database on the new RC. Each buffer's load moves to the buffer's input net, and the buffer and
+# its output net go; the route below wires the joined net again.
+set removed 0
+if {[info exists ::env(KIT_CLOCK_REMOVALS)] && $::env(KIT_CLOCK_REMOVALS) ne ""} {
+    set handle [open $::env(KIT_CLOCK_REMOVALS)]
+    set names [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+    close $handle
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco: no delay buffer $name" }
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} { error "eco: $name is a $master, not a buffer" }
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} { set input $iterm }
+            if {[$iterm isOutputSignal]} { set output $iterm }
+        }
+        if {$input eq "" || $output eq ""} { error "eco: $name has no input or no output pin" }
+        set upstream [$input getNet]
+        set downstream [$output getNet]
+        if {$upstream eq "NULL" || $downstream eq "NULL"} { error "eco: $name is not connected" }
+        set loads {}
+        foreach iterm [$downstream getITerms] {
+            if {$iterm ne $output} { lappend loads $iterm }
+        }
+        if {[llength [$downstream getBTerms]] || [llength $loads] != 1} {
+            error "eco: $name does not drive one cell pin alone"
+        }
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $upstream
+        $input disconnect
+        $output disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $downstream
+        puts "eco: removed $name ($master), [[$load getInst] getName] now on [$upstream getName]"
+        incr removed
+    }
+}
+puts "eco: $removed clock delay buffers removed"
+if {$removed} { report_state "after the clock delay buffers" }
+
 # REPAIR
 # Slew and capacitance take the block's own margins (SLEW_MARGIN, CAP_MARGIN) where it sets
 # them. Buffers are not removed, because the chain ports' buffers must stay, and neither gates

@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+"""Port registers' clock window: one round of choices.
+
+Reads the measurements of flow/lib/clock_window.tcl at SS and FF and moves each clock leaf whose
+port registers lie outside the window by one step on a ladder of threshold flavours of the leaf
+and of the delay buffer that drives it (a fanout-one buffer), slower for a leaf that is early at
+either corner and faster for one that is late. A swap between flavours keeps the footprint and
+the pins, so the routed wires stay as they are. A leaf that is early at one corner and late at the
+other, or at the end of its ladder, or that would return to a state it has had, is left and
+listed. The swaps so far are in SWAPS (lines of "instance master"); the states each leaf has had
+are in HISTORY. Exit status 0 when a leaf moved, 3 when none did, 1 on an error.
+
+With --removals FILE, for a round that may reroute, the choice is instead which delay buffers to
+take out: a flavour step moves a leaf by about 6 ps at SS but under 2 ps at FF, while a buffer's
+own delay is about half as long at FF as at SS, so a leaf late at FF with room at SS loses the
+fanout-one delay buffer ahead of it when the buffer's measured delay at each corner leaves every
+port register of the leaf inside the window at both. The buffers are written to FILE.
+"""
+import argparse
+import json
+import re
+import sys
+
+FLAVOUR = re.compile(r'^(.+)_ASAP7_75t_(SL|L|R)$')
+# From fastest to slowest: (delay buffer, leaf)
+LADDER = [('SL', 'SL'), ('SL', 'L'), ('L', 'L'), ('R', 'L'), ('R', 'R')]
+LEAF_ONLY = ['SL', 'L', 'R']
+# What a flavour round can still add at SS to a leaf after its delay buffer is removed, in ps
+LIFT = 6.0
+
+
+def read_stats(path):
+    leaves = {}
+    figure = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == 'figure' and len(fields) == 2:
+                figure = float(fields[1])
+                continue
+            if len(fields) != 9:
+                raise SystemExit(f'clock_window: {path}:{number}: cannot read "{line.strip()}"')
+            leaf, leaf_master, parent, parent_master, fanout, count, low, high, delay = fields
+            leaves[leaf] = dict(leaf_master=leaf_master, parent=parent, parent_master=parent_master,
+                                fanout=int(fanout), count=int(count), low=float(low), high=float(high),
+                                delay=float(delay))
+    if figure is None or not leaves:
+        raise SystemExit(f'clock_window: {path} has no figure or no leaf')
+    return figure, leaves
+
+
+def split(master):
+    match = FLAVOUR.match(master)
+    if not match:
+        return None, None
+    return match.group(1), match.group(2)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--ss', required=True)
+    parser.add_argument('--ff', required=True)
+    parser.add_argument('--swaps', required=True)
+    parser.add_argument('--history', required=True)
+    parser.add_argument('--window', type=float, default=15.0)
+    parser.add_argument('--guard', type=float, default=2.0)
+    parser.add_argument('--removals')
+    args = parser.parse_args()
+
+    _, ss = read_stats(args.ss)
+    _, ff = read_stats(args.ff)
+    if set(ss) != set(ff):
+        raise SystemExit('clock_window: the two corners name different leaves')
+    limit = args.window - args.guard
+
+    if args.removals:
+        removals = []
+        for leaf in sorted(ss):
+            s, f = ss[leaf], ff[leaf]
+            if f['high'] <= limit and s['high'] <= limit:
+                continue
+            if not (s['parent_master'].startswith('BUF') and s['fanout'] == 1):
+                print(f'clock_window: {leaf} is late, and its parent {s["parent_master"]} is no fanout-one buffer')
+                continue
+            after = (s['low'] - s['delay'], s['high'] - s['delay'], f['low'] - f['delay'], f['high'] - f['delay'])
+            line = (f'{leaf} ({s["count"]} port registers): SS {s["low"]:+.1f} to {s["high"]:+.1f} ps, '
+                    f'FF {f["low"]:+.1f} to {f["high"]:+.1f} ps; without {s["parent"]} ({s["delay"]:.1f} ps at SS, '
+                    f'{f["delay"]:.1f} ps at FF) SS {after[0]:+.1f} to {after[1]:+.1f}, FF {after[2]:+.1f} to {after[3]:+.1f}')
+            # A leaf left early at SS by the removal is lifted again by the flavour rounds that
+            # follow: a leaf's step to RVT measured +7.7 ps at SS and under 3 ps at FF on route 7.
+            fits = -limit <= after[0] and after[1] <= limit
+            liftable = -limit - LIFT <= after[0] and after[1] + LIFT <= limit
+            if max(after[2:]) > limit or min(after[2:]) < -limit or not (fits or liftable):
+                print(f'clock_window: kept {line}')
+                continue
+            removals.append(s['parent'])
+            print(f'clock_window: remove {line}')
+        with open(args.removals, 'w') as handle:
+            for name in removals:
+                handle.write(name + '\n')
+        print(f'clock_window: {len(removals)} delay buffers to remove')
+        return 0
+
+    swaps = {}
+    try:
+        with open(args.swaps) as handle:
+            for line in handle:
+                if line.strip():
+                    inst, master = line.split()
+                    swaps[inst] = master
+    except FileNotFoundError:
+        pass
+    try:
+        with open(args.history) as handle:
+            history = json.load(handle)
+    except FileNotFoundError:
+        history = {}
+
+    moved = 0
+    left = []
+    for leaf in sorted(ss):
+        s, f = ss[leaf], ff[leaf]
+        low = min(s['low'], f['low'])
+        high = max(s['high'], f['high'])
+        leaf_stem, leaf_flavour = split(s['leaf_master'])
+        parent_stem, parent_flavour = split(s['parent_master'])
+        if leaf_stem is None or not leaf_stem.startswith('BUF'):
+            left.append(f'{leaf}: a {s["leaf_master"]}, not a buffer with a flavour in its name')
+            continue
+        with_parent = (parent_stem is not None and parent_stem.startswith('BUF') and s['fanout'] == 1)
+        if with_parent:
+            ladder = LADDER
+            state = (parent_flavour, leaf_flavour)
+        else:
+            ladder = [(None, flavour) for flavour in LEAF_ONLY]
+            state = (None, leaf_flavour)
+        seen = history.setdefault(leaf, [])
+        if list(state) not in seen:
+            seen.append(list(state))
+        early, late = low < -limit, high > limit
+        describe = (f'{leaf} ({s["count"]} port registers, SS {s["low"]:+.1f} to {s["high"]:+.1f} ps, '
+                    f'FF {f["low"]:+.1f} to {f["high"]:+.1f} ps)')
+        if not early and not late:
+            continue
+        if early and late:
+            left.append(f'{describe}: early at one corner and late at the other')
+            continue
+        if state not in ladder:
+            left.append(f'{describe}: flavours {state} are not on the ladder')
+            continue
+        index = ladder.index(state) + (1 if early else -1)
+        if index < 0 or index >= len(ladder):
+            left.append(f'{describe}: at the {"slow" if early else "fast"} end of its ladder')
+            continue
+        target = ladder[index]
+        if list(target) in seen:
+            left.append(f'{describe}: the next state {target} was had before')
+            continue
+        if with_parent and target[0] != parent_flavour:
+            swaps[s['parent']] = f'{parent_stem}_ASAP7_75t_{target[0]}'
+        if target[1] != leaf_flavour:
+            swaps[leaf] = f'{leaf_stem}_ASAP7_75t_{target[1]}'
+        seen.append(list(target))
+        moved += 1
+        print(f'clock_window: {describe}: {"slower" if early else "faster"}, to {target}')
+
+    for line in left:
+        print(f'clock_window: left {line}')
+    with open(args.swaps, 'w') as handle:
+        for inst in sorted(swaps):
+            handle.write(f'{inst} {swaps[inst]}\n')
+    with open(args.history, 'w') as handle:
+        json.dump(history, handle, indent=1, sort_keys=True)
+    print(f'clock_window: {moved} leaves moved, {len(left)} left, {len(swaps)} swaps in all')
+    return 0 if moved else 3
+
+
+if __name__ == '__main__':
+    sys.exit(main())
