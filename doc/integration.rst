@@ -9,11 +9,11 @@ east end, so the planner cluster sits to the west across a channel and the colli
 abuts on the east.
 
 Unless a figure names another source, it is read from the top's routed database after its ECO
-(top route 6, ``build/flow/results/asap7/voxelizer/base/6_final.odb``), from the partition's after
-its hold ECO (partition route 4), or from the sign-off runs of those two databases. We read pin
-places, layers and scan chains from the databases in an OpenROAD session, and the top's wires from
-its final DEF. The block is not signed off, because the top's static IR drop and the flat setup of
-the edge input are still open (below).
+(top route 7, ``build/flow/results/asap7/voxelizer/base/6_final.odb``), from the partition's after
+its hold ECO (partition route 4), or from the sign-off runs of those two databases, both of which
+give SIGNOFF PASS. We read pin places, layers and scan chains from the databases in an OpenROAD
+session, and the top's wires from its final DEF. The stream port registers' clock window and the
+partition's hold margin are still open (below, and the README's open items).
 
 Pins
 ----
@@ -117,16 +117,17 @@ Clock
 ``clk`` enters at the southwest corner, and neighbours balance their clocks to one insertion
 delay that the block publishes at each corner: the mean arrival of ``clk`` over every register of
 the die, the four partitions' included, measured flat and without the OCV derate. SRAM clock pins
-and ``reg_clk`` registers do not count. For top route 7 it is **524.6 ps at SS and 352.7 ps at
-FF** (``make clock-skew``, over 23,893 registers), and each sign-off build publishes it again in
+and ``reg_clk`` registers do not count. For top route 7 after its ECO it is **524.7 ps at SS and
+352.8 ps at FF** (``make clock-skew``, over 23,893 registers), and each sign-off build publishes it again in
 that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
 in its hold-side port delays. The kit-update ECO publishes figures of its own, and neighbours
 balance to those for the ECO build. The ``reg_*`` port is timed against ``reg_clk`` from the mean
 arrival at the register port's registers, as sign-off reports it.
 
-The stream port registers are meant to sit within 15 ps of the figure. Route 7 misses that for
-184 of its 1,062 port registers at SS (-19.5 to +11.4 ps), so until it is met the stream ports
-are timed in flat timing from the figure itself and the miss is open.
+The stream port registers are meant to sit within 15 ps of the figure. Route 7 after its ECO
+misses that for 164 of its 1,062 port registers at SS (-19.2 to +11.4 ps) and 213 at FF (-9.2 to
++23.0 ps), so until it is met the stream ports are timed in flat timing from the figure itself
+and the miss is open.
 
 .. list-table::
    :header-rows: 1
@@ -136,21 +137,21 @@ are timed in flat timing from the figure itself and the miss is open.
      - Limit
      - Run
    * - Published insertion delay
-     - 524.6 ps (352.7 ps at FF)
+     - 524.7 ps (352.8 ps at FF)
      - reported
-     - ``make clock-skew``, route 7
+     - ``make clock-skew``, route 7 after its ECO
    * - Latest register
-     - 571.3 ps
-     - 580 ps (595 ps after the ECO)
-     - ``make clock-skew``, route 7
+     - 571.7 ps
+     - 580 ps (595 ps after the kit-update ECO)
+     - ``make clock-skew``, route 7 after its ECO
    * - Skew over every register of the die
-     - 62.4 ps
+     - 62.7 ps
      - 100 ps
-     - ``make clock-skew``, route 7
+     - ``make clock-skew``, route 7 after its ECO
    * - Flat setup, stream ports against the published figure
-     - +26.1 ps
+     - +26.0 ps
      - 0 ps
-     - ``make flat-timing``, route 7
+     - ``make flat-timing``, route 7 after its ECO
 
 ``reg_clk`` is asynchronous to ``clk`` and needs no balancing. Its mean arrival at the register
 port is 73.6 ps at SS in the top's sign-off run.

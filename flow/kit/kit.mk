@@ -101,7 +101,7 @@ KIT_ORFS = $(ORFS) LIB_DIR=$(abspath $(KIT_DIR))/lib/NLDM \
 
 .PHONY: eco-kit-partition eco-kit-partition-run views-kit-partition banned-cells-kit-partition \
         eco-kit-top eco-kit-top-run banned-cells-kit-top eco-diff-partition eco-diff-top eco-diff-fault \
-        clock-removals-kit-top clock-window-kit-top
+        clock-removals-kit-top clock-window-kit-top setup-mend-kit-top
 
 # PARTITION ECO
 # The sign-off configuration reads the partition's ECO from kit_eco, so the variant is fixed.
@@ -195,6 +195,22 @@ eco-kit-top-run:
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit run
 	$(KIT_TOP_ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-window-kit-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) setup-mend-kit-top
+
+# SETUP MEND AFTER THE WINDOW
+# The window's faster leaves take setup from the paths that they capture: the first sign-off run
+# of the ECO missed setup at SS by 1.9 ps from edge_valid into the edge input, whose leaf 24 had
+# gone to SLVT. Threshold swaps on the logic of each path within the margin mend it, checked for
+# hold at FF (flow/lib/eco_vt_setup.tcl, flow/lib/eco_vt_setup_hold.tcl). Swaps keep the wires, so
+# the window's own extraction serves both sessions.
+KIT_SETUP_SWAPS = $(KIT_ECO_WORK)/setup_swaps_$(KIT_TOP_VARIANT)
+KIT_SETUP_RUN   = $(KIT_TOP_ORFS) ECO_SPEF_DIR=$(abspath $(KIT_ECO_WORK))/clock_window_$(KIT_TOP_VARIANT)/parasitics/parasitics \
+                  ECO_SWAP_FILE=$(abspath $(KIT_SETUP_SWAPS)) ECO_SETUP_MARGIN=3 ECO_HOLD_FLOOR=2
+
+setup-mend-kit-top:
+	$(KIT_SETUP_RUN) CORNERS=slow RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_setup.tcl RUN_LOG_NAME_STEM=6_0_setup_swaps run
+	$(KIT_SETUP_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_setup_hold.tcl RUN_LOG_NAME_STEM=6_0_setup_hold run
+	$(KIT_TOP_ORFS) do-6_report do-gds
 
 # THE PORT REGISTERS' CLOCK WINDOW IN THE ECO
 # The ECO publishes its own insertion, and its port registers must sit within 15 ps of it at SS
