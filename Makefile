@@ -104,7 +104,8 @@ own-checks: $(OWN_CHECKS) $(OWN_FAULTS)
 
 # The same checks on the kit-update ECO: its two databases, its sign-off netlists and extraction,
 # the partition's ECO extracted under the top's straps with the updated rules, and the insertion
-# limit of 595 ps that keeps 15 ps for the heavier wires. Their logs go to build/checks/eco.
+# limit of 595 ps that keeps 15 ps for the heavier wires, and the ECO configuration's feed points
+# against the grid, which the ECO leaves as it is. Their logs go to build/checks/eco.
 ECO_CHECK_VARS := CHECKS=$(BUILD)/checks/eco \
                   PARTITION_SIGNOFF=$(BUILD)/signoff/voxel_partition_eco TOP_SIGNOFF=$(BUILD)/signoff/voxelizer_eco \
                   PARTITION_ODB=$(BUILD)/flow/results/asap7/voxel_partition/kit_eco/6_final.odb \
@@ -117,8 +118,11 @@ ECO_CHECK_VARS := CHECKS=$(BUILD)/checks/eco \
 OWN_CHECKS_ECO := scan-flush-partition scan-flush-top flat-timing clock-skew slvt-share utilization
 
 own-checks-eco:
-	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
-	$(MAKE) -k -f flow/kit/kit.mk banned-cells-kit-partition banned-cells-kit-top eco-diff-partition eco-diff-top
+	@status=0; \
+	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_eco.toml CHECKS=$(BUILD)/checks/eco || status=1; \
+	$(MAKE) -k -f flow/kit/kit.mk banned-cells-kit-partition banned-cells-kit-top eco-diff-partition eco-diff-top || status=1; \
+	echo "own-checks-eco: exit $$status"; exit $$status
 
 include scripts/sim.mk
 include scripts/phys.mk

@@ -121,7 +121,9 @@ and ``reg_clk`` registers do not count. For top route 7 after its ECO it is **52
 352.8 ps at FF** (``make clock-skew``, over 23,893 registers), and each sign-off build publishes it again in
 that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
 in its hold-side port delays. The kit-update ECO publishes figures of its own, and neighbours
-balance to those for the ECO build. The ``reg_*`` port is timed against ``reg_clk`` from the mean
+balance to those for the ECO build: **532.9 ps at SS and 358.3 ps at FF** (``make
+own-checks-eco``), with every stream port register within 15 ps at SS and 94 outside at FF (up to
++24.2 ps, the edge input's). The ``reg_*`` port is timed against ``reg_clk`` from the mean
 arrival at the register port's registers, as sign-off reports it.
 
 The stream port registers are meant to sit within 15 ps of the figure. Route 7 after its ECO
@@ -271,7 +273,10 @@ Views
 ``make -f flow/handoff.mk handoff`` writes the views of the top and of the partition under
 ``build/handoff/voxelizer`` and ``build/handoff/voxel_partition``, and
 ``make -f flow/handoff.mk handoff-check`` reads them back. ``HANDOFF_VARIANT=kit_eco`` builds the
-same views from the ECO databases once they exist.
+same views from the ECO databases under ``build/handoff/kit_eco``. Both sets pass the check for
+both levels (stock on route 7 after its ECO, ECO on the kit-update ECO's databases). The ECO's
+timing models are written with the kit's stock Liberty timing, which the update leaves as it is
+(it adds dont_use marks only), and the ECO's SPEF from its sign-off run on the updated rules.
 
 .. list-table::
    :header-rows: 1

@@ -359,6 +359,20 @@ The SRAM leaves are still 250 ps late, and the ICGs sit on the macro tree 190 ps
 SRAM and gate pins need their own balancing before routing. The tree has not been built at the
 top.
 
+The top's port registers' window. The block publishes one insertion per corner (the mean clk
+arrival over every register of the die, flat, without derate), and its edge and result port
+registers must sit within 15 ps of it. The flow balances the spine's leaves to that mean on its
+estimated clock wires; on sign-off's extraction route 7's drain-merge result registers are up to
+19 ps early at SS and the edge input's up to 23 ps late at FF. The two corners disagree because
+the spine's long clock wires keep their delay at FF while the partitions' cells, most of the
+figure, are nearly twice as fast there. A threshold step on a leaf or its delay buffer moves it
+about 5 to 8 ps at SS but under 2 ps at FF, and a fanout-one delay buffer is about 17 ps at SS
+and 10 ps at FF, so flavour steps serve the early leaves and removing delay buffers the late ones
+(``flow/lib/clock_window.tcl``, ``flow/lib/clock_window.py``, ``flow/lib/clock_window_apply.tcl``).
+The stock top keeps its signed-off database with the window missed; the kit-update ECO takes
+both steps, and what is left needs the edge input's clock wires shorter or higher, a matter for a
+new tree.
+
 Timing budgets
 --------------
 
@@ -578,3 +592,15 @@ seven SLVT scan flops that repair had chosen, six in the partition and one in ro
 which the ECO swaps for their LVT twins. The stock flow now bars SLVT flops and latches as well
 (route 7 on), since the plan keeps flops at LVT.
 
+
+The ECO stage of each level runs on its signed-off routed database. At the partition it swaps the
+banned instances, repairs slew, setup and hold on the new RC and routes the touched nets again
+(``runs/partition_kit_eco.rst``). At the top, route 7 holds no banned instance; the new RC alone
+takes its setup at SS from +4.1 ps to +0.4 ps, and the same repair follows. The top's stage also
+takes the port registers' clock window as far as an ECO can (Clock tree). Before the route it
+removes the fanout-one delay buffer ahead of each leaf that is late at FF where the buffer's
+measured delay leaves the leaf's port registers inside the window (four leaves); after the
+route, rounds of flavour steps on each leaf and its delay buffer move the leaves still outside
+(``flow/lib/clock_window.py``, measured flat on sign-off's extraction at SS and FF side by side),
+and a last stage mends any setup path that a faster leaf shortened by threshold swaps on its
+logic, checked for hold at FF (``runs/top_kit_eco.rst``).

@@ -225,6 +225,22 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, frozen pass; 0 banned instances
      - 6 flops swapped, 1 resized, 3 delay cells; IR drop 0.58%; 42.7 mW
+   * - ``voxelizer`` kit-update ECO on route 7 (variant ``kit_eco``), first full run
+     - stopped after slack failed (``edge_valid`` into the edge input)
+     - -1.9 (extracted, new rules)
+     - -1.9
+     - not read
+     - 0
+     - not run
+     - 41,825 cells; 0 banned instances
+   * - ``voxelizer`` kit-update ECO after its setup mend, full run with ``--record``
+     - SIGNOFF PASS (``build/signoff/voxelizer_eco``)
+     - +10.1 (extracted, new rules); flat +10.9
+     - 0
+     - +9.4 at FF; flat +9.4
+     - 0
+     - DRC, LVS, frozen pass
+     - 301 added, 113 resized, 4 removed; IR drop 1.14% (VDD), 1.19% (VSS) with the pads; 214.8 mW
 
 The records below say what each run decided.
 
@@ -238,4 +254,5 @@ The records below say what each run decided.
    top_route
    top_grid
    partition_kit_eco
+   top_kit_eco
    function

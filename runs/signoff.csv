@@ -48,3 +48,20 @@ voxelizer,setup_slack_ns,0.00409
 voxelizer,synth_cells,39871
 voxelizer,timed_endpoints,32164
 voxelizer,wire_length_um,373269
+voxelizer_eco,bench_cycles,209284
+voxelizer_eco,bench_flow_sets_per_cycle,3.8336
+voxelizer_eco,bench_sets_per_cycle,3.721
+voxelizer_eco,bench_sets_per_cycle_8pose,3.4007
+voxelizer_eco,cell_area_um2,6077.67
+voxelizer_eco,core_area_um2,88406.9
+voxelizer_eco,die_area_um2,88406.9
+voxelizer_eco,excepted_endpoints,340
+voxelizer_eco,exceptions,12
+voxelizer_eco,hold_slack_ns,0.009405
+voxelizer_eco,max_delays_ns,0.9
+voxelizer_eco,period_ns,0.909
+voxelizer_eco,power_mw,214.79
+voxelizer_eco,setup_slack_ns,0.010116
+voxelizer_eco,synth_cells,39871
+voxelizer_eco,timed_endpoints,32164
+voxelizer_eco,wire_length_um,373153

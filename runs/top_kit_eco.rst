@@ -65,14 +65,14 @@ Instances against the frozen database
 -------------------------------------
 
 ``make -f flow/kit/kit.mk banned-cells-kit-top eco-diff-top`` on the ECO's final database, the
-window's swaps included:
+window's swaps and the setup mend's four (below) included:
 
 ::
 
     banned cells in voxelizer: 0 of 41825 instances (0 xp33, 0 SLVT sequential), 123 cells marked in 15 SS Liberty files
     PASS banned cells
     added: 301
-    resized: 109
+    resized: 113
     removed: 4
     PASS eco diff: outline, 792 pins and 7 macros unchanged
 
@@ -84,8 +84,8 @@ window's swaps included:
    * - Added (301)
      - HB4xp67_R 235 (hold), BUFx3_R 16, BUFx24_R 15, BUFx2_L 9, BUFx3_L 5, HB1xp67_R 4,
        BUFx16f_R 4, BUFx12f_R 3, and 10 more buffers of other sizes
-   * - Resized (109)
-     - INVx5_R to INVx6_R 42, BUFx12f_L to R 10 and to SL 8 (the window's delay buffers),
+   * - Resized (113)
+     - the setup mend's 4 (below), INVx5_R to INVx6_R 42, BUFx12f_L to R 10 and to SL 8 (the window's delay buffers),
        BUFx24_L to SL 6 and to R 2 (the window's leaves), SDFHx1_L to SDFHx2_R 9, BUFx2_L to
        BUFx3_L 9, NOR2x1_R to SL 4, and 19 more
    * - Removed (4)
@@ -189,3 +189,91 @@ same footprint, and takes back any swap that leaves hold through it under 2 ps a
 The four swaps (an AO21x1 from RVT to LVT, two of the edge input's placement buffers from LVT to
 SLVT and one hold buffer from RVT to LVT) took the flow's worst setup at SS from -4.0 ps to +8.0
 ps, with the worst hold at FF at +9.4 ps. The flow read the miss 2 ps worse than sign-off did.
+
+Sign-off, second run
+--------------------
+
+The full run on the mended database (``signoff run signoff/voxelizer_eco.toml --record -j 10``,
+into ``build/signoff/voxelizer_eco``, 53 minutes) gives the verdict:
+
+::
+
+    PASS  slack        36 of 36 items passed, 223 s
+    PASS  frozen       5 of 5 items passed, 316 s
+    PASS  ir           2 of 2 items passed, 1711 s
+    PASS  mutants      2 of 2 items passed, 2643 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS voxelizer_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stock route 7 after its ECO, stock kit
+     - Kit-update ECO, updated kit
+   * - Setup at SS, functional
+     - +4.1 ps
+     - +10.1 ps (``edge_data[120]`` into ``head_record[120]``)
+   * - Hold at FF, both modes
+     - +6.2 ps
+     - +9.4 ps
+   * - Hold at SS, both modes
+     - +2.6 ps
+     - +20.0 ps
+   * - Power at TT, sustained workload
+     - 214.4 mW
+     - 214.8 mW
+   * - Frozen ports, pins, pin order, outline, logic
+     - (stock)
+     - 0 changes each
+   * - DRC, LVS, routing, grid, equivalence, gate-level simulation, mutants, coverage
+     - pass
+     - pass
+
+The ECO configuration's IR check in this run still took the 63 single feed points of route 6's
+time (VDD 1.96%, VSS 1.94%, limit 2%), where the stock configuration takes the 1,890 and 1,680
+points under the 16 um pads. The ECO configuration now takes the stock feed points
+(``make bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_eco.toml`` matches them to the grid),
+and an ``--only ir`` run on the same database (``build/signoff/voxelizer_eco.ir``, 17 minutes)
+reads the drop with them; the full run was not repeated:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1002 s
+    drop/VDD pass 1.1444 % (at most 2), 8.01 mV at u_partition_sw (61.56, 61.377)
+    drop/VSS pass 1.1876 % (at most 2), 8.31 mV at u_partition_ne (196.656, 281.367)
+
+The stock top reads 1.14% and 1.19% with the same points, so the ECO's heavier wires and its
+0.4 mW more power leave the drop as it was, within review T5's 2%.
+
+Own checks on the ECO
+---------------------
+
+``make own-checks-eco`` (the ECO's databases, sign-off netlists and extraction, the partition's ECO
+extracted under the straps with the updated rules, insertion limit 595 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan flush
+     - pass: partition 16 chains, 4,294 flops; top 84 chains, 23,972 flops
+   * - Flat setup at SS, ports from the ECO's published insertion
+     - +10.9 ps (partition boundaries +51.6 to +148.3 ps)
+   * - Flat hold at FF
+     - +9.4 ps (partition boundaries +19.7 to +34.6 ps)
+   * - Published insertion
+     - 532.9 ps at SS, 358.3 ps at FF
+   * - Port registers within 15 ps of it
+     - all 1,062 at SS (-13.7 to +8.1 ps); 94 outside at FF (-6.3 to +24.2 ps): fails
+   * - Flat insertion and skew at SS
+     - 579.4 ps (limit 595 ps), 60.7 ps (limit 100 ps)
+   * - SLVT share
+     - top 5.1% (2,146 of 41,825 cells), partition 15.3%
+   * - Partition utilization
+     - 54.6%
+   * - Banned instances
+     - 0 at both levels
+   * - Feed points of the ECO configuration
+     - 1,890 VDD and 1,680 VSS points match the grid

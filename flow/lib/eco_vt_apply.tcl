@@ -6,31 +6,15 @@
 # swapped cells keep their footprint and pins, so no wire changes.
 set ::eco_corner slow
 source [file join [file dirname [info script]] eco_session.tcl]
-set stream [open $::env(ECO_SWAP_FILE)]
-set swaps [split [string trim [read $stream]] \n]
-close $stream
+source [file join [file dirname [info script]] eco_swaps.tcl]
 report_worst_slack -max -digits 1
 set failed 0
-foreach swap $swaps {
-    if {$swap eq ""} continue
-    lassign $swap inst_name from to
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
-    if {[[$inst getMaster] getName] ne $from} { error "eco: $inst_name is [[$inst getMaster] getName], not $from" }
-    replace_cell [sta_inst $inst] $to
-}
+set swaps [eco_apply_swaps $::env(ECO_SWAP_FILE)]
 # A swap on a path that misses setup at SS is taken back, last first
 set kept {}
 foreach swap [lreverse $swaps] {
-    if {$swap eq ""} continue
     lassign $swap inst_name from to
-    set worst ""
-    foreach pin [get_pins -of_objects [sta_inst [$block findInst $inst_name]] -filter "direction == output"] {
-        set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} continue
-        set slack [get_property [lindex $ends 0] slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
+    set worst [eco_worst_through $inst_name max]
     if {$worst ne "" && $worst < 0} {
         replace_cell [sta_inst [$block findInst $inst_name]] $from
         puts "eco: $inst_name back to $from, setup through it at SS [format %.1f $worst] ps"

@@ -7,31 +7,15 @@
 # changes.
 set ::eco_corner fast
 source [file join [file dirname [info script]] eco_session.tcl]
+source [file join [file dirname [info script]] eco_swaps.tcl]
 set floor $::env(ECO_HOLD_FLOOR)
-set stream [open $::env(ECO_SWAP_FILE)]
-set swaps [split [string trim [read $stream]] \n]
-close $stream
 report_worst_slack -min -digits 1
-foreach swap $swaps {
-    if {$swap eq ""} continue
-    lassign $swap inst_name from to
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
-    if {[[$inst getMaster] getName] ne $from} { error "eco: $inst_name is [[$inst getMaster] getName], not $from" }
-    replace_cell [sta_inst $inst] $to
-}
+set swaps [eco_apply_swaps $::env(ECO_SWAP_FILE)]
 set kept 0
 set back 0
 foreach swap [lreverse $swaps] {
-    if {$swap eq ""} continue
     lassign $swap inst_name from to
-    set worst ""
-    foreach pin [get_pins -of_objects [sta_inst [$block findInst $inst_name]] -filter "direction == output"] {
-        set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} continue
-        set slack [get_property [lindex $ends 0] slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
+    set worst [eco_worst_through $inst_name min]
     if {$worst ne "" && $worst < $floor} {
         replace_cell [sta_inst [$block findInst $inst_name]] $from
         puts "eco: $inst_name back to $from, hold through it at FF [format %.1f $worst] ps"

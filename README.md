@@ -10,20 +10,23 @@ SRAMs, around four hardened copies of `voxel_partition`, each with 5 SRAMs.
 
 ![Top after routing, from its GDS: the partitions' contents and the supply grid](runs/voxelizer_gds.png)
 
-Both stock levels give **SIGNOFF PASS** in their full sign-off runs: the partition (route 4 with
-its threshold-swap hold ECO) and the top (route 7, the first built with its whole supply grid at
-the floorplan from a written current budget, with its scripted ECO at the reset synchronizers).
-The top's run (`signoff run signoff/voxelizer.toml --record`, at the commit that adds this
-paragraph, on the database of commit 6de2584 and its ECO) reads setup +4.1 ps at SS, hold +6.2 ps
-at FF and +2.6 ps at SS in both modes, static IR drop 1.14% on VDD and 1.19% on VSS (limit 2%,
-budget 1.8%), DRC, LVS and routing clean, 214.4 mW at TT. Flat timing across the hierarchy passes
-(+26.0 ps setup at SS, +6.2 ps hold at FF). The design is still **not signed off as a whole**: two
-of the project's own targets are missed and stand in `signoff/pending`. The published clock
-insertion puts 164 of the 1,062 stream port registers outside its 15 ps window at SS and 213 at
-FF, and the partition's hold margin (+1.1 ps at FF) is short of the 4 to 6 ps that flat timing
-costs it. The kit-update ECO of the partition gives SIGNOFF PASS on the updated kit; the top's ECO
-is below. No clean `make signoff` from an empty build/ has been run at this commit, so release 1.0
-is not declared.
+Both stock levels and both levels of the kit-update ECO give **SIGNOFF PASS** in their full
+sign-off runs. The stock partition is route 4 with its threshold-swap hold ECO; the stock top is
+route 7, the first built with its whole supply grid at the floorplan from a written current
+budget, with its scripted ECO at the reset synchronizers. Its run (`signoff run
+signoff/voxelizer.toml --record`, on the database of commit 6de2584 and its ECO) reads setup
++4.1 ps at SS, hold +6.2 ps at FF and +2.6 ps at SS in both modes, static IR drop 1.14% on VDD and
+1.19% on VSS (limit 2%, budget 1.8%), DRC, LVS and routing clean, 214.4 mW at TT. Flat timing
+across the hierarchy passes (+26.0 ps setup at SS, +6.2 ps hold at FF). The kit-update ECO, on the
+updated kit, reads setup +10.1 ps and hold +9.4 ps at the top, with its ports, pins, outline and
+logic frozen, and flat +10.9 ps and +9.4 ps.
+
+The design is **not signed off as a whole**, and release 1.0 is not declared. Two of the
+project's own targets are missed and stand in `signoff/pending`: the stream port registers'
+window around the published clock insertion (stock: 164 of 1,062 outside at SS and 213 at FF; ECO:
+0 at SS and 94 at FF), and the stock partition's hold margin (+1.1 ps at FF against the 4 to 6 ps
+that flat timing costs it). No clean `make signoff` from an empty build/ has been run at this
+commit: each figure below comes from the run it names, on the databases in build/.
 
 The RTL is frozen (the plan, RTL freeze). Since the freeze, two changes were made, for a timing report and a simulation report:
 the edge input's queue count takes the accept signal as a late select (commit 20d914f), and the
@@ -78,8 +81,14 @@ on the same files, run at the commit that adds this table; route 7 before its EC
 | Flat clock insertion and skew | 580 ps, 100 ps | 571.7 ps, 62.7 ps over 23,893 registers | `make clock-skew`, route 7 after its ECO |
 | Top SLVT share | at most 28% | 5.1% (2,123 of 41,528 cells) | `make slvt-share`, route 7 after its ECO |
 | Hand-off views, stock | build and load back | both levels pass; the fault test rejects an empty SPEF and a LEF without `scan_en` | `make -f flow/handoff.mk handoff handoff-check handoff-check-fault`, route 7 after its ECO |
+| Hand-off views, kit-update ECO | build and load back | both levels pass | `make -f flow/handoff.mk handoff handoff-check HANDOFF_VARIANT=kit_eco` |
 | Scan reorder guard | a sound reorder passes, a faulty one is stopped | pass, and its fault target rejects the faulty one | `make scan-reorder`, route 7 |
 | Partition after the kit-update ECO | SIGNOFF PASS on the updated kit | SIGNOFF PASS; setup +7.5 ps, hold +7.5 ps, IR 0.58%, 42.7 mW, 0 banned instances (6 swapped, 1 resized, 3 delay cells added) | `signoff run signoff/voxel_partition_eco.toml --record` |
+| Top after the kit-update ECO | SIGNOFF PASS on the updated kit | SIGNOFF PASS; setup +10.1 ps at SS, hold +9.4 ps at FF (+20.0 ps at SS), 214.8 mW; frozen ports, pins, pin order, outline and logic unchanged; 0 banned instances; 301 added, 113 resized, 4 removed | `signoff run signoff/voxelizer_eco.toml --record`; `make own-checks-eco` |
+| Top IR drop after the ECO, on its own power | 2% | VDD 1.14%, VSS 1.19% with the pads' feed points (VDD 1.96%, VSS 1.94% in the full run, which still took route 6's 63 single feed points) | `signoff run signoff/voxelizer_eco.toml --only ir` into `build/signoff/voxelizer_eco.ir`; the full run |
+| Flat timing of the ECO hierarchy | 0 ps | setup +10.9 ps at SS, hold +9.4 ps at FF | `make own-checks-eco` |
+| ECO published insertion, window, insertion and skew | within 15 ps; 595 ps, 100 ps | 532.9 ps at SS, 358.3 ps at FF; all 1,062 port registers within the window at SS, 94 outside at FF (up to +24.2 ps); 579.4 ps, 60.7 ps | `make own-checks-eco` |
+| ECO scan flush, SLVT share, utilization | pass, 28%, 54% | pass (16 and 84 chains), top 5.1%, partition 15.3%, 54.6% | `make own-checks-eco` |
 
 Timing figures rest on the SRAMs' typical-only views, with 10% derates, so they are estimates.
 `runs/` holds the table of runs and a record of each run that decided something, and the layout
@@ -90,15 +99,16 @@ pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`).
 - The flow's own hold repair does not see the shift constraints, so the reset ports' shift hold
   miss comes back in every top build and the top ECO mends it each time (route 7: -23.6 ps before,
   +2.6 ps after).
-- Clock reference (`signoff/pending`, `clock_reference`): 164 of 1,062 stream port registers sit
-  more than 15 ps from the published insertion at SS (early, the drain merge's result registers)
-  and 213 at FF (late, the edge input's). The spine's leaves were balanced on estimated clock
-  wires, and its long clock wires weigh more at FF against the partitions' cells. A flavour step
-  on a leaf moves it about 6 ps at SS but under 2 ps at FF (a trial in the timer on the signed-off
-  extraction took SS to 0 outside and FF only to 142), so the late leaves need their delay
-  buffers taken out, which reroutes. The kit-update ECO's top stage is scripted to do both
-  (`eco-kit-top` in `flow/kit/kit.mk`, with `flow/lib/clock_window.py`), and the stock top keeps
-  its signed-off database.
+- Clock reference (`signoff/pending`, `clock_reference`): at the stock top, 164 of 1,062 stream
+  port registers sit more than 15 ps from the published insertion at SS (early, the drain merge's
+  result registers) and 213 at FF (late, the edge input's). The spine's leaves were balanced on
+  estimated clock wires, and its long clock wires keep their delay at FF while the partitions'
+  cells, most of the figure, are nearly twice as fast there. A flavour step on a leaf moves it
+  about 6 ps at SS but under 2 ps at FF, a fanout-one delay buffer is 17 ps at SS and 10 ps at FF.
+  The kit-update ECO takes out four late leaves' delay buffers before its route and makes 26
+  flavour steps after it (`flow/lib/clock_window.py`): all port registers within the window at SS,
+  94 outside at FF, on the edge input's leaves 19 and 24 to 27. Closing it needs those clock wires
+  shorter or higher, a new tree at the top. The stock top keeps its signed-off database.
 - Partition hold margin (`signoff/pending`, `partition_hold_margin`): +1.1 ps at FF (at a `scan_in`
   port with its 0 ps input delay) against the 4 to 6 ps that flat timing costs a block's inside;
   flat hold across the die passes at +6.2 ps. A second threshold-swap round found no swap left
@@ -109,11 +119,20 @@ pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`).
 - Route 7's M7 straps over a partition are 22 pairs from 7.56 um, one pair short of symmetric
   about the centre line at the far edge; the context extraction measured each orientation as
   built. An offset of 1.56 um gives 23 symmetric pairs.
-- Kit-update ECO: the partition's ECO (`make -f flow/kit/kit.mk eco-kit-partition`) swaps its six
-  SLVT flops, repairs on the new RC, routes clean and gives SIGNOFF PASS on the updated kit
-  (`runs/partition_kit_eco.rst`). The top's ECO (`eco-kit-top`) runs on route 7 after its ECO
-  with the partition's ECO views; its sign-off, flat timing, published insertion and hand-off
-  views are not in at this commit.
+- Kit-update ECO: both levels give SIGNOFF PASS on the updated kit (`runs/partition_kit_eco.rst`,
+  `runs/top_kit_eco.rst`). The ECO top's full run took its IR drop with route 6's single feed
+  points, which its configuration held until this commit (1.96%); it now takes the pads' points as
+  the stock top does, and an `--only ir` run with them reads 1.14% and 1.19%. The ECO
+  started from the signed-off stock databases in build/, not from those of a clean
+  `make signoff`, which has not been run.
+- The top's setup repair in the ECO took nine scan flops from SDFHx1_L to SDFHx2_R, adding to the
+  RVT flops against the plan's LVT.
+- `signoff run --release` has not been run on any level: it bars any open item, and the two above
+  are open.
+- The stock level's figures come from databases built before this session's make changes: the
+  top's scan-flush and the flat checks read route 7's flow logs and sign-off outputs as they lie in
+  build/, and the stock partition's full run was repeated at this commit (SIGNOFF PASS, record
+  met).
 - One coverage exclusion (the transform chain's WAIT state) is given with its reason. The
   surviving mutants that no port can show are argued in the verification plan.
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
