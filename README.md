@@ -131,8 +131,8 @@ pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`).
   are open.
 - The stock level's figures come from databases built before this session's make changes: the
   top's scan-flush and the flat checks read route 7's flow logs and sign-off outputs as they lie in
-  build/, and the stock partition's full run was repeated at this commit (SIGNOFF PASS, record
-  met).
+  build/, and the stock partition's full run was repeated in this session on its unchanged
+  configuration (SIGNOFF PASS, record met).
 - One coverage exclusion (the transform chain's WAIT state) is given with its reason. The
   surviving mutants that no port can show are argued in the verification plan.
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
