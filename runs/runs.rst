@@ -241,6 +241,14 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, frozen pass
      - 301 added, 113 resized, 4 removed; IR drop 1.14% (VDD), 1.19% (VSS) with the pads; 214.8 mW
+   * - ``voxelizer`` kit-update ECO, third full run with the pads' feed points in its configuration
+     - SIGNOFF PASS, record met (``build/signoff/voxelizer_eco``)
+     - +10.1 (extracted, new rules)
+     - 0
+     - +9.4 at FF
+     - 0
+     - DRC, LVS, frozen pass
+     - IR drop 1.14% (VDD), 1.19% (VSS)
 
 The records below say what each run decided.
 

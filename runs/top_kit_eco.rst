@@ -235,7 +235,7 @@ time (VDD 1.96%, VSS 1.94%, limit 2%), where the stock configuration takes the 1
 points under the 16 um pads. The ECO configuration now takes the stock feed points
 (``make bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_eco.toml`` matches them to the grid),
 and an ``--only ir`` run on the same database (``build/signoff/voxelizer_eco.ir``, 17 minutes)
-reads the drop with them; the full run was not repeated:
+reads the drop with them:
 
 ::
 
@@ -277,3 +277,22 @@ extracted under the straps with the updated rules, insertion limit 595 ps):
      - 0 at both levels
    * - Feed points of the ECO configuration
      - 1,890 VDD and 1,680 VSS points match the grid
+
+Sign-off, third run
+-------------------
+
+The full run was then repeated with the corrected configuration on the same database
+(``signoff run signoff/voxelizer_eco.toml -j 12``, into ``build/signoff/voxelizer_eco``, 48
+minutes), so that one run judges every check with the pads' feed points and compares its figures
+with the rows the second run recorded:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1954 s
+            note: static, with ideal supplies: VDD at the 1890 points of power.sources; VSS at the 1680 points of power.sources
+    PASS  drc          3 of 3 items passed, 2873 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS voxelizer_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+IR drop reads 1.14% on VDD and 1.19% on VSS, as in the ``--only ir`` run.
+

@@ -85,7 +85,7 @@ on the same files, run at the commit that adds this table; route 7 before its EC
 | Scan reorder guard | a sound reorder passes, a faulty one is stopped | pass, and its fault target rejects the faulty one | `make scan-reorder`, route 7 |
 | Partition after the kit-update ECO | SIGNOFF PASS on the updated kit | SIGNOFF PASS; setup +7.5 ps, hold +7.5 ps, IR 0.58%, 42.7 mW, 0 banned instances (6 swapped, 1 resized, 3 delay cells added) | `signoff run signoff/voxel_partition_eco.toml --record` |
 | Top after the kit-update ECO | SIGNOFF PASS on the updated kit | SIGNOFF PASS; setup +10.1 ps at SS, hold +9.4 ps at FF (+20.0 ps at SS), 214.8 mW; frozen ports, pins, pin order, outline and logic unchanged; 0 banned instances; 301 added, 113 resized, 4 removed | `signoff run signoff/voxelizer_eco.toml --record`; `make own-checks-eco` |
-| Top IR drop after the ECO, on its own power | 2% | VDD 1.14%, VSS 1.19% with the pads' feed points (VDD 1.96%, VSS 1.94% in the full run, which still took route 6's 63 single feed points) | `signoff run signoff/voxelizer_eco.toml --only ir` into `build/signoff/voxelizer_eco.ir`; the full run |
+| Top IR drop after the ECO, on its own power | 2% | VDD 1.14%, VSS 1.19% with the pads' feed points (1.96% and 1.94% in the second full run, which still took route 6's 63 single feed points) | third full run of `signoff/voxelizer_eco.toml` (SIGNOFF PASS, record met) |
 | Flat timing of the ECO hierarchy | 0 ps | setup +10.9 ps at SS, hold +9.4 ps at FF | `make own-checks-eco` |
 | ECO published insertion, window, insertion and skew | within 15 ps; 595 ps, 100 ps | 532.9 ps at SS, 358.3 ps at FF; all 1,062 port registers within the window at SS, 94 outside at FF (up to +24.2 ps); 579.4 ps, 60.7 ps | `make own-checks-eco` |
 | ECO scan flush, SLVT share, utilization | pass, 28%, 54% | pass (16 and 84 chains), top 5.1%, partition 15.3%, 54.6% | `make own-checks-eco` |
@@ -120,9 +120,9 @@ pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`).
   about the centre line at the far edge; the context extraction measured each orientation as
   built. An offset of 1.56 um gives 23 symmetric pairs.
 - Kit-update ECO: both levels give SIGNOFF PASS on the updated kit (`runs/partition_kit_eco.rst`,
-  `runs/top_kit_eco.rst`). The ECO top's full run took its IR drop with route 6's single feed
-  points, which its configuration held until this commit (1.96%); it now takes the pads' points as
-  the stock top does, and an `--only ir` run with them reads 1.14% and 1.19%. The ECO
+  `runs/top_kit_eco.rst`). The ECO configuration held route 6's single feed points until this
+  session; it now takes the pads' points as the stock top does, and its third full run, with
+  them, gives SIGNOFF PASS with IR 1.14% and 1.19% and its record met. The ECO
   started from the signed-off stock databases in build/, not from those of a clean
   `make signoff`, which has not been run.
 - The top's setup repair in the ECO took nine scan flops from SDFHx1_L to SDFHx2_R, adding to the
