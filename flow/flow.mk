@@ -51,10 +51,25 @@ abstract-partition: place-partition views
 
 views-partition: views
 
+# The views are written again only when the database, the script or the constraints change: a
+# rewritten view is newer than the top's synthesis, and make would then rebuild the whole top
+# (as it began to when a stopped 'make signoff' was taken up). The done file keeps the digest.
+PARTITION_VIEWS      = $(addprefix $(PARTITION_RUN)/,voxel_partition.lef voxel_partition_slow.lib \
+                         voxel_partition_fast.lib voxel_partition_typ.lib)
+PARTITION_VIEWS_DONE = $(FLOW_WORK)/eco/voxel_partition_views.done
 views:
-	$(VIEW) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow run
-	$(VIEW) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast run
-	$(VIEW) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run
+	@mkdir -p $(dir $(PARTITION_VIEWS_DONE))
+	$(file >$(PARTITION_VIEWS_DONE).settings,$(VIEW))
+	@source="$$(cat $(PARTITION_RUN)/$(PARTITION_VIEW_STAGE).odb flow/lib/abstract.tcl constraints/voxel_partition.func.sdc \
+	              $(PARTITION_VIEWS_DONE).settings | sha1sum)"; \
+	if [ -f $(PARTITION_VIEWS_DONE) ] && [ "$$source" = "$$(cat $(PARTITION_VIEWS_DONE))" ] && \
+	   ls $(PARTITION_VIEWS) > /dev/null 2>&1; then \
+	    echo "views: the partition's views are those of $(PARTITION_VIEW_STAGE).odb"; exit 0; fi; \
+	rm -f $(PARTITION_VIEWS_DONE); \
+	$(VIEW) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow run && \
+	$(VIEW) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast run && \
+	$(VIEW) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run && \
+	echo "$$source" > $(PARTITION_VIEWS_DONE)
 
 # TO GDS
 finish-partition:
@@ -114,22 +129,31 @@ finish-top:
 # On the routed top, with the sign-off command's extraction: delay cells ahead of the reset
 # synchronizers' first stages for shift hold (flow/lib/eco_top.tcl, at FF, in the shift
 # constraints). ECO_SKEW_REGS may name port registers to move onto an earlier leaf; route 6 needed
-# one, and route 7's port skew passes without. The grid is whole from the floorplan
-# on, so no strap is added here. Guarded by the database's digest as the partition's ECO is.
+# one, and route 7's port skew passes without. Registers whose clock pins read more than
+# ECO_LEAF_SLEW ps of slew at FF move to the nearest leaf: the clean build's leaf 19 failed
+# sign-off's clock slew at TT (64.4 ps against 60) at six registers 40 um from its driver. The
+# grid is whole from the floorplan on, so no strap is added here.
 TOP_ECO_PARASITICS := $(FLOW_WORK)/eco/voxelizer.parasitics
 TOP_ECO_DONE       := $(FLOW_WORK)/eco/voxelizer.done
 TOP_ECO_RUN = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
               ECO_SPEF_DIR=$(abspath $(TOP_ECO_PARASITICS))/parasitics \
               ECO_SDC=$(PROJECT_ROOT)/constraints/voxelizer.shift.sdc ECO_PORTS='rst_n reg_rst_n' \
               ECO_DELAY_CELL=HB4xp67_ASAP7_75t_R ECO_SKEW_RADIUS=20 ECO_SKEW_MOST=60 \
-              ECO_SKEW_REGS=''
+              ECO_SKEW_REGS='' ECO_LEAF_SLEW=50
+TOP_ECO_SCRIPTS = flow/lib/eco_top.tcl flow/lib/eco_route.tcl flow/lib/eco_session.tcl
 
+# The ECO runs again when its scripts or settings change; the done file keeps their digest with
+# the output's. A database that is already the output of an earlier ECO run takes the new one on
+# top of it (the first run on the clean build added nothing).
 eco-top:
-	if [ -f $(TOP_ECO_DONE) ] && [ "$$(sha1sum < $(TOP_RUN)/6_final.odb)" = "$$(cat $(TOP_ECO_DONE))" ]; then \
+	@mkdir -p $(dir $(TOP_ECO_DONE))
+	$(file >$(TOP_ECO_DONE).settings,$(TOP_ECO_RUN))
+	@input="$$(cat $(TOP_ECO_SCRIPTS) $(TOP_ECO_DONE).settings | sha1sum)"; \
+	if [ -f $(TOP_ECO_DONE) ] && [ "$$input $$(sha1sum < $(TOP_RUN)/6_final.odb)" = "$$(cat $(TOP_ECO_DONE))" ]; then \
 	    echo "eco: $(TOP_RUN)/6_final.odb is already the top ECO's output"; exit 0; fi; \
 	signoff run signoff/voxelizer.toml --only parasitics --out $(TOP_ECO_PARASITICS) -j 4 && \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-top-run && \
-	sha1sum < $(TOP_RUN)/6_final.odb > $(TOP_ECO_DONE)
+	echo "$$input $$(sha1sum < $(TOP_RUN)/6_final.odb)" > $(TOP_ECO_DONE)
 
 eco-top-run:
 	$(TOP_ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top run

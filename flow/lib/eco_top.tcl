@@ -1,6 +1,8 @@
-# TOP ECO ON THE ROUTED DATABASE: HOLD AT THE RESET PORTS, PORT REGISTERS' CLOCK LEAVES
+# TOP ECO ON THE ROUTED DATABASE: HOLD AT THE RESET PORTS, REGISTERS' CLOCK LEAVES
 # Run through ORFS 'run' with CORNERS = fast, after the final report, on the sign-off command's
-# extraction at FF. Both edits share one ECO round (eco_route.tcl).
+# extraction at FF. The edits share one ECO round (eco_route.tcl): delay cells at the reset ports,
+# named port registers onto an earlier leaf (ECO_SKEW_REGS), and registers at the far end of a
+# long leaf onto the leaf whose driver is nearest (ECO_LEAF_SLEW).
 #
 # RESET PORTS. In shift, test_mode puts the
 # reset ports in place of their synchronizers, so rst_n and reg_rst_n are plain inputs held 0 ps
@@ -89,31 +91,13 @@ foreach inst [$block getInsts] {
         dict set by_register $register $inst
     }
 }
-foreach name [split [string trim $skew_regs]] {
-    if {![dict exists $by_register $name]} { error "eco: no register $name" }
-    set inst [dict get $by_register $name]
+# A register moved onto another leaf: its clock pin joins the target leaf, and every endpoint that
+# its own paths reach within the hold margin gets delay cells.
+proc move_register {name inst target arrival} {
+    global margin most
     set clk [$inst findITerm CLK]
     set leaf [$clk getNet]
     set own [clock_arrival $inst]
-    lassign [$inst getLocation] rx ry
-    set best ""
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || $net eq $leaf} continue
-        set driver ""
-        set sink ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            if {$sink eq "" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set sink [$iterm getInst] }
-        }
-        if {$driver eq "" || $sink eq ""} continue
-        lassign [$driver getLocation] dx dy
-        if {hypot($dx - $rx, $dy - $ry) > $skew_radius} continue
-        set arrival [clock_arrival $sink]
-        if {$arrival < $own - $skew_most || $arrival >= $own} continue
-        if {$best eq "" || $arrival < [lindex $best 1]} { set best [list $net $arrival] }
-    }
-    if {$best eq ""} { error "eco: no leaf within reach for $name" }
-    lassign $best target arrival
     $clk disconnect
     $clk connect $target
     puts [format "eco: %s from %s (%.1f ps) to %s (%.1f ps)" $name [$leaf getName] $own [$target getName] $arrival]
@@ -157,9 +141,92 @@ foreach name [split [string trim $skew_regs]] {
             if {$at eq "" || $worst >= $margin} { error "eco: the hold miss at [get_full_name $end] does not come from $name" }
             insert_delay $at
             incr count
-            puts "eco: [get_full_name $end] after $count $cell, the last at [get_full_name $at], hold [format %.1f [hold_slack $end]] ps (new wires not yet extracted)"
+            puts "eco: [get_full_name $end] after $count $::cell, the last at [get_full_name $at], hold [format %.1f [hold_slack $end]] ps (new wires not yet extracted)"
         }
     }
+}
+
+# The clock leaves with their drivers, and the arrival at one register clock pin of each
+proc clock_leaves {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {$sink eq "" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set sink [$iterm getInst] }
+        }
+        if {$driver eq "" || $sink eq ""} continue
+        lappend leaves [list $net $driver $sink]
+    }
+    return $leaves
+}
+
+# PORT REGISTERS ONTO AN EARLIER LEAF (ECO_SKEW_REGS): the earliest leaf whose driver lies within
+# ECO_SKEW_RADIUS and whose registers arrive at most ECO_SKEW_MOST earlier.
+foreach name [split [string trim $skew_regs]] {
+    if {![dict exists $by_register $name]} { error "eco: no register $name" }
+    set inst [dict get $by_register $name]
+    set leaf [[$inst findITerm CLK] getNet]
+    set own [clock_arrival $inst]
+    lassign [$inst getLocation] rx ry
+    set best ""
+    foreach entry [clock_leaves] {
+        lassign $entry net driver sink
+        if {$net eq $leaf} continue
+        lassign [$driver getLocation] dx dy
+        if {hypot($dx - $rx, $dy - $ry) > $skew_radius} continue
+        set arrival [clock_arrival $sink]
+        if {$arrival < $own - $skew_most || $arrival >= $own} continue
+        if {$best eq "" || $arrival < [lindex $best 1]} { set best [list $net $arrival] }
+    }
+    if {$best eq ""} { error "eco: no leaf within reach for $name" }
+    move_register $name $inst {*}$best
+}
+
+# CLOCK PINS AT THE FAR END OF A LONG LEAF (ECO_LEAF_SLEW). The tree builder can give a leaf
+# registers far from its driver: on the clean build's top, leaf 19 of the register tree at
+# (8.3, 175.2) also drove six edge input registers at x = 47.7, 40 um east and 3 um from leaf 20's
+# driver, over a branch of about 1.5 kOhm, and their clock pins read 63 to 64 ps of slew at TT and
+# FF alike on sign-off's extraction (against 60 ps at TT; 48 ps at most on every other pin). The
+# slew is the wire's, so it reads the same at FF, where this session runs. Each register whose
+# clock pin reads more than ECO_LEAF_SLEW moves to the leaf of the same tree whose driver lies
+# nearest to it, within ECO_SKEW_RADIUS, and its own paths get the hold mend of a move.
+set leaf_slew $::env(ECO_LEAF_SLEW)
+set far {}
+foreach inst [dict values $by_register] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [[$clk getNet] getSigType] ne "CLOCK"} continue
+    set slew [get_property [get_pins "[get_full_name [sta_inst $inst]]/CLK"] slew_max]
+    if {$slew > $leaf_slew} { lappend far [list $inst $slew] }
+}
+puts "eco: [llength $far] register clock pins over $leaf_slew ps of slew at FF"
+set leaves [clock_leaves]
+foreach entry $far {
+    lassign $entry inst slew
+    set leaf [[$inst findITerm CLK] getNet]
+    # Only a leaf of the same tree serves: the tree builder names each leaf net after its root,
+    # so that a register never changes clock or clock gate.
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$leaf getName] -> root]} {
+        error "eco: [$inst getName] hangs on [$leaf getName], which is no leaf of the tree builder"
+    }
+    lassign [$inst getLocation] rx ry
+    set best ""
+    foreach candidate $leaves {
+        lassign $candidate net driver sink
+        if {$net eq $leaf} continue
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> other] || $other ne $root} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {hypot($dx - $rx, $dy - $ry)}]
+        if {$distance > $skew_radius} continue
+        if {$best eq "" || $distance < [lindex $best 2]} { set best [list $net [clock_arrival $sink] $distance] }
+    }
+    if {$best eq ""} { error "eco: no leaf driver within reach of [$inst getName] ([format %.1f $slew] ps)" }
+    lassign $best target arrival distance
+    puts [format "eco: %s clock slew %.1f ps, leaf driver %.1f um away" [$inst getName] $slew [ord::dbu_to_microns [expr {round($distance)}]]]
+    move_register [$inst getName] $inst $target $arrival
 }
 puts "eco: $::eco_added delay cells added"
 eco_close
