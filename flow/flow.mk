@@ -72,8 +72,16 @@ views:
 	echo "$$source" > $(PARTITION_VIEWS_DONE)
 
 # TO GDS
+# ORFS merges a database's GDS again at every 'finish' (the merge depends on a phony target), and
+# KLayout dates each merge, so that a sign-off run that read the last GDS counted as stale (as
+# when a stopped 'make signoff' was taken up). After each final report and GDS of a stock
+# database, the GDS headers get fixed dates (scripts/gds_dates.py), so that a merge of the same
+# layout gives the same bytes.
+settle_final = python3 scripts/gds_dates.py $(1)/6_1_merged.gds $(1)/6_final.gds
+
 finish-partition:
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
+	$(call settle_final,$(PARTITION_RUN))
 
 # HOLD ECO
 # The sign-off command extracts the routed partition, and the hold misses at FF on that
@@ -107,6 +115,7 @@ eco-hold-partition-swaps:
 	$(ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_hold run
 	$(ECO_RUN) CORNERS=slow RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply run
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) do-6_report do-gds
+	$(call settle_final,$(PARTITION_RUN))
 
 # The swaps left the worst hold at FF at +1.1 ps in sign-off, short of the 4 to 6 ps that flat
 # timing costs a block's inside, with no swap left on the worst endpoints. The kit ECO's repair
@@ -121,9 +130,11 @@ eco-hold-partition-repair:
 	    ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) do-6_report do-gds
+	$(call settle_final,$(PARTITION_RUN))
 
 finish-top:
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
+	$(call settle_final,$(TOP_RUN))
 
 # TOP ECO
 # On the routed top, with the sign-off command's extraction: delay cells ahead of the reset
@@ -158,6 +169,7 @@ eco-top:
 eco-top-run:
 	$(TOP_ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top run
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report do-gds
+	$(call settle_final,$(TOP_RUN))
 
 # PORT REGISTERS' CLOCK WINDOW
 # The edge and result port registers must sit within 15 ps of the published insertion at SS and
@@ -216,7 +228,7 @@ clock-window-top:
 	if [ -s $(CLOCK_WINDOW_WORK)/swaps ]; then \
 	    $(CLOCK_WINDOW_ORFS) CLOCK_WINDOW_SWAPS=$(abspath $(CLOCK_WINDOW_WORK))/swaps \
 	        RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/clock_window_apply.tcl RUN_LOG_NAME_STEM=6_0_clock_window run && \
-	    $(CLOCK_WINDOW_ORFS) do-6_report do-gds; \
+	    $(CLOCK_WINDOW_ORFS) do-6_report do-gds && $(call settle_final,$(CLOCK_WINDOW_RUN)); \
 	else echo "clock_window: no leaf to move"; fi
 
 # Before a round that reroutes (the kit-update ECO): one measurement on an extraction already made
