@@ -13,8 +13,10 @@ QUIET      = grep -v '^\[INFO\|^OpenROAD\|^Features\|license'
 .PHONY: kit-update kit-update-fault banned-cells-partition banned-cells-top banned-cells-fault
 
 # KIT UPDATE
-kit-update:
-	$(KIT_UPDATE) --platform $(KIT_PLATFORM) --out $(KIT_DIR)
+# Written again only when its script changes: the updated Liberty is compressed with the time of
+# writing, so that a kit written again on a stopped 'make signoff' taken up differed in its bytes
+# and the partition ECO's sign-off run, which lists it among its inputs, ran again.
+kit-update: $(KIT_DIR)/kit_update.txt
 
 $(KIT_DIR)/kit_update.txt: flow/kit/kit_update.py
 	$(KIT_UPDATE) --platform $(KIT_PLATFORM) --out $(KIT_DIR)
