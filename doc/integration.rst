@@ -8,10 +8,11 @@ merge. The edge stream comes in on the west end of the spine and the result stre
 east end, so the planner cluster sits to the west across a channel and the collision checker
 abuts on the east.
 
-Unless a figure names another source, it is read from the top's routed database after its ECO
-(top route 7, ``build/flow/results/asap7/voxelizer/base/6_final.odb``), from the partition's after
-its hold ECO (partition route 4), or from the sign-off runs of those two databases, both of which
-give SIGNOFF PASS. We read pin places, layers and scan chains from the databases in an OpenROAD
+Unless a figure names another source, it is read from the clean ``make signoff`` of
+2026-12-25 (build/ emptied first): the top's routed database after its ECO
+(``build/flow/results/asap7/voxelizer/base/6_final.odb``), the partition's after its hold ECO,
+or the sign-off runs of those two databases, both of which give SIGNOFF PASS. Figures that name
+route 7 or route 4 are from the previous build. We read pin places, layers and scan chains from the databases in an OpenROAD
 session, and the top's wires from its final DEF. The stream port registers' clock window and the
 partition's hold margin are still open (below, and the README's open items).
 
@@ -117,19 +118,17 @@ Clock
 ``clk`` enters at the southwest corner, and neighbours balance their clocks to one insertion
 delay that the block publishes at each corner: the mean arrival of ``clk`` over every register of
 the die, the four partitions' included, measured flat and without the OCV derate. SRAM clock pins
-and ``reg_clk`` registers do not count. For top route 7 after its ECO it is **524.7 ps at SS and
-352.8 ps at FF** (``make clock-skew``, over 23,893 registers), and each sign-off build publishes it again in
-that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
+and ``reg_clk`` registers do not count. For the clean build's top after its ECO it is **509.5 ps
+at SS and 338.6 ps at FF** (``make clock-skew``, over 23,893 registers), and each sign-off build
+publishes it again in that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
 in its hold-side port delays. The kit-update ECO publishes figures of its own, and neighbours
-balance to those for the ECO build: **532.9 ps at SS and 358.3 ps at FF** (``make
-own-checks-eco``), with every stream port register within 15 ps at SS and 94 outside at FF (up to
-+24.2 ps, the edge input's). The ``reg_*`` port is timed against ``reg_clk`` from the mean
+balance to those for the ECO build, published by ``make own-checks-eco``. The ``reg_*`` port is timed against ``reg_clk`` from the mean
 arrival at the register port's registers, as sign-off reports it.
 
-The stream port registers are meant to sit within 15 ps of the figure. Route 7 after its ECO
-misses that for 164 of its 1,062 port registers at SS (-19.2 to +11.4 ps) and 213 at FF (-9.2 to
-+23.0 ps), so until it is met the stream ports are timed in flat timing from the figure itself
-and the miss is open.
+The stream port registers are meant to sit within 15 ps of the figure. The clean build's stock
+top misses that for 90 of its 1,062 port registers at SS (-17.6 to +4.3 ps, the edge input's skid
+registers early) and 1 at FF (-6.7 to +15.5 ps), so the stream ports are timed in flat timing from
+the figure itself and the miss is open.
 
 .. list-table::
    :header-rows: 1
@@ -139,24 +138,24 @@ and the miss is open.
      - Limit
      - Run
    * - Published insertion delay
-     - 524.7 ps (352.8 ps at FF)
+     - 509.5 ps (338.6 ps at FF)
      - reported
-     - ``make clock-skew``, route 7 after its ECO
+     - ``make clock-skew``
    * - Latest register
-     - 571.7 ps
+     - 558.5 ps
      - 580 ps (595 ps after the kit-update ECO)
-     - ``make clock-skew``, route 7 after its ECO
+     - ``make clock-skew``
    * - Skew over every register of the die
-     - 62.7 ps
+     - 44.2 ps
      - 100 ps
-     - ``make clock-skew``, route 7 after its ECO
+     - ``make clock-skew``
    * - Flat setup, stream ports against the published figure
-     - +26.0 ps
+     - +20.7 ps
      - 0 ps
-     - ``make flat-timing``, route 7 after its ECO
+     - ``make flat-timing``
 
 ``reg_clk`` is asynchronous to ``clk`` and needs no balancing. Its mean arrival at the register
-port is 73.6 ps at SS in the top's sign-off run.
+port is 79.7 ps at SS in the top's sign-off run.
 
 Resets
 ------
@@ -233,20 +232,19 @@ a larger drop than the one below.
      - Value
      - Run
    * - Power at TT on the sustained workload, four partitions included
-     - 211.5 mW
+     - 214.6 mW
      - top sign-off run
    * - Supply current at 0.7 V
-     - 302 mA on each rail, 4.8 mA a bump on average
+     - 307 mA on each rail, 4.9 mA a VDD bump on average (63 pads)
      - from the power above
    * - Static drop, VDD and VSS
-     - 1.14% and 1.19% against the top's 2%
-     - top sign-off run, route 7
+     - VDD 1.14%, VSS 1.19% against the top's 2%
+     - top sign-off run
    * - Largest current a bump
      - 14.7 mA (VDD), 16.4 mA (VSS), the columns nearest the partitions' centre lines
      - the top's drop estimate, Physical design, Power grid
 
-The drop is over its limit, worst where the partitions' current enters their M6 supply pins, and
-is an open item of the block. The SRAM power in these figures is the specification's estimate for
+The drop is worst where the partitions' current enters their M6 supply pins. The SRAM power in these figures is the specification's estimate for
 each macro.
 
 Routing and keep-outs

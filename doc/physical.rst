@@ -382,6 +382,15 @@ since the edge input's rows are full, but the new route of the branch took the w
 about 20 ps at FF, and three flavour rounds then left every port register inside the window at
 both corners (``runs/top_clock_moves.rst``).
 
+Registers at the far end of a leaf. The tree builder clusters sinks by location, but the clean
+build's top gave leaf 19 six edge input registers 40 um east of its driver and 3 to 5 um from
+leaf 20's. Their clock pins read 63 to 64 ps of slew at TT and FF alike on sign-off's extraction,
+against the 60 ps limit at TT, while every other pin of the die stayed under 49 ps. The top ECO
+(``flow/lib/eco_top.tcl``) therefore moves each register whose clock pin reads more than 50 ps at
+FF onto the leaf of the same tree whose driver lies nearest to it, within 20 um, and mends hold
+on that register's own paths with delay cells ahead of the load pins that lead to the endpoints
+within the 10 ps margin (``runs/top_leaf_reach.rst``).
+
 Timing budgets
 --------------
 

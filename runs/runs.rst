@@ -289,6 +289,30 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, grid and routing pass
      - 41,339 cells; IR drop 1.19%; 214.6 mW
+   * - ``voxel_partition``, the same database after ``make signoff`` was taken up (its GDS merged again; commit c83f802)
+     - SIGNOFF PASS (``build/signoff/voxel_partition``)
+     - +10.7 (extracted)
+     - 0
+     - +5.3 at FF, both modes
+     - 0
+     - DRC, LVS, grid and routing pass
+     - unchanged figures; 42.7 mW
+   * - ``voxel_partition`` kit-update ECO, the same database, run again after the kit was rewritten (commit c83f802)
+     - SIGNOFF PASS (``build/signoff/voxel_partition_eco``)
+     - +10.8 (extracted, new rules)
+     - 0
+     - +10.0 at FF
+     - 0
+     - DRC, LVS, frozen pass; 0 banned instances
+     - IR drop 0.70%; 42.7 mW
+   * - ``voxelizer``, clean build after its top ECO moved six registers off leaf 19 (commit c83f802)
+     - SIGNOFF PASS (``build/signoff/voxelizer``)
+     - +3.0 (extracted)
+     - 0
+     - +2.7 at FF, +7.2 at SS, both modes
+     - 0
+     - DRC, LVS, grid and routing pass; clock slew 48.4 ps at TT
+     - 41,344 cells (5 delay cells); IR drop 1.19%; 214.6 mW
 
 The records below say what each run decided.
 
@@ -305,4 +329,5 @@ The records below say what each run decided.
    top_kit_eco
    partition_hold_repair
    top_clock_moves
+   top_leaf_reach
    function
