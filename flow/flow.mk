@@ -54,12 +54,12 @@ views-partition: views
 # The views are written again only when the database, the script or the constraints change: a
 # rewritten view is newer than the top's synthesis, and make would then rebuild the whole top
 # (as it began to when a stopped 'make signoff' was taken up). The done file keeps the digest.
+# Make expands a recipe whole before its first line runs, so the settings' folder is made there.
 PARTITION_VIEWS      = $(addprefix $(PARTITION_RUN)/,voxel_partition.lef voxel_partition_slow.lib \
                          voxel_partition_fast.lib voxel_partition_typ.lib)
 PARTITION_VIEWS_DONE = $(FLOW_WORK)/eco/voxel_partition_views.done
 views:
-	@mkdir -p $(dir $(PARTITION_VIEWS_DONE))
-	$(file >$(PARTITION_VIEWS_DONE).settings,$(VIEW))
+	$(shell mkdir -p $(dir $(PARTITION_VIEWS_DONE)))$(file >$(PARTITION_VIEWS_DONE).settings,$(VIEW))
 	@source="$$(cat $(PARTITION_RUN)/$(PARTITION_VIEW_STAGE).odb flow/lib/abstract.tcl constraints/voxel_partition.func.sdc \
 	              $(PARTITION_VIEWS_DONE).settings | sha1sum)"; \
 	if [ -f $(PARTITION_VIEWS_DONE) ] && [ "$$source" = "$$(cat $(PARTITION_VIEWS_DONE))" ] && \
@@ -157,8 +157,7 @@ TOP_ECO_SCRIPTS = flow/lib/eco_top.tcl flow/lib/eco_route.tcl flow/lib/eco_sessi
 # the output's. A database that is already the output of an earlier ECO run takes the new one on
 # top of it (the first run on the clean build added nothing).
 eco-top:
-	@mkdir -p $(dir $(TOP_ECO_DONE))
-	$(file >$(TOP_ECO_DONE).settings,$(TOP_ECO_RUN))
+	$(shell mkdir -p $(dir $(TOP_ECO_DONE)))$(file >$(TOP_ECO_DONE).settings,$(TOP_ECO_RUN))
 	@input="$$(cat $(TOP_ECO_SCRIPTS) $(TOP_ECO_DONE).settings | sha1sum)"; \
 	if [ -f $(TOP_ECO_DONE) ] && [ "$$input $$(sha1sum < $(TOP_RUN)/6_final.odb)" = "$$(cat $(TOP_ECO_DONE))" ]; then \
 	    echo "eco: $(TOP_RUN)/6_final.odb is already the top ECO's output"; exit 0; fi; \
