@@ -122,7 +122,9 @@ and ``reg_clk`` registers do not count. For the clean build's top after its ECO 
 at SS and 338.6 ps at FF** (``make clock-skew``, over 23,893 registers), and each sign-off build
 publishes it again in that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
 in its hold-side port delays. The kit-update ECO publishes figures of its own, and neighbours
-balance to those for the ECO build, published by ``make own-checks-eco``. The ``reg_*`` port is timed against ``reg_clk`` from the mean
+balance to those for the ECO build: **522.8 ps at SS and 348.1 ps at FF** (``make
+own-checks-eco``), with every stream port register within 15 ps at SS (-12.9 to +4.8 ps) and at
+FF (-3.6 to +13.0 ps). The ``reg_*`` port is timed against ``reg_clk`` from the mean
 arrival at the register port's registers, as sign-off reports it.
 
 The stream port registers are meant to sit within 15 ps of the figure. The clean build's stock
@@ -272,7 +274,7 @@ Views
 ``build/handoff/voxelizer`` and ``build/handoff/voxel_partition``, and
 ``make -f flow/handoff.mk handoff-check`` reads them back. ``HANDOFF_VARIANT=kit_eco`` builds the
 same views from the ECO databases under ``build/handoff/kit_eco``. Both sets pass the check for
-both levels (stock on route 7 after its ECO, ECO on the kit-update ECO's databases). The ECO's
+both levels (the clean build's stock databases after their ECOs, and its kit-update ECO's databases). The ECO's
 timing models are written with the kit's stock Liberty timing, which the update leaves as it is
 (it adds dont_use marks only), and the ECO's SPEF from its sign-off run on the updated rules.
 

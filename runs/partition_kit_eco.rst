@@ -201,3 +201,13 @@ mux. The flow's repair stopped at +2.0 ps, short of its 10 ps margin, and sign-o
 worst setup of the ``reg_clk`` group in place of the least over all groups. The script now takes
 the least slack over every group. The setup margin and the moves allowed at the top are open
 until the final top is taken through the stage.
+
+Clean make signoff
+------------------
+
+On the partition rebuilt by the clean run (``kit-partition``, commit 2cf660c): 0 banned
+instances, setup +2.6 ps at SS and hold +10.0 ps at FF on the new RC before repair, +9.1 ps and
++10.0 ps after it, two cells resized on their own footprints, none added or removed, no net
+rerouted (``make own-checks-eco``: ``added: 0``, ``resized: 2``, ``removed: 0``, outline, 510 pins
+and 5 macros unchanged). Its sign-off run gives SIGNOFF PASS: setup +10.8 ps, hold +10.0 ps at FF,
+IR 0.70%, 42.7 mW.

@@ -313,6 +313,22 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, grid and routing pass; clock slew 48.4 ps at TT
      - 41,344 cells (5 delay cells); IR drop 1.19%; 214.6 mW
+   * - ``voxelizer`` kit-update ECO, clean ``make signoff``, on the mended stock top (commit 15ea2c2)
+     - SIGNOFF PASS (``build/signoff/voxelizer_eco``), 31 checks
+     - +7.3 (extracted, new rules)
+     - 0
+     - +8.3 at FF, +26.7 at SS, both modes
+     - 0
+     - DRC, LVS, frozen (ports, logic, pins, pin order, outline) pass; 0 banned instances
+     - 41,646 cells; IR drop 1.15% (VDD), 1.21% (VSS); 214.9 mW; clock slew 49.9 ps at TT
+   * - ``voxel_partition``, ``signoff run --release`` on the clean build (scratch folder)
+     - SIGNOFF PASS, release bars met
+     - +10.7
+     - 0
+     - +5.3 at FF
+     - 0
+     - every check, record met
+     - the same figures as its sign-off run
 
 The records below say what each run decided.
 

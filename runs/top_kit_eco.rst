@@ -296,3 +296,67 @@ with the rows the second run recorded:
 
 IR drop reads 1.14% on VDD and 1.19% on VSS, as in the ``--only ir`` run.
 
+
+Clean make signoff
+------------------
+
+The clean run's top ECO (``eco-kit-top``, commit 15ea2c2, eight threads) started from the
+clean build's stock top after its leaf move (``runs/top_leaf_reach.rst``), with the partition's
+ECO views. From its log and ``make own-checks-eco``:
+
+::
+
+    eco: stock database on the new RC: setup -6.7 ps at SS, hold 4.6 ps at FF, 0 slew and 0 capacitance faults
+    eco: 0 banned instances swapped
+    clock_window SS: figure 518.7 ps, 1062 port registers on 45 leaves, -16.5 to 5.5 ps, 58 outside 15 ps
+    clock_window FF: figure 344.9 ps, 1062 port registers on 45 leaves, -6.0 to 16.7 ps, 1 outside 15 ps
+    eco: 2 clock delay buffers removed
+    eco: 0 clock delay buffers moved towards their input wires' midpoints
+    eco: after repair: setup 10.4 ps at SS, hold 15.0 ps at FF, 0 slew and 0 capacitance faults
+    eco: detailed route left 0 faults
+    clock_window SS: 15 flavour swaps applied
+    clock_window SS: figure 522.8 ps, 1062 port registers on 45 leaves, -12.9 to 4.8 ps, 0 outside 15 ps
+    clock_window FF: figure 348.1 ps, 1062 port registers on 45 leaves, -3.6 to 13.0 ps, 0 outside 15 ps
+    eco: u_front_end.u_edge_input.skid_record[198]$_DFFE_PP_/D setup -9.6 ps to 4.0 ps after 1 swaps
+    added: 304      (217 HB4xp67_R, 13 HB1xp67, 74 buffers BUFx2 to BUFx24)
+    resized: 92     (48 INVx5_R to INVx6_R, 12 BUFx12f_L to _R, 9 BUFx2_L to BUFx3_L, 6 SDFHx1_L to SDFHx2_R, ...)
+    removed: 2      (the delay buffers of leaves 129 and 26)
+    PASS eco diff: outline, 792 pins and 7 macros unchanged
+
+No move was chosen: on the mended stock top the edge input's west leaves were no longer late at
+FF (one port register outside, on leaf 129, whose delay buffer was removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock top, stock kit (sign-off)
+     - Stock top on the new RC (ECO session)
+     - ECO (sign-off on the updated kit)
+   * - Setup at SS
+     - +3.0 ps
+     - -6.7 ps
+     - +7.3 ps
+   * - Hold at FF
+     - +2.7 ps
+     - +4.6 ps
+     - +8.3 ps (+26.7 ps at SS)
+   * - Port registers outside the window, SS and FF
+     - 90 and 1
+     - 58 and 1 (flat, new RC)
+     - 0 and 0 (``make own-checks-eco``)
+   * - Flat setup at SS, flat hold at FF
+     - +20.7 ps, +2.7 ps
+     - not run
+     - +21.5 ps, +8.3 ps
+   * - IR drop, VDD and VSS
+     - 1.14%, 1.19%
+     - not run
+     - 1.15%, 1.21%
+   * - Power at TT
+     - 214.6 mW
+     - not run
+     - 214.9 mW
+
+The ECO's sign-off run (``signoff run signoff/voxelizer_eco.toml``) gives SIGNOFF PASS with 31
+checks passed, its frozen ports, logic, pins, pin order and outline unchanged.

@@ -17,8 +17,16 @@ both modes, IR 1.19% against 2%, clock slew 48.4 ps at TT, DRC and LVS clean, 21
 timing across the hierarchy passes (setup +20.7 ps at SS, hold +2.7 ps at FF). The run began
 with build/ emptied at 08:55 UTC on 2026-12-25, was stopped at the end of one session and taken
 up twice in the next (commits 2cf660c, then c83f802 and 15ea2c2), as "Clean make signoff" below
-lists step by step; the stopped steps were redone, finished ones kept.
-The kit-update ECO of the clean run is under way: the partition's ECO gives SIGNOFF PASS (setup +10.8 ps, hold +10.0 ps, IR 0.70%), and the top's ECO has finished its route and clock window; its sign-off run, own checks and hand-off are in progress.
+lists step by step; the stopped steps were redone, finished ones kept. The run ends with exit 1,
+because one step fails: the stock top's own check of the port registers' window, which stands
+in `signoff/pending` (below).
+The same run took the foundry's kit update as an ECO on both routed databases, and **both ECO
+levels give SIGNOFF PASS on the updated kit**: the partition (setup +10.8 ps, hold +10.0 ps, IR
+0.70%, two cells resized) and the top (setup +7.3 ps at SS, hold +8.3 ps at FF and +26.7 ps at
+SS, IR 1.21%, 214.9 mW; 304 instances added, 92 resized, 2 removed, ports, pins, pin order,
+outline and logic frozen, 0 banned instances). Every own check of the ECO passes, flat timing of
+the ECO hierarchy included (setup +21.5 ps, hold +8.3 ps), with every stream port register
+within 15 ps of the ECO's published insertion at SS and FF.
 
 The design is **not signed off as a whole**, and release 1.0 is not declared. Two of the
 project's own targets are missed and stand in `signoff/pending`: the stream port registers'
@@ -79,12 +87,18 @@ top's read the rebuilt top with its ECO at c83f802.
 | Top SLVT share | at most 28% | 5.1% (2,117 of 41,344 cells) | `make slvt-share` |
 | Hand-off views, stock | build and load back | both levels pass; the fault test rejects an empty SPEF and a LEF without `scan_en` | `make -f flow/handoff.mk handoff handoff-check handoff-check-fault` |
 | Scan reorder guard | a sound reorder passes, a faulty one is stopped | pass, and its fault target rejects the faulty one | `make scan-reorder` in own checks |
-| Partition after the kit-update ECO | SIGNOFF PASS on the updated kit | SIGNOFF PASS; setup +10.8 ps, hold +10.0 ps at FF, IR 0.70%, 42.7 mW, 0 banned instances, two cells resized | partition ECO sign-off run |
+| Partition after the kit-update ECO | SIGNOFF PASS on the updated kit | SIGNOFF PASS; setup +10.8 ps, hold +10.0 ps at FF, IR 0.70%, 42.7 mW, 0 banned instances; 0 added, 2 resized, 0 removed | partition ECO sign-off run; `make own-checks-eco` |
+| Top after the kit-update ECO | SIGNOFF PASS on the updated kit | SIGNOFF PASS, 31 checks; setup +7.3 ps at SS, hold +8.3 ps at FF (+26.7 ps at SS), clock slew 49.9 ps, IR VDD 1.15% and VSS 1.21% on its own power, 214.9 mW; frozen ports, pins, pin order, outline and logic unchanged; 0 banned instances; 304 added, 92 resized, 2 removed | top ECO sign-off run; `make own-checks-eco`; `runs/top_kit_eco.rst` |
+| Flat timing of the ECO hierarchy | 0 ps | setup +21.5 ps at SS, hold +8.3 ps at FF (partition boundaries +21.3 to +31.4 ps) | `make own-checks-eco` |
+| ECO published insertion and window | within 15 ps | 522.8 ps at SS, 348.1 ps at FF; all 1,062 port registers inside at SS (-12.9 to +4.8 ps) and at FF (-3.6 to +13.0 ps) | `make own-checks-eco` |
+| ECO clock insertion and skew | 595 ps, 100 ps | 572.5 ps and 42.6 ps at SS | `make own-checks-eco` |
+| ECO scan flush, SLVT share, utilization, banned instances | pass, 28%, 54%, none | pass (16 and 84 chains), top 5.1%, partition 17.3%, 54.9%; 0 banned at both levels | `make own-checks-eco` |
+| Hand-off views, kit-update ECO | build and load back | both levels pass (0 of 2 levels failed) | `make -f flow/handoff.mk handoff handoff-check HANDOFF_VARIANT=kit_eco` |
 
 Timing figures rest on the SRAMs' typical-only views, with 10% derates, so they are estimates.
 `runs/` holds the table of runs and a record of each run that decided something, and the layout
-pictures drawn from the GDS (`make -f scripts/pictures.mk pictures`); the pictures are of the
-previous build's databases.
+pictures drawn from the GDS of the clean build's stock databases (`make -f scripts/pictures.mk
+pictures`); the placement and route pictures are of earlier builds.
 
 ## Clean make signoff
 
@@ -105,10 +119,10 @@ side where they do not read each other's results (`scripts/make_signoff.sh`).
 | `top-signoff` | 1, 60 min; then 0, 52 min | 2cf660c; c83f802 | first **SIGNOFF FAIL on clock slew at TT alone** (64.4 ps at six pins of leaf 19, `runs/top_leaf_reach.rst`); on the mended top **SIGNOFF PASS**, 30 checks: setup +3.0 ps, hold +2.7 ps at FF and +7.2 ps at SS, slew 48.4 ps, IR 1.19%, 214.6 mW |
 | `own-checks` | 2, 36 min | c83f802 | every check passes but the port registers' window (90 outside at SS, 1 at FF), which stays pending; flat setup +20.7 ps, flat hold +2.7 ps |
 | `handoff` | 0, 3 min | c83f802 | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC by mode for both levels, loaded back (0 of 2 levels failed); the fault test rejects the damaged copies |
-| `eco-kit-top` | stopped once in its route; then 0, 80 min | 2cf660c; 15ea2c2 | no banned instance; measurement on the new RC: 58 port registers outside the window at SS and 1 at FF; two delay buffers removed, none moved; repair took setup from -6.7 ps to +10.4 ps (77 cells on a new master); route with 0 faults; three flavour rounds (15 swaps) left all 1,062 inside at SS and FF in the flow's measurement; one threshold swap for setup, kept for hold |
-| `top-eco-signoff` | in progress | 15ea2c2 | |
-| `own-checks-eco` | not yet run | | |
-| `handoff-eco` | not yet run | | |
+| `eco-kit-top` | stopped once in its route; then 0, 80 min | 2cf660c; 15ea2c2 | no banned instance; measurement on the new RC: 58 port registers outside the window at SS and 1 at FF; two delay buffers removed, none moved; repair took setup from -6.7 ps to +10.4 ps (77 cells on a new master); route with 0 faults; flavour rounds (15 swaps in all) left all 1,062 inside at SS and FF in the flow's measurement; one threshold swap for setup, kept for hold |
+| `top-eco-signoff` | 0, 53 min | 15ea2c2 | SIGNOFF PASS on the updated kit, 31 checks: setup +7.3 ps, hold +8.3 ps at FF, IR 1.21%, frozen pass |
+| `own-checks-eco` | 0, 42 min | 15ea2c2 | every check passes: flat setup +21.5 ps and hold +8.3 ps, window 0 outside at SS and FF, 0 banned instances, 304 added, 92 resized, 2 removed at the top |
+| `handoff-eco` | 0, 4 min | 15ea2c2 | the same views from the ECO databases, loaded back (0 of 2 levels failed) |
 
 Taking the run up twice showed three ways in which a finished step was redone for no change of
 content, each now mended: the partition's views were written again, newer than the top's
@@ -144,8 +158,6 @@ the kit update runs only when its script changes.
 - Route 7's M7 straps over a partition were 22 pairs from 7.56 um, one pair short of symmetric
   about the centre line at the far edge; the context extraction measures each orientation as
   built.
-- The layout pictures in `runs/` are of the previous build (route 7 and route 4), not of the clean
-  run's databases.
 - One coverage exclusion (the transform chain's WAIT state) is given with its reason. The
   surviving mutants that no port can show are argued in the verification plan.
 - The top's cell count is 2.5 times the statement of work's estimate, mainly the crossbar lanes,
