@@ -321,14 +321,14 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, frozen (ports, logic, pins, pin order, outline) pass; 0 banned instances
      - 41,646 cells; IR drop 1.15% (VDD), 1.21% (VSS); 214.9 mW; clock slew 49.9 ps at TT
-   * - ``voxel_partition``, ``signoff run --release`` on the clean build (scratch folder)
-     - SIGNOFF PASS, release bars met
+   * - ``signoff run --release`` on the clean build's four levels (scratch folders): ``voxel_partition``, ``voxel_partition_eco``, ``voxelizer``, ``voxelizer_eco``
+     - SIGNOFF PASS on each, release bars met (29, 30, 30 and 31 checks)
      - +10.7
      - 0
      - +5.3 at FF
      - 0
      - every check, record met
-     - the same figures as its sign-off run
+     - the same figures as each level's sign-off run (partition figures shown)
 
 The records below say what each run decided.
 

@@ -33,6 +33,11 @@ project's own targets are missed and stand in `signoff/pending`: the stream port
 window around the published clock insertion at the stock top (90 of 1,062 outside at SS, 1 at
 FF), and the stock partition's hold margin alone (+5.3 ps at FF, inside the 4 to 6 ps that flat
 timing costs a block's inside; inside the partitions, flat hold reads +10.1 ps).
+`signoff run --release`, run on the clean build's databases in scratch folders after the run,
+gives **SIGNOFF PASS with the release bars on all four levels**: `voxel_partition` (29 checks),
+`voxel_partition_eco` (30), `voxelizer` (30) and `voxelizer_eco` (31). Release 1.0 is not
+declared: `make signoff` ends with exit 1 on the stock window check, and the run was taken up
+across two sessions and three commits rather than made in one pass.
 
 The RTL is frozen (the plan, RTL freeze). Since the freeze, two changes were made, for a timing
 report and a simulation report: the edge input's queue count takes the accept signal as a late
@@ -142,6 +147,8 @@ the kit update runs only when its script changes.
   partitions' cells, most of the figure, are nearly twice as fast there. The stock flow has no
   window round: the stock clock round (`clock-round-top`, removals, moves and flavour rounds on
   the stock kit) has had only its measurement on route 7 and is not a step of `make signoff`.
+  The kit-update ECO makes that round and leaves every port register inside the window at SS and
+  FF, so the ECO meets the target and the stock top does not.
 - Partition hold margin (`signoff/pending`, `partition_hold_margin`): the rebuilt partition has
   +5.3 ps at FF alone (lane input `port_set[1]` with its 0 ps input delay), inside the 4 to 6 ps
   that flat timing costs a block's inside, not above it. In flat timing across the die the
@@ -153,8 +160,8 @@ the kit update runs only when its script changes.
 - The tree builder gave leaf 19 registers 40 um from its driver; the top ECO moves them after
   routing (`runs/top_leaf_reach.rst`). The tree's own clustering is not changed, so a rebuilt top
   may again need the move, which the ECO makes wherever a clock pin reads over 50 ps at FF.
-- The partition's hold ECO leaves flops at RVT, where the plan keeps flops at LVT. The flow bars
-  SLVT flops.
+- The partition's hold ECO leaves flops at RVT, where the plan keeps flops at LVT, and the top's
+  kit-update ECO took six scan flops from SDFHx1_L to SDFHx2_R. The flow bars SLVT flops.
 - Route 7's M7 straps over a partition were 22 pairs from 7.56 um, one pair short of symmetric
   about the centre line at the far edge; the context extraction measures each orientation as
   built.
