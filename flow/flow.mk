@@ -25,7 +25,7 @@ TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
         finish-partition eco-hold-partition eco-hold-partition-swaps eco-hold-partition-repair finish-top \
-        synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
+        synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run window-top clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
 
@@ -161,6 +161,10 @@ eco-top:
 	@input="$$(cat $(TOP_ECO_SCRIPTS) $(TOP_ECO_DONE).settings | sha1sum)"; \
 	if [ -f $(TOP_ECO_DONE) ] && [ "$$input $$(sha1sum < $(TOP_RUN)/6_final.odb)" = "$$(cat $(TOP_ECO_DONE))" ]; then \
 	    echo "eco: $(TOP_RUN)/6_final.odb is already the top ECO's output"; exit 0; fi; \
+	if [ -f $(TOP_ECO_DONE) ] && [ "$$input" = "$$(cut -d' ' -f1-3 $(TOP_ECO_DONE))" ] && [ -f $(TOP_WINDOW_DONE) ] && \
+	   [ "$$(sha1sum < $(TOP_ECO_DONE) | cut -d' ' -f1) $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" = \
+	     "$$(cut -d' ' -f1,3 $(TOP_WINDOW_DONE))" ]; then \
+	    echo "eco: $(TOP_RUN)/6_final.odb is the window round's output on the top ECO's"; exit 0; fi; \
 	signoff run signoff/voxelizer.toml --only parasitics --out $(TOP_ECO_PARASITICS) -j 4 && \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-top-run && \
 	echo "$$input $$(sha1sum < $(TOP_RUN)/6_final.odb)" > $(TOP_ECO_DONE)
@@ -169,6 +173,43 @@ eco-top-run:
 	$(TOP_ECO_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top run
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report do-gds
 	$(call settle_final,$(TOP_RUN))
+
+# THE STOCK TOP'S WINDOW ROUND
+# The clean build's top, after its ECO, had 90 of 1,062 port registers more than 15 ps from the
+# published insertion at SS (down to -17.6 ps, the edge input's skid registers) and 1 at FF
+# (+15.5 ps): its leaves are balanced on the flow's estimated clock wires. The window stage below
+# (clock-window-top: flavour steps of the leaves and their delay buffers, measured flat on
+# sign-off's extraction, the wires kept) then runs on the routed top, and the setup mend by
+# threshold swaps, checked for hold at FF, gives back what the slower leaves take from the paths
+# that they launch, as the kit-update ECO does after its own window round. The done file keeps
+# the digests of the top ECO's record, of these scripts and settings, and of the output; a
+# database that is already a window round's output takes the new round on top of it.
+TOP_WINDOW_DONE     := $(FLOW_WORK)/eco/voxelizer_window.done
+TOP_WINDOW_SWAPS    := $(FLOW_WORK)/eco/voxelizer_window.setup_swaps
+TOP_WINDOW_SCRIPTS   = flow/lib/clock_window.tcl flow/lib/clock_window.py flow/lib/clock_window_apply.tcl \
+                       flow/lib/eco_vt_setup.tcl flow/lib/eco_vt_setup_hold.tcl flow/lib/eco_swaps.tcl \
+                       flow/lib/eco_session.tcl
+TOP_WINDOW_SETUP     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) \
+                       ECO_SPEF_DIR=$(abspath $(CLOCK_WINDOW_WORK))/parasitics/parasitics \
+                       ECO_SWAP_FILE=$(abspath $(TOP_WINDOW_SWAPS)) ECO_SETUP_MARGIN=3 ECO_HOLD_FLOOR=2
+
+window-top:
+	$(shell mkdir -p $(dir $(TOP_WINDOW_DONE)))$(file >$(TOP_WINDOW_DONE).settings,$(TOP_WINDOW_SETUP) $(CLOCK_WINDOW_ROUNDS) $(CLOCK_WINDOW_PARTITION) $(CLOCK_WINDOW_CONTEXT))
+	@test -f $(TOP_ECO_DONE) || { echo "window: the top ECO has no record ($(TOP_ECO_DONE))"; exit 1; }; \
+	record="$$(sha1sum < $(TOP_ECO_DONE) | cut -d' ' -f1)"; \
+	input="$$(cat $(TOP_WINDOW_SCRIPTS) $(TOP_WINDOW_DONE).settings | sha1sum | cut -d' ' -f1)"; \
+	current="$$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)"; \
+	if [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$input $$current" = "$$(cat $(TOP_WINDOW_DONE))" ]; then \
+	    echo "window: $(TOP_RUN)/6_final.odb is already the window round's output"; exit 0; fi; \
+	if [ "$$current" != "$$(cut -d' ' -f4 $(TOP_ECO_DONE))" ] && \
+	   ! { [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$current" = "$$(cut -d' ' -f1,3 $(TOP_WINDOW_DONE))" ]; }; then \
+	    echo "window: $(TOP_RUN)/6_final.odb is neither the top ECO's output nor a window round's on it"; exit 1; fi; \
+	rm -f $(TOP_WINDOW_DONE) $(TOP_WINDOW_SWAPS); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-window-top && \
+	$(TOP_WINDOW_SETUP) CORNERS=slow RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_setup.tcl RUN_LOG_NAME_STEM=6_0_setup_swaps run && \
+	$(TOP_WINDOW_SETUP) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_setup_hold.tcl RUN_LOG_NAME_STEM=6_0_setup_hold run && \
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report do-gds && $(call settle_final,$(TOP_RUN)) && \
+	echo "$$record $$input $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(TOP_WINDOW_DONE)
 
 # PORT REGISTERS' CLOCK WINDOW
 # The edge and result port registers must sit within 15 ps of the published insertion at SS and

@@ -7,6 +7,7 @@
 #   1. the partition to GDS, its hold ECO and its timing views (the top reads them);
 #   2. the top to GDS and its ECO, beside the partition's sign-off run, the kit update, the
 #      partition's kit ECO with its views and the partition ECO's sign-off run;
+#   then the window round of the top's port registers (it reads the partition's sign-off folder);
 #   3. the top's sign-off run, its own checks and hand-off, beside the top's kit ECO (which reads
 #      the partition ECO's sign-off folder), its sign-off run and the ECO's own checks;
 #      then the ECO's hand-off views.
@@ -26,7 +27,7 @@ mkdir -p "$LOGS"
 
 STEPS="finish-partition eco-hold-partition views-partition
        partition-signoff kit-partition partition-eco-signoff finish-top eco-top
-       top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
+       window-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
 
 step() {
     local name=$1
@@ -77,6 +78,7 @@ step views-partition $MAKE -f flow/Makefile views-partition
     step eco-top $MAKE -f flow/Makefile eco-top FLOW_CORES=$JOBS
 ) &
 wait
+step window-top $MAKE -f flow/Makefile window-top FLOW_CORES=$JOBS
 
 # 3. the stock top's sign-off beside the top's kit ECO
 (
