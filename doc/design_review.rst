@@ -175,7 +175,8 @@ Cases read from the plan as revised at RTL freeze.
        insertion. Flat timing times the ports from the figure itself, at SS and FF, and the ECO
        publishes its own.
      - ``make clock-skew`` (figure and window, SS and FF) and ``make flat-timing``; route 6 had
-       872 of 1,062 port registers outside, down to -44.8 ps
+       872 of 1,062 port registers outside, down to -44.8 ps; the clean build after its window
+       round, 0 at SS and FF (``make signoff`` at commit a0a542c)
    * - T3
      - Denser M7 straps over a partition put an upper neighbour over its M6 wires that the
        partition's own extraction does not see, mirrored in the north copies.

@@ -118,19 +118,19 @@ Clock
 ``clk`` enters at the southwest corner, and neighbours balance their clocks to one insertion
 delay that the block publishes at each corner: the mean arrival of ``clk`` over every register of
 the die, the four partitions' included, measured flat and without the OCV derate. SRAM clock pins
-and ``reg_clk`` registers do not count. For the clean build's top after its ECO it is **509.5 ps
-at SS and 338.6 ps at FF** (``make clock-skew``, over 23,893 registers), and each sign-off build
+and ``reg_clk`` registers do not count. For the clean build's top after its ECO and its window round it is
+**509.6 ps at SS and 338.7 ps at FF** (``make clock-skew`` in ``make signoff`` at commit a0a542c,
+over 23,893 registers), and each sign-off build
 publishes it again in that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
 in its hold-side port delays. The kit-update ECO publishes figures of its own, and neighbours
-balance to those for the ECO build: **522.8 ps at SS and 348.1 ps at FF** (``make
-own-checks-eco``), with every stream port register within 15 ps at SS (-12.9 to +4.8 ps) and at
-FF (-3.6 to +13.0 ps). The ``reg_*`` port is timed against ``reg_clk`` from the mean
+balance to those for the ECO build: **522.7 ps at SS and 348.0 ps at FF** (``make
+own-checks-eco`` at commit a0a542c), with every stream port register within 15 ps at SS (-13.3 to
++4.8 ps) and at FF (-3.6 to +13.0 ps). The ``reg_*`` port is timed against ``reg_clk`` from the mean
 arrival at the register port's registers, as sign-off reports it.
 
-The stream port registers are meant to sit within 15 ps of the figure. The clean build's stock
-top misses that for 90 of its 1,062 port registers at SS (-17.6 to +4.3 ps, the edge input's skid
-registers early) and 1 at FF (-6.7 to +15.5 ps), so the stream ports are timed in flat timing from
-the figure itself and the miss is open.
+The stream port registers sit within 15 ps of the figure: all 1,062 of them at SS (-12.5 to
++3.1 ps) and at FF (-5.2 to +13.8 ps) on the stock top, after its window round, and the stream
+ports are timed in flat timing from the figure itself.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ the figure itself and the miss is open.
      - Limit
      - Run
    * - Published insertion delay
-     - 509.5 ps (338.6 ps at FF)
+     - 509.6 ps (338.7 ps at FF)
      - reported
      - ``make clock-skew``
    * - Latest register
@@ -157,7 +157,7 @@ the figure itself and the miss is open.
      - ``make flat-timing``
 
 ``reg_clk`` is asynchronous to ``clk`` and needs no balancing. Its mean arrival at the register
-port is 79.7 ps at SS in the top's sign-off run.
+port is 79.6 ps at SS in the top's sign-off run at commit a0a542c.
 
 Resets
 ------

@@ -369,8 +369,10 @@ figure, are nearly twice as fast there. A threshold step on a leaf or its delay 
 about 5 to 8 ps at SS but under 2 ps at FF, and a fanout-one delay buffer is about 17 ps at SS
 and 10 ps at FF, so flavour steps serve the early leaves and removing delay buffers the late ones
 (``flow/lib/clock_window.tcl``, ``flow/lib/clock_window.py``, ``flow/lib/clock_window_apply.tcl``).
-The stock top keeps its signed-off database with the window missed; the kit-update ECO takes
-both steps. What the ECO left at FF (94 registers on the edge input's leaves 19 and 24 to 27) is
+The stock flow takes the flavour steps after the top ECO (``window-top``, a step of ``make
+signoff``): on the clean build they took 90 port registers outside at SS and 1 at FF to none,
+with 17 swaps and no wire changed (``runs/top_window.rst``). The kit-update ECO takes both
+steps, the removals before its route and the flavour steps after it. What the ECO left at FF (94 registers on the edge input's leaves 19 and 24 to 27) is
 wire: seven of the ten loads of one branch net, the delay buffers of leaves 16 to 19 and 24 to
 27, sit along the west edge 41 to 44 um from its driver, with 30 to 39 ps of wire into them at
 both corners. The measurement therefore also writes each leaf's chain of fanout-one buffers with

@@ -321,7 +321,7 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, frozen (ports, logic, pins, pin order, outline) pass; 0 banned instances
      - 41,646 cells; IR drop 1.15% (VDD), 1.21% (VSS); 214.9 mW; clock slew 49.9 ps at TT
-   * - ``signoff run --release`` on the clean build's four levels (scratch folders): ``voxel_partition``, ``voxel_partition_eco``, ``voxelizer``, ``voxelizer_eco``
+   * - ``signoff run --release`` on the clean build's four levels as they were at commit 15ea2c2, before the window round (scratch folders): ``voxel_partition``, ``voxel_partition_eco``, ``voxelizer``, ``voxelizer_eco``
      - SIGNOFF PASS on each, release bars met (29, 30, 30 and 31 checks)
      - +10.7
      - 0
@@ -329,6 +329,22 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - every check, record met
      - the same figures as each level's sign-off run (partition figures shown)
+   * - ``voxelizer``, the clean build after the window round (``window-top``: 17 flavour swaps on 16 leaves; commit a0a542c)
+     - SIGNOFF PASS (``build/signoff/voxelizer``), 30 checks; own checks all pass, the window 0 outside at SS and FF
+     - +5.6 (extracted)
+     - 0
+     - +4.1 at FF, +7.2 at SS, both modes; flat +4.1
+     - 0
+     - DRC, LVS, grid and routing pass; clock slew 47.5 ps at TT
+     - 41,344 cells; IR drop 1.14% (VDD), 1.19% (VSS); 214.6 mW
+   * - ``voxelizer`` kit-update ECO on the windowed stock top, clean ``make signoff`` (commit a0a542c)
+     - SIGNOFF PASS (``build/signoff/voxelizer_eco``), 31 checks
+     - +6.2 (extracted, new rules)
+     - 0
+     - +8.3 at FF, +26.6 at SS, both modes
+     - 0
+     - DRC, LVS, frozen (ports, logic, pins, pin order, outline) pass; 0 banned instances
+     - 41,666 cells; IR drop 1.15% (VDD), 1.21% (VSS); 214.9 mW; clock slew 48.9 ps at TT
 
 The records below say what each run decided.
 
@@ -346,4 +362,5 @@ The records below say what each run decided.
    partition_hold_repair
    top_clock_moves
    top_leaf_reach
+   top_window
    function

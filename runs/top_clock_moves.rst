@@ -172,6 +172,8 @@ the stock own check's figures exactly and chooses four removals and four moves:
     clock_window: move clkbuf_leaf_27_clk_spine_regs (36 port registers): FF +13.6 to +20.2 ps, SS -4.2 to +2.4 ps; clkbuf_leaf_27_clk_spine_regs_delay_1_06417 at the end of 32.3 ps of wire at FF
     clock_window: 4 delay buffers to move
 
-The rest of the round (its repair and route, the flavour rounds and the mend) was not run in this
-session, so the stock top's window is unchanged, and ``clock-round-top`` is not yet a step of
-``make signoff``.
+The rest of the round (its repair and route, the flavour rounds and the mend) was not run, and
+``clock-round-top`` is not a step of ``make signoff``. The stock flow later took the flavour
+rounds and the setup mend alone, without removals, moves or a new route, as ``window-top``
+after the top ECO; on the clean build that left every port register inside the window at SS and
+FF (``runs/top_window.rst``).

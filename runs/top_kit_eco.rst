@@ -360,3 +360,84 @@ FF (one port register outside, on leaf 129, whose delay buffer was removed).
 
 The ECO's sign-off run (``signoff run signoff/voxelizer_eco.toml``) gives SIGNOFF PASS with 31
 checks passed, its frozen ports, logic, pins, pin order and outline unchanged.
+
+Clean make signoff, on the windowed stock top
+---------------------------------------------
+
+At commit a0a542c the stock flow gained its own window round (``runs/top_window.rst``), so the
+stock top's database changed (17 flavour swaps) and ``make signoff`` made the top's ECO again from
+it (``eco-kit-top``, 82 min at eight threads), with the same partition ECO views. From its log
+and ``make own-checks-eco``:
+
+::
+
+    eco: stock database on the new RC: setup 4.5 ps at SS, hold 6.0 ps at FF, 0 slew and 0 capacitance faults
+    eco: 0 banned instances swapped
+    clock_window SS: figure 518.8 ps, 1062 port registers on 45 leaves, -11.9 to 3.8 ps, 0 outside 15 ps
+    clock_window FF: figure 344.9 ps, 1062 port registers on 45 leaves, -4.6 to 15.0 ps, 0 outside 15 ps
+    eco: 2 clock delay buffers removed
+    eco: 0 clock delay buffers moved towards their input wires' midpoints
+    eco: after repair: setup 16.5 ps at SS, hold 15.0 ps at FF, 0 slew and 0 capacitance faults
+    eco: detailed route left 0 faults
+    clock_window SS: figure 522.7 ps, 1062 port registers on 45 leaves, -15.9 to 4.9 ps, 9 outside 15 ps
+    clock_window SS: 4 flavour swaps applied
+    clock_window SS: figure 522.7 ps, 1062 port registers on 45 leaves, -13.3 to 4.8 ps, 0 outside 15 ps
+    clock_window FF: figure 348.0 ps, 1062 port registers on 45 leaves, -3.6 to 13.0 ps, 0 outside 15 ps
+    eco: u_front_end.u_edge_input.skid_record[198]$_DFFE_PP_/D setup -9.4 ps to 4.2 ps after 1 swaps
+    eco: 3 swaps kept, 0 taken back for hold
+    added: 324      (237 HB4xp67_R, 13 HB1xp67, 74 buffers BUFx2 to BUFx24)
+    resized: 79     (48 INVx5_R to INVx6_R, 9 BUFx2_L to BUFx3_L, 6 SDFHx1_L to SDFHx2_R, ...)
+    removed: 2      (the delay buffers of leaves 129 and 26)
+    PASS eco diff: outline, 792 pins and 7 macros unchanged
+
+On the new RC the windowed stock top had every port register inside the window, but the
+removal rule, which acts on leaves late at FF with room at SS, still took out the delay buffers
+of leaves 26 and 129 (+9.0 to +13.8 ps and +15.0 ps at FF). Without its buffer leaf 26 came out
+early at SS after the route, 9 of its registers down to -15.9 ps; one flavour step on its other
+delay buffer brought them back, and three steps made leaves 126 and 27 earlier at FF. Leaf 129,
+now -13.3 ps at SS and +6.9 ps at FF, stayed inside the window; its flavours are off the
+ladder, so the rounds left it as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock top, stock kit (sign-off)
+     - Stock top on the new RC (ECO session)
+     - ECO (sign-off on the updated kit)
+   * - Setup at SS
+     - +5.6 ps
+     - +4.5 ps
+     - +6.2 ps
+   * - Hold at FF
+     - +4.1 ps
+     - +6.0 ps
+     - +8.3 ps (+26.6 ps at SS)
+   * - Port registers outside the window, SS and FF
+     - 0 and 0
+     - 0 and 0 (flat, new RC)
+     - 0 and 0 (``make own-checks-eco``)
+   * - Published insertion, SS and FF
+     - 509.6 ps, 338.7 ps
+     - 518.8 ps, 344.9 ps
+     - 522.7 ps, 348.0 ps
+   * - Flat setup at SS, flat hold at FF
+     - +20.7 ps, +4.1 ps
+     - not run
+     - +21.5 ps, +8.3 ps
+   * - Insertion and skew at SS
+     - 558.5 ps, 44.2 ps
+     - not run
+     - 572.4 ps, 46.7 ps
+   * - IR drop, VDD and VSS
+     - 1.14%, 1.19%
+     - not run
+     - 1.15%, 1.21%
+   * - Power at TT
+     - 214.6 mW
+     - not run
+     - 214.9 mW
+
+The ECO's sign-off run (``signoff run signoff/voxelizer_eco.toml``, 56 min) gives SIGNOFF PASS
+with 31 checks passed, its frozen ports, logic, pins, pin order and outline unchanged, clock slew
+48.9 ps at TT, and 0 banned instances. Every ECO own check passes (``make own-checks-eco``, exit 0).
