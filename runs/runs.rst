@@ -345,6 +345,14 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, frozen (ports, logic, pins, pin order, outline) pass; 0 banned instances
      - 41,666 cells; IR drop 1.15% (VDD), 1.21% (VSS); 214.9 mW; clock slew 48.9 ps at TT
+   * - ``signoff run --release`` on the two tops as ``make signoff`` left them at commit a0a542c (scratch folders): ``voxelizer``, ``voxelizer_eco``; the partitions' release runs above read inputs whose content is unchanged
+     - SIGNOFF PASS on each, release bars met (30 and 31 checks)
+     - +5.6 (``voxelizer``), +6.2 (``voxelizer_eco``)
+     - 0
+     - +4.1 and +8.3 at FF
+     - 0
+     - every check, record met
+     - the same figures as each top's sign-off run
 
 The records below say what each run decided.
 
