@@ -76,7 +76,8 @@ The edge record:
    * - ``[244:229]``
      - Edge tag, returned with the result
    * - ``[255:245]``
-     - Reserved, must be zero. The block ignores them.
+     - Reserved, must be zero. Release 1.0 ignores them. Release 1.1 (new) processes the record
+       exactly as before and sets ``ERROR[2]`` when any of them is not zero (Reserved-bit flag, below).
 
 Up to 256 records are queued. ``edge_ready`` is low while the queue is full, during a core reset,
 and after a core reset until the grid clear has finished (about 300 cycles). Edges are processed and
@@ -180,7 +181,8 @@ Register map
    * - 0x0002
      - ``ERROR``
      - R, W1C
-     - [0] configuration write while busy, [1] unmapped address. Sticky, a 1 written clears the bit.
+     - [0] configuration write while busy, [1] unmapped address, [2] record with a reserved bit set
+       (new in release 1.1; reads 0 in release 1.0). Sticky, a 1 written clears the bit.
    * - 0x0003
      - ``EDGE_COUNT``
      - R
@@ -208,6 +210,32 @@ Configuration registers (``SINE``, ``LINK``, ``TEMPLATE``) are write-only and re
 addresses read as zero and set ``ERROR[1]``; a write to them has no effect and sets ``ERROR[1]``.
 Writes to read-only registers have no effect and set no error bit. The sine table, link
 constants and templates are kept through either reset; only the grid is cleared.
+
+Reserved-bit flag (release 1.1)
+-------------------------------
+
+New in release 1.1. In release 1.0 ``ERROR[2]`` always reads 0 and a record's bits [255:245] have
+no effect at all. Edges are counted as in Clocks and resets: a register access is performed at the
+``clk`` edge at which the core takes the register's value for ``reg_rdata`` and, for a write,
+applies it.
+
+- A record accepted at ``clk`` edge N (``edge_valid`` and ``edge_ready`` high) with any of bits
+  [255:245] not zero sets ``ERROR[2]`` at edge N+1. The record is processed exactly as one with
+  those bits zero, and its tag and result are the same.
+- The set needs no register access: it is taken in any cycle.
+- ``ERROR[2]`` is sticky. A write to ``ERROR`` with bit 2 of the data at 1, performed at edge M,
+  clears it at edge M unless a set lands at the same edge M, that is unless a record with a
+  reserved bit was accepted at edge M-1. The set then wins and the bit stays 1. A set landing at a
+  later edge sets the bit again.
+- An access to ``ERROR`` performed at edge M returns the bit as it stood before edge M. For a record
+  accepted at edge N, an access performed at edge N+2 or later returns ``ERROR[2]`` = 1, and one
+  performed at edge N+1 or earlier returns its earlier value. So a write that clears the bit always
+  returns it as 1: a write that returns 0 in bit 2 has cleared nothing.
+- A core reset clears the bit at edge R and holds it at 0 while it lasts. A record accepted at edge
+  R-1 or R (the latter is discarded) leaves the bit at 0 after the reset. No record is accepted
+  during the reset or until ``edge_ready`` rises after it, so the first access after release
+  returns ``ERROR[2]`` = 0 unless a record with a reserved bit was accepted since.
+- ``reg_rst_n`` does not change the bit.
 
 Data formats
 ------------
@@ -267,6 +295,12 @@ Requests that meet
      - Answered without waiting for idle.
    * - ``ERROR`` write while ``busy``
      - Done; it is not a configuration write.
+   * - Release 1.1: a record with a reserved bit accepted at edge N, and a write that clears
+       ``ERROR[2]`` performed at edge N+1
+     - The set wins: the bit stays 1 and the write returns 0 in bit 2. A write performed at edge
+       N+2 or later returns 1 in bit 2 and clears the bit.
+   * - Release 1.1: the same record, and a read of ``ERROR`` performed at edge N+1
+     - The read returns the earlier value of bit 2; a read performed at edge N+2 or later returns 1.
 
 Resets
 ------
