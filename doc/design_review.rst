@@ -298,9 +298,11 @@ alone. Latency ratios and delays that neither gives were assumed where a case ne
      - After the ECO a port register may sit 30 ps from a neighbour still balanced to the stock
        figure.
      - minor
-     - The ECO publishes its own figure, and the integration notes ask the neighbours to balance
-       to the ECO's. Timing against both figures is not done.
-     - Flat timing of the ECO top (open)
+     - The ECO publishes its own figure (522.7 ps at SS and 348.0 ps at FF, against the stock
+       509.6 and 338.7 ps), and the integration notes ask the neighbours to balance to the ECO's.
+       Timing against the stock figure is not done.
+     - Flat timing of the ECO top from its own figure, ``make own-checks-eco`` at commit a0a542c:
+       setup +21.5 ps at SS, hold +8.3 ps at FF
    * - C5
      - ``reg_clk`` registers, at about 100 ps, would drag the mean and the skew.
      - wrong as written

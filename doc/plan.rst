@@ -292,6 +292,17 @@ block is idle; while busy they are acknowledged with no effect and set ``ERROR[0
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``.
 They gate the next-pose transform registers, the bank queue entries and the broadcast registers.
 
+The clock budget plans 220 ps of insertion inside a partition, from its clock pin to its
+registers at SS (Physical design, Clock tree). The built partition has 263 ps, the mean that its
+sign-off run reports (``build/signoff/voxel_partition`` in the clean ``make signoff``, commit
+c83f802 on the database of commit 2cf660c; 262 ps on route 4), and the top balances its own
+registers to each partition's clock pin arrival plus that figure. The excess comes from the clock
+gates. A gated register sits below two trees in series, three buffer stages to its ICG and three
+more below it, so the tree builder delays the ungated register tree to match with two BUFx24
+delay buffers at its root (``delaybuf_3_clk`` and ``delaybuf_4_clk``). In the sign-off run's
+setup report at SS they take 63 to 72 ps, more than the 43 ps by which the built figure passes the
+budget. The first tree read 193 to 204 ps on estimated wires (``runs/partition_clock_tree.rst``).
+
 Full scan: chains of at most 400 flops, never mixing ``clk`` and ``reg_clk``, never ending on a
 synchronizer's first stage, the reset synchronizers on none. Flops are swapped and stitched by the
 project's own script after placement.

@@ -354,6 +354,51 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - every check, record met
      - the same figures as each top's sign-off run
 
+Port registers' window before each round
+-----------------------------------------
+
+Each window round prints its first flat measurement before it swaps anything (``clock_window SS``
+and ``clock_window FF`` in its log). A later build compares its own first lines with this table
+to see a drift. The offsets are from the published insertion of that measurement, and the window
+is 15 ps. The round makes at most five passes of one flavour step each and leaves a leaf at the
+end of its ladder, so a rebuilt top with a wider spread could miss the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build and round
+     - Published insertion, SS and FF
+     - Before the round, outside at SS
+     - Before the round, outside at FF
+     - After the round, outside at SS and FF
+   * - Kit-update ECO on route 7, ``clock-window-kit-top`` after the ECO's route (recorded at
+       commit 8d4191c, ``runs/top_kit_eco.rst``)
+     - 532.9 ps, 358.2 ps
+     - 142 (-18.8 to +14.2 ps)
+     - 171 (-8.7 to +25.4 ps)
+     - 0 (-13.7 to +8.1 ps) and 94 (-6.3 to +24.2 ps), 26 swaps
+   * - Kit-update ECO of the clean build on the mended stock top, ``eco-kit-top`` (commit 15ea2c2)
+     - not kept, since the log was replaced at a0a542c (518.7 ps and 344.9 ps on the new RC
+       before the removals)
+     - not kept (58, -16.5 to +5.5 ps, before the removals)
+     - not kept (1, -6.0 to +16.7 ps, before the removals)
+     - 0 (-12.9 to +4.8 ps) and 0 (-3.6 to +13.0 ps), 15 swaps
+   * - Stock top of the clean build, ``window-top`` on the database of commit c83f802 (commit
+       a0a542c, ``build/make_signoff_a0a542c/window-top.log``)
+     - 509.5 ps, 338.6 ps
+     - 90 (-17.6 to +4.3 ps)
+     - 1 (-6.7 to +15.5 ps)
+     - 0 (-12.5 to +3.1 ps) and 0 (-5.2 to +13.8 ps), 17 swaps
+   * - Kit-update ECO of the clean build on the windowed stock top, ``eco-kit-top`` after the
+       ECO's route (commit a0a542c, ``build/make_signoff_a0a542c/eco-kit-top.log``)
+     - 522.7 ps, 348.0 ps
+     - 9 (-15.9 to +4.9 ps)
+     - 0 (-3.6 to +13.9 ps)
+     - 0 (-13.3 to +4.8 ps) and 0 (-3.6 to +13.0 ps), 4 swaps
+
+Records
+-------
+
 The records below say what each run decided.
 
 .. toctree::
@@ -372,3 +417,4 @@ The records below say what each run decided.
    top_leaf_reach
    top_window
    function
+   release_1_0
