@@ -9,7 +9,8 @@ RTL := rtl/voxelizer_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/memories/
 MODELS := $(wildcard tb/models/*.sv) tb/models/ICGx1_ASAP7_75t_R.v
 BENCH := tb/voxelizer_tb.sv
 
-.PHONY: all lint cases model function function-partition layout-ci ci signoff signoff-unchanged-fault own-checks own-checks-eco clean
+.PHONY: all lint cases model function function-partition function-func-eco layout-ci ci signoff signoff-unchanged-fault own-checks own-checks-eco \
+        own-checks-func-eco handoff-func-eco clean
 
 all: ci
 
@@ -34,6 +35,13 @@ function:
 function-partition:
 	signoff run signoff/voxel_partition.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/voxel_partition.function -j 2
 
+# Release 1.1 from its patches: the patched sources, the new runs' cases from the patched model,
+# and the bench on the patched RTL
+function-func-eco:
+	$(MAKE) -f eco/eco.mk func-eco-sources
+	$(MAKE) -f eco/bench.mk func-eco-cases
+	signoff run signoff/voxelizer_func_eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/voxelizer_func_eco.function -j 2
+
 # LAYOUT, THROUGH PLACEMENT
 
 PARTITION_PLACED := $(BUILD)/flow/results/asap7/voxel_partition/base
@@ -52,7 +60,7 @@ layout-ci:
 # without -j, because the flow's own makefile races on its floorplan steps under a job server.
 ci:
 	mkdir -p $(BUILD)
-	( $(MAKE) function function-partition > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
+	( $(MAKE) function function-partition function-func-eco > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
 	$(MAKE) layout-ci; layout=$$?; \
 	wait; cat $(BUILD)/ci_function.log; \
 	function=$$(cat $(BUILD)/ci_function.status); \
@@ -145,6 +153,35 @@ own-checks-eco:
 	$(MAKE) bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_eco.toml CHECKS=$(BUILD)/checks/eco || status=1; \
 	$(MAKE) -k -f flow/kit/kit.mk banned-cells-kit-partition banned-cells-kit-top eco-diff-partition eco-diff-top || status=1; \
 	echo "own-checks-eco: exit $$status"; exit $$status
+
+# The same checks on release 1.1, the functional ECO on the kit-update top: its database, sign-off
+# netlist and extraction, with the partition's kit-update ECO unchanged under it, the chains as the
+# ECO stitched them, the four-state reset simulation on the patched RTL, and the instances that
+# the ECO added, resized and removed against the kit-update top. Later settings on make's command
+# line override the ECO's. Their logs go to build/checks/func_eco.
+FUNC_CHECK_VARS := $(ECO_CHECK_VARS) CHECKS=$(BUILD)/checks/func_eco TOP_SIGNOFF=$(BUILD)/signoff/voxelizer_func_eco \
+                   TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
+                   SCAN_TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
+                   SCAN_TOP_LOG=$(BUILD)/func_eco/eco/scan_chains.log SIM_DIR=$(BUILD)/sim/func_eco
+OWN_CHECKS_FUNC := scan-flush-partition scan-flush-top flat-timing clock-skew slvt-share utilization
+
+own-checks-func-eco:
+	@status=0; \
+	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_FUNC) $(FUNC_CHECK_VARS) || status=1; \
+	$(MAKE) bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_func_eco.toml CHECKS=$(BUILD)/checks/func_eco || status=1; \
+	bash scripts/fourstate.sh $(BUILD)/func_eco/src/rtl $(BUILD)/sim/func_eco/fourstate || status=1; \
+	$(MAKE) -k -f flow/kit/kit.mk banned-cells-top TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb || status=1; \
+	$(MAKE) -k -f flow/func_eco.mk func-eco-diff func-eco-faults || status=1; \
+	echo "own-checks-func-eco: exit $$status"; exit $$status
+
+# Release 1.1's hand-off: the top's views from the functional ECO and its sign-off run, over the
+# partition's kit-update views, which the ECO leaves as they are.
+handoff-func-eco:
+	$(MAKE) -f flow/handoff.mk handoff-top handoff-check HANDOFF_VARIANT=func_eco \
+	    HANDOFF_PARTITION_RESULTS=$(BUILD)/flow/results/asap7/voxel_partition/kit_eco \
+	    HANDOFF_PARTITION_SIGNOFF=$(BUILD)/signoff/voxel_partition_eco \
+	    HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/voxelizer_func_eco \
+	    HANDOFF_PARTITION_VIEWS=$(BUILD)/handoff/kit_eco/voxel_partition
 
 include scripts/sim.mk
 include scripts/phys.mk

@@ -327,6 +327,64 @@ alone. Latency ratios and delays that neither gives were assumed where a case ne
        integration notes state.
      - Sign-off hold at FF on the port paths; flat timing at FF
 
+Fourth round: release 1.1
+-------------------------
+
+Cases read from the plan's release 1.1 section, the reserved-bit flag made as a functional ECO on
+the kit-update top. Cases that held: a core reset around an acceptance, the first cycles after
+reset while ``edge_ready`` is low, the chain lengths with two more flops, the 410 ps port budget
+into the new flop, the read crossing (``core_rdata[2]`` is already a listed crossing), IR drop and
+utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan gave the new level no synthesized netlist of the patched RTL. Equivalence against
+       the stock synthesis would find two unmatched registers and a new next state of
+       ``core_rdata[2]``, and the patched bench fails on the 1.0 netlist (a record with bit 250 set
+       reads ``ERROR`` = 0x4 on the ECO and 0x0 on 1.0).
+     - serious
+     - The patched copy is synthesized by the stock script (``func-eco-synth``). That netlist is the
+       level's equivalence reference and a gate-level bench netlist, and the level's design list
+       names the patched sources.
+     - Equivalence and gate-level simulation of ``voxelizer_func_eco``
+   * - F2
+     - ``error[2]`` set only inside a register access. The existing bits change only while a
+       request is performed, and the edge flop is a one-cycle pulse, so a bad record taken with no
+       register access in flight would never set the flag.
+     - wrong as written
+     - ``error[2]`` is set whenever the edge flop is high, cleared by a 1 written, the set winning.
+     - Bench runs ``reserved`` (no register traffic around the record) and ``flagsweep`` (a clear
+       at the edge of the set and at the next); mutant ``set_in_access`` of ``func-eco-mutant``
+   * - F3
+     - The kit-update top ends with fill, so new cells can go only where fillers are removed, and
+       the frozen placement item fails on each removed instance.
+     - minor
+     - Fillers under the new cells are removed, the gaps filled again after routing, and the
+       removed fillers listed under ``except`` with that reason.
+     - Frozen placement item of ``voxelizer_func_eco``
+   * - F4
+     - The checkout's specification would describe release 1.1 alone, while the stock and
+       kit-update levels are still built and signed off from the same checkout with the reserved
+       bits ignored.
+     - minor
+     - The interface specification covers both releases, marks ``ERROR[2]`` as new in 1.1 and
+       reading 0 in 1.0. The RTL, bench and model changes stay in the ECO's patches.
+     - Bench of the 1.0 levels unchanged (``voxelizer``, ``voxelizer_eco``); ``func-eco-old``
+   * - F5
+     - The hand-off views change. The 11 reserved inputs reach a register for the first time, so
+       the views gain input checks at the 410 ps budget, and the insertion figure is measured again.
+     - minor
+     - The integration notes list the new checks and the release's published insertion.
+     - Hand-off check of the release 1.1 views (``handoff-func-eco``)
+
 Faults found in layout
 ----------------------
 

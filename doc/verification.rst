@@ -443,3 +443,166 @@ Not covered
   stops once the FIFO holds fewer sets at the end of an edge. No result at the ports changes.
 - A write to the edge queue in the cycle of a read. It could only land in the slot just read,
   which the write pointer fills again before that slot is read.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the reserved-bit flag, ``ERROR[2]``, as specified in the section Reserved-bit flag
+(release 1.1) of the interface specification. The frozen bench and model stay as they are, so that
+the release 1.0 levels keep their runs. The release 1.1 bench and model are ``eco/tb.patch`` and
+``eco/model.patch``, which ``make -f eco/eco.mk func-eco-sources`` applies to the copy in
+``build/func_eco/src`` together with the RTL patch.
+
+The patched model adds the ``reserved`` cases, one slot for each record:
+
+- slots 0 to 12, one-pose edges with bit 245 + i set alone for slot i, then all eleven bits
+  set, then none
+- slot 13, an edge at rest with bit 250 set, for the sweeps
+- slot 14, a clean two-pose edge, as traffic ahead of a reset
+- slot 15, a one-pose edge with bits 245 and 255 set, for the resets
+
+The model asserts that every slot gives the same voxels, set count and tag as its record with the
+reserved bits zero, and it writes ``reserved_flags.hex`` with ``ERROR[2]`` after each slot's record.
+``make func-eco-cases`` runs the patched model into ``build/func_eco/bench/cases`` and fails unless
+every stock case comes out byte for byte as in ``tests/cases``. The new runs read that folder through
+``+cases=``. It stays outside the patched tree, because ``eco/eco.mk`` keeps a digest of that tree.
+
+In every run the patched bench keeps ``ERROR[2]`` in its expected error state. A record with a
+reserved bit sets it when the record is taken, and a core reset clears it. A read during which such
+a record is taken may return either value, and so may every read after a clear of bit 2 during
+which one is taken, until the next clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Plusargs
+     - Content
+   * - ``+test=reserved``
+     - Each record of slots 0 to 12 with no register access from 50 cycles before it is taken to 50
+       cycles after its last beat, then ``ERROR`` against the model's flag. The same record with
+       the reserved bits zero follows, which must give the same beats and tag and leave the bit
+       clear. Then the bit through two clean records, a clear of bits 0 and 1 and an unmapped read,
+       which must leave it set, and a clear of bit 2. Last, one flagged record between two clean
+       ones, back to back, with ``ERROR`` read throughout.
+   * - ``+test=flagsweep``
+     - A clear of ``ERROR[2]`` against the record of slot 13 at nine offsets, and a read against
+       it at the same offsets (below).
+   * - ``+test=flagreset``
+     - A core reset while the flagged record waits behind two traffic edges, with ``ERROR`` read
+       in the first ``reg_clk`` cycle after release, and the bit set again by a record after
+       the grid clear. Then five resets with ``rst_n`` falling 0.3 ns before edge R-2, each with the
+       flagged record offered for one cycle alone at one of the edges R-2 to R+2. The first access
+       after release is in turn a clear, which must return 0, or a read. While each of those
+       clears waits for the grid clear, the flagged record is offered for one cycle with
+       ``edge_ready`` low, and it must not set the bit. A read raised in the middle of a reset.
+       ``reg_rst_n`` after a flagged record and in the cycles where its set lands, which must
+       leave the bit set.
+
+The ``workload`` run is unchanged and prints its figures as before.
+
+Sweeps
+~~~~~~
+
+The bench cannot see the edge M at which the core performs an access, so the sweep finds it from
+the ports. For a sweep access, the host raises ``reg_req`` at a falling ``reg_clk`` edge whose next
+rising edge lies at least 0.2 ns from every ``clk`` edge. The core then performs the access a fixed
+number of ``clk`` edges after that rising edge. The record is offered for exactly one cycle at edge
+S + k, for k = 0 to 8, where S is the last ``clk`` edge before the rising ``reg_clk`` edge. The bench
+requires the record to be taken at that edge.
+
+A record taken at edge N sets the bit at N+1, and an access performed at M returns the bit as it
+stood before M. Each point starts with the bit clear. A write of 0x4 at offset k therefore returns 1
+exactly when N is at most M-2, and the offset k0 of the first write that returns 0 puts the record at
+N = M-1. There the set must win, so the bit is set after that write. At k0 - 1 the write clears the
+bit that was set one edge before it. The bench requires this pattern at all nine offsets, with k0
+from 1 to 7. Reads at the same offsets must return 1 below k0 and 0 from k0 on, and the bit must be
+set after each of them. On the patched RTL the run prints::
+
+   sweep, record at S + 0 to 8: write returned 111000000, then read 000111111; read returned 111000000, then read 111111111
+
+so k0 is 3, the core performing an access at the fourth ``clk`` edge after ``reg_clk`` samples the
+request. A set one edge late together with an access performed one edge later would give the same
+pattern, since the sweep places the set against the access and not against the ports.
+
+Results
+~~~~~~~
+
+``make -f eco/bench.mk func-eco-bench`` builds the patched bench on the patched RTL (Verilator
+``--binary --timing``, ``-O1``) and passes when all nine runs pass and the patched design list
+names the same runs. The three new runs took 5 to 8 s each, and all nine runs about 95 s.
+
+``make -f eco/bench.mk func-eco-old`` runs the patched bench on the release 1.0 RTL and on the stock
+synthesized top, ``build/flow/results/asap7/voxelizer/base/1_2_yosys.v``. The netlist holds the
+partitions as black boxes, so they run as their RTL. The cells are simulated from the functions in
+the kit's TT Liberty of the R, L and SL flavours, which Yosys writes as a Verilog model into
+``build/func_eco/bench/stock_netlist``, and the clock gate from ``tb/models``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Old runs
+     - ``reserved``
+     - ``flagsweep``
+     - ``flagreset``
+   * - Release 1.0 RTL
+     - all six pass
+     - fails, ``ERROR`` read 0 where 0x4 is expected
+     - fails, every write and read returns 0
+     - fails, ``ERROR`` read 0 where 0x4 is expected
+   * - Stock synthesized top
+     - all six pass
+     - fails, as on the RTL
+     - fails, as on the RTL
+     - fails, as on the RTL
+
+``make -f eco/bench.mk func-eco-mutant`` edits the new logic in copies of the patched RTL, builds
+each copy and runs the three new runs on it. The check fails if a mutant survives or if an edit
+does not find its text exactly once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Mutant
+     - Edit
+     - Caught by
+   * - ``clear_wins``
+     - A clear of bit 2 performed at the edge where the set lands wins over the set
+     - ``flagsweep``: the bit is clear after the write at k0
+   * - ``set_in_access``
+     - The set is taken only in the cycle in which an access is performed
+     - ``reserved``, ``flagsweep``, ``flagreset``
+   * - ``no_reset``
+     - ``ERROR[2]`` loses its reset
+     - ``flagreset``: ``ERROR`` reads 0x4 after the reset
+   * - ``early_read``
+     - A read sees the set in the cycle in which it lands
+     - ``flagsweep``: the first write that returns 0 moves to k = 4
+   * - ``without_bit_245``
+     - Bit 245 is left out of the OR
+     - ``reserved``
+   * - ``without_bit_255``
+     - Bit 255 is left out of the OR
+     - ``reserved``
+   * - ``offered_not_taken``
+     - The edge flop takes ``edge_valid`` in place of the accept
+     - ``flagreset``: the record offered during the grid clear sets the bit
+
+All seven were caught in the run of ``func-eco-mutant`` on the patched RTL as it stands now.
+
+Readings of the specification for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A record may be offered for one cycle and withdrawn, since the edge stream only defines the edge
+  at which a record is taken. The sweeps and the resets offer their records that way.
+- A record still offered when a core reset ends is taken once ``edge_ready`` rises. Its set can then
+  meet the first access after release, so the reset runs offer no record across the release.
+
+Not covered in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The edge of the set against the ports, as noted under Sweeps.
+- ``ERROR[2]`` in the four-state simulation, which reads only ``STATUS``.
+- A flagged record offered while the queue is full.

@@ -9,8 +9,12 @@
 #      partition's kit ECO with its views and the partition ECO's sign-off run;
 #   then the window round of the top's port registers (it reads the partition's sign-off folder);
 #   3. the top's sign-off run, its own checks and hand-off, beside the top's kit ECO (which reads
-#      the partition ECO's sign-off folder), its sign-off run and the ECO's own checks;
-#      then the ECO's hand-off views.
+#      the partition ECO's sign-off folder), then its sign-off run and the ECO's own checks beside
+#      release 1.1's functional ECO on it, that level's sign-off run and own checks;
+#      then the hand-off views of both ECO levels.
+#
+# Release 1.1's patched sources, their synthesis and the bench checks on them run in phase 2
+# beside the top, since they read only the partition's views.
 #
 # The flow steps keep their thread counts (FLOW_CORES for the stock flow, the kit ECO's own four),
 # since a run repeats exactly only at a fixed count. A failed step does not stop the others; each
@@ -27,7 +31,8 @@ mkdir -p "$LOGS"
 
 STEPS="finish-partition eco-hold-partition views-partition
        partition-signoff kit-partition partition-eco-signoff finish-top eco-top
-       window-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
+       window-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco
+       func-synth func-bench func-eco-top func-eco-signoff own-checks-func-eco handoff-func-eco"
 
 step() {
     local name=$1
@@ -74,6 +79,10 @@ step views-partition $MAKE -f flow/Makefile views-partition
     step partition-eco-signoff run_signoff signoff/voxel_partition_eco.toml $BUILD/signoff/voxel_partition_eco $SIDE_JOBS
 ) &
 (
+    step func-synth $MAKE -f eco/eco.mk func-eco-sources func-eco-synth
+    step func-bench $MAKE -k -f eco/bench.mk func-eco-bench func-eco-old func-eco-mutant
+) &
+(
     step finish-top $MAKE -f flow/Makefile finish-top FLOW_CORES=$JOBS
     step eco-top $MAKE -f flow/Makefile eco-top FLOW_CORES=$JOBS
 ) &
@@ -88,11 +97,20 @@ step window-top $MAKE -f flow/Makefile window-top FLOW_CORES=$JOBS
 ) &
 (
     step eco-kit-top $MAKE -f flow/kit/kit.mk eco-kit-top
-    step top-eco-signoff run_signoff signoff/voxelizer_eco.toml $BUILD/signoff/voxelizer_eco $JOBS
-    step own-checks-eco $MAKE own-checks-eco
+    (
+        step top-eco-signoff run_signoff signoff/voxelizer_eco.toml $BUILD/signoff/voxelizer_eco $JOBS
+        step own-checks-eco $MAKE own-checks-eco
+    ) &
+    (
+        step func-eco-top $MAKE -f flow/func_eco.mk func-eco-top
+        step func-eco-signoff run_signoff signoff/voxelizer_func_eco.toml $BUILD/signoff/voxelizer_func_eco $JOBS
+        step own-checks-func-eco $MAKE own-checks-func-eco
+    ) &
+    wait
 ) &
 wait
 step handoff-eco $MAKE -f flow/handoff.mk handoff handoff-check HANDOFF_VARIANT=kit_eco
+step handoff-func-eco $MAKE handoff-func-eco
 
 python3 scripts/stage_dates.py record
 

@@ -76,7 +76,7 @@ kit-update top.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus, KLayout, Python 3, and Debian's `rumur` for the protocol models.
+Verilator, Icarus, KLayout, Python 3, `patch`, and Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 | --- | --- |
