@@ -3,65 +3,65 @@ voxel_partition,bench_cycles,209284
 voxel_partition,bench_flow_sets_per_cycle,3.8336
 voxel_partition,bench_sets_per_cycle,3.721
 voxel_partition,bench_sets_per_cycle_8pose,3.4007
-voxel_partition,cell_area_um2,3730.02
+voxel_partition,cell_area_um2,3768.52
 voxel_partition,core_area_um2,14631.3
 voxel_partition,die_area_um2,15158.5
 voxel_partition,excepted_endpoints,0
 voxel_partition,exceptions,2
-voxel_partition,hold_slack_ns,0.001141
+voxel_partition,hold_slack_ns,0.005303
 voxel_partition,period_ns,0.909
-voxel_partition,power_mw,42.6211
-voxel_partition,setup_slack_ns,0.023865
-voxel_partition,synth_cells,21477
+voxel_partition,power_mw,42.656
+voxel_partition,setup_slack_ns,0.010678
+voxel_partition,synth_cells,21684
 voxel_partition,timed_endpoints,18300
-voxel_partition,wire_length_um,138357
+voxel_partition,wire_length_um,137171
 voxel_partition_eco,bench_cycles,209284
 voxel_partition_eco,bench_flow_sets_per_cycle,3.8336
 voxel_partition_eco,bench_sets_per_cycle,3.721
 voxel_partition_eco,bench_sets_per_cycle_8pose,3.4007
-voxel_partition_eco,cell_area_um2,3730.28
+voxel_partition_eco,cell_area_um2,3768.52
 voxel_partition_eco,core_area_um2,14631.3
 voxel_partition_eco,die_area_um2,15158.5
 voxel_partition_eco,excepted_endpoints,0
 voxel_partition_eco,exceptions,2
-voxel_partition_eco,hold_slack_ns,0.00747
+voxel_partition_eco,hold_slack_ns,0.010033
 voxel_partition_eco,period_ns,0.909
-voxel_partition_eco,power_mw,42.6723
-voxel_partition_eco,setup_slack_ns,0.007482
-voxel_partition_eco,synth_cells,21477
+voxel_partition_eco,power_mw,42.7076
+voxel_partition_eco,setup_slack_ns,0.010829
+voxel_partition_eco,synth_cells,21684
 voxel_partition_eco,timed_endpoints,18300
-voxel_partition_eco,wire_length_um,138362
+voxel_partition_eco,wire_length_um,137169
 voxelizer,bench_cycles,209284
 voxelizer,bench_flow_sets_per_cycle,3.8336
 voxelizer,bench_sets_per_cycle,3.721
 voxelizer,bench_sets_per_cycle_8pose,3.4007
-voxelizer,cell_area_um2,6041.11
+voxelizer,cell_area_um2,6027.69
 voxelizer,core_area_um2,88406.9
 voxelizer,die_area_um2,88406.9
 voxelizer,excepted_endpoints,340
 voxelizer,exceptions,12
-voxelizer,hold_slack_ns,0.002569
+voxelizer,hold_slack_ns,0.004102
 voxelizer,max_delays_ns,0.9
 voxelizer,period_ns,0.909
-voxelizer,power_mw,214.446
-voxelizer,setup_slack_ns,0.00409
-voxelizer,synth_cells,39871
+voxelizer,power_mw,214.606
+voxelizer,setup_slack_ns,0.005642
+voxelizer,synth_cells,39768
 voxelizer,timed_endpoints,32164
-voxelizer,wire_length_um,373269
+voxelizer,wire_length_um,376379
 voxelizer_eco,bench_cycles,209284
 voxelizer_eco,bench_flow_sets_per_cycle,3.8336
 voxelizer_eco,bench_sets_per_cycle,3.721
 voxelizer_eco,bench_sets_per_cycle_8pose,3.4007
-voxelizer_eco,cell_area_um2,6077.67
+voxelizer_eco,cell_area_um2,6067.34
 voxelizer_eco,core_area_um2,88406.9
 voxelizer_eco,die_area_um2,88406.9
 voxelizer_eco,excepted_endpoints,340
 voxelizer_eco,exceptions,12
-voxelizer_eco,hold_slack_ns,0.009405
+voxelizer_eco,hold_slack_ns,0.008279
 voxelizer_eco,max_delays_ns,0.9
 voxelizer_eco,period_ns,0.909
-voxelizer_eco,power_mw,214.79
-voxelizer_eco,setup_slack_ns,0.010116
-voxelizer_eco,synth_cells,39871
+voxelizer_eco,power_mw,214.916
+voxelizer_eco,setup_slack_ns,0.006183
+voxelizer_eco,synth_cells,39768
 voxelizer_eco,timed_endpoints,32164
-voxelizer_eco,wire_length_um,373153
+voxelizer_eco,wire_length_um,376507
