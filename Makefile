@@ -10,7 +10,7 @@ MODELS := $(wildcard tb/models/*.sv) tb/models/ICGx1_ASAP7_75t_R.v
 BENCH := tb/voxelizer_tb.sv
 
 .PHONY: all lint cases model function function-partition function-func-eco layout-ci ci signoff signoff-unchanged-fault own-checks own-checks-eco \
-        own-checks-func-eco handoff-func-eco clean
+        own-checks-func-eco func-eco-chains func-eco-chains-fault handoff-func-eco clean
 
 all: ci
 
@@ -36,8 +36,9 @@ function-partition:
 	signoff run signoff/voxel_partition.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/voxel_partition.function -j 2
 
 # Release 1.1 from its patches: the patched sources, the new runs' cases from the patched model,
-# and the bench on the patched RTL
+# and the bench on the patched RTL. The level's corners read the updated kit.
 function-func-eco:
+	$(MAKE) -f flow/kit/kit.mk kit-update
 	$(MAKE) -f eco/eco.mk func-eco-sources
 	$(MAKE) -f eco/bench.mk func-eco-cases
 	signoff run signoff/voxelizer_func_eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/voxelizer_func_eco.function -j 2
@@ -165,8 +166,25 @@ FUNC_CHECK_VARS := $(ECO_CHECK_VARS) CHECKS=$(BUILD)/checks/func_eco TOP_SIGNOFF
                    SCAN_TOP_LOG=$(BUILD)/func_eco/eco/scan_chains.log SIM_DIR=$(BUILD)/sim/func_eco
 OWN_CHECKS_FUNC := scan-flush-partition scan-flush-top flat-timing clock-skew slvt-share utilization
 
+# The ECO's chains against the stock top's stitch: two chains one flop longer, the rest as stitched.
+# A copy of its record with a third chain grown must fail.
+FUNC_CHAINS := python3 scripts/chain_growth.py $(BUILD)/flow/logs/asap7/voxelizer/base/3_3_place_gp.log
+
+func-eco-chains:
+	$(FUNC_CHAINS) $(BUILD)/func_eco/eco/scan_chains.log 2 400
+
+func-eco-chains-fault:
+	mkdir -p $(BUILD)/checks/func_eco
+	awk '!done && /^scan: chain [0-9]+ on clk, [0-9]+ flops/ { $$6 = $$6 + 1; done = 1 } { print }' \
+	    $(BUILD)/func_eco/eco/scan_chains.log > $(BUILD)/checks/func_eco/chains_grown.log
+	! cmp -s $(BUILD)/func_eco/eco/scan_chains.log $(BUILD)/checks/func_eco/chains_grown.log
+	if $(FUNC_CHAINS) $(BUILD)/checks/func_eco/chains_grown.log 2 400; then \
+	    echo "the chain check passed a chain that grew without a new flop"; exit 1; fi
+	@echo "the chain check rejected the grown chain"
+
 own-checks-func-eco:
 	@status=0; \
+	$(MAKE) func-eco-chains func-eco-chains-fault || status=1; \
 	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_FUNC) $(FUNC_CHECK_VARS) || status=1; \
 	$(MAKE) bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_func_eco.toml CHECKS=$(BUILD)/checks/func_eco || status=1; \
 	bash scripts/fourstate.sh $(BUILD)/func_eco/src/rtl $(BUILD)/sim/func_eco/fourstate || status=1; \

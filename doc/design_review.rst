@@ -367,9 +367,11 @@ utilization.
      - The kit-update top ends with fill, so new cells can go only where fillers are removed, and
        the frozen placement item fails on each removed instance.
      - minor
-     - Fillers under the new cells are removed, the gaps filled again after routing, and the
-       removed fillers listed under ``except`` with that reason.
-     - Frozen placement item of ``voxelizer_func_eco``
+     - Fill under the new cells is removed and the gaps filled again after routing. The frozen
+       placement item of the sign-off command does not count fill, so only the two gates that the
+       new cone of ``core_rdata[2]`` leaves dead are listed under ``except``, with that reason.
+     - Frozen placement item of ``voxelizer_func_eco``; ``func-eco-diff`` (fill removed and placed
+       again, by name)
    * - F4
      - The checkout's specification would describe release 1.1 alone, while the stock and
        kit-update levels are still built and signed off from the same checkout with the reserved

@@ -35,7 +35,8 @@ FUNC_ECO_NEIGHBOURS = u_front_end.u_edge_input.reserved_seen u_front_end.u_edge_
 # core beside error[2]). The timing step checks those nets' paths with the ECO's own, and more
 # than two stop the stage.
 FUNC_ECO_OTHER_NETS = 2
-FUNC_ECO_MARGINS    = FUNC_ECO_SETUP_MARGIN=10 FUNC_ECO_HOLD_MARGIN=15 FUNC_ECO_DELAY_CELL=HB4xp67_ASAP7_75t_R
+FUNC_ECO_MARGINS    = FUNC_ECO_SETUP_MARGIN=10 FUNC_ECO_HOLD_MARGIN=15 FUNC_ECO_DELAY_CELL=HB4xp67_ASAP7_75t_R \
+                      FUNC_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L
 FUNC_ECO_SETTINGS = FUNC_ECO_WORK=$(abspath $(FUNC_ECO_WORK)) FUNC_ECO_PATCH=$(abspath $(FUNC_ECO_PATCH)) \
                     FUNC_ECO_SPEF=$(abspath $(FUNC_ECO_START))/6_final.spef FUNC_ECO_LIBERTY='$(FUNC_ECO_LIBERTY)' \
                     FUNC_ECO_COPIED='$(FUNC_ECO_COPIED)' FUNC_ECO_NEIGHBOURS='$(FUNC_ECO_NEIGHBOURS)' \

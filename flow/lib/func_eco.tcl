@@ -71,18 +71,32 @@ foreach entry $patch_registers {
     puts "func_eco: register [$inst getName] created as [$scan_master getName]"
 }
 
-# Leaves on the database's nets of the same registers, ports and macro pins
+# Leaves on the database's nets of the same registers, ports and macro pins. A port reaches the
+# new logic through an input buffer of its own, of the stock flow's port buffer cell: sign-off
+# rejects a port that meets logic directly, and edge_valid's own buffer drives the edge input,
+# whose paths must not take the new load.
+set port_buffers [dict create]
 proc leaf_net {leaf} {
-    global block registers
+    global block registers db added port_buffers
     if {[lindex $leaf 0] eq "port"} {
-        set bterm [$block findBTerm [lindex $leaf 1]]
-        if {$bterm eq "NULL"} { error "func_eco: no port [lindex $leaf 1]" }
+        set name [lindex $leaf 1]
+        if {[dict exists $port_buffers $name]} { return [dict get $port_buffers $name] }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "func_eco: no port $name" }
         set net [$bterm getNet]
         if {$net eq "NULL"} {
             set net [new_net]
             $bterm connect $net
         }
-        return $net
+        set buffer [odb::dbInst_create $block [$db findMaster $::env(FUNC_ECO_PORT_BUFFER)] [new_gate_name]]
+        dict set ::new_cells [$buffer getName] 1
+        [$buffer findITerm A] connect $net
+        set buffered [new_net]
+        [$buffer findITerm Y] connect $buffered
+        lappend added $buffer
+        dict set port_buffers $name $buffered
+        puts "func_eco: port $name buffered by [$buffer getName]"
+        return $buffered
     }
     lassign $leaf kind base pin
     if {![dict exists $registers $base]} { error "func_eco: no register or macro $base in the database" }
