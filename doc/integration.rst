@@ -267,6 +267,27 @@ Inside the block we hold these rules, and the routed top keeps them:
   partition's west edge and its core, not on M7 as planned. About 320 um of other top wire also
   runs in such strips along the partitions' edges, on M2 to M6.
 
+Release 1.1
+-----------
+
+Release 1.1 is the kit-update top with the reserved-bit flag added by a functional ECO. Pins,
+pin order, outline and the place of every cell are those of the kit-update top, so a neighbour
+floorplanned against it needs no change. Two things differ at the boundary:
+
+- ``edge_data[255:245]`` reach a register for the first time, through the 11-input OR into the
+  edge flop, so the release 1.1 views carry 11 new input checks, one on each of those pins, at
+  the 410 ps budget of the ``edge_*`` ports. Against the ``clk`` pin of the top's models they read
+  setup -293 to -275 ps and hold +316 to +333 ps at slow, setup -261 to -248 ps and hold +278 to
+  +290 ps at typical, and setup -239 to -228 ps and hold +253 to +264 ps at fast, close to those
+  of the other ``edge_data`` pins.
+- The published insertion is measured again: **524.7 ps at SS and 349.5 ps at FF** (``make
+  own-checks-func-eco``), over 23,895 registers, with all 1,063 stream port registers inside the
+  15 ps window at SS (-12.9 to +5.1 ps) and at FF (-3.5 to +13.1 ps). The new edge flop is among
+  them. Neighbours balance to these figures for release 1.1.
+
+``make handoff-func-eco`` writes the top's release 1.1 views under ``build/handoff/func_eco``
+over the partition's kit-update views, and the check loads them back (both levels pass).
+
 Views
 -----
 

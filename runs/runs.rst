@@ -353,6 +353,30 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - every check, record met
      - the same figures as each top's sign-off run
+   * - ``signoff run --record`` on the four release 1.0 levels as the clean build left them (commit 1e3e3a8, scratch folders), writing ``runs/signoff.csv``
+     - SIGNOFF PASS on each (28, 29, 29 and 30 checks)
+     - +10.7, +10.8, +5.6, +6.2
+     - 0
+     - +5.3, +10.0, +4.1, +8.3 at FF
+     - 0
+     - every check
+     - the same figures as each level's sign-off run
+   * - ``voxelizer_func_eco``, the functional ECO's first database, fed from the raw ports (commit f501dda)
+     - stopped before DRC and the mutants: FAIL electrical (``port_buffers``, 12 ports) and frozen (``except`` naming fill)
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - equivalence, LVS, gate-level simulation, IR drop pass; DRC not run
+     - 30 cells added
+   * - ``voxelizer_func_eco``, the functional ECO with its own port buffers (stage at commit 6b98289), full run with ``--record``
+     - SIGNOFF PASS (``build/signoff/voxelizer_func_eco``), 30 checks
+     - +3.5 (extracted, new rules)
+     - 0
+     - +10.3 at FF, +25.4 at SS, both modes
+     - 0
+     - DRC, LVS, equivalence with the patched synthesis, frozen (ports, pins, pin order, outline, placement) pass
+     - 49 cells added, 2 removed; 41,713 cells; IR drop 1.15% (VDD), 1.21% (VSS); 214.9 mW; clock slew 48.9 ps at TT
 
 Port registers' window before each round
 -----------------------------------------
@@ -418,3 +442,4 @@ The records below say what each run decided.
    top_window
    function
    release_1_0
+   top_func_eco

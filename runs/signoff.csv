@@ -65,3 +65,20 @@ voxelizer_eco,setup_slack_ns,0.006183
 voxelizer_eco,synth_cells,39768
 voxelizer_eco,timed_endpoints,32164
 voxelizer_eco,wire_length_um,376507
+voxelizer_func_eco,bench_cycles,209284
+voxelizer_func_eco,bench_flow_sets_per_cycle,3.8336
+voxelizer_func_eco,bench_sets_per_cycle,3.721
+voxelizer_func_eco,bench_sets_per_cycle_8pose,3.4007
+voxelizer_func_eco,cell_area_um2,6072.28
+voxelizer_func_eco,core_area_um2,88406.9
+voxelizer_func_eco,die_area_um2,88406.9
+voxelizer_func_eco,excepted_endpoints,342
+voxelizer_func_eco,exceptions,12
+voxelizer_func_eco,hold_slack_ns,0.010289
+voxelizer_func_eco,max_delays_ns,0.9
+voxelizer_func_eco,period_ns,0.909
+voxelizer_func_eco,power_mw,214.923
+voxelizer_func_eco,setup_slack_ns,0.003496
+voxelizer_func_eco,synth_cells,39845
+voxelizer_func_eco,timed_endpoints,32173
+voxelizer_func_eco,wire_length_um,378020

@@ -68,9 +68,34 @@ did not change after it. The Run column names the sign-off folder or the make ta
 
 ## Release 1.1
 
-Release 1.1 is in progress and not yet signed off. It adds the reserved-bit flag
-(`ERROR[2]`, specified in [doc/interface.rst](doc/interface.rst)) as a functional ECO on the
-kit-update top.
+Release 1.1 adds the reserved-bit flag: `ERROR[2]` is set when a record arrives with any of bits
+[255:245] set ([doc/interface.rst](doc/interface.rst), Reserved-bit flag). It is made as a
+functional ECO on the routed kit-update top, the database a tape-out would take, and the
+partitions keep their kit-update views. The RTL, bench and model changes are patches in `eco/`
+over a copy of the 1.0 tree, so every 1.0 level still builds and signs off as before. The stage
+and its sign-off are recorded in [runs/top_func_eco.rst](runs/top_func_eco.rst).
+
+<img src="runs/voxelizer_func_eco_gds.png" width="200" alt="Release 1.1 top, from its GDS">
+
+Release 1.1 is not declared. The sign-off command gives `voxelizer_func_eco` SIGNOFF PASS (30
+checks) on the database that the stage made at commit 6b98289 from the clean build's kit-update
+top, and every own check on it passes. The one uninterrupted `make signoff` from a clean checkout
+that the release needs, and the level's `signoff run --release`, have not been run. The stage's
+database was made under the variant name `func_eco2` and moved into place, so the next `make
+signoff` runs the stage again.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Sign-off of `voxelizer_func_eco`, updated kit | SIGNOFF PASS | pass, 30 checks; DRC 0, IR 1.15% and 1.21%, 214.9 mW, clock slew 48.9 ps | `voxelizer_func_eco` |
+| Equivalence with the patched synthesis, LVS, gate-level simulation | pass | pass | `voxelizer_func_eco` |
+| Frozen ports, pins, pin order, outline, placement against the kit-update top | unchanged | unchanged, the 2 swept gates excepted | `voxelizer_func_eco` |
+| Setup at SS, hold at FF | 0 ps | +3.5 ps, +10.3 ps | `voxelizer_func_eco` |
+| Instances added, resized, removed | reported | 49, 0, 2 (57 fill cells replaced) | `make own-checks-func-eco` |
+| Flat setup at SS, hold at FF | 0 ps | +21.5 ps, +10.1 ps | `make own-checks-func-eco` |
+| Published insertion, window | within 15 ps | 524.7 ps and 349.5 ps, all 1,063 inside | `make own-checks-func-eco` |
+| Clock insertion and skew at SS | 595 ps, 100 ps | 574.3 ps, 46.2 ps | `make own-checks-func-eco` |
+| New tests fail on 1.0, mutants of the new logic caught | every one | 3 of 3 runs fail on 1.0 RTL and netlist, 7 of 7 mutants | `make -f eco/bench.mk func-eco-old func-eco-mutant` |
+| Hand-off views | build and load back | pass, 11 new input checks | `make handoff-func-eco` |
 
 ## Building
 
@@ -84,6 +109,8 @@ Verilator, Icarus, KLayout, Python 3, `patch`, and Debian's `rumur` for the prot
 | `make signoff` | Every level from RTL to GDS with its ECOs, the sign-off command on all four levels, the own checks with their fault tests and the hand-off views (hours, outside CI). A stopped run is taken up by the next one, and logs go to `build/make_signoff/` |
 | `make own-checks` | Four-state reset simulation, scan flush, flat timing, published insertion and window, insertion and skew, SLVT share, utilization and the bumps' feed points, each with its fault target |
 | `make own-checks-eco` | Scan flush, flat timing, published insertion and window (insertion limit 595 ps), SLVT share, utilization and the bumps' feed points on the ECO databases, with the banned-instance count and the instances added, resized and removed |
+| `make own-checks-func-eco` | The same on release 1.1, with its chains against the stock stitch, the four-state reset simulation on the patched RTL and the ECO's own checks with their faults |
+| `make -f flow/func_eco.mk func-eco-top` | Release 1.1's functional ECO on the kit-update top (after `make -f eco/eco.mk func-eco-sources func-eco-synth`) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the Murphi models (outside CI) |
