@@ -377,6 +377,22 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0
      - DRC, LVS, equivalence with the patched synthesis, frozen (ports, pins, pin order, outline, placement) pass
      - 49 cells added, 2 removed; 41,713 cells; IR drop 1.15% (VDD), 1.21% (VSS); 214.9 mW; clock slew 48.9 ps at TT
+   * - ``signoff run --release`` on ``voxelizer_func_eco``, the same database (commit 6756ef1, ``build/scratch/release_func_eco``)
+     - SIGNOFF PASS, release bars met, 31 checks
+     - +3.5 (extracted, new rules)
+     - 0
+     - +10.3 at FF
+     - 0
+     - every check, record met
+     - the same figures as the recorded run
+   * - ``make signoff`` from an empty build/ at commit 6756ef1, ``SIGNOFF_SIDE_JOBS=6`` (stopped at the session's end)
+     - 11 steps finished with exit 0, none failed; stopped in ``eco-kit-top`` and ``top-signoff``
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - partition byte for byte equal to the clean build's; stock top with the same cells and places, wires of 60 nets different
+     - 4 h 11 min to the end of ``window-top``; about 7 h 50 min for the pass
 
 Port registers' window before each round
 -----------------------------------------
@@ -419,6 +435,12 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 9 (-15.9 to +4.9 ps)
      - 0 (-3.6 to +13.9 ps)
      - 0 (-13.3 to +4.8 ps) and 0 (-3.6 to +13.0 ps), 4 swaps
+   * - Stock top of the pass from an empty build/ at commit 6756ef1, ``window-top`` (its
+       ``build/make_signoff/window-top.log``; the pass was stopped at the session's end)
+     - 509.6 ps, 338.6 ps
+     - 102 (-17.7 to +4.2 ps)
+     - 1 (-6.8 to +15.4 ps)
+     - 0 (-12.6 to +2.9 ps) and 0 (-5.4 to +14.7 ps), 16 swaps
 
 Records
 -------

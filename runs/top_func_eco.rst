@@ -178,13 +178,86 @@ SLVT share, utilization, banned cells, the four-state reset simulation on the pa
 stage's own checks with their faults. ``make handoff-func-eco`` builds the views and loads them
 back; the top's Liberty gains one setup and one hold check on each of ``edge_data[255:245]``.
 
+Release run
+-----------
+
+``signoff run signoff/voxelizer_func_eco.toml --release --out build/scratch/release_func_eco -j 4``
+at commit 6756ef1, on the same database (the stage's of commit 6b98289; 6756ef1 changes only the
+records): **SIGNOFF PASS** with the release bars met, 31 checks in 1 h 46 min. The record check
+found each of the 17 recorded figures within its tolerance of ``runs/signoff.csv``, and the mutants
+are the same draw as in the recorded run (29 of 30 caught, 17 of 20 in control logic). The
+command's last line:
+
+::
+
+    SIGNOFF PASS voxelizer_func_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+One pass of make signoff
+------------------------
+
+Release 1.1 needs one uninterrupted ``make signoff`` from a clean checkout. One was started on
+2026-12-26 at 11:59 UTC with ``SIGNOFF_SIDE_JOBS=6``, from a fresh clone of commit 6756ef1 with
+build/ linked to an empty folder, on this machine's 15 cores. It was stopped at the session's end,
+with ``eco-kit-top`` and ``top-signoff`` running and no step failed. The steps that had finished,
+from its ``build/make_signoff/steps.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit, time
+   * - ``finish-partition``
+     - 0, 47.9 min
+   * - ``eco-hold-partition``
+     - 0, 21.7 min
+   * - ``views-partition``
+     - 0, 1.4 min
+   * - ``partition-signoff``
+     - 0, 38.8 min
+   * - ``kit-partition``
+     - 0, 30.9 min
+   * - ``partition-eco-signoff``
+     - 0, 34.3 min
+   * - ``func-synth``
+     - 0, 2.2 min
+   * - ``func-bench``
+     - 0, 37.1 min
+   * - ``finish-top``
+     - 0, 96.4 min
+   * - ``eco-top``
+     - 0, 42.2 min
+   * - ``window-top``
+     - 0, 41.0 min
+
+The longest chain of steps (the partition, its hold ECO and views, the top, its ECO and its window
+round) had taken 4 h 11 min when ``window-top`` ended. What is left of that chain took about
+3 h 40 min in the clean build: ``eco-kit-top`` 82 min, ``func-eco-top`` about 45 min,
+``func-eco-signoff`` 53 min, ``own-checks-func-eco`` about 30 min and the two hand-off steps about
+7 min. One pass therefore takes about 7 h 50 min here, more than a working session keeps a run
+going, so release 1.1 cannot be declared from a pass on this machine. The thread counts of the
+flow steps stay as they are, since the release 1.0 levels repeat only at those counts.
+
+What the pass had built, against the clean build (SHA-256 of each file; DEF written from each
+database):
+
+- The partition: every database from synthesis to ``6_final``, its GDS and its LEF and Liberty
+  at three corners, equal byte for byte; the kit-update ECO's database and views equal too.
+- The stock top: netlist, SDC and every database to global routing equal, the detailed route's
+  DEF equal. After ``eco-top`` and ``window-top`` the netlist, the cells and their places are
+  equal, and the wires of 60 of the 42,606 nets differ, clock nets among them. The ECO rounds'
+  routes do not repeat exactly, so this top's figures would come from the pass's own sign-off run.
+- The patched synthesis equals the clean build's but for the source paths in its attributes.
+
 Open
 ----
 
+- Release 1.1 is not declared: one uninterrupted ``make signoff`` takes about 7 h 50 min on this
+  machine, and none has finished (One pass of make signoff, above).
 - The database comes from the stage run under the variant name ``func_eco2`` and was moved into
-  place, so the stage's done file does not match the committed settings and the next ``make
-  signoff`` runs the stage again. The clean, uninterrupted ``make signoff`` that release 1.1 needs
-  has not been run, nor has ``signoff run --release`` on this level.
+  place, so the stage's done file does not match the committed settings and ``make signoff`` on
+  that build runs the stage again.
+- The bench's runs take 94 s together on the patched RTL (the release run's note), more than the
+  40 s at which gate-level simulation and mutants slow down.
 - The top's setup margin at SS is 3.5 ps, 2.7 ps less than the kit-update top's, on the
   ``edge_valid`` path whose port net now drives the new buffer.
 - The stage copies the reset mux of ``error[2]`` rather than reusing it, since ``rst_n`` and

@@ -77,16 +77,21 @@ and its sign-off are recorded in [runs/top_func_eco.rst](runs/top_func_eco.rst).
 
 <img src="runs/voxelizer_func_eco_gds.png" width="200" alt="Release 1.1 top, from its GDS">
 
-Release 1.1 is not declared. The sign-off command gives `voxelizer_func_eco` SIGNOFF PASS (30
-checks) on the database that the stage made at commit 6b98289 from the clean build's kit-update
-top, and every own check on it passes. The one uninterrupted `make signoff` from a clean checkout
-that the release needs, and the level's `signoff run --release`, have not been run. The stage's
-database was made under the variant name `func_eco2` and moved into place, so the next `make
-signoff` runs the stage again.
+Release 1.1 is not declared. The sign-off command gives `voxelizer_func_eco` SIGNOFF PASS on the
+database that the stage made at commit 6b98289 from the clean build's kit-update top: 30 checks
+with `--record`, and 31 checks with `--release`, the release bars met. Every own check on it
+passes. The release also needs one uninterrupted `make signoff` from a clean checkout, and on
+this machine (15 cores) that takes about 7 h 50 min, longer than a working session keeps a run
+going. A pass from an empty build/ at commit 6756ef1 had run 4 h 11 min of its longest chain, with
+no step failed, when it was stopped at the session's end: its partition equals the clean build's
+byte for byte, and its stock top has the same cells and places, with the wires of 60 nets
+different ([runs/top_func_eco.rst](runs/top_func_eco.rst), One pass of make signoff). The figures
+below are the clean build's.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sign-off of `voxelizer_func_eco`, updated kit | SIGNOFF PASS | pass, 30 checks; DRC 0, IR 1.15% and 1.21%, 214.9 mW, clock slew 48.9 ps | `voxelizer_func_eco` |
+| Release bars of `voxelizer_func_eco` | SIGNOFF PASS | pass, 31 checks | `signoff run --release` |
 | Equivalence with the patched synthesis, LVS, gate-level simulation | pass | pass | `voxelizer_func_eco` |
 | Frozen ports, pins, pin order, outline, placement against the kit-update top | unchanged | unchanged, the 2 swept gates excepted | `voxelizer_func_eco` |
 | Setup at SS, hold at FF | 0 ps | +3.5 ps, +10.3 ps | `voxelizer_func_eco` |
