@@ -386,12 +386,12 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - every check, record met
      - the same figures as the recorded run
    * - ``make signoff`` from an empty build/ at commit 6756ef1, ``SIGNOFF_SIDE_JOBS=6`` (stopped at the session's end)
-     - 11 steps finished with exit 0, none failed; stopped in ``eco-kit-top`` and ``top-signoff``
-     - not reached
-     - not reached
-     - not reached
+     - 12 steps finished with exit 0, none failed, ``top-signoff`` among them (SIGNOFF PASS, 30 checks, on the rebuilt stock top); stopped in ``eco-kit-top`` and ``own-checks``
+     - +6.3 (stock top, extracted)
+     - 0
+     - +4.1 at FF, +6.9 at SS (stock top)
      - not read
-     - partition byte for byte equal to the clean build's; stock top with the same cells and places, wires of 60 nets different
+     - partition byte for byte equal to the clean build's; stock top with the same cells and places, wires of 60 nets different; DRC 0 and 41,344 cells at the stock top
      - 4 h 11 min to the end of ``window-top``; about 7 h 50 min for the pass
 
 Port registers' window before each round

@@ -198,7 +198,7 @@ One pass of make signoff
 Release 1.1 needs one uninterrupted ``make signoff`` from a clean checkout. One was started on
 2026-12-26 at 11:59 UTC with ``SIGNOFF_SIDE_JOBS=6``, from a fresh clone of commit 6756ef1 with
 build/ linked to an empty folder, on this machine's 15 cores. It was stopped at the session's end,
-with ``eco-kit-top`` and ``top-signoff`` running and no step failed. The steps that had finished,
+with ``eco-kit-top`` and ``own-checks`` running and no step failed. The steps that had finished,
 from its ``build/make_signoff/steps.tsv``:
 
 .. list-table::
@@ -228,6 +228,10 @@ from its ``build/make_signoff/steps.tsv``:
      - 0, 42.2 min
    * - ``window-top``
      - 0, 41.0 min
+   * - ``top-signoff``
+     - 0, 76.4 min: **SIGNOFF PASS**, 30 checks, on the rebuilt stock top, with setup +6.3 ps at
+       SS, hold +4.1 ps at FF and +6.9 ps at SS, IR drop 1.19%, 214.6 mW, 41,344 cells, clock
+       slew 47.5 ps and DRC 0; the record check within tolerance of the released figures
 
 The longest chain of steps (the partition, its hold ECO and views, the top, its ECO and its window
 round) had taken 4 h 11 min when ``window-top`` ended. What is left of that chain took about
@@ -245,7 +249,8 @@ database):
 - The stock top: netlist, SDC and every database to global routing equal, the detailed route's
   DEF equal. After ``eco-top`` and ``window-top`` the netlist, the cells and their places are
   equal, and the wires of 60 of the 42,606 nets differ, clock nets among them. The ECO rounds'
-  routes do not repeat exactly, so this top's figures would come from the pass's own sign-off run.
+  routes do not repeat exactly, so this top's figures come from the pass's own sign-off run,
+  above (setup +6.3 ps against the released +5.6 ps; hold +4.1 ps as released).
 - The patched synthesis equals the clean build's but for the source paths in its attributes.
 
 Open

@@ -82,11 +82,12 @@ database that the stage made at commit 6b98289 from the clean build's kit-update
 with `--record`, and 31 checks with `--release`, the release bars met. Every own check on it
 passes. The release also needs one uninterrupted `make signoff` from a clean checkout, and on
 this machine (15 cores) that takes about 7 h 50 min, longer than a working session keeps a run
-going. A pass from an empty build/ at commit 6756ef1 had run 4 h 11 min of its longest chain, with
-no step failed, when it was stopped at the session's end: its partition equals the clean build's
-byte for byte, and its stock top has the same cells and places, with the wires of 60 nets
-different ([runs/top_func_eco.rst](runs/top_func_eco.rst), One pass of make signoff). The figures
-below are the clean build's.
+going. A pass from an empty build/ at commit 6756ef1 was stopped at the session's end with no step
+failed, in the top's kit-update ECO, after 5 h 35 min: its partition equals the clean build's byte
+for byte, and its stock top has the same cells and places, with the wires of 60 nets different.
+Its sign-off run on that stock top gave SIGNOFF PASS (setup +6.3 ps, hold +4.1 ps;
+[runs/top_func_eco.rst](runs/top_func_eco.rst), One pass of make signoff). The figures below are
+the clean build's.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
