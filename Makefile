@@ -10,7 +10,7 @@ MODELS := $(wildcard tb/models/*.sv) tb/models/ICGx1_ASAP7_75t_R.v
 BENCH := tb/voxelizer_tb.sv
 
 .PHONY: all lint cases model function function-partition function-func-eco layout-ci ci signoff signoff-unchanged-fault own-checks own-checks-eco \
-        own-checks-func-eco func-eco-chains func-eco-chains-fault handoff-func-eco clean
+        own-checks-func-eco own-checks-func-eco-db own-checks-func-eco-timing func-eco-chains func-eco-chains-fault handoff-func-eco clean
 
 all: ci
 
@@ -123,7 +123,11 @@ signoff-unchanged-fault:
 	if SIGNOFF_UNCHANGED_PENDING=$(UNCHANGED_WORK)/pending \
 	    python3 scripts/signoff_unchanged.py check signoff/voxel_partition.toml $(UNCHANGED_WORK)/out; then \
 	    echo "a run whose sign-off pending row changed was taken as unchanged"; exit 1; fi
-	@echo "the unchanged-run test took a changed or unstamped run as changed, and a project row's new wording as no change"
+	python3 scripts/signoff_unchanged.py stamp signoff/voxel_partition.toml $(UNCHANGED_WORK)/out 0
+	if SIGNOFF_UNCHANGED_FLAGS=--release \
+	    python3 scripts/signoff_unchanged.py check signoff/voxel_partition.toml $(UNCHANGED_WORK)/out; then \
+	    echo "a plain run was taken as the release run"; exit 1; fi
+	@echo "the unchanged-run test took a changed or unstamped run, or a plain run for a release run, as changed, and a project row's new wording as no change"
 
 OWN_CHECKS := fourstate scan-flush-partition scan-flush-top scan-reorder flat-timing clock-skew slvt-share utilization \
               bump-feeds-check
@@ -163,8 +167,10 @@ own-checks-eco:
 FUNC_CHECK_VARS := $(ECO_CHECK_VARS) CHECKS=$(BUILD)/checks/func_eco TOP_SIGNOFF=$(BUILD)/signoff/voxelizer_func_eco \
                    TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
                    SCAN_TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
-                   SCAN_TOP_LOG=$(BUILD)/func_eco/eco/scan_chains.log SIM_DIR=$(BUILD)/sim/func_eco
-OWN_CHECKS_FUNC := scan-flush-partition scan-flush-top flat-timing clock-skew slvt-share utilization
+                   SCAN_TOP_LOG=$(BUILD)/func_eco/eco/scan_chains.log SIM_DIR=$(BUILD)/sim/func_eco \
+                   CONTEXT_OUT=$(BUILD)/checks/context_func_eco
+OWN_CHECKS_FUNC_DB     := scan-flush-partition scan-flush-top slvt-share utilization
+OWN_CHECKS_FUNC_TIMING := flat-timing clock-skew
 
 # The ECO's chains against the stock top's stitch: two chains one flop longer, the rest as stitched.
 # A copy of its record with a third chain grown must fail.
@@ -182,15 +188,31 @@ func-eco-chains-fault:
 	    echo "the chain check passed a chain that grew without a new flop"; exit 1; fi
 	@echo "the chain check rejected the grown chain"
 
+# They come in two parts, so that make signoff can run the first beside the level's sign-off run:
+# own-checks-func-eco-db reads only the databases, the chains' record and the patched RTL, and
+# own-checks-func-eco-timing (flat timing, insertion and skew) reads the sign-off run's netlist and
+# extraction as well.
 own-checks-func-eco:
 	@status=0; \
+	$(MAKE) --no-print-directory own-checks-func-eco-db || status=1; \
+	$(MAKE) --no-print-directory own-checks-func-eco-timing || status=1; \
+	echo "own-checks-func-eco: exit $$status"; exit $$status
+
+own-checks-func-eco-db:
+	@status=0; \
 	$(MAKE) func-eco-chains func-eco-chains-fault || status=1; \
-	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_FUNC) $(FUNC_CHECK_VARS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS_FUNC_DB) $(FUNC_CHECK_VARS) || status=1; \
 	$(MAKE) bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_func_eco.toml CHECKS=$(BUILD)/checks/func_eco || status=1; \
 	bash scripts/fourstate.sh $(BUILD)/func_eco/src/rtl $(BUILD)/sim/func_eco/fourstate || status=1; \
-	$(MAKE) -k -f flow/kit/kit.mk banned-cells-top TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb || status=1; \
+	$(MAKE) -k -f flow/kit/kit.mk banned-cells-top TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
+	    KIT_SCRATCH=$(BUILD)/checks/func_eco || status=1; \
 	$(MAKE) -k -f flow/func_eco.mk func-eco-diff func-eco-faults || status=1; \
-	echo "own-checks-func-eco: exit $$status"; exit $$status
+	echo "own-checks-func-eco-db: exit $$status"; exit $$status
+
+own-checks-func-eco-timing:
+	@status=0; \
+	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_FUNC_TIMING) $(FUNC_CHECK_VARS) || status=1; \
+	echo "own-checks-func-eco-timing: exit $$status"; exit $$status
 
 # Release 1.1's hand-off: the top's views from the functional ECO and its sign-off run, over the
 # partition's kit-update views, which the ECO leaves as they are.

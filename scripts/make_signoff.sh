@@ -9,17 +9,31 @@
 #      partition's kit ECO with its views and the partition ECO's sign-off run;
 #   then the window round of the top's port registers (it reads the partition's sign-off folder);
 #   3. the top's sign-off run, its own checks and hand-off, beside the top's kit ECO (which reads
-#      the partition ECO's sign-off folder), then its sign-off run and the ECO's own checks beside
-#      release 1.1's functional ECO on it, that level's sign-off run and own checks;
-#      then the hand-off views of both ECO levels.
+#      the partition ECO's sign-off folder), then its sign-off run, own checks and hand-off beside
+#      release 1.1's functional ECO on it and that level's release run (signoff run --release,
+#      which also gives the netlist and extraction that its own checks and hand-off read). The
+#      functional ECO's checks that read only databases run beside its release run, the rest and
+#      its hand-off after it; that hand-off waits for the kit-update ECO's, whose partition views
+#      it reads.
 #
 # Release 1.1's patched sources, their synthesis and the bench checks on them run in phase 2
-# beside the top, since they read only the partition's views.
+# beside the top, since they read only the partition's views and the top's synthesis.
 #
-# The flow steps keep their thread counts (FLOW_CORES for the stock flow, the kit ECO's own four),
-# since a run repeats exactly only at a fixed count. A failed step does not stop the others; each
-# step's log is build/make_signoff/STEP.log and build/make_signoff/steps.tsv lists every step with
-# its exit status and seconds. The run fails when any step fails or was not run.
+# The longest chain (partition, hold ECO, views, top, its ECO, window round, kit ECO of the top,
+# functional ECO, its release run, its timing checks) never shares its cores beyond the machine's
+# fifteen. Threads at once, by phase, with the defaults (SIGNOFF_JOBS=8, SIGNOFF_SIDE_JOBS=3):
+#
+#   1. flow step 8;
+#   2. top flow step 8 + partition sign-off run 3 or partition kit ECO 4 + patched bench 3 = 15;
+#   3. kit ECO of the top 8 + stock top's sign-off run 3 (then its own checks and hand-off, 2);
+#      functional ECO 8 + ECO top's sign-off run 3 (then its own checks and hand-off, 2 each);
+#      release run 8 + the functional ECO's database checks 1 + ECO top's checks and hand-off 2.
+#
+# The flow steps keep their thread counts (FLOW_CORES for the stock flow, the kit ECO's own), since
+# a run repeats exactly only at a fixed count. A sign-off run beside a step of the longest chain
+# takes SIGNOFF_SIDE_JOBS. A failed step does not stop the others; each step's log is
+# build/make_signoff/STEP.log and build/make_signoff/steps.tsv lists every step with its exit
+# status and seconds. The run fails when any step fails or was not run.
 set -u
 BUILD=${BUILD:-build}
 JOBS=${SIGNOFF_JOBS:-8}
@@ -32,7 +46,8 @@ mkdir -p "$LOGS"
 STEPS="finish-partition eco-hold-partition views-partition
        partition-signoff kit-partition partition-eco-signoff finish-top eco-top
        window-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco
-       func-synth func-bench func-eco-top func-eco-signoff own-checks-func-eco handoff-func-eco"
+       func-synth func-bench func-eco-top func-eco-signoff own-checks-func-eco-db own-checks-func-eco-timing
+       handoff-func-eco"
 
 step() {
     local name=$1
@@ -50,16 +65,26 @@ step() {
 # A sign-off run whose folder is still the result of its configuration on unchanged inputs
 # (scripts/signoff_unchanged.py) is not run again, so that 'make signoff', taken up after a stop,
 # goes on from the first step left to do; its kept exit status counts as the step's.
+# run_signoff TOML OUT JOBS [FLAGS...]; the flags (--release) are part of the stamp.
 run_signoff() {
     local toml=$1 out=$2 jobs=$3 status
+    shift 3
+    export SIGNOFF_UNCHANGED_FLAGS="$*"
     if python3 scripts/signoff_unchanged.py check "$toml" "$out"; then
         return "$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['status'])" \
                   "$out/make_signoff.stamp.json")"
     fi
-    signoff run "$toml" --out "$out" -j "$jobs"
+    signoff run "$toml" --out "$out" -j "$jobs" "$@"
     status=$?
     python3 scripts/signoff_unchanged.py stamp "$toml" "$out" $status
     return $status
+}
+
+# wait_step NAME: until NAME has a line in steps.tsv (a step of a sibling branch)
+wait_step() {
+    until awk -F'\t' -v n="$1" '$1 == n { found = 1 } END { exit !found }' "$LOGS/steps.tsv"; do
+        sleep 20
+    done
 }
 
 # The dates are recorded again at once, so that a run stopped part way is taken up by the next
@@ -89,28 +114,35 @@ step views-partition $MAKE -f flow/Makefile views-partition
 wait
 step window-top $MAKE -f flow/Makefile window-top FLOW_CORES=$JOBS
 
-# 3. the stock top's sign-off beside the top's kit ECO
+# 3. the stock top's sign-off beside the top's kit ECO, then the ECO levels
 (
-    step top-signoff run_signoff signoff/voxelizer.toml $BUILD/signoff/voxelizer $JOBS
+    step top-signoff run_signoff signoff/voxelizer.toml $BUILD/signoff/voxelizer $SIDE_JOBS
     step own-checks $MAKE -k own-checks
     step handoff $MAKE -f flow/handoff.mk handoff handoff-check handoff-check-fault
 ) &
 (
     step eco-kit-top $MAKE -f flow/kit/kit.mk eco-kit-top
     (
-        step top-eco-signoff run_signoff signoff/voxelizer_eco.toml $BUILD/signoff/voxelizer_eco $JOBS
-        step own-checks-eco $MAKE own-checks-eco
+        step top-eco-signoff run_signoff signoff/voxelizer_eco.toml $BUILD/signoff/voxelizer_eco $SIDE_JOBS
+        step own-checks-eco $MAKE own-checks-eco &
+        step handoff-eco $MAKE -f flow/handoff.mk handoff handoff-check HANDOFF_VARIANT=kit_eco &
+        wait
     ) &
     (
         step func-eco-top $MAKE -f flow/func_eco.mk func-eco-top
-        step func-eco-signoff run_signoff signoff/voxelizer_func_eco.toml $BUILD/signoff/voxelizer_func_eco $JOBS
-        step own-checks-func-eco $MAKE own-checks-func-eco
+        step own-checks-func-eco-db $MAKE own-checks-func-eco-db &
+        (
+            step func-eco-signoff run_signoff signoff/voxelizer_func_eco.toml $BUILD/signoff/voxelizer_func_eco \
+                $JOBS --release
+            step own-checks-func-eco-timing $MAKE own-checks-func-eco-timing &
+            ( wait_step handoff-eco; step handoff-func-eco $MAKE handoff-func-eco ) &
+            wait
+        ) &
+        wait
     ) &
     wait
 ) &
 wait
-step handoff-eco $MAKE -f flow/handoff.mk handoff handoff-check HANDOFF_VARIANT=kit_eco
-step handoff-func-eco $MAKE handoff-func-eco
 
 python3 scripts/stage_dates.py record
 

@@ -9,7 +9,7 @@ taken up again after a stop, need not run the sign-off command again on unchange
                                                that the command lists in OUT/report.json still
                                                has the digest that the command read; else exit 1
 
-The configuration's digest covers the configuration, the limits file it includes and the rows of
+The configuration's digest covers the run's flags, the configuration, the limits file it includes and the rows of
 the pending lists that the command reads (keys NAME:CHECK), which it does not list among its
 inputs. Rows whose key has no colon are the project's own, which the command does not judge, so
 their text is left out. Anything missing or unreadable means the run is done again.
@@ -54,7 +54,10 @@ def configuration(toml):
             files[path + " (rows NAME:CHECK)"] = signoff_rows(path)
     version = subprocess.run(["signoff", "--version"], capture_output=True, text=True,
                              check=True).stdout.strip()
-    return {"version": version, "files": files}
+    # The run's own flags (SIGNOFF_UNCHANGED_FLAGS, such as --release), since a release run and a
+    # plain one judge differently
+    flags = os.environ.get("SIGNOFF_UNCHANGED_FLAGS", "").split()
+    return {"version": version, "files": files, "flags": flags}
 
 
 def stamp(toml, out, status):
@@ -80,8 +83,9 @@ def check(toml, out):
         print(f"signoff_unchanged: {out}/report.json is newer than its stamp")
         return 1
     current = configuration(toml)
-    if current["version"] != kept.get("version") or current["files"] != kept.get("files"):
-        print(f"signoff_unchanged: the configuration or the command changed since the run in {out}")
+    if (current["version"] != kept.get("version") or current["files"] != kept.get("files")
+            or current["flags"] != kept.get("flags", [])):
+        print(f"signoff_unchanged: the configuration, the command or its flags changed since the run in {out}")
         return 1
     inputs = report.get("inputs")
     if not isinstance(inputs, dict) or not inputs:
