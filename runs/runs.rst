@@ -393,6 +393,14 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - not read
      - partition byte for byte equal to the clean build's; stock top with the same cells and places, wires of 60 nets different; DRC 0 and 41,344 cells at the stock top
      - 4 h 11 min to the end of ``window-top``; about 7 h 50 min for the pass
+   * - ``make signoff`` part 1 from a fresh clone of commit 7f1d825, build/ empty, defaults, nothing else running (stopped after ``window-top``; ``runs/release_1_1.rst``)
+     - 11 steps finished with exit 0, none failed: phases 1 and 2 and the window round; ``partition-signoff`` and ``partition-eco-signoff`` SIGNOFF PASS
+     - +10.7 (partition), +10.8 (partition ECO)
+     - 0
+     - +5.3 at FF (partition), +10.0 at FF (partition ECO)
+     - not read
+     - partition databases equal byte for byte to the clean build's; stock top equal through the tree, different from global routing on
+     - 4 h 21 min to the end of ``window-top``; phase 3 left for part 2
 
 Port registers' window before each round
 -----------------------------------------
@@ -441,6 +449,12 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 102 (-17.7 to +4.2 ps)
      - 1 (-6.8 to +15.4 ps)
      - 0 (-12.6 to +2.9 ps) and 0 (-5.4 to +14.7 ps), 16 swaps
+   * - Stock top of part 1 of the pass at commit 7f1d825, ``window-top`` (its
+       ``build/make_signoff/window-top.log``)
+     - 509.6 ps, 338.6 ps
+     - 102 (-17.7 to +4.2 ps)
+     - 1 (-6.8 to +15.4 ps)
+     - 0 (-12.6 to +2.9 ps) and 0 (-5.4 to +13.6 ps), 17 swaps
 
 Records
 -------
@@ -465,3 +479,4 @@ The records below say what each run decided.
    function
    release_1_0
    top_func_eco
+   release_1_1

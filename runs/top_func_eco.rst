@@ -257,7 +257,8 @@ Open
 ----
 
 - Release 1.1 is not declared: one uninterrupted ``make signoff`` takes about 7 h 50 min on this
-  machine, and none has finished (One pass of make signoff, above).
+  machine, and none has finished (One pass of make signoff, above). A pass at commit 7f1d825 runs
+  in two parts on one build folder, and its part 1 is recorded in ``runs/release_1_1.rst``.
 - The database comes from the stage run under the variant name ``func_eco2`` and was moved into
   place, so the stage's done file does not match the committed settings and ``make signoff`` on
   that build runs the stage again.

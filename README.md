@@ -80,14 +80,14 @@ and its sign-off are recorded in [runs/top_func_eco.rst](runs/top_func_eco.rst).
 Release 1.1 is not declared. The sign-off command gives `voxelizer_func_eco` SIGNOFF PASS on the
 database that the stage made at commit 6b98289 from the clean build's kit-update top: 30 checks
 with `--record`, and 31 checks with `--release`, the release bars met. Every own check on it
-passes. The release also needs one uninterrupted `make signoff` from a clean checkout, and on
-this machine (15 cores) that takes about 7 h 50 min, longer than a working session keeps a run
-going. A pass from an empty build/ at commit 6756ef1 was stopped at the session's end with no step
-failed, in the top's kit-update ECO, after 5 h 35 min: its partition equals the clean build's byte
-for byte, and its stock top has the same cells and places, with the wires of 60 nets different.
-Its sign-off run on that stock top gave SIGNOFF PASS (setup +6.3 ps, hold +4.1 ps;
-[runs/top_func_eco.rst](runs/top_func_eco.rst), One pass of make signoff). The figures below are
-the clean build's.
+passes. The release is to be declared from one `make signoff` from a clean checkout of commit
+7f1d825, whose release 1.1 step is that level's release run. On this machine (15 cores) the pass
+takes about 8 h 30 min, longer than a session keeps a run going, so it runs in two parts on one
+build folder. Part 1 (2026-12-26, 4 h 21 min) ran the partition, the top, both kit-update
+partition steps and the window round with no step failed, and its two partition sign-off runs
+gave SIGNOFF PASS. Part 2, the kit-update top, the functional ECO, their sign-off runs, the own
+checks and the hand-off views, is still to run ([runs/release_1_1.rst](runs/release_1_1.rst)).
+The figures below are the clean build's.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -112,7 +112,8 @@ Verilator, Icarus, KLayout, Python 3, `patch`, and Debian's `rumur` for the prot
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, mutants and coverage of the top, lock, design, bench and coverage of the partition, early sign-off of both levels, the partition through global placement with the flow gate, the floorplan and scan check and its fault test |
-| `make signoff` | Every level from RTL to GDS with its ECOs, the sign-off command on all four levels, the own checks with their fault tests and the hand-off views (hours, outside CI). A stopped run is taken up by the next one, and logs go to `build/make_signoff/` |
+| `make signoff` | Every level from RTL to GDS with its ECOs, the sign-off command on all five levels (release 1.1's with `--release`), the own checks with their fault tests and the hand-off views (hours, outside CI; the phases' thread counts are in `scripts/make_signoff.sh`). A stopped run is taken up by the next one, and logs go to `build/make_signoff/` |
+| `make own-checks-func-eco-db`, `make own-checks-func-eco-timing` | The two parts of `own-checks-func-eco`: the checks that read only databases, and flat timing, insertion and skew, which read the level's sign-off run |
 | `make own-checks` | Four-state reset simulation, scan flush, flat timing, published insertion and window, insertion and skew, SLVT share, utilization and the bumps' feed points, each with its fault target |
 | `make own-checks-eco` | Scan flush, flat timing, published insertion and window (insertion limit 595 ps), SLVT share, utilization and the bumps' feed points on the ECO databases, with the banned-instance count and the instances added, resized and removed |
 | `make own-checks-func-eco` | The same on release 1.1, with its chains against the stock stitch, the four-state reset simulation on the patched RTL and the ECO's own checks with their faults |
