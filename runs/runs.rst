@@ -401,6 +401,14 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - not read
      - partition databases equal byte for byte to the clean build's; stock top equal through the tree, different from global routing on
      - 4 h 21 min to the end of ``window-top``; phase 3 left for part 2
+   * - ``make signoff`` part 2, taking up part 1 at commit 7f1d825 on the same build folder, defaults, nothing else running (``runs/release_1_1.rst``)
+     - 23 steps with exit 0, none failed (the 11 of part 1 found current); ``top-signoff`` SIGNOFF PASS (30 checks), ``top-eco-signoff`` SIGNOFF PASS (31 checks), ``func-eco-signoff`` SIGNOFF PASS with ``--release`` (31 checks, release bars met)
+     - +6.3 (stock top), +6.8 (kit-update top), +2.8 (release 1.1 top)
+     - 0
+     - +4.1, +8.3 and +10.3 at FF
+     - not read
+     - stamps: 0 of 231 committed inputs changed, every step of part 1 current; DRC 0 on each top; record 19 of 19 on each top
+     - part 2 5 h 19 min; the pass 9 h 40 min in all
 
 Port registers' window before each round
 -----------------------------------------
@@ -455,6 +463,12 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 102 (-17.7 to +4.2 ps)
      - 1 (-6.8 to +15.4 ps)
      - 0 (-12.6 to +2.9 ps) and 0 (-5.4 to +13.6 ps), 17 swaps
+   * - Kit-update ECO of part 2 of the pass at commit 7f1d825, ``eco-kit-top`` after the ECO's
+       route (its ``build/make_signoff/eco-kit-top.log``)
+     - 522.8 ps, 348.0 ps
+     - 10 (-15.9 to +4.8 ps)
+     - 0 (-3.8 to +13.9 ps)
+     - 0 (-13.4 to +4.7 ps) and 0 (-3.8 to +12.8 ps), 4 swaps
 
 Records
 -------

@@ -75,33 +75,45 @@ partitions keep their kit-update views. The RTL, bench and model changes are pat
 over a copy of the 1.0 tree, so every 1.0 level still builds and signs off as before. The stage
 and its sign-off are recorded in [runs/top_func_eco.rst](runs/top_func_eco.rst).
 
-<img src="runs/voxelizer_func_eco_gds.png" width="200" alt="Release 1.1 top, from its GDS">
+<img src="runs/voxelizer_func_eco_gds.png" width="200" alt="Release 1.1 top, from the GDS of the stage at commit 6b98289">
 
-Release 1.1 is not declared. The sign-off command gives `voxelizer_func_eco` SIGNOFF PASS on the
-database that the stage made at commit 6b98289 from the clean build's kit-update top: 30 checks
-with `--record`, and 31 checks with `--release`, the release bars met. Every own check on it
-passes. The release is to be declared from one `make signoff` from a clean checkout of commit
-7f1d825, whose release 1.1 step is that level's release run. On this machine (15 cores) the pass
-takes about 8 h 30 min, longer than a session keeps a run going, so it runs in two parts on one
-build folder. Part 1 (2026-12-26, 4 h 21 min) ran the partition, the top, both kit-update
-partition steps and the window round with no step failed, and its two partition sign-off runs
-gave SIGNOFF PASS. Part 2, the kit-update top, the functional ECO, their sign-off runs, the own
-checks and the hand-off views, is still to run ([runs/release_1_1.rst](runs/release_1_1.rst)).
-The figures below are the clean build's.
+Release 1.1 is declared and signed off. Its RTL patches, constraints, flow and scripts are those
+of commit 7f1d825, from which one `make signoff` from a clean checkout ended with 0 steps failed.
+The pass ran in two parts on one build folder: part 1 (2026-12-26, 4 h 21 min) ran the partition,
+the stock top, both kit-update partition steps and the window round, and part 2 (2026-12-26 and
+27, 5 h 19 min), taken up at the same commit with no input changed, ran the kit-update top, the
+functional ECO, their sign-off runs, the own checks and the hand-off views. The sign-off command gave SIGNOFF
+PASS on all five levels, and every own check passed. Release 1.1's sign-off step is
+`signoff run signoff/voxelizer_func_eco.toml --release` on the pass's own database, whose last
+line is `SIGNOFF PASS voxelizer_func_eco: 31 passed; not applicable: antenna, rebuilt, faults`.
+The steps, their times and the stamps between the parts are in
+[runs/release_1_1.rst](runs/release_1_1.rst). Release 1.0 (commit a0a542c, above) stays as it
+was; its figures and release 1.1's stand side by side below.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Sign-off of `voxelizer_func_eco`, updated kit | SIGNOFF PASS | pass, 30 checks; DRC 0, IR 1.15% and 1.21%, 214.9 mW, clock slew 48.9 ps | `voxelizer_func_eco` |
-| Release bars of `voxelizer_func_eco` | SIGNOFF PASS | pass, 31 checks | `signoff run --release` |
-| Equivalence with the patched synthesis, LVS, gate-level simulation | pass | pass | `voxelizer_func_eco` |
-| Frozen ports, pins, pin order, outline, placement against the kit-update top | unchanged | unchanged, the 2 swept gates excepted | `voxelizer_func_eco` |
-| Setup at SS, hold at FF | 0 ps | +3.5 ps, +10.3 ps | `voxelizer_func_eco` |
-| Instances added, resized, removed | reported | 49, 0, 2 (57 fill cells replaced) | `make own-checks-func-eco` |
-| Flat setup at SS, hold at FF | 0 ps | +21.5 ps, +10.1 ps | `make own-checks-func-eco` |
-| Published insertion, window | within 15 ps | 524.7 ps and 349.5 ps, all 1,063 inside | `make own-checks-func-eco` |
-| Clock insertion and skew at SS | 595 ps, 100 ps | 574.3 ps, 46.2 ps | `make own-checks-func-eco` |
-| New tests fail on 1.0, mutants of the new logic caught | every one | 3 of 3 runs fail on 1.0 RTL and netlist, 7 of 7 mutants | `make -f eco/bench.mk func-eco-old func-eco-mutant` |
-| Hand-off views | build and load back | pass, 11 new input checks | `make handoff-func-eco` |
+Figures come from the pass at commit 7f1d825 (its `build/signoff/NAME`, `build/make_signoff/` and,
+for part 1, `build/make_signoff_part1/`), with release 1.0's beside them.
+
+| Target | Limit | Release 1.1 (7f1d825) | Release 1.0 (a0a542c) | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off of `voxelizer_func_eco`, updated kit | SIGNOFF PASS | pass with `--release`, 31 checks, release bars met; DRC 0, IR 1.21%, 214.9 mW, clock slew 48.9 ps | no such level | `voxelizer_func_eco` |
+| Partition, stock and kit-update ECO | SIGNOFF PASS | pass (29 and 30 checks); setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps | the same | `voxel_partition`, `voxel_partition_eco` |
+| Stock top | SIGNOFF PASS | pass (30 checks); setup +6.3 ps, hold +4.1 ps, IR 1.19% | pass; +5.6 ps, +4.1 ps, 1.19% | `voxelizer` |
+| Kit-update top | SIGNOFF PASS | pass (31 checks); setup +6.8 ps, hold +8.3 ps, IR 1.21% | pass; +6.2 ps, +8.3 ps, 1.21% | `voxelizer_eco` |
+| Equivalence with the patched synthesis, LVS, gate-level simulation | pass | pass | no such level | `voxelizer_func_eco` |
+| Setup at SS, hold at FF, top as released | 0 ps | +2.8 ps (`edge_valid` path), +10.3 ps | +6.2 ps, +8.3 ps | `voxelizer_func_eco`, `voxelizer_eco` |
+| Instances added, resized, removed by the functional ECO | reported | 49, 0, 2 (57 fill cells replaced) | none | `make own-checks-func-eco` |
+| Flat setup at SS, hold at FF | 0 ps | +21.5 ps, +10.1 ps | +21.5 ps, +8.3 ps | `make own-checks-func-eco`, `make own-checks-eco` |
+| Published insertion, window | within 15 ps | 524.7 ps and 349.5 ps, all 1,063 inside | 522.7 ps and 348.0 ps, all inside | `make own-checks-func-eco`, `make own-checks-eco` |
+| Clock insertion and skew at SS | 595 ps, 100 ps | 574.5 ps, 46.5 ps | 572.4 ps, 46.7 ps | `make own-checks-func-eco`, `make own-checks-eco` |
+| New tests fail on 1.0, mutants of the new logic caught | every one | 3 of 3 runs fail on 1.0 RTL and netlist, 7 of 7 mutants | no such tests | `make -f eco/bench.mk func-eco-old func-eco-mutant` |
+| Hand-off views | build and load back | pass, both levels, release 1.1 and kit-update | pass, stock and ECO | `make signoff` steps `handoff`, `handoff-eco`, `handoff-func-eco` |
+
+Open at release 1.1: the partition's hold margin as at release 1.0; the setup margin of +2.8 ps on
+the `edge_valid` path at SS, below the +3.5 ps of the stage's first database; the bench's runs,
+90 to 117 s together in the pass's sign-off runs against the 40 s past which the sign-off command
+notes that gate-level simulation and mutants slow down; the window met by a round after routing;
+the reset mux of `error[2]` that the stage copies rather than reuses; and the pass's length at the
+default `SIGNOFF_SIDE_JOBS` ([runs/release_1_1.rst](runs/release_1_1.rst), Open).
 
 ## Building
 
