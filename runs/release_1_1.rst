@@ -17,7 +17,8 @@ How the pass is made
 - No other flow, sign-off run or release run ran on the machine beside it.
 - Part 1 ran phases 1 and 2 and the window round. It was stopped at 22:30:01 UTC, 4 seconds after
   ``window-top`` ended, while the first two steps of phase 3 were starting, so that the session could
-  land. Phase 3 needs about four hours more, and a session lands within six.
+  land. Phase 3 was then estimated at about four hours more; it took 5 h 19 min in part 2, and a
+  session lands within six.
 - Part 2 started ``make signoff`` at 23:21:41 UTC on 2026-12-26, 51 minutes after the stop, from a
   fresh clone of commit 7f1d825 into the same folder as part 1's, with build/ linked to the same
   ``/var/cache/voxelizer-p12`` and the same defaults. No other flow, sign-off run or release run
@@ -321,6 +322,11 @@ The script's last lines:
 
 Part 2 ran 23 steps: the 11 of part 1, found current, and the 12 of phase 3. It ended at
 04:40:15 UTC, after 5 h 19 min.
+
+The layout picture of release 1.1 in the README, ``runs/voxelizer_func_eco_gds.png``, is drawn
+from the pass's ``func_eco/6_final.gds``, the GDS that the release run read, by ``make -f
+scripts/pictures.mk pictures-func-eco`` with the pass's build folder as ``BUILD`` and
+``$PYTHON_EXE`` as ``PYTHON``.
 
 The pass's five levels
 ----------------------

@@ -9,6 +9,8 @@ PICTURES  ?= runs
 # that sign-off reads. The SRAMs have no layout in the kit and are drawn as their LEF outlines.
 TOP_GDS       ?= $(BUILD)/flow/results/asap7/voxelizer/base/6_final.gds
 PARTITION_GDS ?= $(BUILD)/flow/results/asap7/voxel_partition/base/6_final.gds
+# Release 1.1's top: the functional ECO's GDS, which its release run reads.
+FUNC_ECO_GDS  ?= $(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.gds
 
 # The SW partition's north-east corner, where its M6 supply pins meet the spine and the channel.
 DETAIL_WINDOW ?= 103 101 143 141
@@ -18,7 +20,7 @@ DETAIL_WINDOW ?= 103 101 143 141
 GDS_PICTURE = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 \
               $(PYTHON) scripts/gds_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef --threads 2
 
-.PHONY: pictures pictures-fault
+.PHONY: pictures pictures-func-eco pictures-fault
 
 # PICTURES
 pictures:
@@ -26,6 +28,10 @@ pictures:
 	$(GDS_PICTURE) --style overview $(TOP_GDS) $(PICTURES)/voxelizer_gds.png
 	$(GDS_PICTURE) --window $(DETAIL_WINDOW) $(TOP_GDS) $(PICTURES)/voxelizer_gds_detail.png
 	$(GDS_PICTURE) $(PARTITION_GDS) $(PICTURES)/voxel_partition_gds.png
+
+pictures-func-eco:
+	mkdir -p $(PICTURES)
+	$(GDS_PICTURE) --style overview $(FUNC_ECO_GDS) $(PICTURES)/voxelizer_func_eco_gds.png
 
 # FAULTS
 # The picture must be refused for a missing GDS, for one without metal and for a window that

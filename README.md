@@ -75,7 +75,7 @@ partitions keep their kit-update views. The RTL, bench and model changes are pat
 over a copy of the 1.0 tree, so every 1.0 level still builds and signs off as before. The stage
 and its sign-off are recorded in [runs/top_func_eco.rst](runs/top_func_eco.rst).
 
-<img src="runs/voxelizer_func_eco_gds.png" width="200" alt="Release 1.1 top, from the GDS of the stage at commit 6b98289">
+<img src="runs/voxelizer_func_eco_gds.png" width="200" alt="Release 1.1 top, from the GDS of the make signoff pass at commit 7f1d825">
 
 Release 1.1 is declared and signed off. Its RTL patches, constraints, flow and scripts are those
 of commit 7f1d825, from which one `make signoff` from a clean checkout ended with 0 steps failed.
