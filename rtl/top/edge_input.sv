@@ -8,10 +8,9 @@ module edge_input
 
   input  logic         edge_valid,
   output logic         edge_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [255:0] edge_data,        // reserved bits are ignored
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [255:0] edge_data,        // reserved bits reach reserved_seen alone
   input  logic         grid_ready,
+  output logic         reserved_seen,    // the record accepted at the last edge had a reserved bit set
 
   input  logic         record_read,      // one-cycle pulse, only while record_available
   output logic         record_available,
@@ -74,6 +73,12 @@ module edge_input
     if (accept & (pop ? skid_valid : head_valid))
       skid_record <= edge_data[RECORD_BITS-1:0];
   end
+
+  // RESERVED BITS
+  // An edge port register like the skid registers, so nothing but the OR and the accept may go
+  // ahead of it. It needs no reset, because accept is low from the edge at which reset takes hold.
+  always_ff @(posedge clk)
+    reserved_seen <= accept & (|edge_data[255:EDGE_RESERVED_LSB]);
 
   // QUEUE COMMAND
   // Reads win, so the head waits a cycle whenever the interpolator fetches.

@@ -9,6 +9,7 @@ module front_end
   output logic         edge_ready,
   input  logic [255:0] edge_data,
   input  logic         grid_ready,
+  output logic         reserved_seen,
 
   input  logic         sine_write,
   input  logic [7:0]   sine_address,
@@ -77,6 +78,7 @@ module front_end
     .edge_ready       (edge_ready),
     .edge_data        (edge_data),
     .grid_ready       (grid_ready),
+    .reserved_seen    (reserved_seen),
     .record_read      (record_read),
     .record_available (record_available),
     .record_valid     (record_valid),

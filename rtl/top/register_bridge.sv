@@ -4,6 +4,7 @@ module register_bridge (
   input  logic        rst_n,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        port_rst_n,       // reg_rst_n synchronized to clk
 
   // HOST
   input  logic        reg_req,
@@ -19,6 +20,7 @@ module register_bridge (
   input  logic        grid_ready,
   input  logic [8:0]  queue_count,
   input  logic [31:0] edge_count,
+  input  logic        reserved_seen,
 
   // CONFIGURATION WRITES
   output logic        sine_request,
@@ -58,6 +60,7 @@ module register_bridge (
   register_core u_register_core (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -69,6 +72,7 @@ module register_bridge (
     .grid_ready       (grid_ready),
     .queue_count      (queue_count),
     .edge_count       (edge_count),
+    .reserved_seen    (reserved_seen),
     .sine_request     (sine_request),
     .link_request     (link_request),
     .template_request (template_request),

@@ -4,6 +4,7 @@ module register_core
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,     // reg_rst_n, synchronized to clk
 
   // HOST SIDE
   input  logic        request,
@@ -19,6 +20,7 @@ module register_core
   input  logic        grid_ready,
   input  logic [8:0]  queue_count,
   input  logic [31:0] edge_count,
+  input  logic        reserved_seen,
 
   // CONFIGURATION WRITES
   output logic        sine_request,
@@ -100,22 +102,43 @@ module register_core
   assign config_write = copy_write && config_hit && !busy;
 
   // ERROR
-  logic [1:0] error;                              // [1] unmapped address, [0] write while busy
+  logic [2:0] error;                              // [2] reserved bit, [1] unmapped address, [0] write while busy
+
+  // A rejected configuration write is acknowledged at once, and its acknowledge survives a core
+  // reset, so its flag must too: a core reset alone keeps ERROR[0], and only both resets held
+  // together clear it.
+  always_ff @(posedge clk) begin
+    if (!rst_n && !port_rst_n) begin
+      error[0] <= 1'b0;
+    end else if (perform && copy_write && config_hit && busy) begin
+      error[0] <= 1'b1;
+    end else if (perform && copy_write && copy_address == REG_ERROR && copy_data[0]) begin
+      error[0] <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error <= '0;
+      error[1] <= 1'b0;
     end else if (perform) begin
-      if (copy_write && copy_address == REG_ERROR) begin
-        error <= error & ~copy_data[1:0];
-      end
-      if (copy_write && config_hit && busy) begin
-        error[0] <= 1'b1;
+      if (copy_write && copy_address == REG_ERROR && copy_data[1]) begin
+        error[1] <= 1'b0;
       end
       if (!register_hit && !config_hit) begin
         error[1] <= 1'b1;
       end
     end
+  end
+
+  // The reserved-bit flag is set outside register accesses too, and the set wins over a clear
+  // performed at the same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      error[2] <= 1'b0;
+    else if (reserved_seen)
+      error[2] <= 1'b1;
+    else if (perform && copy_write && copy_address == REG_ERROR && copy_data[2])
+      error[2] <= 1'b0;
   end
 
   // READ DATA
@@ -125,7 +148,7 @@ module register_core
     case (copy_address)
       REG_ID:         read_value = BLOCK_ID;
       REG_STATUS:     read_value = {7'b0, queue_count, 14'b0, grid_ready, busy};
-      REG_ERROR:      read_value = {30'b0, error};
+      REG_ERROR:      read_value = {29'b0, error};
       REG_EDGE_COUNT: read_value = edge_count;
       REG_PARAMETERS: read_value = 32'(BANK_QUEUE_DEPTH);
       default:        read_value = '0;

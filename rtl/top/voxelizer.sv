@@ -41,6 +41,7 @@ module voxelizer
   // RESETS
   logic core_rst_n;
   logic register_rst_n;
+  logic register_rst_clk_n;
 
   reset_sync u_core_reset (
     .clk         (clk),
@@ -54,6 +55,15 @@ module voxelizer
     .rst_n_async (reg_rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (register_rst_n)
+  );
+
+  // The register port's reset in the core clock's domain, for the flag of a rejected
+  // configuration write, which only both resets together clear
+  reset_sync u_register_reset_clk (
+    .clk         (clk),
+    .rst_n_async (reg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (register_rst_clk_n)
   );
 
   // FRONT END
@@ -71,6 +81,7 @@ module voxelizer
   logic [15:0]           drain_tag;
   logic [8:0]            queue_count;
   logic                  front_busy;
+  logic                  reserved_seen;
 
   front_end u_front_end (
     .clk          (clk),
@@ -79,6 +90,7 @@ module voxelizer
     .edge_ready   (edge_ready),
     .edge_data    (edge_data),
     .grid_ready   (grid_ready),
+    .reserved_seen (reserved_seen),
     .sine_write   (sine_write),
     .sine_address (sine_address),
     .sine_data    (sine_data),
@@ -282,6 +294,7 @@ module voxelizer
     .rst_n            (core_rst_n),
     .reg_clk          (reg_clk),
     .reg_rst_n        (register_rst_n),
+    .port_rst_n       (register_rst_clk_n),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -293,6 +306,7 @@ module voxelizer
     .grid_ready       (grid_ready),
     .queue_count      (queue_count),
     .edge_count       (edge_count),
+    .reserved_seen    (reserved_seen),
     .sine_request     (sine_request),
     .link_request     (link_request),
     .template_request (template_request),
