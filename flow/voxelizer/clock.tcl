@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/lib/floorplan.tcl
 
-# The tree is estimated on M5, as in the partition, and the trunk is routed on M7.
+# The tree is estimated on M5, as in the partition and as the trunk is routed north.
 set_wire_rc -clock -layer M5
 
 source $::env(PROJECT_ROOT)/flow/lib/sram_clock.tcl
@@ -40,11 +40,12 @@ foreach iterm [$port_net getITerms] {
 if {[dict size $partition_pins] != 4} { error "clock: expected four partition clock pins" }
 
 # TRUNK
-# The clock enters on M7 at the southwest corner and runs north over the SW partition, the
-# only way in, then east along the strip between the south partitions and the spine SRAMs, and
-# north up the channel axis to the die centre. Each BUFx24 stage costs about 30 ps at SS
-# whatever it drives, and a wire of 130 um adds less than half that, so the trunk has one stage
-# at the corner and one where it turns north (five stages of BUFx16f took 220 ps to the centre).
+# The clock enters on M7 at the southwest corner and runs north on M5 in the strip between the
+# SW partition's west edge and its core, the only way in, then east along the strip between the
+# south partitions and the spine SRAMs, and north up the channel axis to the die centre. Each
+# BUFx24 stage costs about 30 ps at SS whatever it drives, and a wire of 130 um adds less than
+# half that, so the trunk has one stage at the corner and one where it turns north (five stages
+# of BUFx16f took 220 ps to the centre).
 set side [expr {[[$db findMaster voxel_partition] getWidth] / double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]

@@ -6,8 +6,8 @@
 set ::env(SKIP_BUFFER_REMOVAL) 1
 
 # M7 OVER THE PARTITIONS
-# M7 over a partition carries its supply straps and, over the SW copy, the clock trunk, which
-# keeps a 3 um corridor above the clock port. No other top signal may run there, because the
+# M7 over a partition carries its supply straps, and over the SW copy a 3 um corridor stays open
+# above the clock port for the clock's entry. No other top signal may run there, because the
 # partition's own extraction sees no wire above its M6. The blockage comes only now, since
 # pdngen leaves out every strap under one.
 set keepout_block [ord::get_db_block]
