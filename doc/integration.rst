@@ -181,7 +181,8 @@ Resets
 Both resets are synchronized inside the block, and both clocks must run while a reset is asserted.
 The 40 ns minimum is eight ``reg_clk`` cycles, and the outcome of each reset alone and of both
 together is given in the interface specification (Voxelizer interface, Clocks and resets, and
-Resets). In shift mode ``test_mode`` takes both reset ports straight to the flops.
+Resets). The chip's power-up reset must hold both ports low together, as that specification
+requires. In shift mode ``test_mode`` takes both reset ports straight to the flops.
 
 Scan
 ----
@@ -264,8 +265,8 @@ Inside the block we hold these rules, and the routed top keeps them:
   but the clock trunk may use M7 over a partition, so no top wire crosses a partition's core, and
   the routed top has none on any layer.
 - The clock trunk runs north on M5 along x = 0.54 um, in the 1.08 um strip between the SW
-  partition's west edge and its core, not on M7 as planned. About 320 um of other top wire also
-  runs in such strips along the partitions' edges, on M2 to M6.
+  partition's west edge and its core. About 320 um of other top wire also runs in such strips
+  along the partitions' edges, on M2 to M6.
 
 Release 1.1
 -----------

@@ -29,13 +29,15 @@ Clocks and resets
      - Register-port reset, active low, asynchronous to ``reg_clk``. At least 40 ns long.
 
 Both resets are synchronized inside the block, on assertion and on release, by two plain flip-flops
-in the clock domain they reset. A reset takes hold at edge R, the first rising edge of its clock at
-which the domain's flops see the synchronized reset. That is the third rising edge after the port
-falls, or the fourth when the fall is too close to an edge for the first flop. Release follows the
-same count after the port rises. Both
-clocks must run while a reset is asserted. The 40 ns minimum is eight ``reg_clk`` cycles and 44
-``clk`` cycles, which covers the two-flop synchronizer, the partitions' re-registered reset and the
-longest handshake that a reset must clear (the register bridge, below).
+in the clock domain they reset. ``reg_rst_n`` has a second such synchronizer in the ``clk`` domain,
+which is used only to clear ``ERROR[0]`` when both resets are low (Resets). A reset takes hold at
+edge R, the first rising edge of its clock at which the domain's flops see the synchronized reset.
+That is the third rising edge after the port falls, or the fourth when the fall is too close to an
+edge for the first flop. Release follows the same count after the port rises. Both clocks must run
+while a reset is asserted. Outside a reset either clock may stop, and the block goes on when it
+runs again. The 40 ns minimum is eight ``reg_clk`` cycles and 44 ``clk`` cycles, which covers the
+two-flop synchronizer, the partitions' re-registered reset and the longest handshake that a reset
+must clear (the register bridge, below).
 
 Edge stream (west)
 ------------------
@@ -76,12 +78,15 @@ The edge record:
    * - ``[244:229]``
      - Edge tag, returned with the result
    * - ``[255:245]``
-     - Reserved, must be zero. Release 1.0 ignores them. Release 1.1 (new) processes the record
-       exactly as before and sets ``ERROR[2]`` when any of them is not zero (Reserved-bit flag, below).
+     - Reserved, must be zero. A record with any of them set is processed as usual and sets
+       ``ERROR[2]`` (Reserved-bit flag, below).
 
-Up to 256 records are queued. ``edge_ready`` is low while the queue is full, during a core reset,
-and after a core reset until the grid clear has finished (about 300 cycles). Edges are processed and
-returned in the order they were accepted.
+Up to 256 records are queued. Beyond those, the block holds up to ten more records that it has read
+from the queue ahead of the edge being returned, and ``STATUS[24:16]`` no longer counts them.
+``edge_ready`` is low while the queue is full, during a core reset, and after a core reset until the
+grid clear has finished (at most 300 ``clk`` cycles after release). It can also be low for single
+cycles while the queue is read. ``edge_valid`` may fall before its record is taken. Edges are
+processed and returned in the order they were accepted.
 
 Result stream (east)
 --------------------
@@ -157,8 +162,8 @@ Register port (south)
 
 A transfer is: the host raises ``reg_req``, the block raises ``reg_ack``, the host lowers
 ``reg_req``, the block lowers ``reg_ack``. For a write, ``reg_rdata`` gives the addressed
-register's value before the write (zero for configuration registers). The host must not raise a new request until ``reg_ack`` is
-low. 
+register's value before the write (zero for configuration registers). The host must not raise a
+new request until ``reg_ack`` is low.
 
 Register map
 ------------
@@ -181,8 +186,9 @@ Register map
    * - 0x0002
      - ``ERROR``
      - R, W1C
-     - [0] configuration write while busy, [1] unmapped address, [2] record with a reserved bit set
-       (new in release 1.1; reads 0 in release 1.0). Sticky, a 1 written clears the bit.
+     - [0] configuration write while busy, [1] unmapped address, [2] record with a reserved bit set.
+       Sticky, and a 1 written clears the bit. ``rst_n`` alone clears [2:1] and keeps [0]. Both
+       resets together clear [0] as well (Resets).
    * - 0x0003
      - ``EDGE_COUNT``
      - R
@@ -194,7 +200,8 @@ Register map
    * - 0x0100 + i
      - ``SINE[i]``
      - W
-     - Quarter-wave table entry i (0 to 255): [15:0] sine, [31:16] difference to entry i+1
+     - Quarter-wave table entry i (0 to 255): [15:0] sine and [31:16] difference to entry i+1,
+       both unsigned
    * - 0x0200 + 8w + s
      - ``LINK[w][s]``
      - W
@@ -207,17 +214,17 @@ Register map
 ``busy`` is high from the cycle an edge is accepted until its last result beat is taken and no
 other edge is queued. ``ready`` is high once the grid clear after a core reset has finished.
 Configuration registers (``SINE``, ``LINK``, ``TEMPLATE``) are write-only and read as zero. Other
-addresses read as zero and set ``ERROR[1]``; a write to them has no effect and sets ``ERROR[1]``.
-Writes to read-only registers have no effect and set no error bit. The sine table, link
-constants and templates are kept through either reset; only the grid is cleared.
+addresses read as zero, a write to them has no effect, and either access sets ``ERROR[1]``. Writes
+to read-only registers have no effect and set no error bit. Bits that the map does not name read as
+zero. The sine table, link constants and templates are kept through either reset, and only the grid
+is cleared.
 
-Reserved-bit flag (release 1.1)
--------------------------------
+Reserved-bit flag
+-----------------
 
-New in release 1.1. In release 1.0 ``ERROR[2]`` always reads 0 and a record's bits [255:245] have
-no effect at all. Edges are counted as in Clocks and resets: a register access is performed at the
-``clk`` edge at which the core takes the register's value for ``reg_rdata`` and, for a write,
-applies it.
+``ERROR[2]`` tells the host that it sent a record with a reserved bit set. Edges are counted as in
+Clocks and resets, and a register access is performed at the ``clk`` edge at which the core takes
+the register's value for ``reg_rdata`` and, for a write, applies it.
 
 - A record accepted at ``clk`` edge N (``edge_valid`` and ``edge_ready`` high) with any of bits
   [255:245] not zero sets ``ERROR[2]`` at edge N+1. The record is processed exactly as one with
@@ -229,8 +236,8 @@ applies it.
   later edge sets the bit again.
 - An access to ``ERROR`` performed at edge M returns the bit as it stood before edge M. For a record
   accepted at edge N, an access performed at edge N+2 or later returns ``ERROR[2]`` = 1, and one
-  performed at edge N+1 or earlier returns its earlier value. So a write that clears the bit always
-  returns it as 1: a write that returns 0 in bit 2 has cleared nothing.
+  performed at edge N+1 or earlier returns its earlier value. A write that clears the bit therefore
+  always returns it as 1, and a write that returns 0 in bit 2 has cleared nothing.
 - A core reset clears the bit at edge R and holds it at 0 while it lasts. A record accepted at edge
   R-1 or R (the latter is discarded) leaves the bit at 0 after the reset. No record is accepted
   during the reset or until ``edge_ready`` rises after it, so the first access after release
@@ -286,21 +293,23 @@ Requests that meet
      - The next edge's sets start only after every partition has finished its drain and clear,
        so the result of each edge holds only its own voxels.
    * - Configuration write while ``busy`` is high
-     - Acknowledged, no effect, ``ERROR[0]`` set. ``busy`` is sampled in the core cycle in which
-       the request is performed.
+     - No effect. ``ERROR[0]`` is set and the write is acknowledged at once, without the ten ``clk``
+       cycles that a write performed while idle waits before its acknowledge. It is never performed
+       again after a reset. ``busy`` is sampled in the core cycle in which the request is
+       performed.
    * - Configuration write while ``busy`` is low and an edge arrives in the same cycles
      - The write is done in full before the edge's first pose is computed if the write's request was
        taken first. Otherwise it is rejected as above. Which comes first is free.
-   * - Read of ``STATUS`` or ``ERROR`` at any time
+   * - Any access while ``busy`` is high
      - Answered without waiting for idle.
-   * - ``ERROR`` write while ``busy``
-     - Done; it is not a configuration write.
-   * - Release 1.1: a record with a reserved bit accepted at edge N, and a write that clears
-       ``ERROR[2]`` performed at edge N+1
-     - The set wins: the bit stays 1 and the write returns 0 in bit 2. A write performed at edge
+   * - ``ERROR`` write while ``busy`` is high
+     - Performed, since it is not a configuration write.
+   * - A record with a reserved bit accepted at edge N, and a write that clears ``ERROR[2]``
+       performed at edge N+1
+     - The set wins. The bit stays 1, and the write returns 0 in bit 2. A write performed at edge
        N+2 or later returns 1 in bit 2 and clears the bit.
-   * - Release 1.1: the same record, and a read of ``ERROR`` performed at edge N+1
-     - The read returns the earlier value of bit 2; a read performed at edge N+2 or later returns 1.
+   * - The same record, and a read of ``ERROR`` performed at edge N+1
+     - The read returns the earlier value of bit 2. A read performed at edge N+2 or later returns 1.
 
 Resets
 ------
@@ -312,26 +321,39 @@ Resets
      - Outcome
    * - ``rst_n`` alone, at any time
      - ``edge_ready`` and ``result_valid`` are low after edge R. A record taken at edge R itself,
-       if any, is discarded with all queued and in-flight edges and any partial result stream. ``STATUS``, ``ERROR`` and ``EDGE_COUNT`` clear. After release the grid is
-       cleared and ``edge_ready`` rises when ``ready`` does. The register port keeps running.
+       if any, is discarded with all queued and in-flight edges and any partial result stream.
+       ``STATUS``, ``EDGE_COUNT``, ``ERROR[1]`` and ``ERROR[2]`` clear. ``ERROR[0]`` is kept, so
+       the host's next read of ``ERROR`` shows a configuration write that was rejected before the
+       reset. After release the grid is cleared and ``edge_ready`` rises when ``ready`` does. The
+       register port keeps running.
    * - ``rst_n`` with a register request waiting or being performed
-     - The request is answered after release and the grid clear. A write that was waiting is then
-       performed, since the block is idle. A configuration write is acknowledged ten ``clk`` cycles
-       after it is performed, and a reset inside those ten cycles makes it be performed again after
-       release, which changes nothing visible.
-   * - Request raised during ``rst_n``
-     - Its copy is taken after release, and it is answered once ``ready`` is high.
+     - A request that has not been performed by edge R is answered after release and the grid
+       clear. A write that was waiting is then performed, since the block is idle. An access that
+       was performed before edge R, other than a configuration write performed while idle, is
+       answered without waiting for the release. Such a configuration write is acknowledged ten
+       ``clk`` cycles after it is performed, and a reset inside those ten cycles makes it be
+       performed again after release, which leaves the same configuration as one write.
+   * - Request raised during ``rst_n`` or the grid clear after it
+     - Its copy is taken after release, and it is answered once ``ready`` is high, so ``STATUS[1]``
+       reads 1.
    * - ``rst_n`` with ``reg_ack`` high
-     - ``reg_ack`` and ``reg_rdata`` hold until the host lowers ``reg_req``; the transfer completes normally.
+     - ``reg_ack`` and ``reg_rdata`` hold until the host lowers ``reg_req``, and the transfer
+       completes normally.
    * - ``reg_rst_n`` alone, at any time
-     - ``reg_ack`` and ``reg_rdata`` are low after its edge R. A request that has not been acknowledged
-       is cancelled and never performed, even if the core had taken it and was waiting for idle. A
-       request whose write was already performed stays performed. The core keeps running.
+     - ``reg_ack`` and ``reg_rdata`` are low after its edge R. A request that has not been
+       acknowledged is cancelled, even if the core had taken it and was waiting for ``ready``. The
+       core can still perform such a request up to three ``clk`` cycles after edge R, and a write
+       so performed stays performed, as does one performed before edge R. Later than that the
+       request is never performed. The core keeps running, and every register keeps its value,
+       ``ERROR[0]`` included.
    * - First access after ``reg_rst_n`` ends
-     - Served normally. An acknowledge is given only to a request that has been high since the
-       core took its copy, so an old request never acknowledges a new one.
+     - Served normally. A request held high through the reset is taken as a new request after
+       release. An acknowledge is given only to a request that has been high since the core took
+       its copy, so an old request never acknowledges a new one.
    * - Both resets together
-     - Both outcomes above. After release the first access is served once ``ready`` is high.
+     - Both outcomes above. When both are low together for 10 ns or more, ``ERROR[0]`` clears as
+       well. At power-up both resets must be held low together in this way, because no other reset
+       reaches ``ERROR[0]``. After release the first access is served once ``ready`` is high.
 
 Test
 ----

@@ -223,8 +223,8 @@ only at the bumps. The grid is shaped around those two facts.
   each pad, every 1.6 um (``scripts/bump_feeds.tcl``, listed in the sign-off configuration and
   compared with the floorplan's grid by ``make bump-feeds-check``). The integration notes give
   the bump plan as the chip's obligation.
-- M7 over a partition carries no top signal but the clock trunk. A routing blockage on M7 over
-  each partition, with a 3 um corridor above the clock port, is placed before global routing
+- M7 over a partition's core carries no top signal. A routing blockage on M7 over each partition,
+  with a 3 um corridor above the clock port, is placed before global routing
   (``flow/voxelizer/pre_grt.tcl``), since pdngen lays no strap under a blockage.
 
 Current budget
@@ -309,13 +309,14 @@ The top's own registers are balanced to the partitions' arrival. Clock wires are
 the flow sets ``clock_tree_built`` and reads the block's SDC again, so that the port delays
 count from the mean clock arrival, and only then repairs timing.
 
-The trunk and the H are built by script (``flow/voxelizer/clock.tcl``). The clock runs north on
-M7 over the SW partition without a buffer, then through two BUFx24 stages, one at the corner of
-the strip below the spine SRAMs and one where the trunk turns north up the channel axis, to the
-centre. There one BUFx24 drives two equal arms, south and north, each ending in a BUFx6f beside
-the clock pins of one pair of partitions, and the root of the spine's register tree. Each stage
-costs about 30 ps at SS whatever it drives, so two stages in place of five took the partition
-pins from 317 to 322 ps to 298 to 302 ps with estimated wires.
+The trunk and the H are built by script (``flow/voxelizer/clock.tcl``). The clock runs north
+without a buffer on M5 along x = 0.54 um, in the 1.08 um strip between the SW partition's west edge
+and its core. It then passes two BUFx24 stages, one at the corner of the strip below the spine
+SRAMs and one where the trunk turns north up the channel axis, to the centre. There one BUFx24
+drives two equal arms, south and north, each ending in a BUFx6f beside the clock pins of one pair
+of partitions, and the root of the spine's register tree. Each stage costs about 30 ps at SS
+whatever it drives, so two stages in place of five took the partition pins from 317 to 322 ps to
+298 to 302 ps with estimated wires.
 
 The tree builder builds only the spine's register tree, the gated broadcast branch and
 ``reg_clk``. Clusters of at most 40 registers within 50 um, with buffers at most 100 um apart,
