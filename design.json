@@ -48,7 +48,12 @@
       "+test=rowstorm",
       "+test=edgereset",
       "+test=regreset",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reserved",
+      "+test=flagsweep",
+      "+test=flagreset",
+      "+test=rejectreset",
+      "+test=rejectread"
     ]
   },
   "spec": "doc/interface.rst",
