@@ -9,8 +9,7 @@ RTL := rtl/voxelizer_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/memories/
 MODELS := $(wildcard tb/models/*.sv) tb/models/ICGx1_ASAP7_75t_R.v
 BENCH := tb/voxelizer_tb.sv
 
-.PHONY: all lint cases model function function-partition function-func-eco layout-ci ci signoff signoff-unchanged-fault own-checks own-checks-eco \
-        own-checks-func-eco own-checks-func-eco-db own-checks-func-eco-timing func-eco-chains func-eco-chains-fault handoff-func-eco clean
+.PHONY: all lint cases model function function-partition layout-ci ci signoff signoff-unchanged-fault own-checks own-checks-eco clean
 
 all: ci
 
@@ -33,15 +32,7 @@ function:
 	signoff run signoff/voxelizer.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/voxelizer.function -j 6
 
 function-partition:
-	signoff run signoff/voxel_partition.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/voxel_partition.function -j 2
-
-# Release 1.1 from its patches: the patched sources, the new runs' cases from the patched model,
-# and the bench on the patched RTL. The level's corners read the updated kit.
-function-func-eco:
-	$(MAKE) -f flow/kit/kit.mk kit-update
-	$(MAKE) -f eco/eco.mk func-eco-sources
-	$(MAKE) -f eco/bench.mk func-eco-cases
-	signoff run signoff/voxelizer_func_eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/voxelizer_func_eco.function -j 2
+	signoff run signoff/voxel_partition.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/voxel_partition.function -j 5
 
 # LAYOUT, THROUGH PLACEMENT
 
@@ -57,11 +48,11 @@ layout-ci:
 	$(MAKE) -f flow/Makefile synth-top
 	signoff run signoff/voxelizer.toml --early $(TOP_PLACED)/1_2_yosys.v --out $(BUILD)/signoff/voxelizer.early -j 4
 
-# CI: the function checks and the partition's flow side by side. The flow runs under a make
-# without -j, because the flow's own makefile races on its floorplan steps under a job server.
+# CI: both levels' function checks and the partition's flow side by side. The flow runs under a
+# make without -j, because the flow's own makefile races on its floorplan steps under a job server.
 ci:
 	mkdir -p $(BUILD)
-	( $(MAKE) function function-partition function-func-eco > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
+	( $(MAKE) -j 2 -O function function-partition > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
 	$(MAKE) layout-ci; layout=$$?; \
 	wait; cat $(BUILD)/ci_function.log; \
 	function=$$(cat $(BUILD)/ci_function.status); \
@@ -76,18 +67,19 @@ ci:
 # Every level from RTL to GDS, the partition first with its hold ECO since the top reads its
 # views, then the sign-off command on each and the project's own checks, then the kit-update ECO
 # the same way: the updated kit, the partition's ECO and its views, the top's ECO, the sign-off
-# command on both ECO levels, the own checks on the ECO and its hand-off views. Steps that do not
-# read each other's results run side by side (scripts/make_signoff.sh). A failure in one step
-# does not stop the rest, and the summary counts them. Files whose content is unchanged since the
-# last run keep that run's dates (scripts/stage_dates.py), so only the stages behind a change are
-# redone.
+# command on both ECO levels (the top's is the release run), the own checks on the ECO and its
+# hand-off views. Steps that do not read each other's results run side by side
+# (scripts/make_signoff.sh). A failure in one step does not stop the rest, and the summary counts
+# them. Files whose content is unchanged since the last run keep that run's dates
+# (scripts/stage_dates.py), so only the stages behind a change are redone.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SIDE_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 7
 
 signoff:
 	mkdir -p $(BUILD)
-	BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_SIDE_JOBS=$(SIGNOFF_SIDE_JOBS) MAKE=$(MAKE) \
-	    bash scripts/make_signoff.sh
+	BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_SIDE_JOBS=$(SIGNOFF_SIDE_JOBS) \
+	    SIGNOFF_TOP_JOBS=$(SIGNOFF_TOP_JOBS) MAKE=$(MAKE) bash scripts/make_signoff.sh
 
 # The unchanged-run test is seen to fail: a finished run on one input file is taken as unchanged,
 # and no longer once that file has changed, even when stamped again, nor without its stamp, nor
@@ -159,72 +151,9 @@ own-checks-eco:
 	$(MAKE) -k -f flow/kit/kit.mk banned-cells-kit-partition banned-cells-kit-top eco-diff-partition eco-diff-top || status=1; \
 	echo "own-checks-eco: exit $$status"; exit $$status
 
-# The same checks on release 1.1, the functional ECO on the kit-update top: its database, sign-off
-# netlist and extraction, with the partition's kit-update ECO unchanged under it, the chains as the
-# ECO stitched them, the four-state reset simulation on the patched RTL, and the instances that
-# the ECO added, resized and removed against the kit-update top. Later settings on make's command
-# line override the ECO's. Their logs go to build/checks/func_eco.
-FUNC_CHECK_VARS := $(ECO_CHECK_VARS) CHECKS=$(BUILD)/checks/func_eco TOP_SIGNOFF=$(BUILD)/signoff/voxelizer_func_eco \
-                   TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
-                   SCAN_TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
-                   SCAN_TOP_LOG=$(BUILD)/func_eco/eco/scan_chains.log SIM_DIR=$(BUILD)/sim/func_eco \
-                   CONTEXT_OUT=$(BUILD)/checks/context_func_eco
-OWN_CHECKS_FUNC_DB     := scan-flush-partition scan-flush-top slvt-share utilization
-OWN_CHECKS_FUNC_TIMING := flat-timing clock-skew
-
-# The ECO's chains against the stock top's stitch: two chains one flop longer, the rest as stitched.
-# A copy of its record with a third chain grown must fail.
-FUNC_CHAINS := python3 scripts/chain_growth.py $(BUILD)/flow/logs/asap7/voxelizer/base/3_3_place_gp.log
-
-func-eco-chains:
-	$(FUNC_CHAINS) $(BUILD)/func_eco/eco/scan_chains.log 2 400
-
-func-eco-chains-fault:
-	mkdir -p $(BUILD)/checks/func_eco
-	awk '!done && /^scan: chain [0-9]+ on clk, [0-9]+ flops/ { $$6 = $$6 + 1; done = 1 } { print }' \
-	    $(BUILD)/func_eco/eco/scan_chains.log > $(BUILD)/checks/func_eco/chains_grown.log
-	! cmp -s $(BUILD)/func_eco/eco/scan_chains.log $(BUILD)/checks/func_eco/chains_grown.log
-	if $(FUNC_CHAINS) $(BUILD)/checks/func_eco/chains_grown.log 2 400; then \
-	    echo "the chain check passed a chain that grew without a new flop"; exit 1; fi
-	@echo "the chain check rejected the grown chain"
-
-# They come in two parts, so that make signoff can run the first beside the level's sign-off run:
-# own-checks-func-eco-db reads only the databases, the chains' record and the patched RTL, and
-# own-checks-func-eco-timing (flat timing, insertion and skew) reads the sign-off run's netlist and
-# extraction as well.
-own-checks-func-eco:
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks-func-eco-db || status=1; \
-	$(MAKE) --no-print-directory own-checks-func-eco-timing || status=1; \
-	echo "own-checks-func-eco: exit $$status"; exit $$status
-
-own-checks-func-eco-db:
-	@status=0; \
-	$(MAKE) func-eco-chains func-eco-chains-fault || status=1; \
-	$(MAKE) -k $(OWN_CHECKS_FUNC_DB) $(FUNC_CHECK_VARS) || status=1; \
-	$(MAKE) bump-feeds-check TOP_CONFIG_TOML=signoff/voxelizer_func_eco.toml CHECKS=$(BUILD)/checks/func_eco || status=1; \
-	bash scripts/fourstate.sh $(BUILD)/func_eco/src/rtl $(BUILD)/sim/func_eco/fourstate || status=1; \
-	$(MAKE) -k -f flow/kit/kit.mk banned-cells-top TOP_ODB=$(BUILD)/flow/results/asap7/voxelizer/func_eco/6_final.odb \
-	    KIT_SCRATCH=$(BUILD)/checks/func_eco || status=1; \
-	$(MAKE) -k -f flow/func_eco.mk func-eco-diff func-eco-faults || status=1; \
-	echo "own-checks-func-eco-db: exit $$status"; exit $$status
-
-own-checks-func-eco-timing:
-	@status=0; \
-	CLOCK_INSERTION_LIMIT=595 $(MAKE) -k $(OWN_CHECKS_FUNC_TIMING) $(FUNC_CHECK_VARS) || status=1; \
-	echo "own-checks-func-eco-timing: exit $$status"; exit $$status
-
-# Release 1.1's hand-off: the top's views from the functional ECO and its sign-off run, over the
-# partition's kit-update views, which the ECO leaves as they are.
-handoff-func-eco:
-	$(MAKE) -f flow/handoff.mk handoff-top handoff-check HANDOFF_VARIANT=func_eco \
-	    HANDOFF_PARTITION_RESULTS=$(BUILD)/flow/results/asap7/voxel_partition/kit_eco \
-	    HANDOFF_PARTITION_SIGNOFF=$(BUILD)/signoff/voxel_partition_eco \
-	    HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/voxelizer_func_eco \
-	    HANDOFF_PARTITION_VIEWS=$(BUILD)/handoff/kit_eco/voxel_partition
-
 include scripts/sim.mk
 include scripts/phys.mk
+include scripts/premend.mk
 
 clean:
 	rm -rf $(BUILD)/*
