@@ -8,13 +8,17 @@ merge. The edge stream comes in on the west end of the spine and the result stre
 east end, so the planner cluster sits to the west across a channel and the collision checker
 abuts on the east.
 
-Unless a figure names another source, it is read from the clean ``make signoff`` of
-2026-12-25 (build/ emptied first): the top's routed database after its ECO
-(``build/flow/results/asap7/voxelizer/base/6_final.odb``), the partition's after its hold ECO,
-or the sign-off runs of those two databases, both of which give SIGNOFF PASS. Figures that name
-route 7 or route 4 are from the previous build. We read pin places, layers and scan chains from the databases in an OpenROAD
-session, and the top's wires from its final DEF. The stream port registers' clock window and the
-partition's hold margin are still open (below, and the README's open items).
+The top is laid out from the current RTL, which carries the reserved-bit flag (Voxelizer
+interface, Reserved-bit flag), by the stock flow and then the kit-update ECO. The level that the
+chip takes is the kit-update top, ``voxelizer_eco``. That layout has not been measured yet, so
+unless a figure names another source it is release 1.0's, from ``make signoff`` at commit
+a0a542c: the top's routed database after its ECO
+(``build/flow/results/asap7/voxelizer/base/6_final.odb``), the partition's after its hold ECO, or
+the sign-off runs of those two databases, both of which give SIGNOFF PASS. The partition's RTL has
+not changed since, but the top's figures will move with its new layout. Figures that name route 7
+or route 4 are from earlier builds. We read pin places, layers and scan chains from the databases
+in an OpenROAD session, and the top's wires from its final DEF. The stream port registers' clock
+window and the partition's hold margin are still open (below, and the README's open items).
 
 Pins
 ----
@@ -118,19 +122,20 @@ Clock
 ``clk`` enters at the southwest corner, and neighbours balance their clocks to one insertion
 delay that the block publishes at each corner: the mean arrival of ``clk`` over every register of
 the die, the four partitions' included, measured flat and without the OCV derate. SRAM clock pins
-and ``reg_clk`` registers do not count. For the clean build's top after its ECO and its window round it is
-**509.6 ps at SS and 338.7 ps at FF** (``make clock-skew`` in ``make signoff`` at commit a0a542c,
-over 23,893 registers), and each sign-off build
-publishes it again in that check. A neighbour balances its SS tree to the SS figure and carries its own FF difference
-in its hold-side port delays. The kit-update ECO publishes figures of its own, and neighbours
-balance to those for the ECO build: **522.7 ps at SS and 348.0 ps at FF** (``make
-own-checks-eco`` at commit a0a542c), with every stream port register within 15 ps at SS (-13.3 to
-+4.8 ps) and at FF (-3.6 to +13.0 ps). The ``reg_*`` port is timed against ``reg_clk`` from the mean
-arrival at the register port's registers, as sign-off reports it.
+and ``reg_clk`` registers do not count. Every build publishes it again, the stock top in ``make
+clock-skew`` and the kit-update top in ``make own-checks-eco``, and neighbours balance to the
+kit-update top's figures, since that is the level the chip takes. A neighbour balances its SS tree
+to the SS figure and carries its own FF difference in its hold-side port delays. The stream port
+registers must sit within 15 ps of the figure, the flag's edge flop among them, and the stream
+ports are timed in flat timing from the figure itself. The ``reg_*`` port is timed against
+``reg_clk`` from the mean arrival at the register port's registers, as sign-off reports it.
 
-The stream port registers sit within 15 ps of the figure: all 1,062 of them at SS (-12.5 to
-+3.1 ps) and at FF (-5.2 to +13.8 ps) on the stock top, after its window round, and the stream
-ports are timed in flat timing from the figure itself.
+The kit-update top built from the current RTL has not been measured, so the figures that
+neighbours balance to are not given yet. In release 1.0 (``make signoff`` at commit a0a542c) the
+stock top after its ECO and window round had all 1,062 stream port registers inside the window at
+SS (-12.5 to +3.1 ps) and at FF (-5.2 to +13.8 ps). Its kit-update top published 522.7 ps at SS and
+348.0 ps at FF, with every stream port register inside the window at SS (-13.3 to +4.8 ps) and at
+FF (-3.6 to +13.0 ps). The stock top of release 1.0 at SS:
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +144,7 @@ ports are timed in flat timing from the figure itself.
      - Value
      - Limit
      - Run
-   * - Published insertion delay
+   * - Published insertion delay, over 23,893 registers
      - 509.6 ps (338.7 ps at FF)
      - reported
      - ``make clock-skew``
@@ -188,8 +193,8 @@ Scan
 ----
 
 The block has 84 ``scan_in`` and 84 ``scan_out`` ports. Chain ``16p + c`` is chain ``c`` of
-partition ``p`` (SW 0, SE 1, NW 2, NE 3), and chains 64 to 83 are the top's own. Counted on the
-routed databases:
+partition ``p`` (SW 0, SE 1, NW 2, NE 3), and chains 64 to 83 are the top's own. Counted on
+release 1.0's routed databases:
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +217,9 @@ routed databases:
      - 83
 
 That is 23,972 scan flops, 4,294 in each partition and 6,796 in the top, against the limit of 400
-flops a chain. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
-The reset synchronizers are on no chain.
+flops a chain. The current RTL adds two ``clk`` flops to the top, the flag's edge flop and
+``ERROR[2]``, so the top's chain lengths will differ. In shift mode ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 100 MHz. The reset synchronizers are on no chain.
 
 Power
 -----
@@ -268,37 +274,21 @@ Inside the block we hold these rules, and the routed top keeps them:
   partition's west edge and its core. About 320 um of other top wire also runs in such strips
   along the partitions' edges, on M2 to M6.
 
-Release 1.1
------------
-
-Release 1.1 is the kit-update top with the reserved-bit flag added by a functional ECO. Pins,
-pin order, outline and the place of every cell are those of the kit-update top, so a neighbour
-floorplanned against it needs no change. Two things differ at the boundary:
-
-- ``edge_data[255:245]`` reach a register for the first time, through the 11-input OR into the
-  edge flop, so the release 1.1 views carry 11 new input checks, one on each of those pins, at
-  the 410 ps budget of the ``edge_*`` ports. Against the ``clk`` pin of the top's models they read
-  setup -293 to -275 ps and hold +316 to +333 ps at slow, setup -261 to -248 ps and hold +278 to
-  +290 ps at typical, and setup -239 to -228 ps and hold +253 to +264 ps at fast, close to those
-  of the other ``edge_data`` pins.
-- The published insertion is measured again: **524.7 ps at SS and 349.5 ps at FF** (``make
-  own-checks-func-eco``), over 23,895 registers, with all 1,063 stream port registers inside the
-  15 ps window at SS (-12.9 to +5.1 ps) and at FF (-3.5 to +13.1 ps). The new edge flop is among
-  them. Neighbours balance to these figures for release 1.1.
-
-``make handoff-func-eco`` writes the top's release 1.1 views under ``build/handoff/func_eco``
-over the partition's kit-update views, and the check loads them back (both levels pass).
-
 Views
 -----
 
-``make -f flow/handoff.mk handoff`` writes the views of the top and of the partition under
-``build/handoff/voxelizer`` and ``build/handoff/voxel_partition``, and
-``make -f flow/handoff.mk handoff-check`` reads them back. ``HANDOFF_VARIANT=kit_eco`` builds the
-same views from the ECO databases under ``build/handoff/kit_eco``. Both sets pass the check for
-both levels (the clean build's stock databases after their ECOs, and its kit-update ECO's databases). The ECO's
-timing models are written with the kit's stock Liberty timing, which the update leaves as it is
-(it adds dont_use marks only), and the ECO's SPEF from its sign-off run on the updated rules.
+The chip takes the views of the kit-update level, built from the current RTL. ``make signoff``
+writes them in its step ``handoff-eco`` (``make -f flow/handoff.mk handoff handoff-check
+HANDOFF_VARIANT=kit_eco``) under ``build/handoff/kit_eco``, for the top and the partition, once the
+level's release run has ended. They have not been written from the current RTL yet, so their
+figures are not measured. ``make -f flow/handoff.mk handoff`` writes the stock views under
+``build/handoff/voxelizer`` and ``build/handoff/voxel_partition``, and ``handoff-check`` reads
+either set back. The ECO's timing models are written with the kit's stock Liberty timing, which the
+update leaves as it is (it adds dont_use marks only), and the ECO's SPEF from its sign-off run on
+the updated rules.
+
+The reserved-bit flag registers ``edge_data[255:245]``, so the top's models carry input checks on
+those 11 pins at the 410 ps budget of the ``edge_*`` ports, like the other ``edge_data`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +327,10 @@ What the views rest on:
   ``scan_en`` and ``test_mode`` left free, so the scan paths keep their arcs. The supply ports
   appear in them as plain inputs without arcs.
 - The clock tree paths of the top's models include the partitions' own trees. At slow,
-  ``write_timing_model`` dropped the partition's tree from the latest sink and wrote 267 ps, so the
-  values are rewritten from the latency report: ``clk`` 428 to 517 ps at slow, 351 to 431 ps at
-  typical and 302 to 381 ps at fast (rising edge).
+  ``write_timing_model`` dropped the partition's tree from the latest sink of release 1.0's top
+  and wrote 267 ps, so the values are rewritten from the latency report. In release 1.0's views
+  they are ``clk`` 428 to 517 ps at slow, 351 to 431 ps at typical and 302 to 381 ps at fast
+  (rising edge).
 - The three SPEF files of each level are equal, because the extraction rules have one corner. Our
   own extraction, run once on the stock databases, gave the sign-off run's SPEF to the byte but
   for its date.
@@ -348,8 +339,9 @@ What the views rest on:
 
 The check reads each level's LEF with the kit's, links the netlist, reads the three Liberty
 files, and compares every pin of the netlist and of each Liberty with the LEF by name and
-direction. It found all eleven views of each level present, 508 pins at the partition and 790 at
-the top matching in every view, and the netlists linked (23,287 and 41,095 instances).
+direction. In release 1.0 both sets passed it at both levels. It found all eleven views of each
+level present, 508 pins at the partition and 790 at the top matching in every view, and the
+netlists linked (23,287 and 41,095 instances).
 ``make -f flow/handoff.mk handoff-check-fault`` runs it on the partition's views once with the
 typical SPEF emptied and once with ``scan_en`` taken out of the LEF, and passes only because both
 copies are rejected. The views have not been read by a chip-level flow.

@@ -22,6 +22,8 @@ The model follows the Computation section of the interface specification step by
   two products
 - the point transform with its floor, the bounds check on all three axes and the valid bit
 - the row mapping and the beat layout of the result stream
+- the reserved-bit flag of each record, whose voxels, set count and tag must be those of the same
+  record with bits [255:245] zero
 
 It works from the same words that the bench writes through the register port (sine table, link
 words, template points), so a fault in the register path shows as a result mismatch. It checks a few
@@ -32,8 +34,9 @@ Cases
 
 ``python3 model/voxelizer_model.py`` writes every file in ``tests/cases`` from a fixed seed. Every
 file says so in its first line. Each run has its own edge list, its expected beats and the set count
-of each result. The edge tag carries the slot of the expected result in its low byte, so one
-expected result can serve several copies of an edge.
+of each result, except that the three flag runs share the ``reserved`` cases and the two
+rejected-write runs the ``rejected`` cases. The edge tag carries the slot of the expected result in
+its low byte, so one expected result can serve several copies of an edge.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +115,23 @@ timing needs the check again. With the room check removed from a copy of the RTL
 assertion stops the run in this edge, and when the assertion is ignored the result check fails in
 it.
 
+The ``reserved`` cases use the storm configuration and hold one slot for each record:
+
+- slots 0 to 12, one-pose edges with bit 245 + i set alone for slot i, then all eleven bits
+  set, then none
+- slot 13, an edge at rest with bit 250 set, for the sweeps
+- slot 14, a clean two-pose edge, as traffic ahead of a reset
+- slot 15, a one-pose edge with bits 245 and 255 set, for the resets
+
+The model asserts that every slot gives the same voxels, set count and tag as its record with the
+reserved bits zero, and it writes ``reserved_flags.hex`` with ``ERROR[2]`` after each slot's record.
+
+The ``rejected`` cases, which both rejected-write runs use, also take the storm configuration. Slot
+0 is a three-pose edge that keeps the block busy while ``TEMPLATE[0][0]`` is written, and slot 1 a
+one-pose check edge. The model draws the written point (``rejected_point.hex``) so that it would
+set a voxel that the check edge leaves clear with the old template. A write that took effect
+therefore shows as a result mismatch in the check edge.
+
 Testbench
 ---------
 
@@ -126,16 +146,26 @@ Every run checks the following throughout:
 - Every register read against the register map, with ``STATUS``, ``ERROR`` and ``EDGE_COUNT``
   judged against the bench's own count of accepted and finished edges at the request and at the
   acknowledge.
-- During a reset, from the second edge after edge R on, ``edge_ready`` and ``result_valid`` (or
-  ``reg_ack`` and ``reg_rdata``) are low, and no record or beat is taken. With ``test_mode`` high,
-  edge R is the first edge after the port falls.
+- During a reset, from edge R+1 on, ``edge_ready`` and ``result_valid`` (or ``reg_ack`` and
+  ``reg_rdata``) are low, and no record or beat is taken. Edge R is counted as in the interface
+  specification, so with ``test_mode`` high it is the first edge after the port falls.
 - After ``rst_n`` is released, ``edge_ready`` stays low for at least 256 cycles, the least a bank
   needs to clear its rows.
 
 The host shares ``reg_rst_n`` with the register port, so it drops its request when that reset is
 asserted. In the reset runs it keeps the request up for six ``reg_clk`` cycles after the
 acknowledge, so that a core reset can land while ``reg_ack`` is high. Every run starts with both resets low for exactly 40 ns. A watchdog ends a run after 3 ms
-of simulated time.
+of simulated time, and a run stops at its 20th error.
+
+The bench keeps the expected value of each ``ERROR`` bit, which a write of 1 clears:
+
+- Bit 0 is set by a configuration write performed while busy. Either reset alone leaves it set,
+  and it clears only when both resets are low together for the overlap that the interface
+  specification gives (Resets).
+- Bit 1 is set by an unmapped access and cleared by a core reset.
+- Bit 2 is set by a record with a reserved bit when the record is taken, and cleared by a core
+  reset. A read during which such a record is taken may return either value, and so may every
+  read after a clear of bit 2 during which one is taken, until the next clear.
 
 The probes give the register resets something to count. A probe write sets one template point of
 body 7 to its own voxel, which is clear in the result of the probe check edge. At the end of a reset
@@ -145,6 +175,10 @@ other voxel to match the model.
 
 Runs
 ----
+
+The top's design list (``design.json``) names all eleven runs below. The partition's
+(``designs/voxel_partition.json``) names the first six, so the flag and rejected-write runs are run
+at the top levels only.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +240,92 @@ Runs
        read of ``ID``.
      - R7
      - both at 40 ns from a random state, mid-traffic, in each cycle of a transfer
+   * - ``+test=reserved``
+     - Each record of slots 0 to 12 with no register access from 50 cycles before it is taken to 50
+       cycles after its last beat, then ``ERROR`` against the model's flag. The same record with
+       the reserved bits zero follows, which must give the same beats and tag and leave the bit
+       clear. Then the bit through two clean records, a clear of bits 0 and 1 and an unmapped read,
+       which must leave it set, and a clear of bit 2. Last, one flagged record between two clean
+       ones, back to back, with ``ERROR`` read throughout.
+     - F2
+     - both at 40 ns
+   * - ``+test=flagsweep``
+     - A clear of ``ERROR[2]`` against the record of slot 13 at nine offsets, and a read against
+       it at the same offsets (Sweeps, below).
+     - F2
+     - both at 40 ns
+   * - ``+test=flagreset``
+     - A core reset while the flagged record waits behind two traffic edges, with ``ERROR`` read
+       in the first ``reg_clk`` cycle after release, and the bit set again by a record after
+       the grid clear. Then five resets with ``rst_n`` falling 0.3 ns before edge R-2, each with the
+       flagged record offered for one cycle alone at one of the edges R-2 to R+2. The first access
+       after release is in turn a clear, which must return 0, or a read. While each of those
+       clears waits for the grid clear, the flagged record is offered for one cycle with
+       ``edge_ready`` low, and it must not set the bit. A read raised in the middle of a reset.
+       ``reg_rst_n`` after a flagged record and in the cycles where its set lands, which must
+       leave the bit set.
+     - none
+     - ``rst_n`` alone at 40 ns around an accepted record, first access after; ``reg_rst_n``
+       alone at 40 ns
+   * - ``+test=rejectreset``
+     - A write to ``TEMPLATE[0][0]`` 50 cycles after the three-pose edge is taken, so that it is
+       rejected, with ``rst_n`` falling 6.0 to 9.5 ns after ``reg_req`` rises, in steps of 0.25 ns
+       (15 points). At each point, after the grid clear, ``ERROR`` must read 1 and a write of 1
+       must clear it, and the check edge must match the model with the old template. Then
+       ``reg_rst_n`` alone while busy, and ``rst_n`` followed by ``reg_rst_n`` 20 ns after its
+       release, each of which must leave ``ERROR[0]`` set.
+     - S4, R7
+     - ``rst_n`` alone at 40 ns just after a write is performed; ``reg_rst_n`` alone at 40 ns;
+       both in turn without overlap
+   * - ``+test=rejectread``
+     - The same rejected write with ``rst_n`` falling 20 to 55 ns after ``reg_req`` rises, in
+       steps of 2.5 ns (15 points). ``ERROR`` is read as soon as the write's transfer ends and
+       must read 1, and again after release. One check edge follows. Then a rejected write before
+       both resets held for 40 ns, and another before both resets with exactly 10 ns of overlap,
+       each of which must clear ``ERROR[0]``.
+     - S4, R7
+     - ``rst_n`` alone at 40 ns with a read waiting; both at 40 ns, together and overlapping by
+       10 ns
 
 R2 has no check of its own at the top, because the single-port schedule and the set path are inside
 the partition. The storm edges drive every bank at its limit, and a broken schedule shows as a lost
 or stale row.
+
+Run times on the RTL and bench of commit c94ed56, from
+``signoff run signoff/voxelizer.toml --only design,bench -j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+   * - ``workload``
+     - 10.7
+   * - ``config``
+     - 17.8
+   * - ``rowstorm``
+     - 33.6
+   * - ``edgereset``
+     - 8.3
+   * - ``regreset``
+     - 6.2
+   * - ``resets``
+     - 6.7
+   * - ``reserved``
+     - 7.9
+   * - ``flagsweep``
+     - 7.2
+   * - ``flagreset``
+     - 7.0
+   * - ``rejectreset``
+     - 6.8
+   * - ``rejectread``
+     - 6.8
+   * - All eleven
+     - 118
+
+The total is well past the 40 s beyond which the sign-off command notes that gate-level simulation
+and mutants slow down.
 
 Figures
 -------
@@ -224,7 +340,8 @@ Coverage
 --------
 
 The sign-off coverage check counts the lines and branches of the RTL reached by the runs that a
-level's configuration names. We ran it on both levels with two jobs:
+level's configuration names. We ran it on both levels with two jobs, on the RTL before the
+reserved-bit flag and with the six runs that the bench had then:
 
 .. code-block:: sh
 
@@ -239,11 +356,11 @@ level's configuration names. We ran it on both levels with two jobs:
      - Lines
      - Branches
    * - ``voxelizer``
-     - All six
+     - The six runs
      - 1,157 of 1,157 (100%)
      - 523 of 523 (100%)
    * - ``voxel_partition``
-     - All six, on the SW partition (partition route 4 sign-off run)
+     - The six runs, on the SW partition (partition route 4 sign-off run)
      - 373 of 373 (100%)
      - 156 of 156 (100%)
 
@@ -260,7 +377,7 @@ are taken only while the block is idle, so nothing can delay the lookup. No run 
 The partition level was first measured with the ``workload`` run alone, in which ``test_mode``
 is low and no partition drops points behind a full set FIFO at the end of an edge. Those two points
 are the test-mode arm of ``reset_sync`` and the arm of ``set_output`` that releases two FIFO slots
-in one cycle. The partition is now tested by all six runs, which reach both.
+in one cycle. The six runs of the partition level reach both.
 
 Mutants
 -------
@@ -268,7 +385,7 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic at each
 level. At the partition level the mutated ``voxel_partition`` stands in for all four partitions
 of the bench, so a mutant there acts in every partition at once. We ran the check on both levels
-with the bench as it is now:
+with the RTL and bench of release 1.0, which had six runs:
 
 .. code-block:: sh
 
@@ -321,8 +438,7 @@ and the model checks that the points on the grid are exactly the planned ones.
   the same cycles.
 
 The 32 mirror edges and the last check edge take about 110,000 cycles, and the template writes
-about 1,800 register transfers. The ``rowstorm`` run went from 44 s to 51 s, and all six runs from
-116 s to 125 s.
+about 1,800 register transfers.
 
 Earlier survivors
 ~~~~~~~~~~~~~~~~~
@@ -412,8 +528,9 @@ Readings of the specification
 
 Where the interface specification leaves a choice, the bench takes the following reading:
 
-- A record can still be taken at edge R+1, because ``edge_ready`` is driven low from the edge after
-  R. It is discarded like one taken at R. The same holds for ``reg_ack`` after ``reg_rst_n``.
+- A record can still be taken at edge R, because ``edge_ready`` is driven low only at that edge. It
+  is discarded like the records queued before it. The same holds for ``reg_ack`` after
+  ``reg_rst_n``.
 - Configuration survives a core reset, since it is held in SRAM.
 - A configuration write that reaches the core during the grid clear after a core reset waits for
   ``ready``, so ``reg_rst_n`` before then cancels it.
@@ -421,6 +538,9 @@ Where the interface specification leaves a choice, the bench takes the following
 - ``STATUS[24:16]`` may leave out records that the block has taken but not yet queued or already
   read out, so it is checked within 12 of the bench's count.
 - ``edge_ready`` falls after 256 to 268 records of one-pose edges.
+- A record still offered when a core reset ends is taken once ``edge_ready`` rises. Its set of
+  ``ERROR[2]`` can then meet the first access after release, so the reset runs offer no record
+  across the release.
 
 Not covered
 -----------
@@ -443,63 +563,21 @@ Not covered
   stops once the FIFO holds fewer sets at the end of an edge. No result at the ports changes.
 - A write to the edge queue in the cycle of a read. It could only land in the slot just read,
   which the write pointer fills again before that slot is read.
+- Both resets low together for less than 10 ns, for which the interface specification gives no
+  outcome of ``ERROR[0]``. No run holds both low together for a shorter time.
+- The edge at which ``ERROR[2]`` is set, against the ports (Sweeps).
+- ``ERROR[2]`` in the four-state simulation, which reads only ``STATUS``.
+- A flagged record offered while the queue is full.
 
-Release 1.1
------------
+Reserved-bit flag and rejected writes
+-------------------------------------
 
-Release 1.1 adds the reserved-bit flag, ``ERROR[2]``, as specified in the section Reserved-bit flag
-(release 1.1) of the interface specification. The frozen bench and model stay as they are, so that
-the release 1.0 levels keep their runs. The release 1.1 bench and model are ``eco/tb.patch`` and
-``eco/model.patch``, which ``make -f eco/eco.mk func-eco-sources`` applies to the copy in
-``build/func_eco/src`` together with the RTL patch.
-
-The patched model adds the ``reserved`` cases, one slot for each record:
-
-- slots 0 to 12, one-pose edges with bit 245 + i set alone for slot i, then all eleven bits
-  set, then none
-- slot 13, an edge at rest with bit 250 set, for the sweeps
-- slot 14, a clean two-pose edge, as traffic ahead of a reset
-- slot 15, a one-pose edge with bits 245 and 255 set, for the resets
-
-The model asserts that every slot gives the same voxels, set count and tag as its record with the
-reserved bits zero, and it writes ``reserved_flags.hex`` with ``ERROR[2]`` after each slot's record.
-``make func-eco-cases`` runs the patched model into ``build/func_eco/bench/cases`` and fails unless
-every stock case comes out byte for byte as in ``tests/cases``. The new runs read that folder through
-``+cases=``. It stays outside the patched tree, because ``eco/eco.mk`` keeps a digest of that tree.
-
-In every run the patched bench keeps ``ERROR[2]`` in its expected error state. A record with a
-reserved bit sets it when the record is taken, and a core reset clears it. A read during which such
-a record is taken may return either value, and so may every read after a clear of bit 2 during
-which one is taken, until the next clear.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Plusargs
-     - Content
-   * - ``+test=reserved``
-     - Each record of slots 0 to 12 with no register access from 50 cycles before it is taken to 50
-       cycles after its last beat, then ``ERROR`` against the model's flag. The same record with
-       the reserved bits zero follows, which must give the same beats and tag and leave the bit
-       clear. Then the bit through two clean records, a clear of bits 0 and 1 and an unmapped read,
-       which must leave it set, and a clear of bit 2. Last, one flagged record between two clean
-       ones, back to back, with ``ERROR`` read throughout.
-   * - ``+test=flagsweep``
-     - A clear of ``ERROR[2]`` against the record of slot 13 at nine offsets, and a read against
-       it at the same offsets (below).
-   * - ``+test=flagreset``
-     - A core reset while the flagged record waits behind two traffic edges, with ``ERROR`` read
-       in the first ``reg_clk`` cycle after release, and the bit set again by a record after
-       the grid clear. Then five resets with ``rst_n`` falling 0.3 ns before edge R-2, each with the
-       flagged record offered for one cycle alone at one of the edges R-2 to R+2. The first access
-       after release is in turn a clear, which must return 0, or a read. While each of those
-       clears waits for the grid clear, the flagged record is offered for one cycle with
-       ``edge_ready`` low, and it must not set the bit. A read raised in the middle of a reset.
-       ``reg_rst_n`` after a flagged record and in the cycles where its set lands, which must
-       leave the bit set.
-
-The ``workload`` run is unchanged and prints its figures as before.
+The reserved-bit flag (``ERROR[2]``) and the outcome of a configuration write rejected while busy
+(``ERROR[0]``) are specified in the interface specification (Reserved-bit flag, Requests that meet
+and Resets). Both are tested by runs of the main bench: ``reserved``, ``flagsweep`` and
+``flagreset`` for the flag, and ``rejectreset`` and ``rejectread`` for the rejected write (Runs).
+The sign-off runs of ``voxelizer`` and ``voxelizer_eco`` therefore take them on the RTL and on
+both netlists.
 
 Sweeps
 ~~~~~~
@@ -517,7 +595,8 @@ exactly when N is at most M-2, and the offset k0 of the first write that returns
 N = M-1. There the set must win, so the bit is set after that write. At k0 - 1 the write clears the
 bit that was set one edge before it. The bench requires this pattern at all nine offsets, with k0
 from 1 to 7. Reads at the same offsets must return 1 below k0 and 0 from k0 on, and the bit must be
-set after each of them. On the patched RTL the run prints::
+set after each of them. On the patched RTL of commit f501dda, where the flag was first added, the
+run printed (``make -f eco/bench.mk func-eco-bench``)::
 
    sweep, record at S + 0 to 8: write returned 111000000, then read 000111111; read returned 111000000, then read 111111111
 
@@ -525,84 +604,51 @@ so k0 is 3, the core performing an access at the fourth ``clk`` edge after ``reg
 request. A set one edge late together with an access performed one edge later would give the same
 pattern, since the sweep places the set against the access and not against the ports.
 
-Results
-~~~~~~~
+Check without the mend
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make -f eco/bench.mk func-eco-bench`` builds the patched bench on the patched RTL (Verilator
-``--binary --timing``, ``-O1``) and passes when all nine runs pass and the patched design list
-names the same runs. The three new runs took 5 to 8 s each, and all nine runs about 95 s.
+``make -f scripts/premend.mk premend-bench`` shows that the two rejected-write runs see a core
+reset that clears ``ERROR[0]``. It copies ``rtl/`` into the build folder and applies
+``tests/cases/premend.patch``, which takes the mend out of the copy: there ``rst_n`` alone clears
+``ERROR[0]`` while the rejected write's acknowledge still survives it, and ``reg_rst_n`` has no
+synchronizer in the ``clk`` domain. The copy is synthesized by the stock top script, and the bench
+is built on the copy and on its netlist. The netlist holds the partitions as black boxes, so they
+run as their RTL, and its cells are simulated from the functions in the kit's TT Liberty. The
+check passes when both new runs fail there on an ``ERROR`` read while the other nine pass, and
+both new runs pass on ``rtl/``. It is a step of ``make signoff``, not of CI.
 
-``make -f eco/bench.mk func-eco-old`` runs the patched bench on the release 1.0 RTL and on the stock
-synthesized top, ``build/flow/results/asap7/voxelizer/base/1_2_yosys.v``. The netlist holds the
-partitions as black boxes, so they run as their RTL. The cells are simulated from the functions in
-the kit's TT Liberty of the R, L and SL flavours, which Yosys writes as a Verilog model into
-``build/func_eco/bench/stock_netlist``, and the clock gate from ``tb/models``.
+Its run on the RTL and bench of commit c94ed56 gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Design
-     - Old runs
-     - ``reserved``
-     - ``flagsweep``
-     - ``flagreset``
-   * - Release 1.0 RTL
-     - all six pass
-     - fails, ``ERROR`` read 0 where 0x4 is expected
-     - fails, every write and read returns 0
-     - fails, ``ERROR`` read 0 where 0x4 is expected
-   * - Stock synthesized top
-     - all six pass
-     - fails, as on the RTL
-     - fails, as on the RTL
-     - fails, as on the RTL
+     - Other nine runs
+     - ``rejectreset``
+     - ``rejectread``
+   * - RTL without the mend
+     - pass
+     - fail, ``ERROR read 00000000, expected 00000001``
+     - fail, as ``rejectreset``
+   * - Its synthesized top
+     - pass
+     - fail, as on the RTL
+     - fail, as on the RTL
+   * - ``rtl/``
+     - not run
+     - pass
+     - pass
 
-``make -f eco/bench.mk func-eco-mutant`` edits the new logic in copies of the patched RTL, builds
-each copy and runs the three new runs on it. The check fails if a mutant survives or if an edit
-does not find its text exactly once.
+Because a run stops at its 20th error, each new run shows only its first five sweep points
+failing on the designs without the mend. The later points and the resets after the sweep are not
+seen there.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 30
+In release 1.1's ``make signoff`` at commit 7f1d825, the flag runs, then kept as a patch of the
+bench, failed on the release 1.0 RTL and its synthesized top while the six other runs passed, and
+all seven edits of the flag logic in ``make -f eco/bench.mk func-eco-mutant`` were caught (the
+Release 1.1 run record, Part 2: steps). Those checks run at that commit and are no part of the
+current build.
 
-   * - Mutant
-     - Edit
-     - Caught by
-   * - ``clear_wins``
-     - A clear of bit 2 performed at the edge where the set lands wins over the set
-     - ``flagsweep``: the bit is clear after the write at k0
-   * - ``set_in_access``
-     - The set is taken only in the cycle in which an access is performed
-     - ``reserved``, ``flagsweep``, ``flagreset``
-   * - ``no_reset``
-     - ``ERROR[2]`` loses its reset
-     - ``flagreset``: ``ERROR`` reads 0x4 after the reset
-   * - ``early_read``
-     - A read sees the set in the cycle in which it lands
-     - ``flagsweep``: the first write that returns 0 moves to k = 4
-   * - ``without_bit_245``
-     - Bit 245 is left out of the OR
-     - ``reserved``
-   * - ``without_bit_255``
-     - Bit 255 is left out of the OR
-     - ``reserved``
-   * - ``offered_not_taken``
-     - The edge flop takes ``edge_valid`` in place of the accept
-     - ``flagreset``: the record offered during the grid clear sets the bit
-
-All seven were caught in the run of ``func-eco-mutant`` on the patched RTL as it stands now.
-
-Readings of the specification for release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- A record may be offered for one cycle and withdrawn, since the edge stream only defines the edge
-  at which a record is taken. The sweeps and the resets offer their records that way.
-- A record still offered when a core reset ends is taken once ``edge_ready`` rises. Its set can then
-  meet the first access after release, so the reset runs offer no record across the release.
-
-Not covered in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The edge of the set against the ports, as noted under Sweeps.
-- ``ERROR[2]`` in the four-state simulation, which reads only ``STATUS``.
-- A flagged record offered while the queue is full.
+Coverage, mutants and gate-level simulation with all eleven runs come from the sign-off command's
+own runs of ``voxelizer`` and ``voxelizer_eco`` and are not recorded here yet. The coverage and
+mutant figures above are of the six runs that came before.
