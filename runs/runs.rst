@@ -409,6 +409,18 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - not read
      - stamps: 0 of 231 committed inputs changed, every step of part 1 current; DRC 0 on each top; record 19 of 19 on each top
      - part 2 5 h 19 min; the pass 9 h 40 min in all
+   * - Steps of ``make signoff`` by hand from an empty build folder on a new machine, partition at
+       14d1663, top from the mended RTL at 841cf28, its sign-off run at c2f229e
+       (``runs/rejected_write_mend.rst``)
+     - partition levels SIGNOFF PASS; stock top SIGNOFF FAIL (26 of 30 checks), ``eco-kit-top``
+       stopped
+     - +10.7 (partition); -2492.6 in shift at SS (stock top, ``reg_rst_n`` to ``error[0]``)
+     - 0 in the functional mode
+     - +5.3 at FF (partition), +4.3 at FF (stock top)
+     - no overflow
+     - 0 on the stock top; slew on 4 pins and port skew 80.6 ps on 7 to 9 registers
+     - partition GDS equal byte for byte to release 1.0's; 5 h 17 min to the end of the stock
+       top's sign-off run
 
 Port registers' window before each round
 -----------------------------------------
@@ -469,6 +481,11 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 10 (-15.9 to +4.8 ps)
      - 0 (-3.8 to +13.9 ps)
      - 0 (-13.4 to +4.7 ps) and 0 (-3.8 to +12.8 ps), 4 swaps
+   * - Stock top from the mended RTL, ``window-top`` (``runs/rejected_write_mend.rst``)
+     - 511.6 ps, 340.7 ps
+     - 344 (-24.3 to +84.6 ps)
+     - 192 (-11.7 to +99.2 ps)
+     - 6 (-14.8 to +66.1 ps) and 189 (-7.7 to +91.9 ps), 38 swaps, 8 leaves left
 
 Records
 -------
@@ -494,3 +511,4 @@ The records below say what each run decided.
    release_1_0
    top_func_eco
    release_1_1
+   rejected_write_mend
