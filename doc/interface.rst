@@ -29,8 +29,9 @@ Clocks and resets
      - Register-port reset, active low, asynchronous to ``reg_clk``. At least 40 ns long.
 
 Both resets are synchronized inside the block, on assertion and on release, by two plain flip-flops
-in the clock domain they reset. ``reg_rst_n`` has a second such synchronizer in the ``clk`` domain,
-which is used only to clear ``ERROR[0]`` when both resets are low (Resets). A reset takes hold at
+in the clock domain they reset. The synchronized ``reg_rst_n`` passes one more ``reg_clk`` flop and
+two ``clk`` flops into the ``clk`` domain, where it is used only to clear ``ERROR[0]`` (Resets). That
+copy follows the port by up to 24 ns, on assertion and on release. A reset takes hold at
 edge R, the first rising edge of its clock at which the domain's flops see the synchronized reset.
 That is the third rising edge after the port falls, or the fourth when the fall is too close to an
 edge for the first flop. Release follows the same count after the port rises. Both clocks must run
@@ -351,9 +352,11 @@ Resets
        release. An acknowledge is given only to a request that has been high since the core took
        its copy, so an old request never acknowledges a new one.
    * - Both resets together
-     - Both outcomes above. When both are low together for 10 ns or more, ``ERROR[0]`` clears as
-       well. At power-up both resets must be held low together in this way, because no other reset
-       reaches ``ERROR[0]``. After release the first access is served once ``ready`` is high.
+     - Both outcomes above. When both are low together for 25 ns or more, ``ERROR[0]`` clears as
+       well. A core reset that ends before ``reg_rst_n`` falls, or begins 25 ns or more after it
+       rises, keeps ``ERROR[0]``. At power-up both resets must be held low together in this way,
+       because no other reset reaches ``ERROR[0]``. After release the first access is served once
+       ``ready`` is high.
 
 Test
 ----

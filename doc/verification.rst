@@ -272,20 +272,21 @@ at the top levels only.
        rejected, with ``rst_n`` falling 6.0 to 9.5 ns after ``reg_req`` rises, in steps of 0.25 ns
        (15 points). At each point, after the grid clear, ``ERROR`` must read 1 and a write of 1
        must clear it, and the check edge must match the model with the old template. Then
-       ``reg_rst_n`` alone while busy, and ``rst_n`` followed by ``reg_rst_n`` 20 ns after its
-       release, each of which must leave ``ERROR[0]`` set.
+       ``reg_rst_n`` alone while busy, ``rst_n`` followed by ``reg_rst_n`` 20 ns after its
+       release, and ``reg_rst_n`` followed by ``rst_n`` 25 ns after its release, each of which must
+       leave ``ERROR[0]`` set.
      - S4, R7
      - ``rst_n`` alone at 40 ns just after a write is performed; ``reg_rst_n`` alone at 40 ns;
-       both in turn without overlap
+       both in turn without overlap, in either order
    * - ``+test=rejectread``
      - The same rejected write with ``rst_n`` falling 20 to 55 ns after ``reg_req`` rises, in
        steps of 2.5 ns (15 points). ``ERROR`` is read as soon as the write's transfer ends and
        must read 1, and again after release. One check edge follows. Then a rejected write before
-       both resets held for 40 ns, and another before both resets with exactly 10 ns of overlap,
+       both resets held for 40 ns, and another before both resets with exactly 25 ns of overlap,
        each of which must clear ``ERROR[0]``.
      - S4, R7
      - ``rst_n`` alone at 40 ns with a read waiting; both at 40 ns, together and overlapping by
-       10 ns
+       25 ns
 
 R2 has no check of its own at the top, because the single-port schedule and the set path are inside
 the partition. The storm edges drive every bank at its limit, and a broken schedule shows as a lost
@@ -563,8 +564,9 @@ Not covered
   stops once the FIFO holds fewer sets at the end of an edge. No result at the ports changes.
 - A write to the edge queue in the cycle of a read. It could only land in the slot just read,
   which the write pointer fills again before that slot is read.
-- Both resets low together for less than 10 ns, for which the interface specification gives no
-  outcome of ``ERROR[0]``. No run holds both low together for a shorter time.
+- Both resets low together for less than 25 ns, or a core reset that begins less than 25 ns after
+  ``reg_rst_n`` rises, for which the interface specification gives no outcome of ``ERROR[0]``. No
+  run does either.
 - The edge at which ``ERROR[2]`` is set, against the ports (Sweeps).
 - ``ERROR[2]`` in the four-state simulation, which reads only ``STATUS``.
 - A flagged record offered while the queue is full.

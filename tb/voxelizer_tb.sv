@@ -19,7 +19,7 @@ module voxelizer_tb;
   localparam int SWEEP_OFFSETS = 9;
   localparam int BUSY_RECORD = 0;
   localparam int CHECK_RECORD = 1;
-  localparam real OVERLAP_NS = 10.0;    // both resets low together for this long clear ERROR[0]
+  localparam real OVERLAP_NS = 25.0;    // the clk domain sees reg_rst_n within this, both ways
 
   // CLOCKS
   real clk_period_ns;
@@ -709,8 +709,9 @@ module voxelizer_tb;
     join
   endtask
 
-  // Only both resets held low together clear ERROR[0]. No run overlaps them for less than
-  // OVERLAP_NS, so a shorter overlap, whose outcome is open, is not modelled.
+  // Only both resets held low together for OVERLAP_NS clear ERROR[0]. A shorter overlap, or a
+  // core reset that begins less than OVERLAP_NS after reg_rst_n rises, has an open outcome. No run
+  // does either, so neither is modelled.
   always begin : overlap
     real start;
     wait (rst_n === 1'b0 && reg_rst_n === 1'b0);
@@ -1597,6 +1598,15 @@ module voxelizer_tb;
     core_reset();
     #(20.0);
     register_reset();
+    wait_ready();
+    read_expect(REG_ERROR, 32'h1);
+    clear_rejected();
+
+    // reg_rst_n, then rst_n once the clk domain has seen reg_rst_n end
+    busy_write();
+    register_reset();
+    #(OVERLAP_NS);
+    core_reset();
     wait_ready();
     read_expect(REG_ERROR, 32'h1);
     clear_rejected();

@@ -58,10 +58,17 @@ module voxelizer
   );
 
   // The register port's reset in the core clock's domain, for the flag of a rejected
-  // configuration write, which only both resets together clear
+  // configuration write, which only both resets together clear. It crosses from a reg_clk flop
+  // rather than from the port, because in shift the port is timed 3 ns after reg_clk and could
+  // not meet the crossing bound into clk, and test_mode bypasses both synchronizers.
+  logic register_rst_held_n;
+
+  always_ff @(posedge reg_clk)
+    register_rst_held_n <= register_rst_n;
+
   reset_sync u_register_reset_clk (
     .clk         (clk),
-    .rst_n_async (reg_rst_n),
+    .rst_n_async (register_rst_held_n),
     .test_mode   (test_mode),
     .rst_n_sync  (register_rst_clk_n)
   );
