@@ -19,7 +19,8 @@ keep the record instead:
 - ``ERROR[0]`` has its own register. ``rst_n`` alone keeps it, and so does ``reg_rst_n`` alone.
 - Both resets low together clear it, as at power-up. ``reg_rst_n`` gets a second reset
   synchronizer (``u_register_reset_clk``) in the ``clk`` domain for this, with the same
-  ``test_mode`` bypass as the other two.
+  ``test_mode`` bypass as the other two. At first (82b7271) it took the port. Since fb9df49 it
+  takes a ``reg_clk`` flop after the register port's synchronizer (below).
 - ``ERROR[1]`` and ``ERROR[2]`` still clear with ``rst_n``. A rejected write is still never
   performed again.
 
@@ -37,8 +38,8 @@ Two bench runs follow the defect's two cases, each sweeping the reset's fall:
   old template point. ``reg_rst_n`` alone, and ``rst_n`` then ``reg_rst_n`` without overlap, must
   keep the bit.
 - ``rejectread``: ``rst_n`` falls 20 to 55 ns after the write's request (15 points) while a read of
-  ``ERROR`` waits, and that read must return 1. Both resets for 40 ns, and with exactly 10 ns of
-  overlap, must clear the bit.
+  ``ERROR`` waits, and that read must return 1. Both resets for 40 ns, and with exactly 25 ns of
+  overlap (10 ns before fb9df49), must clear the bit.
 
 ``make premend-bench`` takes the mend out of a copy of ``rtl/`` (``tests/cases/premend.patch``),
 synthesizes the copy with the stock top script and runs the bench on both. It ran in 843 s beside
@@ -118,6 +119,14 @@ run one at a time at their usual thread counts.
    * - ``top-signoff`` (7 jobs, commit c2f229e)
      - 34.3 min
      - SIGNOFF FAIL, 26 of 30 checks passed (below).
+   * - ``own-checks`` (commit c2f229e)
+     - 14.7 min
+     - Four-state reset and scan flush (16 and 84 chains) pass, and so do flat hold (+5.0 ps at
+       FF), SLVT share, utilization and the bumps' feed points. Flat setup at SS misses by 76.7 ps
+       from ``copy_address[0]`` into the NW and SW partitions' ``cfg_address``. Insertion
+       625.5 ps (limit 580) and skew 112.6 ps (limit 100) at SS miss, as does the window (6
+       outside at SS, 189 at FF). Each fault test rejected its bad input. The partition's
+       sign-off folders were being written again beside it, and its context checks read them.
    * - ``handoff``
      - 1.2 min
      - The views were built and read back.
@@ -183,14 +192,33 @@ each met slack but was refused:
 - Driving the port with the ``reg_clk`` edge (0 ps) broke the rule that a shift input is at
   least 3 ns outside.
 
-The shift constraints therefore stay as they were. The RTL must take the ``clk`` domain's copy
-from the ``reg_clk`` synchronizer's second flop rather than from the port. The crossing then
-starts at a flop, under the 900 ps bound, and test mode still controls it through scan. That
-adds up to two ``reg_clk`` cycles to the clear, so the 10 ns overlap in the interface
-specification and in ``rejectread`` must then be checked again.
+The shift constraints therefore stay as they were, and the RTL changes instead (commit
+fb9df49). The ``clk`` domain's copy now starts at a ``reg_clk`` flop (``register_rst_held_n``)
+after the register port's synchronizer, so the crossing starts at a flop under the 900 ps bound,
+and test mode still controls it through scan. The copy then follows the port by up to 24 ns, so
+the interface specification asks for 25 ns of overlap, and ``rejectread`` checks 25 ns.
+``rejectreset`` also checks that a core reset 25 ns after ``reg_rst_n`` keeps the flag. On that
+commit's tree:
 
-The slew and skew misses come from the spine registers' tree, which the new netlist clusters
-differently. The next run must mend it at the tree, so that the far leaves of
+- ``signoff run signoff/voxelizer.toml --only lock,design,bench``: the eleven runs pass, 55 s in
+  all. The four-state reset simulation (``scripts/fourstate.sh``) passes. A scratch copy with
+  four more ``reg_clk`` flops ahead of the copy fails both changed checks.
+- ``signoff run signoff/voxelizer.toml --only lock,design,crossings`` on this build's partition
+  views: the crossings pass (6 of 6), with the reset entry's reason naming the new path. A draft
+  that listed ``register_rst_held_n`` under the synchroniser and shift entries was refused,
+  because the reset entry already takes it.
+- ``make premend-bench`` with ``tests/cases/premend.patch`` made again for the new copy (its
+  result is release 1.1's RTL, compared file by file): PREMEND BENCH PASS in 658 s. Both new runs
+  fail on the RTL before the mend and on its netlist (``ERROR read 00000000, expected
+  00000001``), the other nine pass there, and both pass on ``rtl/``.
+
+The change is not laid out. Its timing in shift rests on the path from the flop, which no run has
+timed yet.
+
+The slew and skew misses come from the spine registers' tree as routed. With estimated wires the
+tree's balancing put the spine registers at 545.7 to 591.2 ps, mean 558.8 ps, with 467 delay
+buffers (``4_1_cts.log``). After routing, the far leaves of ``clknet_4_2__leaf`` are slow and up to
+84 ps late at SS. The next run must mend it at the tree, so that the far leaves of
 ``clknet_4_2__leaf`` get a branch of their own, and close ``edge_valid`` to ``queue_count``
 without a late clock. The chain heads and ends on late leaves need ``ECO_SKEW_REGS`` or a stitch
 that avoids them. The kit-update ECO, the release run, the own checks on the ECO levels and the

@@ -34,21 +34,24 @@ What has run on this RTL, from an empty build folder on this machine
 | Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass, 122 s | `signoff run signoff/voxelizer.toml --only lock,design,bench,mutants,coverage` on the bench of c94ed56 |
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
-| New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e |
+| New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
 | `make ci` | pass | 2 passed, 0 failed, 12.8 min | `.ci/run` on a clean clone of c2f229e |
 | Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco`, on the bench of 14d1663 |
 | Stock top from the mended RTL | SIGNOFF PASS | SIGNOFF FAIL, 26 of 30 checks: DRC, LVS, equivalence, gate-level simulation, IR and mutants pass; shift setup -2.49 ns (`reg_rst_n` to `error[0]`), slew on 4 pins, port skew 80.6 ps on 7 to 9 registers | `voxelizer` at c2f229e on the layout of 841cf28 |
 | Port registers' window after the round | within 15 ps | 6 outside at SS, 189 at FF | `window-top` |
+| Own checks of the stock top | pass | four-state reset, scan flush, flat hold (+5.0 ps), SLVT share, utilization and feed points pass; flat setup at SS -76.7 ps (`copy_address[0]` into `cfg_address`), insertion 625.5 ps and skew 112.6 ps at SS fail | `make own-checks` at c2f229e |
+| Bench and crossings after the `reg_rst_n` change | pass | eleven runs pass in 55 s; crossings 6 of 6 | `signoff run --only lock,design,bench` and `--only lock,design,crossings` at fb9df49 |
 | Kit-update top, release run, own checks of the ECO levels, hand-off of the release level | SIGNOFF PASS | not run | |
 
 Open:
 
-- The stock top from the mended RTL fails sign-off (above). The shift-mode miss needs an RTL change:
-  the `clk` domain's copy of `reg_rst_n` must start at the `reg_clk` synchronizer's flop, since no
-  constraint meets both the 900 ps crossing bound and the 3 ns shift input delay. The slew and
-  port-skew misses come from the spine registers' clock tree, whose far leaves are late, and the
-  window round leaves 189 port registers outside at FF. The kit-update top and the release run
-  follow once the stock top passes.
+- The stock top from the mended RTL fails sign-off (above). For the shift-mode miss the RTL changed
+  at fb9df49: the `clk` domain's copy of `reg_rst_n` now starts at a `reg_clk` flop, since no
+  constraint meets both the 900 ps crossing bound and the 3 ns shift input delay. That change is
+  not laid out yet. The slew and port-skew misses come from the spine registers' clock tree, whose
+  far leaves are late, and the window round leaves 189 port registers outside at FF. Flat setup
+  at SS misses by 76.7 ps from `copy_address[0]` into the NW and SW partitions' `cfg_address`
+  (`make own-checks`). The kit-update top and the release run follow once the stock top passes.
 - The stock partition's hold margin is +5.3 ps at FF, inside the 4 to 6 ps that flat timing
   costs a block's inside (`signoff/pending`). It is a project target, not a sign-off limit.
 - The port registers' 15 ps window is met by a round after routing, not by the clock tree, so a
