@@ -93,13 +93,19 @@ run one at a time at their usual thread counts.
      - 46.7, 21.3, 1.2 min
      - The partition's RTL did not change. Its ``6_final.gds`` is equal byte for byte to that
        of releases 1.0 and 1.1 (SHA-256 e24be0493d389f02...).
-   * - ``partition-signoff`` (3 jobs)
+   * - ``partition-signoff`` (3 jobs, checkout 14d1663)
      - 48.6 min
-     - SIGNOFF PASS, 29 checks, setup +10.7 ps at SS, hold +5.3 ps at FF, 42.7 mW. Its bench
-       was that of 14d1663, and the bench has changed since, so the stamp no longer holds.
+     - SIGNOFF PASS, 29 checks, setup +10.7 ps at SS, hold +5.3 ps at FF, 42.7 mW. The
+       partition's bench reads ``rtl/top`` and the testbench, which have changed since.
    * - ``kit-partition``, ``partition-eco-signoff`` (3 jobs)
      - 24.1, 47.3 min
      - SIGNOFF PASS, 30 checks, setup +10.8 ps, hold +10.0 ps, on the same older bench.
+   * - ``partition-signoff``, ``partition-eco-signoff`` again (4 jobs each, side by side,
+       checkout aaea1bb)
+     - 26.3, 26.0 min
+     - SIGNOFF PASS, 29 and 30 checks, with the same figures. Their stamps hold at aaea1bb
+       (``scripts/signoff_unchanged.py check``: 45 and 92 unchanged inputs). A run at c2f229e
+       in between also passed, but the RTL changed after it.
    * - ``finish-top`` (8 threads, commit 841cf28)
      - 90.3 min
      - Synthesis to GDS from the mended RTL. After global routing the repair reached +10.7 ps of
@@ -229,8 +235,6 @@ Not run
 
 - The sign-off of ``voxelizer_eco`` with ``--release``, ``own-checks-eco`` and ``handoff-eco``.
   The kit-update top was not built.
-- Both partition sign-off runs on the current bench. They ran on the bench of 14d1663, whose
-  partition runs are the same six. Their stamps no longer hold.
 - ``make signoff`` as one pass. The steps above ran one at a time from scripts outside the tree,
   at the pass's thread counts, in checkouts of the commits named.
 - The top's functional coverage and mutants on the netlist. The sign-off run's mutants are on the

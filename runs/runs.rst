@@ -410,8 +410,8 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - stamps: 0 of 231 committed inputs changed, every step of part 1 current; DRC 0 on each top; record 19 of 19 on each top
      - part 2 5 h 19 min; the pass 9 h 40 min in all
    * - Steps of ``make signoff`` by hand from an empty build folder on a new machine, partition at
-       14d1663, top from the mended RTL at 841cf28, its sign-off run at c2f229e
-       (``runs/rejected_write_mend.rst``)
+       14d1663 (its sign-off runs again at aaea1bb), top from the mended RTL at 841cf28, its
+       sign-off run at c2f229e (``runs/rejected_write_mend.rst``)
      - partition levels SIGNOFF PASS; stock top SIGNOFF FAIL (26 of 30 checks), ``eco-kit-top``
        stopped
      - +10.7 (partition); -2492.6 in shift at SS (stock top, ``reg_rst_n`` to ``error[0]``)

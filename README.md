@@ -35,8 +35,8 @@ What has run on this RTL, from an empty build folder on this machine
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
 | New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
-| `make ci` | pass | 2 passed, 0 failed, 12.8 min | `.ci/run` on a clean clone of c2f229e |
-| Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco`, on the bench of 14d1663 |
+| `make ci` | pass | 2 passed, 0 failed, 11.1 min | `.ci/run` on a clean clone of aaea1bb |
+| Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco` at aaea1bb |
 | Stock top from the mended RTL | SIGNOFF PASS | SIGNOFF FAIL, 26 of 30 checks: DRC, LVS, equivalence, gate-level simulation, IR and mutants pass; shift setup -2.49 ns (`reg_rst_n` to `error[0]`), slew on 4 pins, port skew 80.6 ps on 7 to 9 registers | `voxelizer` at c2f229e on the layout of 841cf28 |
 | Port registers' window after the round | within 15 ps | 6 outside at SS, 189 at FF | `window-top` |
 | Own checks of the stock top | pass | four-state reset, scan flush, flat hold (+5.0 ps), SLVT share, utilization and feed points pass; flat setup at SS -76.7 ps (`copy_address[0]` into `cfg_address`), insertion 625.5 ps and skew 112.6 ps at SS fail | `make own-checks` at c2f229e |
@@ -54,19 +54,19 @@ Open:
   (`make own-checks`). The kit-update top and the release run follow once the stock top passes.
 - The stock partition's hold margin is +5.3 ps at FF, inside the 4 to 6 ps that flat timing
   costs a block's inside (`signoff/pending`). It is a project target, not a sign-off limit.
-- The port registers' 15 ps window is met by a round after routing, not by the clock tree, so a
-  rebuilt top with a wider spread could miss the window. The spread before each round is in
-  [runs/runs.rst](runs/runs.rst).
-- The bench's eleven runs take 118 to 125 s together, against the 40 s past which the sign-off
-  command notes that gate-level simulation and mutants slow down.
+- The port registers' 15 ps window is met, where it is met, by a round after routing and not by
+  the clock tree, and the rebuilt top's wider spread missed it (above). The spread before each
+  round is in [runs/runs.rst](runs/runs.rst).
+- The bench's eleven runs took 55 to 125 s together in this session's runs, against the 40 s past
+  which the sign-off command notes that gate-level simulation and mutants slow down.
 - None of the 30 mutants that the sign-off command draws at the top lands on the reserved-bit flag
   or on the `ERROR[0]` mend. The mend's runs are seen failing on the RTL and netlist before the
   mend (`make premend-bench`), but the seven targeted mutants of the flag that release 1.1 ran
   are not run.
 - `ERROR[1]` (unmapped address) is still cleared by a core reset, so an unmapped access made just
   before one leaves no sign. The interface specification states this.
-- The chip must hold both resets low together at power-up, since nothing else clears `ERROR[0]`
-  (integration notes, Resets).
+- The chip must hold both resets low together for 25 ns at power-up, since nothing else clears
+  `ERROR[0]` (integration notes, Resets).
 - Timing figures rest on the SRAMs' typical-only views with a 10% derate, so they are estimates.
 
 ## Building
