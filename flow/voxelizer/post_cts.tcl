@@ -1,4 +1,7 @@
-# After the tree: the gated branch delayed to the register tree's mean arrival, then the
-# steps that both levels share.
+# After the tree: leaf buffers far from their branch buffer onto a branch buffer of their own
+# (clock_reach.tcl), the gated branch delayed to the register tree's mean arrival, then the steps
+# that both levels share.
+source $::env(PROJECT_ROOT)/flow/lib/clock_reach.tcl
+clock_reach::run $::env(CLOCK_REACH)
 source $::env(PROJECT_ROOT)/flow/lib/gated_balance.tcl
 source $::env(PROJECT_ROOT)/flow/lib/post_cts.tcl

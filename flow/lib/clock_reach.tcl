@@ -1,0 +1,112 @@
+# BRANCH REACH OF THE TREE BUILDER'S NETS
+# Sourced after the tree is built and before the branches are balanced. The tree builder joins
+# the buffers of one sub-region of its H-tree to the sub-region's branch point however far apart
+# they lie, and it buffers by distance only between the branch points. On the stock top from the
+# mended RTL, the branch at (80.1, 133.1) um also drove three leaf buffers in the channel between
+# the south partitions, 81 to 157 um away, over a net of about 300 um: sign-off's extraction read
+# 332 to 353 ps of slew at their inputs against the 320 ps limit, and their registers came out up
+# to 66 ps late on the published insertion. The stock repair of clock nets reaches only the net
+# of the clock's own pin.
+#
+# Each net of the built tree whose loads are all buffers, and whose loads more than CLOCK_REACH um
+# from its driver (Manhattan) are all leaf buffers (buffers that drive registers), gets one buffer
+# of the branch buffers' master at the centre of those far loads, which then drives them. The
+# H-tree's own branch nets, whose far loads are branch buffers, keep the builder's distance
+# rule, since a buffer ahead of some of their branches would unbalance the tree. Nets into
+# registers and the nets that clock.tcl built and marked dont_touch are left. The new buffers
+# are legalized with the rest after timing repair.
+namespace eval clock_reach {
+    variable master BUFx24_ASAP7_75t_L
+
+    # A leaf buffer drives at least one load that is not a buffer.
+    proc is_leaf_buffer {inst} {
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { return 0 }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} { return 1 }
+            }
+        }
+        return 0
+    }
+
+    proc run {reach_um} {
+        variable master
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set reach [expr {$reach_um * $dbu}]
+        set buffer [[ord::get_db] findMaster $master]
+        if {$buffer eq "NULL"} { error "clock_reach: no master $master" }
+        set count 0
+        set nets {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} { lappend nets $net }
+        }
+        foreach net $nets {
+            set driver ""
+            set loads {}
+            set leaf 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    set driver $inst
+                } elseif {[$iterm isInputSignal]} {
+                    if {![string match BUF* [[$inst getMaster] getName]]} { set leaf 1 }
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || $leaf || ![llength $loads]} continue
+            if {![string match clkbuf* [$driver getName]]} continue
+            lassign [$driver getLocation] dx dy
+            set far {}
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] x y
+                if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                    lappend far $iterm
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+            }
+            if {![llength $far]} continue
+            set branch {}
+            foreach iterm $far {
+                if {![is_leaf_buffer [$iterm getInst]]} { lappend branch [[$iterm getInst] getName] }
+            }
+            if {[llength $branch]} {
+                puts "clock_reach: [$net getName] reaches branch buffers beyond $reach_um um ([join $branch]), left to the builder's distance rule"
+                continue
+            }
+            # A single far buffer is a branch already: another one ahead of it gains nothing.
+            if {[llength $far] == 1} {
+                puts "clock_reach: [$net getName] has one load beyond $reach_um um, [[[lindex $far 0] getInst] getName], left"
+                continue
+            }
+            set x [expr {$sum_x / [llength $far]}]
+            set y [expr {$sum_y / [llength $far]}]
+            set name clkreach_$count
+            set inst [odb::dbInst_create $block $buffer ${name}_buffer]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$inst findITerm Y] connect $output
+            set names {}
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $output
+                lappend names [[$iterm getInst] getName]
+            }
+            puts [format "clock_reach: %s from %s at (%.1f, %.1f): %d loads beyond %s um moved to %s at (%.1f, %.1f): %s" \
+                      [$net getName] [$driver getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
+                      [llength $far] $reach_um $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $names]]
+            incr count
+        }
+        puts "clock_reach: $count buffers added for loads beyond $reach_um um"
+        return $count
+    }
+}
