@@ -9,16 +9,20 @@
 # of the clock's own pin.
 #
 # Each net of the built tree whose loads are all buffers, and whose loads more than CLOCK_REACH um
-# from its driver (Manhattan) are all leaf buffers (buffers that drive registers), gets one buffer
-# of the branch buffers' master at the centre of those far loads, which then drives them. The
-# H-tree's own branch nets, whose far loads are branch buffers, keep the builder's distance
-# rule, since a buffer ahead of some of their branches would unbalance the tree. Nets into
-# registers and the nets that clock.tcl built and marked dont_touch are left. The new buffers
-# are legalized with the rest after timing repair.
+# from its driver (Manhattan) are all leaf buffers (buffers that drive clock pins of registers), gets buffers of
+# the branch buffers' master for those far loads. The far loads go in groups, each of the
+# farthest one left and the far loads within the leaves' cluster size of it, so that loads that
+# lie in two directions never share a buffer (the first draft put one buffer at the centre of
+# all far loads, 151 um from one of them). A group's buffer stands at its centre, and a lone far
+# load's halfway along its wire. The H-tree's own branch nets, whose far loads are branch
+# buffers, keep the builder's distance rule, since a buffer ahead of some of their branches would
+# unbalance the tree. Nets into registers and the nets that clock.tcl built and marked
+# dont_touch are left. The new buffers are legalized with the rest after timing repair.
 namespace eval clock_reach {
     variable master BUFx24_ASAP7_75t_L
 
-    # A leaf buffer drives at least one load that is not a buffer.
+    # A leaf buffer drives a register's or a clock gate's clock pin (CLK). The builder's dummy
+    # loads take a branch buffer's output too, so a load that is not a buffer does not make one.
     proc is_leaf_buffer {inst} {
         if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
         foreach iterm [$inst getITerms] {
@@ -26,17 +30,27 @@ namespace eval clock_reach {
             set net [$iterm getNet]
             if {$net eq "NULL"} { return 0 }
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} { return 1 }
+                if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} { return 1 }
             }
         }
         return 0
     }
 
-    proc run {reach_um} {
+    proc drives_something {inst} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return 1 }
+        }
+        return 0
+    }
+
+    proc run {reach_um group_um} {
         variable master
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
         set reach [expr {$reach_um * $dbu}]
+        set group_size [expr {$group_um * $dbu}]
         set buffer [[ord::get_db] findMaster $master]
         if {$buffer eq "NULL"} { error "clock_reach: no master $master" }
         set count 0
@@ -53,23 +67,18 @@ namespace eval clock_reach {
                 if {[$iterm isOutputSignal]} {
                     set driver $inst
                 } elseif {[$iterm isInputSignal]} {
-                    if {![string match BUF* [[$inst getMaster] getName]]} { set leaf 1 }
-                    lappend loads $iterm
+                    if {[[$iterm getMTerm] getName] eq "CLK"} { set leaf 1 }
+                    # The builder's dummy loads drive nothing and need no reach.
+                    if {[drives_something $inst]} { lappend loads $iterm }
                 }
             }
             if {$driver eq "" || $leaf || ![llength $loads]} continue
             if {![string match clkbuf* [$driver getName]]} continue
             lassign [$driver getLocation] dx dy
             set far {}
-            set sum_x 0
-            set sum_y 0
             foreach iterm $loads {
                 lassign [[$iterm getInst] getLocation] x y
-                if {abs($x - $dx) + abs($y - $dy) > $reach} {
-                    lappend far $iterm
-                    incr sum_x $x
-                    incr sum_y $y
-                }
+                if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far $iterm }
             }
             if {![llength $far]} continue
             set branch {}
@@ -80,31 +89,57 @@ namespace eval clock_reach {
                 puts "clock_reach: [$net getName] reaches branch buffers beyond $reach_um um ([join $branch]), left to the builder's distance rule"
                 continue
             }
-            # A single far buffer is a branch already: another one ahead of it gains nothing.
-            if {[llength $far] == 1} {
-                puts "clock_reach: [$net getName] has one load beyond $reach_um um, [[[lindex $far 0] getInst] getName], left"
-                continue
+            # The far loads in groups: the farthest left and every far load within the leaves'
+            # cluster size of it, so that loads in two directions never share a buffer.
+            while {[llength $far]} {
+                set seed ""
+                set seed_distance -1
+                foreach iterm $far {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                    if {$distance > $seed_distance} { set seed $iterm; set seed_distance $distance }
+                }
+                lassign [[$seed getInst] getLocation] sx sy
+                set group {}
+                set rest {}
+                foreach iterm $far {
+                    lassign [[$iterm getInst] getLocation] x y
+                    if {abs($x - $sx) + abs($y - $sy) <= $group_size} { lappend group $iterm } else { lappend rest $iterm }
+                }
+                set far $rest
+                set sum_x 0
+                set sum_y 0
+                foreach iterm $group {
+                    lassign [[$iterm getInst] getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+                set x [expr {$sum_x / [llength $group]}]
+                set y [expr {$sum_y / [llength $group]}]
+                # A lone far leaf buffer gets a repeater halfway along its wire.
+                if {[llength $group] == 1} {
+                    set x [expr {($x + $dx) / 2}]
+                    set y [expr {($y + $dy) / 2}]
+                }
+                set name clkreach_$count
+                set inst [odb::dbInst_create $block $buffer ${name}_buffer]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                [$inst findITerm A] connect $net
+                set output [odb::dbNet_create $block $name]
+                $output setSigType CLOCK
+                [$inst findITerm Y] connect $output
+                set names {}
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $output
+                    lappend names [[$iterm getInst] getName]
+                }
+                puts [format "clock_reach: %s from %s at (%.1f, %.1f): %d loads beyond %s um moved to %s at (%.1f, %.1f): %s" \
+                          [$net getName] [$driver getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
+                          [llength $group] $reach_um $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $names]]
+                incr count
             }
-            set x [expr {$sum_x / [llength $far]}]
-            set y [expr {$sum_y / [llength $far]}]
-            set name clkreach_$count
-            set inst [odb::dbInst_create $block $buffer ${name}_buffer]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net
-            set output [odb::dbNet_create $block $name]
-            $output setSigType CLOCK
-            [$inst findITerm Y] connect $output
-            set names {}
-            foreach iterm $far {
-                $iterm disconnect
-                $iterm connect $output
-                lappend names [[$iterm getInst] getName]
-            }
-            puts [format "clock_reach: %s from %s at (%.1f, %.1f): %d loads beyond %s um moved to %s at (%.1f, %.1f): %s" \
-                      [$net getName] [$driver getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
-                      [llength $far] $reach_um $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $names]]
-            incr count
         }
         puts "clock_reach: $count buffers added for loads beyond $reach_um um"
         return $count

@@ -69,8 +69,8 @@ export CLOCK_SPINE_DELAY      = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export GATED_BALANCE_CLOCK    = clk
-# Leaf buffers more than 80 um from their branch buffer get a branch buffer of their own
-# (flow/lib/clock_reach.tcl); the leaves' clusters are at most 50 um across.
+# Leaf buffers more than 80 um from their branch buffer get a branch buffer of their own, one for
+# each group of them within 50 um, the leaves' cluster size (flow/lib/clock_reach.tcl).
 export CLOCK_REACH            = 80
 # The block publishes the mean clock arrival over every register of the die, and the spine's
 # registers are balanced to it: each partition copy counts with its 4,294 registers at its clock
