@@ -25,7 +25,7 @@ TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
         finish-partition eco-hold-partition eco-hold-partition-swaps eco-hold-partition-repair finish-top \
-        synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run window-top clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
+        top-views synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run window-top clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
 
@@ -132,7 +132,13 @@ eco-hold-partition-repair:
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) do-6_report do-gds
 	$(call settle_final,$(PARTITION_RUN))
 
-finish-top:
+# The top flow's copies of the partition's views, with the input transition limit (config.mk)
+TOP_VIEW_LIMIT = 200
+top-views:
+	python3 flow/lib/view_limits.py $(PARTITION_RUN)/voxel_partition_slow.lib $(PARTITION_RUN)/voxel_partition_slow.top.lib $(TOP_VIEW_LIMIT)
+	python3 flow/lib/view_limits.py $(PARTITION_RUN)/voxel_partition_fast.lib $(PARTITION_RUN)/voxel_partition_fast.top.lib $(TOP_VIEW_LIMIT)
+
+finish-top: top-views
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 	$(call settle_final,$(TOP_RUN))
 
@@ -335,7 +341,7 @@ clock-round-top:
 	$(CLOCK_ROUND_ORFS) do-6_report do-gds
 
 # TOP
-synth-top: abstract-partition
+synth-top: abstract-partition top-views
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) synth
 
 floorplan-top: synth-top

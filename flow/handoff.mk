@@ -31,11 +31,11 @@ HANDOFF_TOP       := $(addprefix $(HANDOFF_TOP_VIEWS)/voxelizer,.gds .lef .v .fu
 
 # Every OpenROAD session of the hand-off runs on two threads, one after another. The ORFS work
 # folders go under the hand-off, so nothing is written into the flow's results. PARTITION_RUN
-# points the top's configuration at the partition views of the same variant.
+# points the top's configuration at the partition views of the same variant, the views themselves.
 HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(HANDOFF_PROJECT) WORK_HOME=$(HANDOFF_WORK) \
                FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=2 \
-               PARTITION_RUN=$(abspath $(HANDOFF_PARTITION_RESULTS))
+               PARTITION_RUN=$(abspath $(HANDOFF_PARTITION_RESULTS)) PARTITION_VIEW_KIND=
 
 .PHONY: handoff handoff-partition handoff-top handoff-check handoff-check-fault
 .NOTPARALLEL: handoff handoff-partition handoff-top handoff-check handoff-check-fault

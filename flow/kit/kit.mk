@@ -175,7 +175,8 @@ KIT_TOP_SPEF     = $(KIT_ECO_WORK)/voxelizer_$(KIT_TOP_VARIANT).parasitics
 # the partition's keeps four. Each count is fixed, so that a run repeats.
 KIT_TOP_CORES   ?= 8
 KIT_TOP_ORFS     = $(KIT_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(KIT_TOP_VARIANT) NUM_CORES=$(KIT_TOP_CORES) \
-                   PARTITION_RUN=$(abspath $(KIT_PARTITION_RUN)) KIT_ECO_SETUP_MARGIN=10 KIT_ECO_HOLD_MARGIN=15
+                   PARTITION_RUN=$(abspath $(KIT_PARTITION_RUN)) PARTITION_VIEW_KIND= \
+                   KIT_ECO_SETUP_MARGIN=10 KIT_ECO_HOLD_MARGIN=15
 
 eco-kit-top: views-kit-partition
 	@mkdir -p $(KIT_ECO_WORK)

@@ -31,8 +31,17 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_slow.lib
 
 # CORNERS
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_fast.lib
+# After synthesis, the stock flow reads the partition's views with a transition limit of 200 ps
+# at their inputs (PARTITION_VIEW_KIND = .top, the copies that flow/lib/view_limits.py writes
+# for finish-top). The views hold scalar input constraints taken with an ideal edge and no limit,
+# and the partition closed with a BUFx4 at each input: on the stock top from the mended RTL,
+# sign-off's extraction read over 175 ps at about 900 of the 1,600 partition inputs, up to 462 ps,
+# and flat setup missed by 76.7 ps into cfg_address, whose pins saw 235 ps. The ECOs of the kit
+# update and the hand-off, which repair nothing at those pins, read the views themselves
+# (PARTITION_VIEW_KIND empty), as sign-off does.
+export PARTITION_VIEW_KIND ?= .top
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_slow$(PARTITION_VIEW_KIND).lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_RUN)/voxel_partition_fast$(PARTITION_VIEW_KIND).lib
 
 # FLOORPLAN
 # Two partitions of 123.12 um and the 11.988 um channel across, two partitions and the
