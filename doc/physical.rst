@@ -325,6 +325,18 @@ at SS). After the tree, ``flow/lib/gated_balance.tcl`` delays the gated branch a
 early leaf with buffers until their registers meet the mean arrival of all the clock's
 registers. The figures of each step are in the top clock-tree record.
 
+Before that balance, ``flow/lib/clock_reach.tcl`` gives far leaf buffers a branch buffer of their
+own. The tree builder joins every leaf buffer of one sub-region of its H-tree to the
+sub-region's branch point, however far it lies, and buffers by distance only between branch
+points. On the stock top from the mended RTL one branch drove three leaf buffers in the south
+channel 81 to 157 um away: sign-off read 332 to 353 ps of slew at their inputs against 320 ps,
+and their registers came out up to 66 ps late. Every leaf buffer more than 80 um from its
+branch buffer now hangs on a BUFx24 of its own group (the far leaves within 50 um of the
+farthest one left), placed at the group's centre, or halfway along the wire for a lone leaf.
+The H-tree's own branch nets keep the builder's rule. On the placement built at commit
+d8650c8, with estimated wires at SS, the spine's registers then spanned 548.8 to 594.4 ps after
+the balance, against 550.3 to 626.7 ps without the rule.
+
 The tree builder gives the SRAMs a macro tree of their own. On the partition that clocked them
 so far from their flops that hold repair stopped at its buffer limit (RSZ-0060, 5,624 buffers)
 with -61 ps left at the SRAM inputs. The SRAM clock pins are therefore taken off before the
@@ -427,6 +439,13 @@ Timing budgets
 
 Every port delay counts from the mean clock arrival at the registers (``at_mean_arrival``),
 every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF unless stated.
+The partition's timing views hold its input constraints as scalars taken with an ideal edge,
+and no transition limit, so the top must keep the edges at the partition's pins near what its
+closure counted. After synthesis the top's flow reads copies of the views with a 200 ps limit at
+every input but the clock (``flow/lib/view_limits.py``), so that its repair holds them under it;
+sign-off and the kit-update ECO read the views themselves. Without it, sign-off's extraction of
+the stock top from the mended RTL read over 175 ps at 1,089 of the 1,600 partition inputs,
+up to 462 ps, and flat setup missed by 76.7 ps into ``cfg_address``, whose pins saw 235 ps.
 ``scan_en`` and ``test_mode`` carry no data in functional use, so their delay is 0 and the whole
 period is left inside. The top's chain ports get 40% outside in functional mode, which leaves
 the partitions' own 60% for the wires of the top, and chain 75 has the register port's budget.

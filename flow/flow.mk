@@ -132,13 +132,18 @@ eco-hold-partition-repair:
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) do-6_report do-gds
 	$(call settle_final,$(PARTITION_RUN))
 
-# The top flow's copies of the partition's views, with the input transition limit (config.mk)
+# The top flow's copies of the partition's views, with the input transition limit (config.mk).
+# They are written in the recipes that read the views, after the views, never beside them.
 TOP_VIEW_LIMIT = 200
+top_views = python3 flow/lib/view_limits.py $(PARTITION_RUN)/voxel_partition_slow.lib \
+                $(PARTITION_RUN)/voxel_partition_slow.top.lib $(TOP_VIEW_LIMIT) && \
+            python3 flow/lib/view_limits.py $(PARTITION_RUN)/voxel_partition_fast.lib \
+                $(PARTITION_RUN)/voxel_partition_fast.top.lib $(TOP_VIEW_LIMIT)
 top-views:
-	python3 flow/lib/view_limits.py $(PARTITION_RUN)/voxel_partition_slow.lib $(PARTITION_RUN)/voxel_partition_slow.top.lib $(TOP_VIEW_LIMIT)
-	python3 flow/lib/view_limits.py $(PARTITION_RUN)/voxel_partition_fast.lib $(PARTITION_RUN)/voxel_partition_fast.top.lib $(TOP_VIEW_LIMIT)
+	$(top_views)
 
-finish-top: top-views
+finish-top:
+	$(top_views)
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 	$(call settle_final,$(TOP_RUN))
 
@@ -341,7 +346,8 @@ clock-round-top:
 	$(CLOCK_ROUND_ORFS) do-6_report do-gds
 
 # TOP
-synth-top: abstract-partition top-views
+synth-top: abstract-partition
+	$(top_views)
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) synth
 
 floorplan-top: synth-top

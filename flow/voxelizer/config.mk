@@ -35,7 +35,7 @@ export CORNERS         = slow fast
 # at their inputs (PARTITION_VIEW_KIND = .top, the copies that flow/lib/view_limits.py writes
 # for finish-top). The views hold scalar input constraints taken with an ideal edge and no limit,
 # and the partition closed with a BUFx4 at each input: on the stock top from the mended RTL,
-# sign-off's extraction read over 175 ps at about 900 of the 1,600 partition inputs, up to 462 ps,
+# sign-off's extraction read over 175 ps at 1,089 of the 1,600 partition inputs, up to 462 ps,
 # and flat setup missed by 76.7 ps into cfg_address, whose pins saw 235 ps. The ECOs of the kit
 # update and the hand-off, which repair nothing at those pins, read the views themselves
 # (PARTITION_VIEW_KIND empty), as sign-off does.
