@@ -25,7 +25,7 @@ TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
         finish-partition eco-hold-partition eco-hold-partition-swaps eco-hold-partition-repair finish-top \
-        top-views synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run window-top clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
+        round-top top-views synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run window-top clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
 
@@ -176,6 +176,11 @@ eco-top:
 	   [ "$$(sha1sum < $(TOP_ECO_DONE) | cut -d' ' -f1) $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" = \
 	     "$$(cut -d' ' -f1,3 $(TOP_WINDOW_DONE))" ]; then \
 	    echo "eco: $(TOP_RUN)/6_final.odb is the window round's output on the top ECO's"; exit 0; fi; \
+	if [ -f $(TOP_ECO_DONE) ] && [ "$$input" = "$$(cut -d' ' -f1-3 $(TOP_ECO_DONE))" ] && [ -f $(TOP_WINDOW_DONE) ] && \
+	   [ -f $(TOP_ROUND_DONE) ] && [ "$$(sha1sum < $(TOP_ECO_DONE) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(TOP_WINDOW_DONE))" ] && \
+	   [ "$$(sha1sum < $(TOP_WINDOW_DONE) | cut -d' ' -f1) $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" = \
+	     "$$(cut -d' ' -f1,3 $(TOP_ROUND_DONE))" ]; then \
+	    echo "eco: $(TOP_RUN)/6_final.odb is the clock round's output on the window round's"; exit 0; fi; \
 	signoff run signoff/voxelizer.toml --only parasitics --out $(TOP_ECO_PARASITICS) -j 4 && \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-top-run && \
 	echo "$$input $$(sha1sum < $(TOP_RUN)/6_final.odb)" > $(TOP_ECO_DONE)
@@ -212,6 +217,9 @@ window-top:
 	current="$$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)"; \
 	if [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$input $$current" = "$$(cat $(TOP_WINDOW_DONE))" ]; then \
 	    echo "window: $(TOP_RUN)/6_final.odb is already the window round's output"; exit 0; fi; \
+	if [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$input" = "$$(cut -d' ' -f1,2 $(TOP_WINDOW_DONE))" ] && [ -f $(TOP_ROUND_DONE) ] && \
+	   [ "$$(sha1sum < $(TOP_WINDOW_DONE) | cut -d' ' -f1) $$current" = "$$(cut -d' ' -f1,3 $(TOP_ROUND_DONE))" ]; then \
+	    echo "window: $(TOP_RUN)/6_final.odb is the clock round's output on the window round's"; exit 0; fi; \
 	if [ "$$current" != "$$(cut -d' ' -f4 $(TOP_ECO_DONE))" ] && \
 	   ! { [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$current" = "$$(cut -d' ' -f1,3 $(TOP_WINDOW_DONE))" ]; }; then \
 	    echo "window: $(TOP_RUN)/6_final.odb is neither the top ECO's output nor a window round's on it"; exit 1; fi; \
@@ -336,6 +344,7 @@ clock-round-top:
 	    KIT_CLOCK_MOVES=$(abspath $(CLOCK_ROUND_WORK))/measure/moves \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_clock_round run
 	$(CLOCK_ROUND_ORFS) do-6_report do-gds
+	$(call settle_final,$(CLOCK_ROUND_RUN))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-round-window
 	$(CLOCK_ROUND_ORFS) ECO_SPEF_DIR=$(abspath $(CLOCK_ROUND_WORK))/window/parasitics/parasitics \
 	    ECO_SWAP_FILE=$(abspath $(CLOCK_ROUND_WORK))/setup_swaps ECO_SETUP_MARGIN=3 ECO_HOLD_FLOOR=2 \
@@ -344,6 +353,35 @@ clock-round-top:
 	    ECO_SWAP_FILE=$(abspath $(CLOCK_ROUND_WORK))/setup_swaps ECO_SETUP_MARGIN=3 ECO_HOLD_FLOOR=2 \
 	    CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_vt_setup_hold.tcl RUN_LOG_NAME_STEM=6_0_setup_hold run
 	$(CLOCK_ROUND_ORFS) do-6_report do-gds
+	$(call settle_final,$(CLOCK_ROUND_RUN))
+
+
+# THE STOCK TOP'S CLOCK ROUND IN THE STOCK PASS
+# The top from the mended RTL left 264 port registers outside the window at FF after its window
+# round (the edge input's leaves up to +52.8 ps), and sign-off missed hold at FF by 19.5 ps from
+# edge_data into the skid registers on those leaves: the flow's balance gave them delay buffers on
+# estimated wires, and a flavour step moves a leaf under 2 ps at FF. The clock round above takes
+# those buffers out or moves them, as the kit-update ECO does, and repairs on the stock kit. The
+# done file keeps the digests of the window round's record, of these scripts and settings, and of
+# the output, so that 'make signoff' taken up again does not run the round on its own result.
+TOP_ROUND_DONE    := $(FLOW_WORK)/eco/voxelizer_clock_round.done
+TOP_ROUND_SCRIPTS  = flow/lib/eco_kit.tcl flow/lib/eco_kit_common.tcl flow/lib/clock_window.tcl flow/lib/clock_window.py \
+                     flow/lib/clock_window_apply.tcl flow/lib/clock_moves.tcl flow/lib/eco_vt_setup.tcl \
+                     flow/lib/eco_vt_setup_hold.tcl flow/lib/eco_swaps.tcl flow/lib/eco_session.tcl flow/lib/eco_route.tcl
+
+round-top:
+	$(shell mkdir -p $(dir $(TOP_ROUND_DONE)))$(file >$(TOP_ROUND_DONE).settings,$(CLOCK_ROUND_ORFS) $(CLOCK_WINDOW_ROUNDS) $(CLOCK_WINDOW_PARTITION) $(CLOCK_WINDOW_CONTEXT))
+	@test -f $(TOP_WINDOW_DONE) || { echo "round: the window round has no record ($(TOP_WINDOW_DONE))"; exit 1; }; \
+	record="$$(sha1sum < $(TOP_WINDOW_DONE) | cut -d' ' -f1)"; \
+	input="$$(cat $(TOP_ROUND_SCRIPTS) $(TOP_ROUND_DONE).settings | sha1sum | cut -d' ' -f1)"; \
+	current="$$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)"; \
+	if [ -f $(TOP_ROUND_DONE) ] && [ "$$record $$input $$current" = "$$(cat $(TOP_ROUND_DONE))" ]; then \
+	    echo "round: $(TOP_RUN)/6_final.odb is already the clock round's output"; exit 0; fi; \
+	if [ "$$current" != "$$(cut -d' ' -f3 $(TOP_WINDOW_DONE))" ]; then \
+	    echo "round: $(TOP_RUN)/6_final.odb is not the window round's output"; exit 1; fi; \
+	rm -f $(TOP_ROUND_DONE); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-round-top CLOCK_ROUND_VARIANT=base && \
+	echo "$$record $$input $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(TOP_ROUND_DONE)
 
 # TOP
 synth-top: abstract-partition

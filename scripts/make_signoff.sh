@@ -8,12 +8,13 @@
 #   2. the top to GDS and its ECO, beside the partition's sign-off run, the kit update, the
 #      partition's kit ECO with its views and the partition ECO's sign-off run, and beside the
 #      bench runs of the mended register-port defect on the RTL and netlist before the mend;
-#   then the window round of the top's port registers (it reads the partition's sign-off folder);
+#   then the window round of the top's port registers (it reads the partition's sign-off folder)
+#   and the stock top's clock round of delay-buffer removals and moves after it;
 #   3. the top's sign-off run, its own checks and hand-off, beside the top's kit ECO (which reads
 #      the partition ECO's sign-off folder), then the kit ECO's release run (signoff run
 #      --release), and its own checks beside its hand-off, both of which read that run.
 #
-# The longest chain (partition, hold ECO, views, top, its ECO, window round, kit ECO of the top,
+# The longest chain (partition, hold ECO, views, top, its ECO, window and clock rounds, kit ECO of the top,
 # its release run, its own checks) never shares its cores beyond the machine's fifteen. Threads
 # at once, by phase, with the defaults (SIGNOFF_JOBS=8, SIGNOFF_SIDE_JOBS=3, SIGNOFF_TOP_JOBS=7):
 #
@@ -42,7 +43,7 @@ mkdir -p "$LOGS"
 
 STEPS="finish-partition eco-hold-partition views-partition
        partition-signoff kit-partition partition-eco-signoff premend-bench finish-top eco-top
-       window-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
+       window-top round-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
 
 step() {
     local name=$1
@@ -98,6 +99,7 @@ step premend-bench $MAKE premend-bench BENCH_JOBS=$SIDE_JOBS PREMEND_CORES=$SIDE
 ) &
 wait
 step window-top $MAKE -f flow/Makefile window-top FLOW_CORES=$JOBS
+step round-top $MAKE -f flow/Makefile round-top FLOW_CORES=$JOBS
 
 # 3. the stock top's sign-off beside the top's kit ECO, then the release run
 (
