@@ -25,7 +25,7 @@ TOP_RUN          := $(FLOW_RESULTS)/voxelizer/base
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition views-partition views \
         finish-partition eco-hold-partition eco-hold-partition-swaps eco-hold-partition-repair finish-top \
-        round-top top-views synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run window-top clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
+        round-top porthold-top top-views synth-top floorplan-top place-top report-partition report-top eco-top eco-top-run window-top clock-window-top clock-window-removals clock-round-top clock-round-removals clock-round-window \
         early-partition early-top check-floorplan-partition check-floorplan-top \
         check-floorplan-fault ci-flow
 
@@ -156,6 +156,10 @@ finish-top:
 # sign-off's clock slew at TT (64.4 ps against 60) at six registers 40 um from its driver. The
 # grid is whole from the floorplan on, so no strap is added here.
 TOP_ECO_PARASITICS := $(FLOW_WORK)/eco/voxelizer.parasitics
+# $(call later_output,DONE_FILES): true when the top's database is the output that one of the
+# later steps' done files records (the third field), so that a step taken up again in the same
+# pass leaves it as it is
+later_output = ( for done in $(1); do [ -f $$done ] && [ "$$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" = "$$(cut -d' ' -f3 $$done)" ] && exit 0; done; exit 1 )
 TOP_ECO_DONE       := $(FLOW_WORK)/eco/voxelizer.done
 TOP_ECO_RUN = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
               ECO_SPEF_DIR=$(abspath $(TOP_ECO_PARASITICS))/parasitics \
@@ -176,11 +180,9 @@ eco-top:
 	   [ "$$(sha1sum < $(TOP_ECO_DONE) | cut -d' ' -f1) $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" = \
 	     "$$(cut -d' ' -f1,3 $(TOP_WINDOW_DONE))" ]; then \
 	    echo "eco: $(TOP_RUN)/6_final.odb is the window round's output on the top ECO's"; exit 0; fi; \
-	if [ -f $(TOP_ECO_DONE) ] && [ "$$input" = "$$(cut -d' ' -f1-3 $(TOP_ECO_DONE))" ] && [ -f $(TOP_WINDOW_DONE) ] && \
-	   [ -f $(TOP_ROUND_DONE) ] && [ "$$(sha1sum < $(TOP_ECO_DONE) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(TOP_WINDOW_DONE))" ] && \
-	   [ "$$(sha1sum < $(TOP_WINDOW_DONE) | cut -d' ' -f1) $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" = \
-	     "$$(cut -d' ' -f1,3 $(TOP_ROUND_DONE))" ]; then \
-	    echo "eco: $(TOP_RUN)/6_final.odb is the clock round's output on the window round's"; exit 0; fi; \
+	if [ -f $(TOP_ECO_DONE) ] && [ "$$input" = "$$(cut -d' ' -f1-3 $(TOP_ECO_DONE))" ] && \
+	   $(call later_output,$(TOP_ROUND_DONE) $(TOP_PORT_HOLD_DONE)); then \
+	    echo "eco: $(TOP_RUN)/6_final.odb is a later step's output in this pass"; exit 0; fi; \
 	signoff run signoff/voxelizer.toml --only parasitics --out $(TOP_ECO_PARASITICS) -j 4 && \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-top-run && \
 	echo "$$input $$(sha1sum < $(TOP_RUN)/6_final.odb)" > $(TOP_ECO_DONE)
@@ -217,9 +219,9 @@ window-top:
 	current="$$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)"; \
 	if [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$input $$current" = "$$(cat $(TOP_WINDOW_DONE))" ]; then \
 	    echo "window: $(TOP_RUN)/6_final.odb is already the window round's output"; exit 0; fi; \
-	if [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$input" = "$$(cut -d' ' -f1,2 $(TOP_WINDOW_DONE))" ] && [ -f $(TOP_ROUND_DONE) ] && \
-	   [ "$$(sha1sum < $(TOP_WINDOW_DONE) | cut -d' ' -f1) $$current" = "$$(cut -d' ' -f1,3 $(TOP_ROUND_DONE))" ]; then \
-	    echo "window: $(TOP_RUN)/6_final.odb is the clock round's output on the window round's"; exit 0; fi; \
+	if [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$input" = "$$(cut -d' ' -f1,2 $(TOP_WINDOW_DONE))" ] && \
+	   $(call later_output,$(TOP_ROUND_DONE) $(TOP_PORT_HOLD_DONE)); then \
+	    echo "window: $(TOP_RUN)/6_final.odb is a later step's output in this pass"; exit 0; fi; \
 	if [ "$$current" != "$$(cut -d' ' -f4 $(TOP_ECO_DONE))" ] && \
 	   ! { [ -f $(TOP_WINDOW_DONE) ] && [ "$$record $$current" = "$$(cut -d' ' -f1,3 $(TOP_WINDOW_DONE))" ]; }; then \
 	    echo "window: $(TOP_RUN)/6_final.odb is neither the top ECO's output nor a window round's on it"; exit 1; fi; \
@@ -377,11 +379,43 @@ round-top:
 	current="$$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)"; \
 	if [ -f $(TOP_ROUND_DONE) ] && [ "$$record $$input $$current" = "$$(cat $(TOP_ROUND_DONE))" ]; then \
 	    echo "round: $(TOP_RUN)/6_final.odb is already the clock round's output"; exit 0; fi; \
+	if [ -f $(TOP_ROUND_DONE) ] && [ "$$record $$input" = "$$(cut -d' ' -f1,2 $(TOP_ROUND_DONE))" ] && \
+	   $(call later_output,$(TOP_PORT_HOLD_DONE)); then \
+	    echo "round: $(TOP_RUN)/6_final.odb is a later step's output in this pass"; exit 0; fi; \
 	if [ "$$current" != "$$(cut -d' ' -f3 $(TOP_WINDOW_DONE))" ]; then \
 	    echo "round: $(TOP_RUN)/6_final.odb is not the window round's output"; exit 1; fi; \
 	rm -f $(TOP_ROUND_DONE); \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-round-top CLOCK_ROUND_VARIANT=base && \
 	echo "$$record $$input $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(TOP_ROUND_DONE)
+
+# HOLD FROM THE DATA INPUT PORTS (flow/lib/eco_port_hold.tcl), after the clock round: sign-off's
+# extraction and its FF constraints of the round's output, delay cells on each data port's own
+# branch into the endpoints under the margin, at FF alone. The done file keeps the digests of the
+# clock round's record, of the scripts and settings, and of the output.
+TOP_PORT_HOLD_WORK  := $(FLOW_WORK)/eco/voxelizer_port_hold
+TOP_PORT_HOLD_DONE  := $(FLOW_WORK)/eco/voxelizer_port_hold.done
+TOP_PORT_HOLD_RUN    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ECO_HOLD_MARGIN=10 ECO_MOST=3 \
+                       ECO_PORT_PATTERNS='edge_valid edge_data* result_ready' ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                       ECO_SPEF_DIR=$(abspath $(TOP_PORT_HOLD_WORK))/parasitics \
+                       ECO_SDC=$(abspath $(TOP_PORT_HOLD_WORK))/timing/func/FF/effective.sdc
+TOP_PORT_HOLD_SCRIPTS = flow/lib/eco_port_hold.tcl flow/lib/eco_route.tcl flow/lib/eco_session.tcl
+
+porthold-top:
+	$(shell mkdir -p $(dir $(TOP_PORT_HOLD_DONE)))$(file >$(TOP_PORT_HOLD_DONE).settings,$(TOP_PORT_HOLD_RUN))
+	@test -f $(TOP_ROUND_DONE) || { echo "porthold: the clock round has no record ($(TOP_ROUND_DONE))"; exit 1; }; \
+	record="$$(sha1sum < $(TOP_ROUND_DONE) | cut -d' ' -f1)"; \
+	input="$$(cat $(TOP_PORT_HOLD_SCRIPTS) $(TOP_PORT_HOLD_DONE).settings | sha1sum | cut -d' ' -f1)"; \
+	current="$$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)"; \
+	if [ -f $(TOP_PORT_HOLD_DONE) ] && [ "$$record $$input $$current" = "$$(cat $(TOP_PORT_HOLD_DONE))" ]; then \
+	    echo "porthold: $(TOP_RUN)/6_final.odb is already the port hold mend's output"; exit 0; fi; \
+	if [ "$$current" != "$$(cut -d' ' -f3 $(TOP_ROUND_DONE))" ]; then \
+	    echo "porthold: $(TOP_RUN)/6_final.odb is not the clock round's output"; exit 1; fi; \
+	rm -rf $(TOP_PORT_HOLD_DONE) $(TOP_PORT_HOLD_WORK); \
+	signoff run signoff/voxelizer.toml --only parasitics,slack --out $(TOP_PORT_HOLD_WORK) -j 4; \
+	test -f $(TOP_PORT_HOLD_WORK)/timing/func/FF/effective.sdc || { echo "porthold: sign-off wrote no FF constraints"; exit 1; }; \
+	$(TOP_PORT_HOLD_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold run && \
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report do-gds && $(call settle_final,$(TOP_RUN)) && \
+	echo "$$record $$input $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(TOP_PORT_HOLD_DONE)
 
 # TOP
 synth-top: abstract-partition

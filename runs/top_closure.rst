@@ -57,3 +57,43 @@ again.
 - Global route: no overflow (18% of the resources). Repair found 142 slew faults (163 buffers),
   ended setup at +5.2 ps against the 10 ps margin and hold at -4.3 ps
   (``u_front_end.u_edge_input.skid_record[200]``).
+- Detailed route: 0 faults after three rounds (910, 44, 0). Finish and final report: no fault.
+- Top ECO (``eco-top``): no reset port path within the 10 ps margin, so no delay cell. In shift
+  mode at FF on sign-off's extraction, 202 endpoints lay within the margin and were left, as the
+  ECO mends only the reset ports: the worst, -33.5 ps, from ``edge_data[200]`` into the edge
+  input's ``skid_record[200]``; 144 from ``edge_data``, 33 from ``edge_valid``, 14 from
+  ``scan_in``.
+- Window round (``window-top``), port registers against the published insertion:
+
+  ::
+
+      clock_window SS: figure 520.2 ps, 1063 port registers on 49 leaves, -26.5 to 48.2 ps, 539 outside 15 ps
+      clock_window FF: figure 348.6 ps, 1063 port registers on 49 leaves, -9.1 to 54.4 ps, 386 outside 15 ps
+      ... two rounds of 34 and 54 flavour swaps, then none left to take
+      clock_window SS: figure 520.3 ps, 1063 port registers on 49 leaves, -17.5 to 41.9 ps, 259 outside 15 ps
+      clock_window FF: figure 348.7 ps, 1063 port registers on 49 leaves, -5.2 to 52.8 ps, 264 outside 15 ps
+
+  The late leaves are the edge input's at the west end of the spine (leaves 5 to 7, 10, 15 to
+  22, 30 and 31). Most carry one or two delay buffers from the balance, which counted them
+  early on the estimated M5 wires.
+- Sign-off of that layout (``voxelizer`` at commit 6511494's configuration, on the build of
+  45bb478 after the window round): electrical passes (worst slew 248 ps at SS, against 332 to
+  353 ps on the clock inputs and 396 ps at a hold buffer before), clocks pass (port skew within
+  45.45 ps at every corner), setup passes at every corner (worst +22.9 ps at SS). Two checks
+  fail: hold at FF, -19.5 ps in both modes from ``edge_data[200]`` into ``skid_record[200]``,
+  13 endpoints, all from ``edge_data`` into the edge input's late leaves; and crossings, where
+  ``register_rst_held_n``, the ``reg_clk`` flop that the ``clk`` copy of ``reg_rst_n`` starts from
+  since fb9df49, had no entry. The run was left to finish its other checks while the mends went
+  in.
+
+Mends after that sign-off run
+-----------------------------
+
+- Hold at the edge input: delay cells at the failing D pins would cost setup that is not there.
+  The same ``head_record`` endpoints read hold -5.7 to -13.2 ps at FF and setup +36 to +55 ps at
+  SS, from ``edge_valid``, since their leaves are late at FF by more than at SS. The clock is the
+  cause, so the stock pass now runs the clock round that the kit-update ECO runs
+  (``round-top``, commit 1320015): delay buffers taken out ahead of leaves late at FF, or moved
+  to the middle of their input wire, a repair round on the stock kit with 5 ps of setup and
+  10 ps of hold margin, the flavour rounds and the setup mend.
+- Crossings: the reset entry names ``register_rst_held_n``.

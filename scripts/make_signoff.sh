@@ -9,7 +9,8 @@
 #      partition's kit ECO with its views and the partition ECO's sign-off run, and beside the
 #      bench runs of the mended register-port defect on the RTL and netlist before the mend;
 #   then the window round of the top's port registers (it reads the partition's sign-off folder)
-#   and the stock top's clock round of delay-buffer removals and moves after it;
+#   and the stock top's clock round of delay-buffer removals and moves after it, then the hold
+#   mend from its data input ports at FF in sign-off's own constraints;
 #   3. the top's sign-off run, its own checks and hand-off, beside the top's kit ECO (which reads
 #      the partition ECO's sign-off folder), then the kit ECO's release run (signoff run
 #      --release), and its own checks beside its hand-off, both of which read that run.
@@ -43,7 +44,7 @@ mkdir -p "$LOGS"
 
 STEPS="finish-partition eco-hold-partition views-partition
        partition-signoff kit-partition partition-eco-signoff premend-bench finish-top eco-top
-       window-top round-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
+       window-top round-top porthold-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
 
 step() {
     local name=$1
@@ -100,6 +101,7 @@ step premend-bench $MAKE premend-bench BENCH_JOBS=$SIDE_JOBS PREMEND_CORES=$SIDE
 wait
 step window-top $MAKE -f flow/Makefile window-top FLOW_CORES=$JOBS
 step round-top $MAKE -f flow/Makefile round-top FLOW_CORES=$JOBS
+step porthold-top $MAKE -f flow/Makefile porthold-top FLOW_CORES=$JOBS
 
 # 3. the stock top's sign-off beside the top's kit ECO, then the release run
 (
