@@ -512,3 +512,4 @@ The records below say what each run decided.
    top_func_eco
    release_1_1
    rejected_write_mend
+   top_closure

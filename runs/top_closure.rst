@@ -83,8 +83,8 @@ again.
   fail: hold at FF, -19.5 ps in both modes from ``edge_data[200]`` into ``skid_record[200]``,
   13 endpoints, all from ``edge_data`` into the edge input's late leaves; and crossings, where
   ``register_rst_held_n``, the ``reg_clk`` flop that the ``clk`` copy of ``reg_rst_n`` starts from
-  since fb9df49, had no entry. The run was left to finish its other checks while the mends went
-  in.
+  since fb9df49, had no entry. The other 27 checks pass, DRC, LVS, equivalence, gate-level
+  simulation, power, IR and mutants among them.
 
 Mends after that sign-off run
 -----------------------------
@@ -97,3 +97,22 @@ Mends after that sign-off run
   to the middle of their input wire, a repair round on the stock kit with 5 ps of setup and
   10 ps of hold margin, the flavour rounds and the setup mend.
 - Crossings: the reset entry names ``register_rst_held_n``.
+
+The clock round (``round-top``)
+-------------------------------
+
+On sign-off's extraction of the windowed top, the measurement removes one delay buffer (leaf 5)
+and keeps the others, whose removal would take their leaves more than 15 ps early at SS, and
+moves ten to the middle of their input wires (leaves 6, 7, 10, 18 to 22, 30 and 31, each at the
+end of 20.5 to 38.4 ps of wire at FF). The repair round on the stock kit, with both corners
+loaded, read setup -8.6 ps at SS and hold +4.9 ps at FF before its edits, and setup +1.5 ps and
+hold +10.3 ps after them (95 buffers for slew and setup, 6 for hold), and its route left no
+fault. The flavour rounds then ended at:
+
+::
+
+    clock_window SS: figure 517.8 ps, 1063 port registers on 49 leaves, -17.5 to 25.9 ps, 202 outside 15 ps
+    clock_window FF: figure 346.7 ps, 1063 port registers on 49 leaves, -5.0 to 40.5 ps, 263 outside 15 ps
+
+The latest port registers at FF came 12 ps earlier (from +52.8 ps), and the window stays missed
+at both corners.

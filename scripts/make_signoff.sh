@@ -44,7 +44,7 @@ mkdir -p "$LOGS"
 
 STEPS="finish-partition eco-hold-partition views-partition
        partition-signoff kit-partition partition-eco-signoff premend-bench finish-top eco-top
-       window-top round-top porthold-top top-signoff own-checks handoff eco-kit-top top-eco-signoff own-checks-eco handoff-eco"
+       window-top round-top porthold-top top-signoff own-checks handoff eco-kit-top porthold-kit-top top-eco-signoff own-checks-eco handoff-eco"
 
 step() {
     local name=$1
@@ -111,6 +111,7 @@ step porthold-top $MAKE -f flow/Makefile porthold-top FLOW_CORES=$JOBS
 ) &
 (
     step eco-kit-top $MAKE -f flow/kit/kit.mk eco-kit-top
+    step porthold-kit-top $MAKE -f flow/kit/kit.mk porthold-kit-top
     step top-eco-signoff run_signoff signoff/voxelizer_eco.toml $BUILD/signoff/voxelizer_eco $JOBS --release
     step own-checks-eco $MAKE own-checks-eco &
     step handoff-eco $MAKE -f flow/handoff.mk handoff handoff-check HANDOFF_VARIANT=kit_eco &

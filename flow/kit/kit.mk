@@ -102,7 +102,7 @@ KIT_ORFS = $(ORFS) LIB_DIR=$(abspath $(KIT_DIR))/lib/NLDM \
            RCX_RULES=$(abspath $(KIT_DIR))/rcx_patterns.rules KIT_ECO_DELAY_CELL=$(KIT_ECO_DELAY_CELL)
 
 .PHONY: eco-kit-partition eco-kit-partition-run views-kit-partition banned-cells-kit-partition \
-        eco-kit-top eco-kit-top-run banned-cells-kit-top eco-diff-partition eco-diff-top eco-diff-fault \
+        eco-kit-top eco-kit-top-run porthold-kit-top banned-cells-kit-top eco-diff-partition eco-diff-top eco-diff-fault \
         clock-removals-kit-top clock-window-kit-top setup-mend-kit-top clock-moves-kit-top
 
 # PARTITION ECO
@@ -184,9 +184,45 @@ eco-kit-top: views-kit-partition
 	if [ -f $(KIT_TOP_DONE) ] && [ -f $(KIT_TOP_RUN)/6_final.odb ] && \
 	   [ "$$input $$(sha1sum < $(KIT_TOP_RUN)/6_final.odb)" = "$$(cat $(KIT_TOP_DONE))" ]; then \
 	    echo "eco: $(KIT_TOP_RUN)/6_final.odb is already the kit ECO of the stock top"; exit 0; fi; \
+	if [ -f $(KIT_TOP_DONE) ] && [ -f $(KIT_PORT_HOLD_DONE) ] && [ -f $(KIT_TOP_RUN)/6_final.odb ] && \
+	   [ "$$input" = "$$(cut -d' ' -f1-3 $(KIT_TOP_DONE))" ] && \
+	   [ "$$(sha1sum < $(KIT_TOP_DONE) | cut -d' ' -f1) $$(sha1sum < $(KIT_TOP_RUN)/6_final.odb | cut -d' ' -f1)" = \
+	     "$$(cut -d' ' -f1,3 $(KIT_PORT_HOLD_DONE))" ]; then \
+	    echo "eco: $(KIT_TOP_RUN)/6_final.odb is the port hold mend's output on the kit ECO"; exit 0; fi; \
 	rm -f $(KIT_TOP_DONE); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-kit-top-run && \
 	echo "$$input $$(sha1sum < $(KIT_TOP_RUN)/6_final.odb)" > $(KIT_TOP_DONE)
+
+# HOLD FROM THE DATA INPUT PORTS AT FF IN THE ECO (flow/lib/eco_port_hold.tcl), as the stock
+# pass does after its clock round: the ECO's repair loads both corners and does not read the port
+# delays' reference as sign-off does at FF. Sign-off's extraction and FF constraints of the ECO's
+# output, delay cells on each data port's own branch into the endpoints under the margin. The
+# done file keeps the digests of the ECO's record, of the scripts and settings, and of the output.
+KIT_PORT_HOLD_WORK  = $(KIT_ECO_WORK)/voxelizer_$(KIT_TOP_VARIANT)_port_hold
+KIT_PORT_HOLD_DONE  = $(KIT_ECO_WORK)/voxelizer_$(KIT_TOP_VARIANT)_port_hold.done
+KIT_PORT_HOLD_RUN   = $(KIT_TOP_ORFS) ECO_HOLD_MARGIN=10 ECO_MOST=3 \
+                      ECO_PORT_PATTERNS='edge_valid edge_data* result_ready' ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                      ECO_SPEF_DIR=$(abspath $(KIT_PORT_HOLD_WORK))/parasitics \
+                      ECO_SDC=$(abspath $(KIT_PORT_HOLD_WORK))/timing/func/FF/effective.sdc
+KIT_PORT_HOLD_SCRIPTS = flow/lib/eco_port_hold.tcl flow/lib/eco_route.tcl flow/lib/eco_session.tcl
+
+porthold-kit-top:
+	$(shell mkdir -p $(KIT_ECO_WORK))$(file >$(KIT_PORT_HOLD_DONE).settings,$(KIT_PORT_HOLD_RUN))
+	@test -f $(KIT_TOP_DONE) || { echo "porthold: the kit ECO has no record ($(KIT_TOP_DONE))"; exit 1; }; \
+	record="$$(sha1sum < $(KIT_TOP_DONE) | cut -d' ' -f1)"; \
+	input="$$(cat $(KIT_PORT_HOLD_SCRIPTS) $(KIT_PORT_HOLD_DONE).settings | sha1sum | cut -d' ' -f1)"; \
+	current="$$(sha1sum < $(KIT_TOP_RUN)/6_final.odb | cut -d' ' -f1)"; \
+	if [ -f $(KIT_PORT_HOLD_DONE) ] && [ "$$record $$input $$current" = "$$(cat $(KIT_PORT_HOLD_DONE))" ]; then \
+	    echo "porthold: $(KIT_TOP_RUN)/6_final.odb is already the port hold mend's output"; exit 0; fi; \
+	if [ "$$current" != "$$(cut -d' ' -f4 $(KIT_TOP_DONE))" ]; then \
+	    echo "porthold: $(KIT_TOP_RUN)/6_final.odb is not the kit ECO's output"; exit 1; fi; \
+	rm -rf $(KIT_PORT_HOLD_DONE) $(KIT_PORT_HOLD_WORK); \
+	signoff run signoff/voxelizer_eco.toml -D eco=$(KIT_TOP_RUN) --only parasitics,slack --out $(KIT_PORT_HOLD_WORK) \
+	    -j $(KIT_ECO_JOBS); \
+	test -f $(KIT_PORT_HOLD_WORK)/timing/func/FF/effective.sdc || { echo "porthold: sign-off wrote no FF constraints"; exit 1; }; \
+	$(KIT_PORT_HOLD_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold run && \
+	$(KIT_TOP_ORFS) do-6_report do-gds && \
+	echo "$$record $$input $$(sha1sum < $(KIT_TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(KIT_PORT_HOLD_DONE)
 
 eco-kit-top-run:
 	test -n "$(KIT_TOP_VARIANT)"
