@@ -397,6 +397,25 @@ since the edge input's rows are full, but the new route of the branch took the w
 about 20 ps at FF, and three flavour rounds then left every port register inside the window at
 both corners (``runs/top_clock_moves.rst``).
 
+The stock top from the mended RTL left its edge input's leaves up to 52.8 ps late at FF after the
+flavour steps, and sign-off missed hold at FF from ``edge_data`` into the skid registers on them.
+The stock pass therefore runs the same clock round after the window round (``round-top``): the
+removals and moves on sign-off's extraction, a repair round on the stock kit, the flavour rounds
+and the setup mend. It took the latest port registers at FF to +40.5 ps, and the window is still
+missed at both corners (``runs/top_closure.rst``).
+
+Hold from the data input ports at FF. An input port's delays count from a reference register
+that ``at_mean_arrival`` picks near the clock's mean arrival, and the flow's sessions do not pick
+sign-off's: on that top, sign-off's FF run took ``core_rdata[30]`` at 326.5 ps and a session of
+the flow at FF alone ``row_entry[103]`` at 345.6 ps, and the repair round with both corners
+loaded read +4.9 ps of hold at FF where sign-off read -19.5 ps. So no repair of the flow sees
+these paths. After the clock round, and after the kit-update ECO, a session at FF alone reads
+sign-off's extraction and the constraints that sign-off's FF run wrote out, and puts HB1xp67
+delay cells ahead of the last cell input on each data port's own branch into every endpoint
+under 10 ps of hold (``flow/lib/eco_port_hold.tcl``, ``porthold-top`` and ``porthold-kit-top``),
+so that the edge input's enable from ``edge_valid``, which binds setup at SS into the same
+registers, keeps its delay.
+
 Registers at the far end of a leaf. The tree builder clusters sinks by location, but the clean
 build's top gave leaf 19 six edge input registers 40 um east of its driver and 3 to 5 um from
 leaf 20's. Their clock pins read 63 to 64 ps of slew at TT and FF alike on sign-off's extraction,

@@ -116,3 +116,19 @@ fault. The flavour rounds then ended at:
 
 The latest port registers at FF came 12 ps earlier (from +52.8 ps), and the window stays missed
 at both corners.
+
+The hold mend from the data input ports (``porthold-top``)
+----------------------------------------------------------
+
+On the clock round's output, sign-off's run of its extraction and timing alone (``--only
+parasitics,slack``) read hold at FF -14.1 ps from ``edge_data[121]`` into ``skid_record[121]``, 2
+of 15,692 endpoints missing, and setup met at every corner. The setup mend of the round had left
+``head_record[56]`` at -2.1 ps at SS in its own session, which sign-off, with its reference
+register, does not see as a miss.
+
+The mend's session, at FF alone in sign-off's FF constraints, read -6.1 ps at that endpoint where
+sign-off read -14.1 ps, so the two still differ by 8 ps; the 10 ps margin covers it, and sign-off
+judges the result. It put six HB1xp67 cells ahead of the last cell input on each port's branch:
+two for ``skid_record[121]`` (to +15.5 ps in its reading), one each for ``skid_record[160]``,
+``skid_record[228]``, ``skid_record[102]`` (from ``edge_valid``) and ``reserved_seen`` (from
+``edge_data[249]``). The route of the 11 changed nets left no fault.
