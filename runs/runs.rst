@@ -486,6 +486,24 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 344 (-24.3 to +84.6 ps)
      - 192 (-11.7 to +99.2 ps)
      - 6 (-14.8 to +66.1 ps) and 189 (-7.7 to +91.9 ps), 38 swaps, 8 leaves left
+   * - Stock top from the mended RTL with the clock reach rule and the partition input limit,
+       ``window-top`` (build of 45bb478, ``runs/top_closure.rst``)
+     - 520.2 ps, 348.6 ps
+     - 539 (-26.5 to +48.2 ps)
+     - 386 (-9.1 to +54.4 ps)
+     - 259 (-17.5 to +41.9 ps) and 264 (-5.2 to +52.8 ps), 55 swaps
+   * - The same top, ``round-top`` after the window round (its measurement is the line above):
+       1 delay buffer removed, 10 moved, the repair round, then the flavour rounds
+     - 517.8 ps, 346.7 ps
+     - 242 (-18.5 to +26.0 ps)
+     - 237 (-5.0 to +40.7 ps)
+     - 202 (-17.5 to +25.9 ps) and 263 (-5.0 to +40.5 ps)
+   * - Kit-update ECO of that top after its hold mend, ``clock-window-kit-top`` after the ECO's
+       route (build of 93a6746)
+     - 525.5 ps, 351.9 ps
+     - 173 (-17.1 to +27.6 ps)
+     - 250 (-4.5 to +41.8 ps)
+     - 207 (-17.5 to +27.7 ps) and 215 (-4.5 to +42.0 ps), 2 swaps
 
 Records
 -------

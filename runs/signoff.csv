@@ -35,34 +35,34 @@ voxelizer,bench_cycles,209284
 voxelizer,bench_flow_sets_per_cycle,3.8336
 voxelizer,bench_sets_per_cycle,3.721
 voxelizer,bench_sets_per_cycle_8pose,3.4007
-voxelizer,cell_area_um2,6027.69
+voxelizer,cell_area_um2,6178.01
 voxelizer,core_area_um2,88406.9
 voxelizer,die_area_um2,88406.9
-voxelizer,excepted_endpoints,340
+voxelizer,excepted_endpoints,346
 voxelizer,exceptions,12
-voxelizer,hold_slack_ns,0.004102
+voxelizer,hold_slack_ns,0.002883
 voxelizer,max_delays_ns,0.9
 voxelizer,period_ns,0.909
-voxelizer,power_mw,214.606
-voxelizer,setup_slack_ns,0.005642
-voxelizer,synth_cells,39768
-voxelizer,timed_endpoints,32164
-voxelizer,wire_length_um,376379
+voxelizer,power_mw,214.737
+voxelizer,setup_slack_ns,0.023797
+voxelizer,synth_cells,39929
+voxelizer,timed_endpoints,32180
+voxelizer,wire_length_um,380436
 voxelizer_eco,bench_cycles,209284
 voxelizer_eco,bench_flow_sets_per_cycle,3.8336
 voxelizer_eco,bench_sets_per_cycle,3.721
 voxelizer_eco,bench_sets_per_cycle_8pose,3.4007
-voxelizer_eco,cell_area_um2,6067.34
+voxelizer_eco,cell_area_um2,6202.75
 voxelizer_eco,core_area_um2,88406.9
 voxelizer_eco,die_area_um2,88406.9
-voxelizer_eco,excepted_endpoints,340
+voxelizer_eco,excepted_endpoints,346
 voxelizer_eco,exceptions,12
-voxelizer_eco,hold_slack_ns,0.008279
+voxelizer_eco,hold_slack_ns,0.002349
 voxelizer_eco,max_delays_ns,0.9
 voxelizer_eco,period_ns,0.909
 voxelizer_eco,power_mw,214.916
-voxelizer_eco,setup_slack_ns,0.006183
-voxelizer_eco,synth_cells,39768
+voxelizer_eco,setup_slack_ns,0.017176
+voxelizer_eco,synth_cells,39929
 voxelizer_eco,timed_endpoints,32164
 voxelizer_eco,wire_length_um,376507
 voxelizer_func_eco,bench_cycles,209284

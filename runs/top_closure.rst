@@ -69,7 +69,7 @@ again.
 
       clock_window SS: figure 520.2 ps, 1063 port registers on 49 leaves, -26.5 to 48.2 ps, 539 outside 15 ps
       clock_window FF: figure 348.6 ps, 1063 port registers on 49 leaves, -9.1 to 54.4 ps, 386 outside 15 ps
-      ... two rounds of 34 and 54 flavour swaps, then none left to take
+      ... flavour rounds, 55 swaps in all, until no step was left to take
       clock_window SS: figure 520.3 ps, 1063 port registers on 49 leaves, -17.5 to 41.9 ps, 259 outside 15 ps
       clock_window FF: figure 348.7 ps, 1063 port registers on 49 leaves, -5.2 to 52.8 ps, 264 outside 15 ps
 
@@ -132,3 +132,25 @@ judges the result. It put six HB1xp67 cells ahead of the last cell input on each
 two for ``skid_record[121]`` (to +15.5 ps in its reading), one each for ``skid_record[160]``,
 ``skid_record[228]``, ``skid_record[102]`` (from ``edge_valid``) and ``reserved_seen`` (from
 ``edge_data[249]``). The route of the 11 changed nets left no fault.
+
+Sign-off of the stock top
+-------------------------
+
+``voxelizer`` on the build of 93a6746, with ``--record``: SIGNOFF PASS, 29 checks (frozen, antenna,
+rebuilt and faults do not apply; record was written). Setup +23.8 ps at SS (``edge_valid`` into
+``head_record[56]``), hold +2.9 ps at FF and +19.4 ps at SS, port skew 26.0, 30.8 and 33.2 ps at
+SS, TT and FF against 45.45 ps, worst signal slew 207 ps at SS, worst clock slew 45.7 ps at TT,
+crossings 6 of 6, IR drop 1.19%, 214.7 mW on the workload, DRC 0, LVS, equivalence, gate-level
+simulation and mutants (96.7% and 85%) pass. The bench's runs took 79 s.
+
+Own checks of the stock top (``make own-checks`` at 93a6746):
+
+- Flat timing, ports from the published figure: setup +20.8 ps at SS and hold +3.8 ps at FF,
+  no failing endpoint. The miss into ``cfg_address`` (-76.7 ps on the layout of 841cf28) is gone.
+- Clock: published insertion 517.8 ps at SS; insertion 612.8 ps against the own check's 580 ps
+  and the specification's 595 ps, the latest registers ``edge_count[10..12]`` and
+  ``core_rdata[8, 12]`` in the channel between the south partitions, which hang on the branch
+  buffers that the reach rule added there; skew 94.9 ps against 100 ps passes.
+- Window: 202 port registers outside 15 ps at SS and 263 at FF.
+- Four-state reset simulation, scan flush (84 chains and 23,975 flops at the top, 16 chains in
+  the partition), SLVT share, utilization and the bumps' feed points pass.
