@@ -154,3 +154,49 @@ Own checks of the stock top (``make own-checks`` at 93a6746):
 - Window: 202 port registers outside 15 ps at SS and 263 at FF.
 - Four-state reset simulation, scan flush (84 chains and 23,975 flops at the top, 16 chains in
   the partition), SLVT share, utilization and the bumps' feed points pass.
+
+The kit-update ECO and its hold mend
+------------------------------------
+
+``eco-kit-top`` on that stock top: the flat measurement on the new RC (figure 527.5 ps at SS and
+353.3 ps at FF, 170 and 321 port registers outside) chose two delay-buffer removals and four moves.
+No stock instance was banned. Its repair round, with both corners loaded, went from setup -9.8 ps
+at SS and hold -2.0 ps at FF after the clock edits to -3.0 ps and +15.0 ps, and its route left no
+fault. Its window round then took 2 flavour swaps (207 outside at SS and 215 at FF), and its setup
+mend found ``head_record[56]`` at -8.4 ps at SS in its own session with no swap to take.
+
+``porthold-kit-top``: sign-off's extraction and timing of the ECO's output passed all 36 slack
+items, and the mend's session found no path from a data input port within 10 ps of hold, so it
+added no cell.
+
+The record of figures (``runs/signoff.csv``) was renewed in runs of their own, since a release run
+may not write it: ``--only parasitics,slack,exceptions,size --record`` (346 excepted endpoints
+against 340 before the mend, setup +17.2 ps, hold +2.3 ps) and ``--only placement --record`` (cell
+area 6,202.75 um2, 2.2% over the 6,067.34 of release 1.1's record, which the release run would
+have failed).
+
+The release run and the release level's own checks
+----------------------------------------------------
+
+``voxelizer_eco`` with ``--release`` (commit 71d4cfe's configuration and record, the build of
+93a6746): SIGNOFF PASS, 31 checks (antenna, rebuilt and faults do not apply). Setup +17.2 ps at
+SS, hold +2.3 ps at FF, port skew 27.3, 32.0 and 34.2 ps at SS, TT and FF, worst signal slew
+221 ps, worst clock slew 47.2 ps, IR drop 1.19%, 215.0 mW, DRC 0, mutants 96.7% and 85%; the run
+took 29 minutes at 8 threads.
+
+``make own-checks-eco``: scan flush (84 and 16 chains), flat timing from the published figure
+(525.5 ps at SS, 351.9 ps at FF; setup +21.9 ps, hold +10.1 ps), SLVT share, utilization, feed
+points, banned cells (none at either level) and the ECO's difference (233 instances added, 25
+resized, 2 removed at the top, outline, pins and macros unchanged) pass. Insertion 626.0 ps
+against 595 ps fails, skew 99.2 ps passes, and 207 port registers at SS and 215 at FF lie outside
+the 15 ps window. The hand-off views of both top levels pass their check.
+
+What is left
+------------
+
+Both failures of the own checks come from the spine's tree. Its balance runs on estimated M5
+wires, gives the far west leaves delay buffers that extraction reads late, at FF most of all,
+and the branch buffers that the reach rule put in the channel between the south partitions
+bring their registers 95 ps after the published figure at SS. The next round balances on
+extracted wires or builds a tree whose far leaves need no delay buffers, and runs the pass again
+from the clock tree.

@@ -8,7 +8,7 @@ register port on its own clock loads templates, link constants and the sine tabl
 written in SystemVerilog for ASAP7 at 1.1 GHz at SS (0.63 V, 100 C). The top, `voxelizer`, holds
 3 SRAMs around four hardened copies of `voxel_partition`, each with 5 SRAMs.
 
-<img src="runs/voxelizer_gds.png" width="300" alt="Stock top from the mended RTL after routing and the window round, from its GDS (not signed off)">
+<img src="runs/voxelizer_gds.png" width="300" alt="Stock top from the mended RTL, signed off, from its GDS (build of commit 93a6746)">
 
 ## Status
 
@@ -26,39 +26,50 @@ level is the kit-update top, `voxelizer_eco`, signed off with `signoff run --rel
 `scripts/chain_growth.py` and the `pictures-func-eco` target of `scripts/pictures.mk`) is outside
 the build and CI; those files run at commit 7f1d825.
 
-What has run on this RTL, from an empty build folder on this machine
-([runs/rejected_write_mend.rst](runs/rejected_write_mend.rst)):
+The top was laid out again from the RTL of fb9df49 with four changes to the flow, each read off
+the failed layout of 841cf28 ([runs/top_closure.rst](runs/top_closure.rst)): far clock leaves get
+a branch buffer of their own, the top's flow holds the edges at the partition inputs under
+200 ps, the stock pass runs the kit-update ECO's clock round, and a session at FF alone mends hold
+from the data input ports in sign-off's own constraints at both top levels. The partition levels
+are those of the earlier round ([runs/rejected_write_mend.rst](runs/rejected_write_mend.rst)).
+Both top levels now pass sign-off, the release level with `--release`, but the project's own
+checks find the clock insertion over the specification's 595 ps cap at both and the port
+registers outside the architecture's 15 ps window, so no release is declared.
 
 | Item | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass, 122 s | `signoff run signoff/voxelizer.toml --only lock,design,bench,mutants,coverage` on the bench of c94ed56 |
+| Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off at 93a6746 (below) |
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
 | New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
-| `make ci` | pass | 2 passed, 0 failed, 11.1 min | `.ci/run` on a clean clone of aaea1bb |
+| `make ci` | pass | 2 passed, 0 failed, 12.4 min | `.ci/run` on a clean clone of c84b40d |
 | Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco` at aaea1bb |
-| Stock top from the mended RTL | SIGNOFF PASS | SIGNOFF FAIL, 26 of 30 checks: DRC, LVS, equivalence, gate-level simulation, IR and mutants pass; shift setup -2.49 ns (`reg_rst_n` to `error[0]`), slew on 4 pins, port skew 80.6 ps on 7 to 9 registers | `voxelizer` at c2f229e on the layout of 841cf28 |
-| Port registers' window after the round | within 15 ps | 6 outside at SS, 189 at FF | `window-top` |
-| Own checks of the stock top | pass | four-state reset, scan flush, flat hold (+5.0 ps), SLVT share, utilization and feed points pass; flat setup at SS -76.7 ps (`copy_address[0]` into `cfg_address`), insertion 625.5 ps and skew 112.6 ps at SS fail | `make own-checks` at c2f229e |
-| Bench and crossings after the `reg_rst_n` change | pass | eleven runs pass in 55 s; crossings 6 of 6 | `signoff run --only lock,design,bench` and `--only lock,design,crossings` at fb9df49 |
-| Kit-update top, release run, own checks of the ECO levels, hand-off of the release level | SIGNOFF PASS | not run | |
+| Stock top from the mended RTL | SIGNOFF PASS | pass, 29 checks: setup +23.8 ps at SS, hold +2.9 ps at FF, port skew 26.0 to 33.2 ps (45.45), worst slew 207 ps, IR 1.19%, 214.7 mW, DRC 0 | `voxelizer` at 93a6746 on the build of 93a6746 |
+| Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +3.8 ps at FF), SLVT share, utilization and feed points pass | `make own-checks` at 93a6746 |
+| Own checks of the stock top, clock | insertion 580 ps, skew 100 ps, window 15 ps | insertion 612.8 ps, skew 94.9 ps; 202 port registers outside the window at SS, 263 at FF | the same |
+| Kit-update top, release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks: setup +17.2 ps at SS, hold +2.3 ps at FF, port skew 27.3 to 34.2 ps, worst slew 221 ps, IR 1.19%, 215.0 mW, DRC 0 | `voxelizer_eco --release` at 71d4cfe on the build of 93a6746 |
+| Own checks of the release level | pass | scan flush, flat timing (setup +21.9 ps at SS, hold +10.1 ps at FF), SLVT share, utilization, feed points, banned cells (0) and the ECO's difference (233 added, 25 resized, 2 removed, outline, pins and macros unchanged) pass; insertion 626.0 ps against 595 ps fails, skew 99.2 ps passes, and 207 port registers at SS and 215 at FF lie outside the window | `make own-checks-eco` at 71d4cfe |
+| Hand-off views of both top levels | pass | pass | `make -f flow/handoff.mk handoff handoff-check` at 93a6746 |
 
 Open:
 
-- The stock top from the mended RTL fails sign-off (above). For the shift-mode miss the RTL changed
-  at fb9df49: the `clk` domain's copy of `reg_rst_n` now starts at a `reg_clk` flop, since no
-  constraint meets both the 900 ps crossing bound and the 3 ns shift input delay. That change is
-  not laid out yet. The slew and port-skew misses come from the spine registers' clock tree, whose
-  far leaves are late, and the window round leaves 189 port registers outside at FF. Flat setup
-  at SS misses by 76.7 ps from `copy_address[0]` into the NW and SW partitions' `cfg_address`
-  (`make own-checks`). The kit-update top and the release run follow once the stock top passes.
+- Clock insertion is 612.8 ps at SS at the stock top and 626.0 ps at the release level, over
+  the specification's 595 ps cap (the own check holds the stock top to 580 ps). The latest
+  registers are the register core's and the drain merge's in the channel between the south
+  partitions (`edge_count`, `core_rdata`), which hang on the branch buffers that the clock reach
+  rule added there. Skew passes (94.9 and 99.2 ps).
+- The port registers' 15 ps window of the architecture is missed: 202 outside at SS and 263 at
+  FF after the stock pass's window and clock rounds (207 and 215 at the release level), the edge input's leaves at the west end up to
+  +40.5 ps at FF. Sign-off's port skew (45.45 ps about the port registers' own mean) passes.
+  The balance counts these leaves on estimated M5 wires and gives them delay buffers, which
+  extraction reads late, at FF most of all.
+- The flow's sessions time input ports from another reference register than sign-off's
+  (`at_mean_arrival`), so hold from the data ports at FF is mended after routing, in sign-off's
+  own constraints, and the mend's session still read 8 ps less than sign-off at one endpoint.
 - The stock partition's hold margin is +5.3 ps at FF, inside the 4 to 6 ps that flat timing
   costs a block's inside (`signoff/pending`). It is a project target, not a sign-off limit.
-- The port registers' 15 ps window is met, where it is met, by a round after routing and not by
-  the clock tree, and the rebuilt top's wider spread missed it (above). The spread before each
-  round is in [runs/runs.rst](runs/runs.rst).
-- The bench's eleven runs took 55 to 125 s together in this session's runs, against the 40 s past
-  which the sign-off command notes that gate-level simulation and mutants slow down.
+- The bench's eleven runs took 79 s in the stock top's sign-off run, against the 40 s past which
+  the sign-off command notes that gate-level simulation and mutants slow down.
 - None of the 30 mutants that the sign-off command draws at the top lands on the reserved-bit flag
   or on the `ERROR[0]` mend. The mend's runs are seen failing on the RTL and netlist before the
   mend (`make premend-bench`), but the seven targeted mutants of the flag that release 1.1 ran
@@ -89,7 +100,8 @@ protocol models.
 | `make -f flow/Makefile finish-partition views-partition finish-top` | Partition to GDS with its views, then the top |
 | `make -f flow/handoff.mk handoff handoff-check` | Hand-off views of both levels and their check |
 | `make -f flow/kit/kit.mk kit-update eco-kit-partition views-kit-partition eco-kit-top` | The kit update under `build/kit` and the kit-update ECO of both levels |
-| `make -f flow/Makefile window-top` | The stock top's window round after its ECO |
+| `make -f flow/Makefile window-top round-top porthold-top` | The stock top's window round after its ECO, its clock round of delay-buffer removals and moves, and the hold mend from the data input ports at FF in sign-off's own constraints |
+| `make -f flow/kit/kit.mk porthold-kit-top` | The same hold mend on the kit-update top, after its ECO |
 
 `.ci/run` checks that the tools are present and calls `make ci`. The documents are in `doc/`:
 the plan, the interface specification, the physical design, the integration notes, the design
