@@ -324,6 +324,10 @@ CLOCK_ROUND_RUN      = $(FLOW_RESULTS)/voxelizer/$(CLOCK_ROUND_VARIANT)
 CLOCK_ROUND_SIGNOFF ?= signoff/voxelizer.toml
 CLOCK_ROUND_WORK     = $(FLOW_WORK)/eco/clock_round_$(CLOCK_ROUND_VARIANT)
 CLOCK_ROUND_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(CLOCK_ROUND_VARIANT)
+# The round also moves each reach buffer of the tree more than CLOCK_ROUND_REACH um from its
+# driver towards the midpoint of that wire (KIT_REACH_MOVE in flow/lib/eco_kit.tcl); the tree's
+# reach rule (CLOCK_REACH in the top's config.mk) leaves them at the centre of their far leaves.
+CLOCK_ROUND_REACH   ?= 80
 
 # The measurement and the flavour rounds are the window stage's, with its variables set here.
 clock-round-removals clock-round-window: CLOCK_WINDOW_RUN = $(CLOCK_ROUND_RUN)
@@ -340,7 +344,7 @@ clock-round-top:
 	mkdir -p $(CLOCK_ROUND_WORK)
 	signoff run $(CLOCK_ROUND_SIGNOFF) --only parasitics --out $(CLOCK_ROUND_WORK)/parasitics -j 4
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-round-removals
-	$(CLOCK_ROUND_ORFS) ECO_STOCK_KIT=1 KIT_ECO_SETUP_MARGIN=5 KIT_ECO_HOLD_MARGIN=10 \
+	$(CLOCK_ROUND_ORFS) ECO_STOCK_KIT=1 KIT_ECO_SETUP_MARGIN=5 KIT_ECO_HOLD_MARGIN=10 KIT_REACH_MOVE=$(CLOCK_ROUND_REACH) \
 	    KIT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_SPEF_DIR=$(abspath $(CLOCK_ROUND_WORK))/parasitics/parasitics \
 	    KIT_CLOCK_REMOVALS=$(abspath $(CLOCK_ROUND_WORK))/measure/removals \
 	    KIT_CLOCK_MOVES=$(abspath $(CLOCK_ROUND_WORK))/measure/moves \
@@ -366,6 +370,8 @@ clock-round-top:
 # those buffers out or moves them, as the kit-update ECO does, and repairs on the stock kit. The
 # done file keeps the digests of the window round's record, of these scripts and settings, and of
 # the output, so that 'make signoff' taken up again does not run the round on its own result.
+# When its scripts or settings change, a database that is already the port hold mend's output
+# takes the new round on top of it, and the port hold mend then runs again on the round's output.
 TOP_ROUND_DONE    := $(FLOW_WORK)/eco/voxelizer_clock_round.done
 TOP_ROUND_SCRIPTS  = flow/lib/eco_kit.tcl flow/lib/eco_kit_common.tcl flow/lib/clock_window.tcl flow/lib/clock_window.py \
                      flow/lib/clock_window_apply.tcl flow/lib/clock_moves.tcl flow/lib/eco_vt_setup.tcl \
@@ -382,8 +388,8 @@ round-top:
 	if [ -f $(TOP_ROUND_DONE) ] && [ "$$record $$input" = "$$(cut -d' ' -f1,2 $(TOP_ROUND_DONE))" ] && \
 	   $(call later_output,$(TOP_PORT_HOLD_DONE)); then \
 	    echo "round: $(TOP_RUN)/6_final.odb is a later step's output in this pass"; exit 0; fi; \
-	if [ "$$current" != "$$(cut -d' ' -f3 $(TOP_WINDOW_DONE))" ]; then \
-	    echo "round: $(TOP_RUN)/6_final.odb is not the window round's output"; exit 1; fi; \
+	if [ "$$current" != "$$(cut -d' ' -f3 $(TOP_WINDOW_DONE))" ] && ! $(call later_output,$(TOP_PORT_HOLD_DONE)); then \
+	    echo "round: $(TOP_RUN)/6_final.odb is neither the window round's output nor the port hold mend's on it"; exit 1; fi; \
 	rm -f $(TOP_ROUND_DONE); \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-round-top CLOCK_ROUND_VARIANT=base && \
 	echo "$$record $$input $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(TOP_ROUND_DONE)

@@ -171,6 +171,40 @@ if {[info exists ::env(KIT_CLOCK_MOVES)] && $::env(KIT_CLOCK_MOVES) ne ""} {
 }
 puts "eco: [llength $moves] clock delay buffers moved towards their input wires' midpoints"
 
+# KIT_REACH_MOVE, where set, is a distance in um. The tree's reach buffers (clock_reach.tcl) stand
+# at the centre of their group of far leaves, so the long wire from their branch buffer is still
+# whole ahead of them. On the stock top of the build of 93a6746, sign-off's extraction read 55.4 ps
+# of wire and 177.5 ps of slew at SS into clkreach_1, 139 um from its branch buffer, whose own
+# delay rose to 52.3 ps on that slew; its leaves' registers were the die's latest (612.8 ps with
+# the derate against the specification's 595). The edge input's leaves behind clkreach_0, 99 um
+# out, sat up to 25.9 ps late at SS and 40.5 ps at FF on the published insertion. Each reach
+# buffer more than KIT_REACH_MOVE um (Manhattan) from its driver moves towards the midpoint of
+# that wire, as a delay buffer does above (move_to_wire_midpoint): both halves then take about a
+# quarter of the whole wire's delay, and the buffer's input slew falls with it.
+set reach_moves {}
+if {[info exists ::env(KIT_REACH_MOVE)] && $::env(KIT_REACH_MOVE) ne ""} {
+    set reach_limit [expr {$::env(KIT_REACH_MOVE) * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clkreach_\d+_buffer$} $name] || $name in $moves} continue
+        set upstream [lindex [clock_buffer_nets $block $name eco] 4]
+        set driver [clock_buffer_driver $upstream $name eco]
+        set dbox [$driver getBBox]
+        set box [$inst getBBox]
+        set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2) + \
+                            abs(([$dbox yMin] + [$dbox yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]
+        if {$distance <= $reach_limit} {
+            puts [format "eco: reach buffer %s %.1f um from its driver %s, kept" $name \
+                      [ord::dbu_to_microns $distance] [$driver getName]]
+            continue
+        }
+        puts [format "eco: reach buffer %s %.1f um from its driver %s" $name [ord::dbu_to_microns $distance] [$driver getName]]
+        move_to_wire_midpoint $block $name
+        lappend reach_moves $name
+    }
+}
+puts "eco: [llength $reach_moves] reach buffers moved towards their input wires' midpoints"
+
 # REPAIR
 # Slew and capacitance take the block's own margins (SLEW_MARGIN, CAP_MARGIN) where it sets
 # them. Buffers are not removed, because the chain ports' buffers must stay, and neither gates
@@ -280,6 +314,10 @@ foreach net [$block getNets] {
 puts "eco: non-default rule taken off $cleared nets"
 
 eco_close
+foreach name [concat $moves $reach_moves] {
+    lassign [[$block findInst $name] getLocation] x y
+    puts [format "eco: %s legalized at (%.2f, %.2f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 report_state "after the route (new wires estimated)"
 
 # ANTENNAS AND FROZEN OUTLINE

@@ -97,6 +97,14 @@ proc eco_final_checks {frozen block label antenna_report} {
     puts "$label: outline, [llength [$block getBTerms]] pins and the macros unchanged"
 }
 
+# The cell that drives a clock buffer's input net, named by LABEL in its error
+proc clock_buffer_driver {upstream name label} {
+    foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "$label: the input net of $name has no cell driver"
+}
+
 # CLOCK DELAY BUFFER TOWARDS THE MIDPOINT OF ITS INPUT WIRE
 # Inside an ECO round (flow/lib/eco_route.tcl, between eco_open and eco_close): the buffer is put
 # at the midpoint between its driver's centre and its own and released from the cells that the
@@ -104,11 +112,7 @@ proc eco_final_checks {frozen block label antenna_report} {
 # lose their wires, so that the round's route wires them again. Why: flow/lib/clock_moves.tcl.
 proc move_to_wire_midpoint {block name} {
     lassign [clock_buffer_nets $block $name clock_moves] inst master input output upstream downstream
-    set driver ""
-    foreach iterm [$upstream getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { error "clock_moves: the input net of $name has no cell driver" }
+    set driver [clock_buffer_driver $upstream $name clock_moves]
     set dbox [$driver getBBox]
     set box [$inst getBBox]
     set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
