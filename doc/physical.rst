@@ -337,6 +337,19 @@ The H-tree's own branch nets keep the builder's rule. On the placement built at 
 d8650c8, with estimated wires at SS, the spine's registers then spanned 548.8 to 594.4 ps after
 the balance, against 550.3 to 626.7 ps without the rule.
 
+A reach buffer at its group's centre still has the whole long wire from the branch buffer ahead
+of it. On the routed stock top of the build of 93a6746, sign-off's extraction read 55.4 ps of
+wire and 177.5 ps of slew at SS into ``clkreach_1_buffer``, 139 um from its driver, whose own
+delay rose to 52.3 ps on that slew, and its two leaves' registers were the die's latest (612.8 ps
+with the derate). The clock round after routing (``round-top``, below) therefore moves each
+reach buffer more than 80 um from its driver towards the midpoint of that wire and legalizes it,
+as it moves delay buffers (``KIT_REACH_MOVE`` in ``flow/lib/eco_kit.tcl``): both halves then take
+about a quarter of the whole wire's delay, and the buffer's input slew falls with it. On the
+build of 6affed8 the latest registers came to 578.2 ps, and to 589.3 ps after the kit-update ECO
+(``runs/top_reach_round.rst``). The rule reads the distance alone, and ``clkreach_1_buffer`` lies
+84.7 um from its driver after its move, so a round run again on its own output would move it
+again.
+
 The tree builder gives the SRAMs a macro tree of their own. On the partition that clocked them
 so far from their flops that hold repair stopped at its buffer limit (RSZ-0060, 5,624 buffers)
 with -61 ps left at the SRAM inputs. The SRAM clock pins are therefore taken off before the
@@ -401,8 +414,13 @@ The stock top from the mended RTL left its edge input's leaves up to 52.8 ps lat
 flavour steps, and sign-off missed hold at FF from ``edge_data`` into the skid registers on them.
 The stock pass therefore runs the same clock round after the window round (``round-top``): the
 removals and moves on sign-off's extraction, a repair round on the stock kit, the flavour rounds
-and the setup mend. It took the latest port registers at FF to +40.5 ps, and the window is still
-missed at both corners (``runs/top_closure.rst``).
+and the setup mend. It took the latest port registers at FF to +40.5 ps (``runs/top_closure.rst``),
+and with the reach buffers moved, to +34.1 ps, with 80 port registers outside at SS and 196 at FF
+(``runs/top_reach_round.rst``). The late ones at FF are the edge input's leaves 17 and 23 to 25
+behind ``clkreach_0_buffer``, whose stage puts them about 40 ps at SS and 30 ps at FF after
+leaves 15 and 16 of the same branch; taking that buffer out on a copy of the round's output cost
+setup from ``edge_valid`` into their registers (-47.7 ps in the flow's session) and its repair
+stopped on RSZ-0074.
 
 Hold from the data input ports at FF. An input port's delays count from a reference register
 that ``at_mean_arrival`` picks near the clock's mean arrival, and the flow's sessions do not pick

@@ -504,6 +504,19 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 173 (-17.1 to +27.6 ps)
      - 250 (-4.5 to +41.8 ps)
      - 207 (-17.5 to +27.7 ps) and 215 (-4.5 to +42.0 ps), 2 swaps
+   * - The signed-off stock top of that build, ``round-top`` again with the reach buffers moved
+       (``make signoff`` at 6affed8, ``runs/top_reach_round.rst``): 2 delay buffers removed, 4
+       moved, 3 reach buffers moved, the repair round, then the flavour rounds
+     - 517.8 ps, 346.7 ps before; 517.6 ps, 346.5 ps after the route
+     - 202 (-17.5 to +25.9 ps) before the round; 219 (-28.4 to +20.3 ps) after its route
+     - 263 (-5.0 to +40.5 ps) before the round; 196 (-4.7 to +34.7 ps) after its route
+     - 80 (-15.8 to +20.2 ps) and 196 (-4.7 to +34.1 ps), 6 swaps
+   * - Kit-update ECO of that top after its hold mend, ``clock-window-kit-top`` after the ECO's
+       route (build of 6affed8)
+     - 525.5 ps, 351.9 ps
+     - 110 (-14.3 to +21.0 ps)
+     - 197 (-4.2 to +35.7 ps)
+     - 195 (-20.2 to +21.1 ps) and 191 (-4.2 to +36.2 ps), 4 swaps
 
 Records
 -------
@@ -531,3 +544,4 @@ The records below say what each run decided.
    release_1_1
    rejected_write_mend
    top_closure
+   top_reach_round

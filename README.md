@@ -8,7 +8,7 @@ register port on its own clock loads templates, link constants and the sine tabl
 written in SystemVerilog for ASAP7 at 1.1 GHz at SS (0.63 V, 100 C). The top, `voxelizer`, holds
 3 SRAMs around four hardened copies of `voxel_partition`, each with 5 SRAMs.
 
-<img src="runs/voxelizer_gds.png" width="300" alt="Stock top from the mended RTL, signed off, from its GDS (build of commit 93a6746)">
+<img src="runs/voxelizer_gds.png" width="300" alt="Stock top from the mended RTL, signed off, from its GDS (build of commit 6affed8)">
 
 ## Status
 
@@ -32,8 +32,11 @@ a branch buffer of their own, the top's flow holds the edges at the partition in
 200 ps, the stock pass runs the kit-update ECO's clock round, and a session at FF alone mends hold
 from the data input ports in sign-off's own constraints at both top levels. The partition levels
 are those of the earlier round ([runs/rejected_write_mend.rst](runs/rejected_write_mend.rst)).
-Both top levels now pass sign-off, the release level with `--release`, but the project's own
-checks find the clock insertion over the specification's 595 ps cap at both and the port
+The clock round of the stock pass now also moves the tree's reach buffers towards the midpoint of
+their long input wires ([runs/top_reach_round.rst](runs/top_reach_round.rst)), which took the clock
+insertion from 612.8 ps to 578.2 ps at the stock top and from 626.0 ps to 589.3 ps at the release
+level, both under the specification's 595 ps cap and the own checks' limits. Both top levels pass
+sign-off, the release level with `--release`, but the project's own checks still find the port
 registers outside the architecture's 15 ps window, so no release is declared.
 
 | Item | Limit | Result | Run |
@@ -44,31 +47,37 @@ registers outside the architecture's 15 ps window, so no release is declared.
 | New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
 | `make ci` | pass | 2 passed, 0 failed, 12.4 min | `.ci/run` on a clean clone of c84b40d |
 | Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco` at aaea1bb |
-| Stock top from the mended RTL | SIGNOFF PASS | pass, 29 checks: setup +23.8 ps at SS, hold +2.9 ps at FF, port skew 26.0 to 33.2 ps (45.45), worst slew 207 ps, IR 1.19%, 214.7 mW, DRC 0 | `voxelizer` at 93a6746 on the build of 93a6746 |
-| Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +3.8 ps at FF), SLVT share, utilization and feed points pass | `make own-checks` at 93a6746 |
-| Own checks of the stock top, clock | insertion 580 ps, skew 100 ps, window 15 ps | insertion 612.8 ps, skew 94.9 ps; 202 port registers outside the window at SS, 263 at FF | the same |
-| Kit-update top, release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks: setup +17.2 ps at SS, hold +2.3 ps at FF, port skew 27.3 to 34.2 ps, worst slew 221 ps, IR 1.19%, 215.0 mW, DRC 0 | `voxelizer_eco --release` at 71d4cfe on the build of 93a6746 |
-| Own checks of the release level | pass | scan flush, flat timing (setup +21.9 ps at SS, hold +10.1 ps at FF), SLVT share, utilization, feed points, banned cells (0) and the ECO's difference (233 added, 25 resized, 2 removed, outline, pins and macros unchanged) pass; insertion 626.0 ps against 595 ps fails, skew 99.2 ps passes, and 207 port registers at SS and 215 at FF lie outside the window | `make own-checks-eco` at 71d4cfe |
-| Hand-off views of both top levels | pass | pass | `make -f flow/handoff.mk handoff handoff-check` at 93a6746 |
+| Stock top from the mended RTL | SIGNOFF PASS | pass, 30 checks: setup +29.1 ps at SS, hold +2.4 ps at FF, port skew 26.7 to 27.1 ps (45.45), worst slew 207 ps, IR 1.19%, 214.7 mW, DRC 0 | `voxelizer` in `make signoff` at 6affed8 on the build of 6affed8 |
+| Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +7.2 ps at FF), SLVT share, utilization and feed points pass | `make own-checks` in `make signoff` at 6affed8, scan flush again after its input log was restored ([runs/top_reach_round.rst](runs/top_reach_round.rst)) |
+| Own checks of the stock top, clock | insertion 580 ps, skew 100 ps, window 15 ps | insertion 578.2 ps and skew 60.2 ps pass; 80 port registers outside the window at SS, 196 at FF | the same |
+| Kit-update top, release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks: setup +14.2 ps at SS, hold +3.2 ps at FF, port skew 27.9 to 28.7 ps, worst slew 216 ps, IR 1.19%, 215.0 mW, DRC 0 | `voxelizer_eco --release` in `make signoff` at 6affed8 on the build of 6affed8 |
+| Own checks of the release level | pass | scan flush, flat timing (setup +14.1 ps at SS, hold +10.1 ps at FF), SLVT share, utilization, feed points, banned cells (0), the ECO's difference (232 added, 26 resized, 1 removed, outline, pins and macros unchanged), insertion 589.3 ps against 595 ps and skew 62.3 ps pass; 195 port registers at SS and 191 at FF lie outside the window | `make own-checks-eco` in `make signoff` at 6affed8 |
+| Hand-off views of both top levels | pass | pass | `make -f flow/handoff.mk handoff handoff-check` in `make signoff` at 6affed8 |
 
 Open:
 
-- Clock insertion is 612.8 ps at SS at the stock top and 626.0 ps at the release level, over
-  the specification's 595 ps cap (the own check holds the stock top to 580 ps). The latest
-  registers are the register core's and the drain merge's in the channel between the south
-  partitions (`edge_count`, `core_rdata`), which hang on the branch buffers that the clock reach
-  rule added there. Skew passes (94.9 and 99.2 ps).
-- The port registers' 15 ps window of the architecture is missed: 202 outside at SS and 263 at
-  FF after the stock pass's window and clock rounds (207 and 215 at the release level), the edge input's leaves at the west end up to
-  +40.5 ps at FF. Sign-off's port skew (45.45 ps about the port registers' own mean) passes.
-  The balance counts these leaves on estimated M5 wires and gives them delay buffers, which
-  extraction reads late, at FF most of all.
+- The port registers' 15 ps window of the architecture is missed: 80 outside at SS and 196 at FF
+  at the stock top after its clock round (195 and 191 at the release level). The late ones
+  at FF are the edge input's leaves 17 and 23 to 25 at the west end, up to +34.1 ps, behind the
+  reach buffer `clkreach_0_buffer`, whose stage puts them about 40 ps at SS and 30 ps at FF after
+  leaves 15 and 16 of the same branch; the moved buffer landed 68 um from its driver, which took
+  them only 6 to 8 ps earlier. Taking that buffer out, tried on a copy of the round's output, cost
+  setup from `edge_valid` into their registers (-47.7 ps in the flow's session) and its repair
+  stopped on RSZ-0074, so those leaves need a change to the tree itself, not an edit of the routed
+  one. Sign-off's port skew (45.45 ps about the port registers' own mean) passes.
+- The clock round moves every reach buffer more than 80 um from its driver, and
+  `clkreach_1_buffer` lies 84.7 um from its driver after its move, so a round run again on its
+  own output would move it again.
+- The done files of the flow's steps keep the flow's command line, which names the checkout's
+  path, so a checkout at another path than the build's writes the partition's views again and
+  with them rebuilds the top from synthesis ([runs/top_reach_round.rst](runs/top_reach_round.rst)).
 - The flow's sessions time input ports from another reference register than sign-off's
   (`at_mean_arrival`), so hold from the data ports at FF is mended after routing, in sign-off's
-  own constraints, and the mend's session still read 8 ps less than sign-off at one endpoint.
+  own constraints, and the mend's session still read 8 ps less than sign-off at one endpoint on
+  the build of 93a6746.
 - The stock partition's hold margin is +5.3 ps at FF, inside the 4 to 6 ps that flat timing
   costs a block's inside (`signoff/pending`). It is a project target, not a sign-off limit.
-- The bench's eleven runs took 79 s in the stock top's sign-off run, against the 40 s past which
+- The bench's eleven runs took 79 s in the stock top's sign-off run of the build of 93a6746, against the 40 s past which
   the sign-off command notes that gate-level simulation and mutants slow down.
 - None of the 30 mutants that the sign-off command draws at the top lands on the reserved-bit flag
   or on the `ERROR[0]` mend. The mend's runs are seen failing on the RTL and netlist before the
