@@ -45,7 +45,7 @@ registers outside the architecture's 15 ps window, so no release is declared.
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
 | New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
-| `make ci` | pass | 2 passed, 0 failed, 12.4 min | `.ci/run` on a clean clone of c84b40d |
+| `make ci` | pass | 2 passed, 0 failed, 14.4 min | `.ci/run` on a clean clone of dfb62a8 |
 | Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco` at aaea1bb |
 | Stock top from the mended RTL | SIGNOFF PASS | pass, 30 checks: setup +29.1 ps at SS, hold +2.4 ps at FF, port skew 26.7 to 27.1 ps (45.45), worst slew 207 ps, IR 1.19%, 214.7 mW, DRC 0 | `voxelizer` in `make signoff` at 6affed8 on the build of 6affed8 |
 | Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +7.2 ps at FF), SLVT share, utilization and feed points pass | `make own-checks` in `make signoff` at 6affed8, scan flush again after its input log was restored ([runs/top_reach_round.rst](runs/top_reach_round.rst)) |
