@@ -41,7 +41,7 @@ registers outside the architecture's 15 ps window, so no release is declared.
 
 | Item | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off at 93a6746 (below) |
+| Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off in `make signoff` at 6affed8 (below) |
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
 | New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
