@@ -142,10 +142,23 @@ top_views = python3 flow/lib/view_limits.py $(PARTITION_RUN)/voxel_partition_slo
 top-views:
 	$(top_views)
 
+# The tree step's scripts and settings are no prerequisites of ORFS's clock tree stage, so their
+# digest is kept beside the results: when it changes, the top's results from the clock tree on
+# are removed and the top runs again from its placement.
+TOP_TREE_SCRIPTS = flow/voxelizer/clock.tcl flow/voxelizer/post_cts.tcl flow/lib/clock_reach.tcl \
+                   flow/lib/gated_balance.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl
+TOP_TREE_DONE   := $(FLOW_WORK)/eco/voxelizer_tree.digest
+top_tree_digest  = ( cat $(TOP_TREE_SCRIPTS); grep -E '^export (CLOCK_|GATED_BALANCE_)' $(TOP_CONFIG) ) | sha1sum | cut -d' ' -f1
 finish-top:
 	$(top_views)
+	@digest="$$( $(top_tree_digest) )"; \
+	if [ -f $(TOP_RUN)/4_1_cts.odb ] && [ "$$digest" != "$$(cat $(TOP_TREE_DONE) 2>/dev/null)" ]; then \
+	    echo "finish-top: the tree step's scripts or settings changed, the top runs again from its clock tree"; \
+	    rm -f $(TOP_RUN)/4_* $(TOP_RUN)/5_* $(TOP_RUN)/6_*; fi
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 	$(call settle_final,$(TOP_RUN))
+	mkdir -p $(dir $(TOP_TREE_DONE))
+	$(top_tree_digest) > $(TOP_TREE_DONE)
 
 # TOP ECO
 # On the routed top, with the sign-off command's extraction: delay cells ahead of the reset

@@ -10,7 +10,13 @@
 #
 # Each net of the built tree whose loads are all buffers, and whose loads more than CLOCK_REACH um
 # from its driver (Manhattan) are all leaf buffers (buffers that drive clock pins of registers), gets buffers of
-# the branch buffers' master for those far loads. The far loads go in groups, each of the
+# the branch buffers' master for those far loads. A reach buffer takes its input where its branch
+# buffer does, from the branch buffer's own input net, so that its leaves lie as many buffers
+# deep as the branch's near leaves, and the balance after the tree gives them delay buffers that
+# the port registers' window rounds can take out. Hung below the branch buffer, a reach buffer put
+# one stage more ahead of its leaves: on the build of 6affed8 the edge input's leaves behind one
+# lay about 20 ps later on the published figure than their neighbours at both corners, with no
+# delay buffer above them to remove. The far loads go in groups, each of the
 # farthest one left and the far loads within the leaves' cluster size of it, so that loads that
 # lie in two directions never share a buffer (the first draft put one buffer at the centre of
 # all far loads, 151 um from one of them). A group's buffer stands at its centre, and a lone far
@@ -125,7 +131,9 @@ namespace eval clock_reach {
                 set inst [odb::dbInst_create $block $buffer ${name}_buffer]
                 $inst setLocation $x $y
                 $inst setPlacementStatus PLACED
-                [$inst findITerm A] connect $net
+                set input [[$driver findITerm A] getNet]
+                if {$input eq "NULL"} { error "clock_reach: [$driver getName] has no input net" }
+                [$inst findITerm A] connect $input
                 set output [odb::dbNet_create $block $name]
                 $output setSigType CLOCK
                 [$inst findITerm Y] connect $output

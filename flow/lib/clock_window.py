@@ -13,8 +13,9 @@ are in HISTORY. Exit status 0 when a leaf moved, 3 when none did, 1 on an error.
 With --removals FILE, for a round that may reroute, the choice is instead which delay buffers to
 take out: a flavour step moves a leaf by about 6 ps at SS but under 2 ps at FF, while a buffer's
 own delay is about half as long at FF as at SS, so a leaf late at FF with room at SS loses the
-fanout-one delay buffer ahead of it when the buffer's measured delay at each corner leaves every
-port register of the leaf inside the window at both. The buffers are written to FILE.
+fanout-one delay buffer ahead of it when the buffer's measured delay at each corner leaves no port
+register of the leaf early at either corner (at SS within what a flavour round can lift again);
+a leaf still late after the removal loses the buffer too. The buffers are written to FILE.
 
 With --chains CHAINS (the FF measurement's chains of fanout-one buffers above each leaf, with the
 wire delay into each) and --moves FILE as well, a leaf still late at FF after that choice, whose
@@ -120,9 +121,11 @@ def main():
                     f'{f["delay"]:.1f} ps at FF) SS {after[0]:+.1f} to {after[1]:+.1f}, FF {after[2]:+.1f} to {after[3]:+.1f}')
             # A leaf left early at SS by the removal is lifted again by the flavour rounds that
             # follow: a leaf's step to RVT measured +7.7 ps at SS and under 3 ps at FF on route 7.
-            fits = -limit <= after[0] and after[1] <= limit
-            liftable = -limit - LIFT <= after[0] and after[1] + LIFT <= limit
-            if max(after[2:]) > limit or min(after[2:]) < -limit or not (fits or liftable):
+            # A leaf that stays late after the removal still loses the buffer, as long as no port
+            # register of it ends early: the buffer is the only delay there that the rounds can
+            # take out, and a flavour step takes under 2 ps at FF.
+            early = after[0] < -limit - LIFT or after[2] < -limit
+            if early:
                 print(f'clock_window: kept {line}')
                 continue
             removals.append(s['parent'])

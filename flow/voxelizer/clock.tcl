@@ -97,13 +97,17 @@ foreach iterm $spine_sinks {
     }
 }
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
-# Clusters of up to 40 registers within 50 um, with buffers at most 100 um apart, make the
-# spine's tree shallower than the stock settings. At SS with estimated wires, its registers'
-# arrivals went from 491 to 625 ps (1st to 99th percentile) to 480 to 570 ps, and its slowest
-# leaf from 69 to 60 ps. Clusters of 80 um gave leaves of 136 ps after placement, and
-# -balance_levels changed nothing.
+# Clusters of up to 25 registers within 30 um, with buffers at most 50 um apart. A wire's delay
+# is the same at SS and FF while a cell's is about two thirds at FF, so a leaf whose clock runs
+# on long wires comes out later on the published figure at FF than at SS. With clusters of 40
+# within 50 um and buffers 100 um apart, the port registers' leaves on the edge input's long
+# west wires lay up to 22.3 ps later on the figure at FF than at SS after the route (sign-off's
+# extraction of the build of 6affed8), more than the 30 ps window leaves for their spread, and
+# no delay buffer removal or flavour step could bring them in. From the same placement, with
+# the global route's estimated wires, no port register's leaf of this tree lies more than
+# 5.6 ps later on the figure at FF than at SS, against 19.5 ps with the old settings.
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets \
-                         -sink_clustering_size 40 -sink_clustering_max_diameter 50 -distance_between_buffers 100]
+                         -sink_clustering_size 25 -sink_clustering_max_diameter 30 -distance_between_buffers 50]
 puts "clock: trees below [join $tree_nets {, }]"
 
 set_dont_touch [get_nets -quiet {clk clk_trunk_* clk_centre clk_delay_* clk_south clk_north clk_partition_*}]

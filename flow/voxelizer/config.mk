@@ -78,9 +78,10 @@ export CLOCK_SPINE_DELAY      = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export GATED_BALANCE_CLOCK    = clk
-# Leaf buffers more than 80 um from their branch buffer get a branch buffer of their own, one for
-# each group of them within 50 um, the leaves' cluster size (flow/lib/clock_reach.tcl).
-export CLOCK_REACH            = 80
+# Leaf buffers more than 50 um from their branch buffer, the tree's buffer spacing, get a buffer
+# of their own beside the branch buffer, one for each group of them within 50 um
+# (flow/lib/clock_reach.tcl).
+export CLOCK_REACH            = 50
 # The block publishes the mean clock arrival over every register of the die, and the spine's
 # registers are balanced to it: each partition copy counts with its 4,294 registers at its clock
 # pin's arrival plus its own latency of 262 ps at SS (the partition's sign-off, route 4 with its

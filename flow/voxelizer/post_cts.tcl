@@ -1,4 +1,4 @@
-# After the tree: leaf buffers far from their branch buffer onto a branch buffer of their own
+# After the tree: leaf buffers far from their branch buffer onto a buffer of their own beside it
 # (clock_reach.tcl), the gated branch delayed to the register tree's mean arrival, then the steps
 # that both levels share.
 source $::env(PROJECT_ROOT)/flow/lib/clock_reach.tcl
