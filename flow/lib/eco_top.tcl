@@ -204,12 +204,21 @@ foreach inst [dict values $by_register] {
 }
 puts "eco: [llength $far] register clock pins over $leaf_slew ps of slew at FF"
 set leaves [clock_leaves]
+# The tree builder names each net that drives registers after its root: clknet_leaf_N_ROOT for a
+# cluster's leaf, clknet_L_N__leaf_ROOT for a branch buffer of its H-tree that drives registers
+# directly (the spine's tree of commit ecff846 has such nets). Any other net gives no root.
+proc leaf_root {name} {
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> root]} { return $root }
+    if {[regexp {^clknet_[0-9]+_[0-9]+__leaf_(.+)$} $name -> root]} { return $root }
+    return ""
+}
 foreach entry $far {
     lassign $entry inst slew
     set leaf [[$inst findITerm CLK] getNet]
     # Only a leaf of the same tree serves: the tree builder names each leaf net after its root,
     # so that a register never changes clock or clock gate.
-    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$leaf getName] -> root]} {
+    set root [leaf_root [$leaf getName]]
+    if {$root eq ""} {
         error "eco: [$inst getName] hangs on [$leaf getName], which is no leaf of the tree builder"
     }
     lassign [$inst getLocation] rx ry
@@ -217,7 +226,7 @@ foreach entry $far {
     foreach candidate $leaves {
         lassign $candidate net driver sink
         if {$net eq $leaf} continue
-        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> other] || $other ne $root} continue
+        if {[leaf_root [$net getName]] ne $root} continue
         lassign [$driver getLocation] dx dy
         set distance [expr {hypot($dx - $rx, $dy - $ry)}]
         if {$distance > $skew_radius} continue
