@@ -273,7 +273,7 @@ clock_window = PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$
     FLAT_SPEF=$(CLOCK_WINDOW_WORK)/parasitics/parasitics/$(1).spef \
     FLAT_BLOCK_SPEF=$(CLOCK_WINDOW_PARTITION)/parasitics/$(1).spef \
     CLOCK_WINDOW_SWAPS=$(CLOCK_WINDOW_WORK)/swaps CLOCK_WINDOW_STATS=$(CLOCK_WINDOW_WORK)/$(1)_$(2).stats \
-    CLOCK_WINDOW_CHAINS=$(CLOCK_WINDOW_WORK)/$(1)_$(2).chains \
+    CLOCK_WINDOW_CHAINS=$(CLOCK_WINDOW_WORK)/$(1)_$(2).chains CLOCK_WINDOW_BRANCHES=$(CLOCK_WINDOW_WORK)/$(1)_$(2).branches \
     timeout 3600 sta -no_init -no_splash -threads 2 -exit flow/lib/clock_window.tcl > $(CLOCK_WINDOW_WORK)/$(1)_$(2).log 2>&1
 
 # CLOCK_WINDOW_CONTEXT_ARGS passes the partition's database and rules to the context extraction.
@@ -307,8 +307,9 @@ clock-window-top:
 
 # Before a round that reroutes (the kit-update ECO): one measurement on an extraction already made
 # (CLOCK_WINDOW_SPEF, a sign-off parasitics folder), the delay buffers to remove, in
-# $(CLOCK_WINDOW_WORK)/removals, and the delay buffers to move to the midpoint of their long input
-# wires, in $(CLOCK_WINDOW_WORK)/moves.
+# $(CLOCK_WINDOW_WORK)/removals (a late leaf's own, and those ahead of a branch buffer whose leaves
+# are late), and the delay buffers to move to the midpoint of their long input wires, in
+# $(CLOCK_WINDOW_WORK)/moves.
 CLOCK_WINDOW_SPEF ?=
 clock-window-removals:
 	test -d "$(CLOCK_WINDOW_SPEF)/parasitics"
@@ -323,7 +324,8 @@ clock-window-removals:
 	grep -h '^clock_window' $(CLOCK_WINDOW_WORK)/SS_0.log $(CLOCK_WINDOW_WORK)/FF_0.log
 	python3 flow/lib/clock_window.py --ss $(CLOCK_WINDOW_WORK)/SS_0.stats --ff $(CLOCK_WINDOW_WORK)/FF_0.stats \
 	    --swaps $(CLOCK_WINDOW_WORK)/swaps --history $(CLOCK_WINDOW_WORK)/history.json --removals $(CLOCK_WINDOW_WORK)/removals \
-	    --chains $(CLOCK_WINDOW_WORK)/FF_0.chains --moves $(CLOCK_WINDOW_WORK)/moves
+	    --chains $(CLOCK_WINDOW_WORK)/FF_0.chains --moves $(CLOCK_WINDOW_WORK)/moves \
+	    --branches $(CLOCK_WINDOW_WORK)/SS_0.branches $(CLOCK_WINDOW_WORK)/FF_0.branches
 
 # PORT REGISTERS' CLOCK ROUND ON A ROUTED STOCK TOP
 # The kit-update ECO's clock moves on the stock kit: sign-off's extraction of the routed top, one

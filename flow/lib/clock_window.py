@@ -15,7 +15,12 @@ take out: a flavour step moves a leaf by about 6 ps at SS but under 2 ps at FF, 
 own delay is about half as long at FF as at SS, so a leaf late at FF with room at SS loses the
 fanout-one delay buffer ahead of it when the buffer's measured delay at each corner leaves no port
 register of the leaf early at either corner (at SS within what a flavour round can lift again);
-a leaf still late after the removal loses the buffer too. The buffers are written to FILE.
+a leaf still late after the removal loses the buffer too. With --branches SS FF (each corner's
+branch buffers above the leaves, with the balance's delay buffers ahead of each), a branch buffer
+whose leaves' port registers are still late loses those delay buffers too, nearest it first,
+while none of its port registers ends early: the balance delays a branch buffer that drives
+registers itself by what they need, and every leaf below takes that delay. The buffers are
+written to FILE.
 
 With --chains CHAINS (the FF measurement's chains of fanout-one buffers above each leaf, with the
 wire delay into each) and --moves FILE as well, a leaf still late at FF after that choice, whose
@@ -78,6 +83,80 @@ def read_chains(path):
     return chains
 
 
+def read_branches(path):
+    branches = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) < 2 or len(fields) % 2 != 0:
+                raise SystemExit(f'clock_window: {path}:{number}: cannot read "{line.strip()}"')
+            try:
+                delays = [(fields[i], float(fields[i + 1])) for i in range(2, len(fields), 2)]
+            except ValueError:
+                raise SystemExit(f'clock_window: {path}:{number}: unreadable delay')
+            branches[fields[0]] = (fields[1], delays)
+    return branches
+
+
+def branch_removals(paths, ss, ff, limit):
+    """The balance's delay buffers ahead of a branch buffer whose port registers lie late.
+
+    A branch buffer whose leaves' port registers are late at either corner loses its delay
+    buffers, nearest it first, while some of them are still late and no port register below it
+    ends early: at FF under the window, at SS under what a flavour round can lift again. This runs
+    before the leaves' own removals, so that a whole late branch moves together, and the leaves'
+    offsets in SS and FF are taken down by what their branch lost.
+    """
+    by_corner = [read_branches(path) for path in paths]
+    for branches in by_corner:
+        if set(branches) != set(ss):
+            raise SystemExit('clock_window: the branches name other leaves than the measurement')
+    groups = {}
+    for leaf in sorted(ss):
+        branch, chain_ss = by_corner[0][leaf]
+        if by_corner[1][leaf][0] != branch:
+            raise SystemExit(f'clock_window: {leaf} has two branch buffers')
+        chain_ff = by_corner[1][leaf][1]
+        if [name for name, _ in chain_ss] != [name for name, _ in chain_ff]:
+            raise SystemExit(f'clock_window: the delay buffers above {branch} differ between the corners')
+        groups.setdefault(branch, {'chain': list(zip(chain_ss, chain_ff)), 'leaves': []})['leaves'].append(leaf)
+    chosen = []
+    for branch, group in sorted(groups.items()):
+        if not group['chain']:
+            continue
+        leaves = group['leaves']
+        low = (min(ss[leaf]['low'] for leaf in leaves), min(ff[leaf]['low'] for leaf in leaves))
+        high = (max(ss[leaf]['high'] for leaf in leaves), max(ff[leaf]['high'] for leaf in leaves))
+        if high[0] <= limit and high[1] <= limit:
+            continue
+        taken = []
+        cut = [0.0, 0.0]
+        for (name, delay_ss), (_, delay_ff) in group['chain']:
+            if high[0] - cut[0] <= limit and high[1] - cut[1] <= limit:
+                break
+            if low[0] - cut[0] - delay_ss < -limit - LIFT or low[1] - cut[1] - delay_ff < -limit:
+                break
+            taken.append(name)
+            cut[0] += delay_ss
+            cut[1] += delay_ff
+        line = (f'{branch} ({len(leaves)} leaves of port registers): SS {low[0]:+.1f} to {high[0]:+.1f} ps, '
+                f'FF {low[1]:+.1f} to {high[1]:+.1f} ps')
+        if not taken:
+            print(f'clock_window: kept the delay buffers above {line}')
+            continue
+        print(f'clock_window: remove {len(taken)} delay buffers above {line}; without them SS '
+              f'{low[0] - cut[0]:+.1f} to {high[0] - cut[0]:+.1f}, FF {low[1] - cut[1]:+.1f} to {high[1] - cut[1]:+.1f}: '
+              + ' '.join(taken))
+        for leaf in leaves:
+            for corner, amount in ((ss, cut[0]), (ff, cut[1])):
+                corner[leaf]['low'] -= amount
+                corner[leaf]['high'] -= amount
+        chosen += taken
+    return chosen
+
+
 def split(master):
     match = FLAVOUR.match(master)
     if not match:
@@ -96,9 +175,12 @@ def main():
     parser.add_argument('--removals')
     parser.add_argument('--chains')
     parser.add_argument('--moves')
+    parser.add_argument('--branches', nargs=2, metavar=('SS', 'FF'))
     args = parser.parse_args()
     if bool(args.chains) != bool(args.moves) or (args.moves and not args.removals):
         raise SystemExit('clock_window: --chains and --moves go together, with --removals')
+    if args.branches and not args.removals:
+        raise SystemExit('clock_window: --branches goes with --removals')
 
     _, ss = read_stats(args.ss)
     _, ff = read_stats(args.ff)
@@ -108,6 +190,8 @@ def main():
 
     if args.removals:
         removals = []
+        if args.branches:
+            removals += branch_removals(args.branches, ss, ff, limit)
         for leaf in sorted(ss):
             s, f = ss[leaf], ff[leaf]
             if f['high'] <= limit and s['high'] <= limit:

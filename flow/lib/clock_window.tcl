@@ -97,6 +97,56 @@ if {[info exists ::env(CLOCK_WINDOW_CHAINS)] && $::env(CLOCK_WINDOW_CHAINS) ne "
     }
     close $out
 }
+# CLOCK_WINDOW_BRANCHES, where set, gets for each leaf the nearest buffer above its own chain of
+# fanout-one buffers that the balance delayed (a buffer whose input is driven by a fanout-one
+# buffer named *_delay_*), and those delay buffers, each with its own delay from its input to the
+# next one's input, nearest the branch buffer first; a leaf with no such buffer above it gets the
+# first driver above its chain and no delay buffer:
+#   leaf branch buffer delay buffer delay ...
+# The balance after the tree delays a branch buffer that also drives registers itself by what
+# those registers need, and every leaf below it takes that delay too.
+if {[info exists ::env(CLOCK_WINDOW_BRANCHES)] && $::env(CLOCK_WINDOW_BRANCHES) ne ""} {
+    set out [open $::env(CLOCK_WINDOW_BRANCHES) w]
+    dict for {leaf values} $by_leaf {
+        set cell [get_cells $leaf]
+        while {1} {
+            set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+            set driver [driver_of $input]
+            if {[fanout_of $input] != 1 || ![string match BUF* [get_property $driver ref_name]]} break
+            set cell $driver
+        }
+        set line [list $leaf [get_full_name $driver]]
+        # Up the tree to the first buffer, itself no delay buffer, whose input comes from one
+        set branch ""
+        set cell $driver
+        while {[string match BUF* [get_property $cell ref_name]]} {
+            set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+            # The trunk's first buffer is driven by the clock port, which is no cell.
+            if {[catch {driver_of $input} driver]} break
+            if {[fanout_of $input] == 1 && [string match BUF* [get_property $driver ref_name]] && \
+                [string match *_delay_* [get_full_name $driver]] && ![string match *_delay_* [get_full_name $cell]]} {
+                set branch $cell
+                set line [list $leaf [get_full_name $branch]]
+                break
+            }
+            set cell $driver
+        }
+        if {$branch ne ""} {
+            set cell $branch
+            while {1} {
+                set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+                set driver [driver_of $input]
+                if {[fanout_of $input] != 1 || ![string match BUF* [get_property $driver ref_name]] || \
+                    ![string match *_delay_* [get_full_name $driver]]} break
+                set driver_input [lindex [get_pins -of_objects $driver -filter "direction==input"] 0]
+                lappend line [get_full_name $driver] [format %.2f [expr {[rise_arrival $input] - [rise_arrival $driver_input]}]]
+                set cell $driver
+            }
+        }
+        puts $out [join $line " "]
+    }
+    close $out
+}
 puts [format "clock_window %s: figure %.1f ps, %d port registers on %d leaves, %.1f to %.1f ps, %d outside %.0f ps" \
           $corner $figure [llength $offsets] [dict size $by_leaf] [lindex $offsets end 1] [lindex $offsets 0 1] \
           $outside $port_window]
