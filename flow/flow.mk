@@ -294,7 +294,8 @@ clock-window-top:
 	    grep -h '^clock_window' $(CLOCK_WINDOW_WORK)/SS_$$round.log $(CLOCK_WINDOW_WORK)/FF_$$round.log; \
 	    if [ $$round -gt $(CLOCK_WINDOW_ROUNDS) ]; then echo "clock_window: stopped after $(CLOCK_WINDOW_ROUNDS) rounds"; break; fi; \
 	    python3 flow/lib/clock_window.py --ss $(CLOCK_WINDOW_WORK)/SS_$$round.stats --ff $(CLOCK_WINDOW_WORK)/FF_$$round.stats \
-	        --swaps $(CLOCK_WINDOW_WORK)/swaps --history $(CLOCK_WINDOW_WORK)/history.json; status=$$?; \
+	        --swaps $(CLOCK_WINDOW_WORK)/swaps --history $(CLOCK_WINDOW_WORK)/history.json \
+	        --branches $(CLOCK_WINDOW_WORK)/SS_$$round.branches $(CLOCK_WINDOW_WORK)/FF_$$round.branches; status=$$?; \
 	    if [ $$status -eq 3 ]; then break; fi; \
 	    if [ $$status -ne 0 ]; then exit 1; fi; \
 	    round=$$((round + 1)); \

@@ -149,6 +149,15 @@ def branch_removals(paths, ss, ff, limit):
         print(f'clock_window: remove {len(taken)} delay buffers above {line}; without them SS '
               f'{low[0] - cut[0]:+.1f} to {high[0] - cut[0]:+.1f}, FF {low[1] - cut[1]:+.1f} to {high[1] - cut[1]:+.1f}: '
               + ' '.join(taken))
+        # The branch buffer's own port registers, if it drives any, move with it and are not
+        # weighed here: the leaves below hold the most port registers. Those that end early are
+        # listed.
+        if branch in ss:
+            own = (ss[branch]['low'] - cut[0], ff[branch]['low'] - cut[1])
+            if own[0] < -limit or own[1] < -limit:
+                print(f'clock_window: {branch}\'s own {ss[branch]["count"]} port registers end early: '
+                      f'SS {own[0]:+.1f} ps, FF {own[1]:+.1f} ps')
+            leaves = leaves + [branch]
         for leaf in leaves:
             for corner, amount in ((ss, cut[0]), (ff, cut[1])):
                 corner[leaf]['low'] -= amount
@@ -179,8 +188,6 @@ def main():
     args = parser.parse_args()
     if bool(args.chains) != bool(args.moves) or (args.moves and not args.removals):
         raise SystemExit('clock_window: --chains and --moves go together, with --removals')
-    if args.branches and not args.removals:
-        raise SystemExit('clock_window: --branches goes with --removals')
 
     _, ss = read_stats(args.ss)
     _, ff = read_stats(args.ff)
@@ -195,6 +202,8 @@ def main():
         for leaf in sorted(ss):
             s, f = ss[leaf], ff[leaf]
             if f['high'] <= limit and s['high'] <= limit:
+                continue
+            if s['parent'] in removals:
                 continue
             if not (s['parent_master'].startswith('BUF') and s['fanout'] == 1):
                 print(f'clock_window: {leaf} is late, and its parent {s["parent_master"]} is no fanout-one buffer')
@@ -260,10 +269,22 @@ def main():
     except FileNotFoundError:
         history = {}
 
+    # A leaf that also drives other leaves' buffers (a branch buffer of the tree with port
+    # registers of its own) is no leaf for a flavour step: its step moves every leaf below it.
+    # On the stock round of 11b88ca, two steps of clkbuf_5_3__f for its one port register took
+    # its six leaves' 93 port registers from inside the window to +27.3 ps at SS.
+    drivers = {ss[leaf]['parent'] for leaf in ss}
+    if args.branches:
+        for path in args.branches:
+            drivers |= {branch for branch, _ in read_branches(path).values()}
     moved = 0
     left = []
     for leaf in sorted(ss):
         s, f = ss[leaf], ff[leaf]
+        if leaf in drivers:
+            if s['high'] > limit or s['low'] < -limit or f['high'] > limit or f['low'] < -limit:
+                left.append(f'{leaf} ({s["count"]} port registers): it drives other leaves')
+            continue
         low = min(s['low'], f['low'])
         high = max(s['high'], f['high'])
         leaf_stem, leaf_flavour = split(s['leaf_master'])
