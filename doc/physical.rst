@@ -319,9 +319,15 @@ whatever it drives, so two stages in place of five took the partition pins from 
 298 to 302 ps with estimated wires.
 
 The tree builder builds only the spine's register tree, the gated broadcast branch and
-``reg_clk``. Clusters of at most 40 registers within 50 um, with buffers at most 100 um apart,
-keep the spine's tree shallow. Larger clusters left single leaves driving 50 um of wire (136 ps
-at SS). After the tree, ``flow/lib/gated_balance.tcl`` delays the gated branch and then every
+``reg_clk``. Clusters of at most 25 registers within 30 um, with buffers at most 50 um apart,
+keep the clock's wires short. A wire's delay is the same at SS and FF while a cell's is about
+two thirds at FF, so a leaf behind long wires lies later on the published figure at FF than at
+SS, and the port registers' window (below) holds only leaves whose spread plus that difference
+is under 30 ps. With the first settings (40 registers within 50 um, buffers 100 um apart) the edge
+input's west leaves lay up to 22.3 ps later at FF than at SS after the route; from the same
+placement, with the global route's estimated wires, the present settings leave no port
+register's leaf more than 5.6 ps later at FF (``runs/top_tree_spacing.rst``). Clusters of 80 um
+left single leaves driving 50 um of wire (136 ps at SS). After the tree, ``flow/lib/gated_balance.tcl`` delays the gated branch and then every
 early leaf with buffers until their registers meet the mean arrival of all the clock's
 registers. The figures of each step are in the top clock-tree record.
 
@@ -330,12 +336,16 @@ own. The tree builder joins every leaf buffer of one sub-region of its H-tree to
 sub-region's branch point, however far it lies, and buffers by distance only between branch
 points. On the stock top from the mended RTL one branch drove three leaf buffers in the south
 channel 81 to 157 um away: sign-off read 332 to 353 ps of slew at their inputs against 320 ps,
-and their registers came out up to 66 ps late. Every leaf buffer more than 80 um from its
-branch buffer now hangs on a BUFx24 of its own group (the far leaves within 50 um of the
-farthest one left), placed at the group's centre, or halfway along the wire for a lone leaf.
-The H-tree's own branch nets keep the builder's rule. On the placement built at commit
-d8650c8, with estimated wires at SS, the spine's registers then spanned 548.8 to 594.4 ps after
-the balance, against 550.3 to 626.7 ps without the rule.
+and their registers came out up to 66 ps late. Every leaf buffer more than 50 um from its
+branch buffer, the tree's buffer spacing, now hangs on a BUFx24 of its own group (the far leaves
+within 50 um of the farthest one left), placed at the group's centre, or halfway along the wire
+for a lone leaf. The reach buffer takes its input from the branch buffer's own input net, so that
+its leaves lie as many buffers deep as the branch's near leaves and the balance gives them delay
+buffers where they are early. Hung below the branch buffer, as first built, a reach buffer put
+one stage more ahead of its leaves: on the build of 6affed8 the edge input's leaves behind
+``clkreach_0_buffer`` lay about 20 ps later on the figure than their neighbours at both
+corners, with no delay buffer that a round could take out. The H-tree's own branch nets keep the
+builder's rule.
 
 A reach buffer at its group's centre still has the whole long wire from the branch buffer ahead
 of it. On the routed stock top of the build of 93a6746, sign-off's extraction read 55.4 ps of
@@ -344,11 +354,11 @@ delay rose to 52.3 ps on that slew, and its two leaves' registers were the die's
 with the derate). The clock round after routing (``round-top``, below) therefore moves each
 reach buffer more than 80 um from its driver towards the midpoint of that wire and legalizes it,
 as it moves delay buffers (``KIT_REACH_MOVE`` in ``flow/lib/eco_kit.tcl``): both halves then take
-about a quarter of the whole wire's delay, and the buffer's input slew falls with it. On the
-build of 6affed8 the latest registers came to 578.2 ps, and to 589.3 ps after the kit-update ECO
-(``runs/top_reach_round.rst``). The rule reads the distance alone, and ``clkreach_1_buffer`` lies
-84.7 um from its driver after its move, so a round run again on its own output would move it
-again.
+about a quarter of the whole wire's delay, and the buffer's input slew falls with it. On the build
+of 11b88ca, with the spaced tree, the round moved the two reach buffers of the south channel
+(181.9 and 99.7 um from their driver), and the latest registers came to 554.9 ps, and to 557.8 ps
+after the kit-update ECO (``runs/top_tree_spacing.rst``). The rule reads the distance alone, so a
+round run again on its own output may move a buffer again.
 
 The tree builder gives the SRAMs a macro tree of their own. On the partition that clocked them
 so far from their flops that hold repair stopped at its buffer limit (RSZ-0060, 5,624 buffers)
@@ -414,13 +424,13 @@ The stock top from the mended RTL left its edge input's leaves up to 52.8 ps lat
 flavour steps, and sign-off missed hold at FF from ``edge_data`` into the skid registers on them.
 The stock pass therefore runs the same clock round after the window round (``round-top``): the
 removals and moves on sign-off's extraction, a repair round on the stock kit, the flavour rounds
-and the setup mend. It took the latest port registers at FF to +40.5 ps (``runs/top_closure.rst``),
-and with the reach buffers moved, to +34.1 ps, with 80 port registers outside at SS and 196 at FF
-(``runs/top_reach_round.rst``). The late ones at FF are the edge input's leaves 17 and 23 to 25
-behind ``clkreach_0_buffer``, whose stage puts them about 40 ps at SS and 30 ps at FF after
-leaves 15 and 16 of the same branch; taking that buffer out on a copy of the round's output cost
-setup from ``edge_valid`` into their registers (-47.7 ps in the flow's session) and its repair
-stopped on RSZ-0074.
+and the setup mend. The removal takes a late leaf's own delay buffer out as long as no port
+register of it ends early, even when the leaf stays late, and first takes out the balance's delay
+buffers ahead of a branch buffer whose leaves are all late, nearest the branch buffer first: the
+balance delays a branch buffer that drives registers itself by what those registers need, and
+every leaf below it takes that delay. A branch buffer that drives port registers itself is no
+leaf for a flavour step, since its step moves every leaf below it. The figures of each round are
+in the runs table and in ``runs/top_tree_spacing.rst``.
 
 Hold from the data input ports at FF. An input port's delays count from a reference register
 that ``at_mean_arrival`` picks near the clock's mean arrival, and the flow's sessions do not pick

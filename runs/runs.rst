@@ -517,6 +517,24 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 110 (-14.3 to +21.0 ps)
      - 197 (-4.2 to +35.7 ps)
      - 195 (-20.2 to +21.1 ps) and 191 (-4.2 to +36.2 ps), 4 swaps
+   * - Stock top on the spaced tree, ``window-top`` (``make signoff`` at 5796757 and again at 11b88ca,
+       ``runs/top_tree_spacing.rst``)
+     - 502.8 ps, 332.7 ps
+     - 94 (-14.5 to +45.7 ps)
+     - 134 (-5.6 to +31.7 ps)
+     - 93 (-11.9 to +42.2 ps) and 93 (-4.8 to +30.9 ps), 28 swaps
+   * - The same top, ``round-top`` at 11b88ca: 8 delay buffers removed (3 ahead of branch buffers),
+       2 reach buffers moved, the repair round, then the flavour rounds
+     - 501.0 ps, 331.5 ps after the route
+     - 1 (-36.7 to +11.2 ps) after its route
+     - 1 (-18.2 to +12.9 ps) after its route
+     - 86 (-21.1 to +27.3 ps) and 11 (-12.2 to +18.1 ps), 2 swaps of a branch buffer
+   * - Kit-update ECO of that top after its hold mend, ``clock-window-kit-top`` after the ECO's
+       route (build of 11b88ca)
+     - 509.5 ps, 337.1 ps
+     - 1 (-40.0 to +10.7 ps)
+     - 1 (-21.1 to +12.7 ps)
+     - 1 and 1, no swap
 
 Records
 -------
@@ -545,3 +563,4 @@ The records below say what each run decided.
    rejected_write_mend
    top_closure
    top_reach_round
+   top_tree_spacing

@@ -35,16 +35,16 @@ voxelizer,bench_cycles,209284
 voxelizer,bench_flow_sets_per_cycle,3.8336
 voxelizer,bench_sets_per_cycle,3.721
 voxelizer,bench_sets_per_cycle_8pose,3.4007
-voxelizer,cell_area_um2,6178.25
+voxelizer,cell_area_um2,6191.91
 voxelizer,core_area_um2,88406.9
 voxelizer,die_area_um2,88406.9
 voxelizer,excepted_endpoints,346
 voxelizer,exceptions,12
-voxelizer,hold_slack_ns,0.002362
+voxelizer,hold_slack_ns,0.003312
 voxelizer,max_delays_ns,0.9
 voxelizer,period_ns,0.909
 voxelizer,power_mw,214.737
-voxelizer,setup_slack_ns,0.02914
+voxelizer,setup_slack_ns,0.017611
 voxelizer,synth_cells,39929
 voxelizer,timed_endpoints,32180
 voxelizer,wire_length_um,380436
@@ -52,16 +52,16 @@ voxelizer_eco,bench_cycles,209284
 voxelizer_eco,bench_flow_sets_per_cycle,3.8336
 voxelizer_eco,bench_sets_per_cycle,3.721
 voxelizer_eco,bench_sets_per_cycle_8pose,3.4007
-voxelizer_eco,cell_area_um2,6203.08
+voxelizer_eco,cell_area_um2,6206.15
 voxelizer_eco,core_area_um2,88406.9
 voxelizer_eco,die_area_um2,88406.9
 voxelizer_eco,excepted_endpoints,346
 voxelizer_eco,exceptions,12
-voxelizer_eco,hold_slack_ns,0.003212
+voxelizer_eco,hold_slack_ns,0.009795
 voxelizer_eco,max_delays_ns,0.9
 voxelizer_eco,period_ns,0.909
 voxelizer_eco,power_mw,214.916
-voxelizer_eco,setup_slack_ns,0.01415
+voxelizer_eco,setup_slack_ns,0.015273
 voxelizer_eco,synth_cells,39929
 voxelizer_eco,timed_endpoints,32164
 voxelizer_eco,wire_length_um,376507

@@ -8,7 +8,7 @@ register port on its own clock loads templates, link constants and the sine tabl
 written in SystemVerilog for ASAP7 at 1.1 GHz at SS (0.63 V, 100 C). The top, `voxelizer`, holds
 3 SRAMs around four hardened copies of `voxel_partition`, each with 5 SRAMs.
 
-<img src="runs/voxelizer_gds.png" width="300" alt="Stock top from the mended RTL, signed off, from its GDS (build of commit 6affed8)">
+<img src="runs/voxelizer_gds.png" width="300" alt="Stock top from the mended RTL on the spaced clock tree, signed off, from its GDS (build of commit 11b88ca)">
 
 ## Status
 
@@ -32,42 +32,46 @@ a branch buffer of their own, the top's flow holds the edges at the partition in
 200 ps, the stock pass runs the kit-update ECO's clock round, and a session at FF alone mends hold
 from the data input ports in sign-off's own constraints at both top levels. The partition levels
 are those of the earlier round ([runs/rejected_write_mend.rst](runs/rejected_write_mend.rst)).
-The clock round of the stock pass now also moves the tree's reach buffers towards the midpoint of
-their long input wires ([runs/top_reach_round.rst](runs/top_reach_round.rst)), which took the clock
-insertion from 612.8 ps to 578.2 ps at the stock top and from 626.0 ps to 589.3 ps at the release
-level, both under the specification's 595 ps cap and the own checks' limits. Both top levels pass
-sign-off, the release level with `--release`, but the project's own checks still find the port
-registers outside the architecture's 15 ps window, so no release is declared.
+The top's clock tree is now built with clusters of 25 registers within 30 um, buffers at most
+50 um apart and reach buffers beside their branch buffer, and the clock round also takes out the
+balance's delay buffers ahead of a late branch buffer
+([runs/top_tree_spacing.rst](runs/top_tree_spacing.rst)). The pass from the clock tree on
+(`make signoff` at 11b88ca) took the clock insertion to 554.9 ps at the stock top and 557.8 ps at
+the release level, and the port registers outside the architecture's 15 ps window from 80 and 196
+to 86 and 11 at the stock top and from 195 and 191 to 1 and 1 at the release level. Both top
+levels pass sign-off, the release level with `--release`, but the window is still missed, so no
+release is declared. Commit a412171 changes the window rounds after that pass and has run on its
+measurement files only; the layout is that of 11b88ca.
 
 | Item | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off in `make signoff` at 6affed8 (below) |
+| Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off in `make signoff` at 11b88ca (below) |
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
 | New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
 | `make ci` | pass | 2 passed, 0 failed, 14.4 min | `.ci/run` on a clean clone of dfb62a8 |
 | Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco` at aaea1bb |
-| Stock top from the mended RTL | SIGNOFF PASS | pass, 30 checks: setup +29.1 ps at SS, hold +2.4 ps at FF, port skew 26.7 to 27.1 ps (45.45), worst slew 207 ps, IR 1.19%, 214.7 mW, DRC 0 | `voxelizer` in `make signoff` at 6affed8 on the build of 6affed8 |
-| Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +7.2 ps at FF), SLVT share, utilization and feed points pass | `make own-checks` in `make signoff` at 6affed8, scan flush again after its input log was restored ([runs/top_reach_round.rst](runs/top_reach_round.rst)) |
-| Own checks of the stock top, clock | insertion 580 ps, skew 100 ps, window 15 ps | insertion 578.2 ps and skew 60.2 ps pass; 80 port registers outside the window at SS, 196 at FF | the same |
-| Kit-update top, release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks: setup +14.2 ps at SS, hold +3.2 ps at FF, port skew 27.9 to 28.7 ps, worst slew 216 ps, IR 1.19%, 215.0 mW, DRC 0 | `voxelizer_eco --release` in `make signoff` at 6affed8 on the build of 6affed8 |
-| Own checks of the release level | pass | scan flush, flat timing (setup +14.1 ps at SS, hold +10.1 ps at FF), SLVT share, utilization, feed points, banned cells (0), the ECO's difference (232 added, 26 resized, 1 removed, outline, pins and macros unchanged), insertion 589.3 ps against 595 ps and skew 62.3 ps pass; 195 port registers at SS and 191 at FF lie outside the window | `make own-checks-eco` in `make signoff` at 6affed8 |
-| Hand-off views of both top levels | pass | pass | `make -f flow/handoff.mk handoff handoff-check` in `make signoff` at 6affed8 |
+| Stock top from the mended RTL | SIGNOFF PASS | pass, 30 checks: setup +17.6 ps at SS, hold +3.3 ps at FF, port skew 15.0 to 27.5 ps (45.45), worst slew 206 ps, IR 1.19%, 216.4 mW, DRC 0, record met | `voxelizer` in `make signoff` at 11b88ca on the build of 11b88ca |
+| Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +10.1 ps at FF), SLVT share, utilization and feed points pass | `make own-checks` in `make signoff` at 11b88ca |
+| Own checks of the stock top, clock | insertion 580 ps, skew 100 ps, window 15 ps | insertion 554.9 ps and skew 50.9 ps pass; 86 port registers outside the window at SS, 11 at FF | the same |
+| Kit-update top, release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks: setup +15.3 ps at SS, hold +9.8 ps at FF, port skew 23.7 to 38.0 ps, worst slew 209 ps, IR 1.19%, 216.7 mW, DRC 0, record met | `voxelizer_eco --release` in `make signoff` at 11b88ca on the build of 11b88ca |
+| Own checks of the release level | pass | scan flush, flat timing (setup +21.9 ps at SS, hold +10.1 ps at FF), SLVT share, utilization, feed points, banned cells (0), the ECO's difference (151 added, 53 resized, 4 removed at the top, outline, pins and macros unchanged), insertion 557.8 ps against 595 ps and skew 64.9 ps pass; 1 port register at SS and 1 at FF lies outside the window | `make own-checks-eco` in `make signoff` at 11b88ca |
+| Hand-off views of both top levels | pass | pass | `make -f flow/handoff.mk handoff handoff-check` in `make signoff` at 11b88ca |
 
 Open:
 
-- The port registers' 15 ps window of the architecture is missed: 80 outside at SS and 196 at FF
-  at the stock top after its clock round (195 and 191 at the release level). The late ones
-  at FF are the edge input's leaves 17 and 23 to 25 at the west end, up to +34.1 ps, behind the
-  reach buffer `clkreach_0_buffer`, whose stage puts them about 40 ps at SS and 30 ps at FF after
-  leaves 15 and 16 of the same branch; the moved buffer landed 68 um from its driver, which took
-  them only 6 to 8 ps earlier. Taking that buffer out, tried on a copy of the round's output, cost
-  setup from `edge_valid` into their registers (-47.7 ps in the flow's session) and its repair
-  stopped on RSZ-0074, so those leaves need a change to the tree itself, not an edit of the routed
-  one. Sign-off's port skew (45.45 ps about the port registers' own mean) passes.
-- The clock round moves every reach buffer more than 80 um from its driver, and
-  `clkreach_1_buffer` lies 84.7 um from its driver after its move, so a round run again on its
-  own output would move it again.
+- The port registers' 15 ps window of the architecture is missed. At the release level one port
+  register is outside at each corner, `head_record[216]` of the edge input (-40.0 ps at SS,
+  -21.1 ps at FF), which the branch buffer `clkbuf_5_3__f_clk_spine_regs` drives itself: the
+  branch's delay buffers came out for the 93 port registers of its six leaves. It needs a leaf of
+  its own. At the stock top the clock round's flavour rounds took that branch buffer for a leaf
+  and slowed it, which left 86 outside at SS and 11 at FF (1 and 1 after the round's route).
+- Commit a412171 makes the flavour rounds leave a branch buffer that drives other leaves; it ran
+  on the round's measurement files only. On this build a `make signoff` at a412171 stops at the
+  window round's guard (its scripts changed, and the database is a later step's output), so the
+  next pass takes the stock top again from its clock tree.
+- The clock round moves every reach buffer more than 80 um from its driver by distance alone, so a
+  round run again on its own output may move one again.
 - The done files of the flow's steps keep the flow's command line, which names the checkout's
   path, so a checkout at another path than the build's writes the partition's views again and
   with them rebuilds the top from synthesis ([runs/top_reach_round.rst](runs/top_reach_round.rst)).
