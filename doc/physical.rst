@@ -331,7 +331,16 @@ left single leaves driving 50 um of wire (136 ps at SS). After the tree, ``flow/
 early leaf with buffers until their registers meet the mean arrival of all the clock's
 registers. The figures of each step are in the top clock-tree record.
 
-Before that balance, ``flow/lib/clock_reach.tcl`` gives far leaf buffers a branch buffer of their
+Before that balance, ``flow/lib/clock_reach.tcl`` first moves every register whose clock pin the
+tree builder hung on a branch buffer's net, a net that also drives leaf buffers, onto the
+nearest leaf buffer of that net, so that every register hangs on a leaf. The balance takes any
+buffer that drives registers for a leaf: it would delay such a branch buffer and with it every
+leaf below, and the window round's removal of those delay buffers leaves the branch's own
+register one leaf buffer early (``head_record[216]`` at -40.0 ps at SS on the release level of
+11b88ca, ``runs/top_tree_spacing.rst``). A net that drives registers and branch buffers but no
+leaf is named in the step's log and left.
+
+``flow/lib/clock_reach.tcl`` then gives far leaf buffers a branch buffer of their
 own. The tree builder joins every leaf buffer of one sub-region of its H-tree to the
 sub-region's branch point, however far it lies, and buffers by distance only between branch
 points. On the stock top from the mended RTL one branch drove three leaf buffers in the south

@@ -27,6 +27,89 @@
 namespace eval clock_reach {
     variable master BUFx24_ASAP7_75t_L
 
+    # A leaf buffer whose net drives no buffer that drives something: a leaf, not a branch.
+    proc is_pure_leaf {inst} {
+        if {![is_leaf_buffer $inst]} { return 0 }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]
+                && [drives_something [$load getInst]]} { return 0 }
+        }
+        return 1
+    }
+
+    # REGISTERS ON A BRANCH NET
+    # The tree builder can hang a register's clock pin on the net of a branch buffer that also
+    # drives leaf buffers, so the register sees the clock one leaf buffer earlier than the
+    # registers of the leaves beside it. The balance after the tree then takes that branch buffer
+    # for a leaf and delays it, which delays every leaf below it, and taking those delay
+    # buffers out for the leaves leaves the register early. Each register's clock pin on such a
+    # net moves to the nearest (Manhattan)
+    # leaf buffer that the same net drives, a buffer that drives clock pins and no other
+    # buffer, so every register hangs on a leaf. A net that drives registers and branch buffers
+    # but no such leaf is reported and left. Returns the number moved.
+    proc lift_registers {} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set moved 0
+        set nets {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} { lappend nets $net }
+        }
+        foreach net $nets {
+            set driver ""
+            set registers {}
+            set leaves {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    set driver $inst
+                } elseif {[$iterm isInputSignal]} {
+                    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                        lappend registers $iterm
+                    } elseif {[is_pure_leaf $inst]} {
+                        lappend leaves $inst
+                    }
+                }
+            }
+            if {$driver eq "" || ![string match clkbuf* [$driver getName]] || ![llength $registers]} continue
+            if {![llength $leaves]} {
+                # A net with no buffer load at all is a leaf; one with branch buffers only is reported.
+                set buffers 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [drives_something [$iterm getInst]]
+                        && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+                }
+                if {$buffers} {
+                    puts "clock_reach: [$net getName] drives [llength $registers] registers and $buffers branch buffers but no leaf buffer, left"
+                }
+                continue
+            }
+            foreach iterm $registers {
+                set inst [$iterm getInst]
+                lassign [$inst getLocation] x y
+                set best ""
+                set best_distance -1
+                foreach leaf $leaves {
+                    lassign [$leaf getLocation] lx ly
+                    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+                    if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+                }
+                set target [[$best findITerm Y] getNet]
+                if {$target eq "NULL"} { error "clock_reach: leaf buffer [$best getName] has no output net" }
+                $iterm disconnect
+                $iterm connect $target
+                puts [format "clock_reach: register %s moved from %s (%s) to %s (%s), %.1f um from its driver" \
+                          [$inst getName] [$net getName] [$driver getName] [$target getName] [$best getName] \
+                          [expr {$best_distance / double($dbu)}]]
+                incr moved
+            }
+        }
+        puts "clock_reach: $moved registers moved from branch nets onto leaves"
+        return $moved
+    }
+
     # A leaf buffer drives a register's or a clock gate's clock pin (CLK). The builder's dummy
     # loads take a branch buffer's output too, so a load that is not a buffer does not make one.
     proc is_leaf_buffer {inst} {
