@@ -27,6 +27,15 @@
 namespace eval clock_reach {
     variable master BUFx24_ASAP7_75t_L
 
+    # The clock nets that the tree builder made: not those that clock.tcl marked dont_touch.
+    proc tree_nets {} {
+        set nets {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} { lappend nets $net }
+        }
+        return $nets
+    }
+
     # A leaf buffer whose net drives no buffer that drives something: a leaf, not a branch.
     proc is_pure_leaf {inst} {
         if {![is_leaf_buffer $inst]} { return 0 }
@@ -53,11 +62,7 @@ namespace eval clock_reach {
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
         set moved 0
-        set nets {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} { lappend nets $net }
-        }
-        foreach net $nets {
+        foreach net [tree_nets] {
             set driver ""
             set registers {}
             set leaves {}
@@ -143,11 +148,7 @@ namespace eval clock_reach {
         set buffer [[ord::get_db] findMaster $master]
         if {$buffer eq "NULL"} { error "clock_reach: no master $master" }
         set count 0
-        set nets {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} { lappend nets $net }
-        }
-        foreach net $nets {
+        foreach net [tree_nets] {
             set driver ""
             set loads {}
             set leaf 0
