@@ -421,6 +421,18 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - 0 on the stock top; slew on 4 pins and port skew 80.6 ps on 7 to 9 registers
      - partition GDS equal byte for byte to release 1.0's; 5 h 17 min to the end of the stock
        top's sign-off run
+   * - ``make signoff`` from an empty build folder on a new machine at commit 748eb12, every
+       register on a leaf, ``SIGNOFF_SIDE_JOBS=4`` (stopped in ``round-top`` to land before the session's end;
+       ``runs/top_branch_registers.rst``)
+     - 10 steps finished with exit 0, none failed, through ``window-top``; ``partition-signoff``
+       and ``partition-eco-signoff`` SIGNOFF PASS (29 and 30 checks); ``round-top`` and phase 3
+       not finished
+     - +10.7 (partition), +10.8 (partition ECO)
+     - 0
+     - +5.3 at FF (partition), +10.0 at FF (partition ECO)
+     - not read
+     - stock top: 0 port registers outside the window at SS and 9 at FF after ``window-top``
+     - 5 h 14 min to the end of ``window-top``
 
 Port registers' window before each round
 -----------------------------------------
@@ -529,6 +541,12 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 1 (-36.7 to +11.2 ps) after its route
      - 1 (-18.2 to +12.9 ps) after its route
      - 86 (-21.1 to +27.3 ps) and 11 (-12.2 to +18.1 ps), 2 swaps of a branch buffer
+   * - Stock top with every register on a leaf, ``window-top`` (``make signoff`` at 748eb12 from
+       an empty build folder, ``runs/top_branch_registers.rst``)
+     - 500.0 ps, 329.8 ps
+     - 28 (-15.8 to +16.0 ps)
+     - 53 (-7.0 to +17.6 ps)
+     - 0 (-12.5 to +9.9 ps) and 9 (-4.2 to +16.0 ps), 21 swaps, 5 leaves left at the fast end
    * - Kit-update ECO of that top after its hold mend, ``clock-window-kit-top`` after the ECO's
        route (build of 11b88ca)
      - 509.5 ps, 337.1 ps
@@ -564,3 +582,4 @@ The records below say what each run decided.
    top_closure
    top_reach_round
    top_tree_spacing
+   top_branch_registers

@@ -12,45 +12,38 @@ written in SystemVerilog for ASAP7 at 1.1 GHz at SS (0.63 V, 100 C). The top, `v
 
 ## Status
 
-No release is declared. Releases 1.0 (commit a0a542c) and 1.1 (commit 7f1d825) were signed off
-and are withdrawn, because both lose the sign of a rejected configuration write: a write made
-while `busy` is high is acknowledged with no effect, and a core reset that followed cleared
-`ERROR[0]` before the host could read it. Their runs stay recorded in
+No release is declared. The last finished layout is release 1.1 (commit 7f1d825), which keeps
+the defect of the rejected configuration write: a write made while `busy` is high is
+acknowledged with no effect, and a core reset that followed cleared `ERROR[0]` before the host
+could read it. Releases 1.0 (commit a0a542c) and 1.1 are withdrawn for it; their runs are in
 [runs/release_1_0.rst](runs/release_1_0.rst) and [runs/release_1_1.rst](runs/release_1_1.rst).
 
-The RTL now holds the reserved-bit flag of release 1.1 in its own sources and the mend, which
-keeps `ERROR[0]` through a core reset alone (interface specification, Resets). The next release is
-laid out from this RTL by the stock flow and the kit-update ECO of both levels, and its release
-level is the kit-update top, `voxelizer_eco`, signed off with `signoff run --release`. Release
-1.1's functional ECO (`eco/`, `flow/func_eco.mk`, `signoff/voxelizer_func_eco.toml`,
-`scripts/chain_growth.py` and the `pictures-func-eco` target of `scripts/pictures.mk`) is outside
-the build and CI; those files run at commit 7f1d825.
+The RTL holds the mend, which keeps `ERROR[0]` through a core reset alone (interface
+specification, Resets). The next release is the kit-update top, `voxelizer_eco`, laid out from
+this RTL by `make signoff` and signed off with `signoff run --release`. Release 1.1's functional
+ECO (`eco/`, `flow/func_eco.mk`, `signoff/voxelizer_func_eco.toml`, `scripts/chain_growth.py` and
+the `pictures-func-eco` target of `scripts/pictures.mk`) is outside the build and CI; those files
+run at commit 7f1d825.
 
-The top was laid out again from the RTL of fb9df49 with four changes to the flow, each read off
-the failed layout of 841cf28 ([runs/top_closure.rst](runs/top_closure.rst)): far clock leaves get
-a branch buffer of their own, the top's flow holds the edges at the partition inputs under
-200 ps, the stock pass runs the kit-update ECO's clock round, and a session at FF alone mends hold
-from the data input ports in sign-off's own constraints at both top levels. The partition levels
-are those of the earlier round ([runs/rejected_write_mend.rst](runs/rejected_write_mend.rst)).
-The top's clock tree is now built with clusters of 25 registers within 30 um, buffers at most
-50 um apart and reach buffers beside their branch buffer, and the clock round also takes out the
-balance's delay buffers ahead of a late branch buffer
-([runs/top_tree_spacing.rst](runs/top_tree_spacing.rst)). The pass from the clock tree on
-(`make signoff` at 11b88ca) took the clock insertion to 554.9 ps at the stock top and 557.8 ps at
-the release level, and the port registers outside the architecture's 15 ps window from 80 and 196
-to 86 and 11 at the stock top and from 195 and 191 to 1 and 1 at the release level. Both top
-levels pass sign-off, the release level with `--release`, but the window is still missed, so no
-release is declared. Commit a412171 changes the window rounds after that pass and has run on its
-measurement files only; the layout is that of 11b88ca.
+The last complete pass is `make signoff` at 11b88ca: both top levels pass sign-off, the release
+level with `--release`, but the architecture's 15 ps window of the stream port registers is
+missed, so it gives no release (table below). The top's clock tree now hangs every register on a
+leaf (commit a9f6add) and the window round leaves branch buffers alone (commit a412171). The
+pass at 748eb12 from an empty build folder (`runs/top_branch_registers.rst`) passed sign-off at
+both partition levels and took the stock top through its ECO and window round: the tree step
+moved the two registers that branch buffers drove onto leaves, and after the window round no
+port register lay outside the window at SS and 9 did at FF (against 93 and 93 at that step of
+11b88ca). The pass was stopped in the clock round (`round-top`) to land before the session's
+end, so neither top level of this layout has run sign-off yet, and the window is not met at FF.
 
 | Item | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off in `make signoff` at 11b88ca (below) |
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
-| New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49 |
-| `make ci` | pass | 2 passed, 0 failed, 14.4 min | `.ci/run` on a clean clone of dfb62a8 |
-| Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps, GDS equal to release 1.0's | `voxel_partition`, `voxel_partition_eco` at aaea1bb |
+| New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49, and in `make signoff` at 748eb12 |
+| `make ci` | pass | 2 passed, 0 failed, 29.4 min beside the pass below | `.ci/run` on a clean clone of 748eb12 |
+| Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps | `voxel_partition`, `voxel_partition_eco` in `make signoff` at 748eb12 from an empty build folder |
 | Stock top from the mended RTL | SIGNOFF PASS | pass, 30 checks: setup +17.6 ps at SS, hold +3.3 ps at FF, port skew 15.0 to 27.5 ps (45.45), worst slew 206 ps, IR 1.19%, 216.4 mW, DRC 0, record met | `voxelizer` in `make signoff` at 11b88ca on the build of 11b88ca |
 | Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +10.1 ps at FF), SLVT share, utilization and feed points pass | `make own-checks` in `make signoff` at 11b88ca |
 | Own checks of the stock top, clock | insertion 580 ps, skew 100 ps, window 15 ps | insertion 554.9 ps and skew 50.9 ps pass; 86 port registers outside the window at SS, 11 at FF | the same |
@@ -60,16 +53,12 @@ measurement files only; the layout is that of 11b88ca.
 
 Open:
 
-- The port registers' 15 ps window of the architecture is missed. At the release level one port
-  register is outside at each corner, `head_record[216]` of the edge input (-40.0 ps at SS,
-  -21.1 ps at FF), which the branch buffer `clkbuf_5_3__f_clk_spine_regs` drives itself: the
-  branch's delay buffers came out for the 93 port registers of its six leaves. It needs a leaf of
-  its own. At the stock top the clock round's flavour rounds took that branch buffer for a leaf
-  and slowed it, which left 86 outside at SS and 11 at FF (1 and 1 after the round's route).
-- Commit a412171 makes the flavour rounds leave a branch buffer that drives other leaves; it ran
-  on the round's measurement files only. On this build a `make signoff` at a412171 stops at the
-  window round's guard (its scripts changed, and the database is a later step's output), so the
-  next pass takes the stock top again from its clock tree.
+- The port registers' 15 ps window of the architecture is met by no finished pass. At 11b88ca
+  86 port registers lay outside at SS and 11 at FF at the stock top, and 1 and 1 at the release
+  level (`head_record[216]`, which a branch buffer drove directly). In the pass at 748eb12, 0 lay
+  outside at SS and 9 at FF at the stock top after its window round (leaves 28, 29, 39, 42 and
+  43, up to +16.0 ps at FF, left at SLVT); its clock round, its sign-off runs and the whole
+  release level are still to run: the next `make signoff` on that build folder takes them up.
 - The clock round moves every reach buffer more than 80 um from its driver by distance alone, so a
   round run again on its own output may move one again.
 - The done files of the flow's steps keep the flow's command line, which names the checkout's
