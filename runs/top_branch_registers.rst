@@ -129,9 +129,14 @@ The first measurement has fewer port registers outside than the same step of 11b
 134). The 9 left at FF lie on leaves 28, 29, 39, 42 and 43 (+10.9 to +16.0 ps at FF, +4.8 to
 +9.9 ps at SS over their 125 port registers), each left by the round at the fast end of its
 flavour ladder: the round had swapped their leaf buffers and delay buffers to SLVT. The round's setup mend found no endpoint
-under 3.0 ps at SS. Those leaves keep balance delay buffers, which ``round-top``'s removal can
-take out; it had not finished when the pass was stopped, so whether the stock top meets the window
-is not known.
+under 3.0 ps at SS.
+
+``round-top`` measured the same figures again on its own extraction and chose to remove the
+second balance delay buffer of each of the five leaves (14.0 to 14.3 ps at SS, 9.2 to 9.3 ps
+at FF each). Its estimate from the measured delays put their 125 port registers at -9.4 to
+-4.4 ps at SS and +1.6 to +6.7 ps at FF, inside the window at both corners. The ECO removed the
+five buffers; the pass was stopped during the round's route, before its measurement after the
+route, so whether the stock top meets the window is not known.
 
 Open
 ----

@@ -57,8 +57,11 @@ Open:
   86 port registers lay outside at SS and 11 at FF at the stock top, and 1 and 1 at the release
   level (`head_record[216]`, which a branch buffer drove directly). In the pass at 748eb12, 0 lay
   outside at SS and 9 at FF at the stock top after its window round (leaves 28, 29, 39, 42 and
-  43, up to +16.0 ps at FF, left at SLVT); its clock round, its sign-off runs and the whole
-  release level are still to run: the next `make signoff` on that build folder takes them up.
+  43, up to +16.0 ps at FF, left at SLVT). Its clock round removed one balance delay buffer of
+  each of those leaves, which by the round's estimate brings them to +1.6 to +6.7 ps at FF, but
+  the pass was stopped before the round's route was measured. The round, the sign-off runs of
+  both tops and the whole release level are still to run: the next `make signoff` on that build
+  folder takes them up.
 - The clock round moves every reach buffer more than 80 um from its driver by distance alone, so a
   round run again on its own output may move one again.
 - The done files of the flow's steps keep the flow's command line, which names the checkout's
