@@ -451,7 +451,23 @@ sign-off's extraction and the constraints that sign-off's FF run wrote out, and 
 delay cells ahead of the last cell input on each data port's own branch into every endpoint
 under 10 ps of hold (``flow/lib/eco_port_hold.tcl``, ``porthold-top`` and ``porthold-kit-top``),
 so that the edge input's enable from ``edge_valid``, which binds setup at SS into the same
-registers, keeps its delay.
+registers, keeps its delay. Sign-off writes those constraints with times in ns, and this session
+reads them in the kit's ps, so it takes the 8 ps hold uncertainty as 0.008 ps and reads every
+hold slack 8 ps better than sign-off does: its 10 ps margin is about 2 ps in sign-off's terms.
+
+Hold at SS after the clock moves. The last repair that sees hold at SS is the clock round's,
+with both corners loaded on the block's own SDC. The round's flavour steps and setup swaps after
+it are checked for hold at FF alone, and so is the port hold mend, while sign-off checks hold at
+SS in both modes. So after the port hold mend, a session at SS alone for each sign-off mode reads
+sign-off's extraction and the constraints that its SS run of that mode wrote out, with their
+times read in ns and every clock's period checked to be above 100 ps, and puts HB1xp67
+delay cells, one at a time and at most three an endpoint, ahead of the last cell input on the
+worst hold path into every endpoint under 5 ps of hold at SS, or at the endpoint itself where no
+other cell lies between the launching register and the endpoint (``flow/lib/eco_ss_hold.tcl``, in
+``porthold-top`` and ``porthold-kit-top``). Setup binds at SS, so the same session judges it: a
+cell that takes the worst setup path through it under 3 ps is taken out again and its endpoint is
+listed as left, with its slack. The new wires are not extracted in the session; sign-off's run
+judges the result.
 
 Registers at the far end of a leaf. The tree builder clusters sinks by location, but the clean
 build's top gave leaf 19 six edge input registers 40 um east of its driver and 3 to 5 um from

@@ -412,18 +412,32 @@ round-top:
 
 # HOLD FROM THE DATA INPUT PORTS (flow/lib/eco_port_hold.tcl), after the clock round: sign-off's
 # extraction and its FF constraints of the round's output, delay cells on each data port's own
-# branch into the endpoints under the margin, at FF alone. The done file keeps the digests of the
-# clock round's record, of the scripts and settings, and of the output.
+# branch into the endpoints under the margin, at FF alone. Then HOLD AT SS (flow/lib/eco_ss_hold.tcl),
+# once for each sign-off mode in that run's SS constraints: delay cells into every endpoint under
+# the SS margin, each kept only where setup through it stays above its margin. The done file
+# keeps the digests of the clock round's record, of the scripts and settings, and of the output.
 TOP_PORT_HOLD_WORK  := $(FLOW_WORK)/eco/voxelizer_port_hold
 TOP_PORT_HOLD_DONE  := $(FLOW_WORK)/eco/voxelizer_port_hold.done
 TOP_PORT_HOLD_RUN    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ECO_HOLD_MARGIN=10 ECO_MOST=3 \
                        ECO_PORT_PATTERNS='edge_valid edge_data* result_ready' ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                        ECO_SPEF_DIR=$(abspath $(TOP_PORT_HOLD_WORK))/parasitics \
                        ECO_SDC=$(abspath $(TOP_PORT_HOLD_WORK))/timing/func/FF/effective.sdc
-TOP_PORT_HOLD_SCRIPTS = flow/lib/eco_port_hold.tcl flow/lib/eco_route.tcl flow/lib/eco_session.tcl
+TOP_SS_HOLD_RUN      = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=3 ECO_MOST=3 \
+                       ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_CELL_PREFIX=eco_ss_hold \
+                       ECO_SPEF_DIR=$(abspath $(TOP_PORT_HOLD_WORK))/parasitics
+TOP_PORT_HOLD_SCRIPTS = flow/lib/eco_port_hold.tcl flow/lib/eco_ss_hold.tcl flow/lib/eco_swaps.tcl \
+                        flow/lib/eco_route.tcl flow/lib/eco_session.tcl
+# $(call ss_hold,RUN,WORK,RESULTS_ORFS): the SS session of each mode, each followed by the report
+# step that makes its output the next session's 6_final.odb
+ss_hold = for mode in func shift; do \
+	    test -f $(2)/timing/$$mode/SS/effective.sdc || { echo "hold at SS: sign-off wrote no $$mode SS constraints"; exit 1; }; \
+	    $(1) ECO_SDC=$(abspath $(2))/timing/$$mode/SS/effective.sdc CORNERS=slow \
+	        RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_ss_hold.tcl RUN_LOG_NAME_STEM=6_0_ss_hold_$$mode run && \
+	    $(3) do-6_report || exit 1; \
+	done
 
 porthold-top:
-	$(shell mkdir -p $(dir $(TOP_PORT_HOLD_DONE)))$(file >$(TOP_PORT_HOLD_DONE).settings,$(TOP_PORT_HOLD_RUN))
+	$(shell mkdir -p $(dir $(TOP_PORT_HOLD_DONE)))$(file >$(TOP_PORT_HOLD_DONE).settings,$(TOP_PORT_HOLD_RUN) $(TOP_SS_HOLD_RUN))
 	@test -f $(TOP_ROUND_DONE) || { echo "porthold: the clock round has no record ($(TOP_ROUND_DONE))"; exit 1; }; \
 	record="$$(sha1sum < $(TOP_ROUND_DONE) | cut -d' ' -f1)"; \
 	input="$$(cat $(TOP_PORT_HOLD_SCRIPTS) $(TOP_PORT_HOLD_DONE).settings | sha1sum | cut -d' ' -f1)"; \
@@ -436,7 +450,9 @@ porthold-top:
 	signoff run signoff/voxelizer.toml --only parasitics,slack --out $(TOP_PORT_HOLD_WORK) -j 4; \
 	test -f $(TOP_PORT_HOLD_WORK)/timing/func/FF/effective.sdc || { echo "porthold: sign-off wrote no FF constraints"; exit 1; }; \
 	$(TOP_PORT_HOLD_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold run && \
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report do-gds && $(call settle_final,$(TOP_RUN)) && \
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-6_report && \
+	{ $(call ss_hold,$(TOP_SS_HOLD_RUN),$(TOP_PORT_HOLD_WORK),$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)) } && \
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-gds && $(call settle_final,$(TOP_RUN)) && \
 	echo "$$record $$input $$(sha1sum < $(TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(TOP_PORT_HOLD_DONE)
 
 # TOP

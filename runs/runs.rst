@@ -583,3 +583,4 @@ The records below say what each run decided.
    top_reach_round
    top_tree_spacing
    top_branch_registers
+   ss_hold_mend

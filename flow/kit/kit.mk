@@ -196,18 +196,24 @@ eco-kit-top: views-kit-partition
 # HOLD FROM THE DATA INPUT PORTS AT FF IN THE ECO (flow/lib/eco_port_hold.tcl), as the stock
 # pass does after its clock round: the ECO's repair loads both corners and does not read the port
 # delays' reference as sign-off does at FF. Sign-off's extraction and FF constraints of the ECO's
-# output, delay cells on each data port's own branch into the endpoints under the margin. The
-# done file keeps the digests of the ECO's record, of the scripts and settings, and of the output.
+# output, delay cells on each data port's own branch into the endpoints under the margin; then the
+# hold at SS of every endpoint in each sign-off mode (flow/lib/eco_ss_hold.tcl, ss_hold in
+# flow/flow.mk), as the stock pass does. The done file keeps the digests of the ECO's record, of
+# the scripts and settings, and of the output.
 KIT_PORT_HOLD_WORK  = $(KIT_ECO_WORK)/voxelizer_$(KIT_TOP_VARIANT)_port_hold
 KIT_PORT_HOLD_DONE  = $(KIT_ECO_WORK)/voxelizer_$(KIT_TOP_VARIANT)_port_hold.done
 KIT_PORT_HOLD_RUN   = $(KIT_TOP_ORFS) ECO_HOLD_MARGIN=10 ECO_MOST=3 \
                       ECO_PORT_PATTERNS='edge_valid edge_data* result_ready' ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_SPEF_DIR=$(abspath $(KIT_PORT_HOLD_WORK))/parasitics \
                       ECO_SDC=$(abspath $(KIT_PORT_HOLD_WORK))/timing/func/FF/effective.sdc
-KIT_PORT_HOLD_SCRIPTS = flow/lib/eco_port_hold.tcl flow/lib/eco_route.tcl flow/lib/eco_session.tcl
+KIT_SS_HOLD_RUN     = $(KIT_TOP_ORFS) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=3 ECO_MOST=3 \
+                      ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_CELL_PREFIX=eco_kit_ss_hold \
+                      ECO_SPEF_DIR=$(abspath $(KIT_PORT_HOLD_WORK))/parasitics
+KIT_PORT_HOLD_SCRIPTS = flow/lib/eco_port_hold.tcl flow/lib/eco_ss_hold.tcl flow/lib/eco_swaps.tcl \
+                        flow/lib/eco_route.tcl flow/lib/eco_session.tcl
 
 porthold-kit-top:
-	$(shell mkdir -p $(KIT_ECO_WORK))$(file >$(KIT_PORT_HOLD_DONE).settings,$(KIT_PORT_HOLD_RUN))
+	$(shell mkdir -p $(KIT_ECO_WORK))$(file >$(KIT_PORT_HOLD_DONE).settings,$(KIT_PORT_HOLD_RUN) $(KIT_SS_HOLD_RUN))
 	@test -f $(KIT_TOP_DONE) || { echo "porthold: the kit ECO has no record ($(KIT_TOP_DONE))"; exit 1; }; \
 	record="$$(sha1sum < $(KIT_TOP_DONE) | cut -d' ' -f1)"; \
 	input="$$(cat $(KIT_PORT_HOLD_SCRIPTS) $(KIT_PORT_HOLD_DONE).settings | sha1sum | cut -d' ' -f1)"; \
@@ -221,7 +227,9 @@ porthold-kit-top:
 	    -j $(KIT_ECO_JOBS); \
 	test -f $(KIT_PORT_HOLD_WORK)/timing/func/FF/effective.sdc || { echo "porthold: sign-off wrote no FF constraints"; exit 1; }; \
 	$(KIT_PORT_HOLD_RUN) CORNERS=fast RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold run && \
-	$(KIT_TOP_ORFS) do-6_report do-gds && \
+	$(KIT_TOP_ORFS) do-6_report && \
+	{ $(call ss_hold,$(KIT_SS_HOLD_RUN),$(KIT_PORT_HOLD_WORK),$(KIT_TOP_ORFS)) } && \
+	$(KIT_TOP_ORFS) do-gds && \
 	echo "$$record $$input $$(sha1sum < $(KIT_TOP_RUN)/6_final.odb | cut -d' ' -f1)" > $(KIT_PORT_HOLD_DONE)
 
 eco-kit-top-run:

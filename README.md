@@ -36,6 +36,16 @@ port register lay outside the window at SS and 9 did at FF (against 93 and 93 at
 11b88ca). The pass was stopped in the clock round (`round-top`) to land before the session's
 end, so neither top level of this layout has run sign-off yet, and the window is not met at FF.
 
+`make signoff` at 3b22ab0, run to its end from a clean checkout on two machines, failed the
+stock top's sign-off on hold at SS alone: -5.4 ps in both modes, from
+`u_front_end.u_transform_unit.link_value[7]` into the scan input of
+`u_front_end.u_transform_broadcast.broadcast_word[147]`, 1 of 15,692 endpoints. No step after
+the clock round's repair looked at hold at SS. `porthold-top` and `porthold-kit-top` now end with
+a hold mend at SS in each sign-off mode (`flow/lib/eco_ss_hold.tcl`, physical design text, Hold at
+SS after the clock moves); it was tried on the signed-off stock partition with a raised margin
+(`runs/ss_hold_mend.rst`), but it has not yet run on either top, so that miss stands until a
+pass runs it and sign-off reads the result.
+
 | Item | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off in `make signoff` at 11b88ca (below) |
@@ -67,10 +77,14 @@ Open:
 - The done files of the flow's steps keep the flow's command line, which names the checkout's
   path, so a checkout at another path than the build's writes the partition's views again and
   with them rebuilds the top from synthesis ([runs/top_reach_round.rst](runs/top_reach_round.rst)).
+- Hold at SS of the stock top: sign-off missed it by 5.4 ps in both modes in `make signoff` at
+  3b22ab0 (above). The mend at SS that now ends `porthold-top` has not run on the top.
 - The flow's sessions time input ports from another reference register than sign-off's
   (`at_mean_arrival`), so hold from the data ports at FF is mended after routing, in sign-off's
-  own constraints, and the mend's session still read 8 ps less than sign-off at one endpoint on
-  the build of 93a6746.
+  own constraints. That session reads those constraints' times, which sign-off writes in ns, in
+  the kit's ps, so it drops the 8 ps hold uncertainty: its 10 ps margin is about 2 ps in
+  sign-off's terms, and it read 8 ps less than sign-off at one endpoint on the build of 93a6746.
+  The mend at SS reads the times in ns; the port mend at FF is left as it is.
 - The stock partition's hold margin is +5.3 ps at FF, inside the 4 to 6 ps that flat timing
   costs a block's inside (`signoff/pending`). It is a project target, not a sign-off limit.
 - The bench's eleven runs took 79 s in the stock top's sign-off run of the build of 93a6746, against the 40 s past which
@@ -105,7 +119,7 @@ protocol models.
 | `make -f flow/Makefile finish-partition views-partition finish-top` | Partition to GDS with its views, then the top |
 | `make -f flow/handoff.mk handoff handoff-check` | Hand-off views of both levels and their check |
 | `make -f flow/kit/kit.mk kit-update eco-kit-partition views-kit-partition eco-kit-top` | The kit update under `build/kit` and the kit-update ECO of both levels |
-| `make -f flow/Makefile window-top round-top porthold-top` | The stock top's window round after its ECO, its clock round of delay-buffer removals and moves, and the hold mend from the data input ports at FF in sign-off's own constraints |
+| `make -f flow/Makefile window-top round-top porthold-top` | The stock top's window round after its ECO, its clock round of delay-buffer removals and moves, and the hold mend, from the data input ports at FF and into every endpoint at SS in each mode, in sign-off's own constraints |
 | `make -f flow/kit/kit.mk porthold-kit-top` | The same hold mend on the kit-update top, after its ECO |
 
 `.ci/run` checks that the tools are present and calls `make ci`. The documents are in `doc/`:
