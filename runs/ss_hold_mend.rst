@@ -74,3 +74,32 @@ setup +10.7 ps, hold +5.3 ps at FF), with sign-off's extraction and constraints 
    * - Mend with the setup margin at 700 ps, to see the take-back
      - 13 endpoints left, each cell taken out again; no cell kept, the database copied unchanged,
        no route
+
+Dry run on the stock top
+------------------------
+
+On a scratch copy of the stock top of the same pass at the end of ``finish-top`` (before its ECO,
+window round and clock round), with sign-off's extraction and constraints of that database
+(``signoff run --only parasitics,slack``, both items pass, setup +10.016 ps, hold +5.082 ps), the
+session in dry-run mode at four threads with the margin at 15 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Session
+     - Sign-off's SS hold report
+   * - ``func``
+     - setup +10.0 ps, least hold +12.2 ps; 1 endpoint under 15 ps,
+       ``broadcast_word[86]`` scan input from ``link[5][16]``, its cell at the scan input
+     - least hold +12.2 ps on the same path
+   * - ``shift``
+     - least hold +27.6 ps; 0 endpoints under 15 ps; the check into ``broadcast_word[86]``'s
+       scan input reads as unconstrained
+     - least hold +12.2 ps on the same path
+
+So the ``func`` session reads the front end's scan links as sign-off does, and a cell that it puts
+at a scan input serves both modes, as the miss at 3b22ab0 (the same path and slack in both modes)
+needs. The ``shift`` session does not time those scan-input checks at all, for a cause not found
+here, so it cannot mend a miss that shift mode alone has there.
+
