@@ -459,8 +459,11 @@ Hold at SS after the clock moves. The last repair that sees hold at SS is the cl
 with both corners loaded on the block's own SDC. The round's flavour steps and setup swaps after
 it are checked for hold at FF alone, and so is the port hold mend, while sign-off checks hold at
 SS in both modes. So after the port hold mend, a session at SS alone for each sign-off mode reads
-sign-off's extraction and the constraints that its SS run of that mode wrote out, with their
-times read in ns and every clock's period checked to be above 100 ps, and puts HB1xp67
+sign-off's extraction, the constraints that its SS run of that mode wrote out, with their
+times read in ns and every clock's period checked to be above 100 ps, and the Liberty that run
+read (sign-off's copies of the sequential views drop the clock gates' ``when`` on the clock arc,
+without which a gate whose SE is held at 1 in shift mode passes no clock edge and leaves its
+registers untimed), and puts HB1xp67
 delay cells, one at a time and at most three an endpoint, ahead of the last cell input on the
 worst hold path into every endpoint under 5 ps of hold at SS, or at the endpoint itself where no
 other cell lies between the launching register and the endpoint (``flow/lib/eco_ss_hold.tcl``, in

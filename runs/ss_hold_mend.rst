@@ -100,6 +100,33 @@ session in dry-run mode at four threads with the margin at 15 ps:
 
 So the ``func`` session reads the front end's scan links as sign-off does, and a cell that it puts
 at a scan input serves both modes, as the miss at 3b22ab0 (the same path and slack in both modes)
-needs. The ``shift`` session does not time those scan-input checks at all, for a cause not found
-here, so it cannot mend a miss that shift mode alone has there.
+needs.
 
+Liberty of the session
+----------------------
+
+The ``shift`` session of the dry run above read the kit's own sequential Liberty, while sign-off
+reads its own copies of those views, which drop the clock gates' ``when`` on the clock arc (the
+only difference between the two files, 10 lines in each). In shift mode ``test_mode`` holds every
+clock gate's SE at 1, and with the kit's view OpenSTA passes no rising edge through such a gate,
+so every register behind one read as unconstrained in the session. The session now reads the
+Liberty list of sign-off's run of its mode at SS, from the ``sta.tcl`` that the run wrote beside
+the constraints, and stops when that file, its list or a listed file is missing. The same dry run
+on the same copy, with the same margin and two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Session
+     - Sign-off's SS reports
+   * - ``func``
+     - setup +10.0 ps, least hold +12.2 ps; 1 endpoint under 15 ps, ``broadcast_word[86]`` scan
+       input from ``link[5][16]``
+     - setup +10.016 ps, hold +12.2 ps on the same path
+   * - ``shift``
+     - setup +649.1 ps, least hold +12.2 ps; 1 endpoint under 15 ps, the same path
+     - setup +649.1 ps, hold +12.2 ps on the same path
+
+With the ``sta.tcl`` taken away from beside the constraints, the session stopped: ``eco: sign-off
+wrote no .../timing/shift/SS/sta.tcl beside the constraints``.

@@ -33,6 +33,30 @@ proc read_sdc {args} {
     set_cmd_units -time ps
     if {$status} { error $message }
 }
+# The session reads the Liberty that sign-off's run of this mode at SS read, as its sta.tcl beside
+# the constraints lists it. Sign-off's copies of the kit's sequential views drop the clock gates'
+# 'when' on the clock arc; with the kit's own views an ICG whose SE is held at 1, as in shift mode,
+# passes no rising edge, and every register behind it reads as unconstrained.
+set sta_script [file join [file dirname $::eco_sdc] sta.tcl]
+if {![file exists $sta_script]} { error "eco: sign-off wrote no $sta_script beside the constraints" }
+set handle [open $sta_script]
+set libs_line ""
+foreach line [split [read $handle] "\n"] {
+    if {[string match {set ::so::libs *} $line]} { set libs_line $line; break }
+}
+close $handle
+if {$libs_line eq ""} { error "eco: $sta_script sets no ::so::libs" }
+set reader [interp create -safe]
+$reader eval { namespace eval ::so {} }
+$reader eval $libs_line
+set signoff_libs [$reader eval { set ::so::libs }]
+interp delete $reader
+if {![llength $signoff_libs]} { error "eco: $sta_script lists no Liberty" }
+foreach lib $signoff_libs {
+    if {![file exists $lib]} { error "eco: sign-off's Liberty $lib is missing" }
+}
+set ::env(SLOW_LIB_FILES) $signoff_libs
+puts "eco: [llength $signoff_libs] Liberty files as sign-off's run read them ($sta_script)"
 source [file join [file dirname [info script]] eco_session.tcl]
 foreach clock [all_clocks] {
     if {[get_property $clock period] < 100} {

@@ -79,9 +79,9 @@ Open:
   with them rebuilds the top from synthesis ([runs/top_reach_round.rst](runs/top_reach_round.rst)).
 - Hold at SS of the stock top: sign-off missed it by 5.4 ps in both modes in `make signoff` at
   3b22ab0 (above). The mend at SS that now ends `porthold-top` has not run on the top. In a dry
-  run on the top before its ECO, the mend's `shift` session read the front end's scan-input hold
-  checks as unconstrained where sign-off times them (cause not found); the `func` session reads
-  them as sign-off does (`runs/ss_hold_mend.rst`).
+  run on the top before its ECO, both of its sessions read the least hold at SS (+12.2 ps, the
+  front end's scan links) and the worst setup of their mode as sign-off does, since they read
+  sign-off's own Liberty (`runs/ss_hold_mend.rst`).
 - The flow's sessions time input ports from another reference register than sign-off's
   (`at_mean_arrival`), so hold from the data ports at FF is mended after routing, in sign-off's
   own constraints. That session reads those constraints' times, which sign-off writes in ns, in
