@@ -433,6 +433,19 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - not read
      - stock top: 0 port registers outside the window at SS and 9 at FF after ``window-top``
      - 5 h 14 min to the end of ``window-top``
+   * - ``make signoff`` begun at 3b22ab0 from an empty build folder on a new machine and taken
+       up at 45228a3 on the same folder (``SIGNOFF_SIDE_JOBS=4``; stopped in ``top-eco-signoff``
+       to land before the session's end; ``runs/ss_hold_mend.rst``)
+     - 17 steps with exit 0, none failed; ``partition-signoff`` and ``partition-eco-signoff``
+       SIGNOFF PASS (29 and 30 checks); stock top SIGNOFF PASS (30 checks) after the hold mend at
+       SS, and ``own-checks`` exit 0; ``top-eco-signoff`` and ``own-checks-eco`` not finished
+     - +10.7 (partition); +11.4 at SS (stock top); +0.7 at SS (kit-update top, sign-off's slack
+       before its mends)
+     - 0
+     - +5.3 at FF (partition), +7.0 at FF and +21.7 at SS (stock top)
+     - not read
+     - 0 on the stock top; all 1,063 port registers inside the window at SS and FF
+     - ``round-top`` 83 min, ``porthold-top`` 78 min, ``top-signoff`` 82 min at 7 jobs
 
 Port registers' window before each round
 -----------------------------------------
@@ -553,6 +566,18 @@ end of its ladder, so a rebuilt top with a wider spread could miss the window.
      - 1 (-40.0 to +10.7 ps)
      - 1 (-21.1 to +12.7 ps)
      - 1 and 1, no swap
+   * - Stock top of that pass, ``round-top`` after the window round (``make signoff`` at
+       45228a3, taken up on the build begun at 3b22ab0): 5 delay buffers removed, 2 reach buffers
+       moved, the repair round, then the flavour rounds
+     - 502.4 ps, 331.8 ps after the route
+     - 0 (-12.3 to +8.9 ps) after its route
+     - 0 (-4.1 to +13.3 ps) after its route
+     - 0 and 0, no swap; leaves 41 and 45 left at the fast end
+   * - Kit-update ECO of that top, ``eco-kit-top`` after the ECO's route (the same pass)
+     - 511.1 ps, 337.6 ps
+     - 0 (-12.2 to +9.5 ps) before the ECO's removals; 0 (-12.3 to +9.7 ps) after its route
+     - 0 (-4.1 to +14.1 ps) before the ECO's removals; 0 (-4.2 to +10.4 ps) after its route
+     - 0 and 0, 3 delay buffers removed, no swap
 
 Records
 -------

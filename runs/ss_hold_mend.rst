@@ -130,3 +130,48 @@ on the same copy, with the same margin and two threads:
 
 With the ``sta.tcl`` taken away from beside the constraints, the session stopped: ``eco: sign-off
 wrote no .../timing/shift/SS/sta.tcl beside the constraints``.
+
+On the stock top in ``make signoff``
+------------------------------------
+
+``make signoff`` at commit 45228a3, taken up on the build folder of the pass begun at 3b22ab0
+(every step through ``window-top`` found current), ran ``round-top`` and then ``porthold-top``
+with this mend. The figures are from ``build/make_signoff/porthold-top.log`` and
+``top-signoff.log`` of that pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off's extraction and slack on the clock round's output (``signoff run --only
+       parasitics,slack``, the opening of ``porthold-top``)
+     - slack fails on ``hold/func/SS`` and ``hold/shift/SS`` alone, -5.406 ps on
+       ``link_value[7]`` into ``broadcast_word[147]``'s scan input, 1 of 15,692 and 1 of 15,694
+       endpoints: the miss of the report, to the picosecond; setup +11.5 ps at SS, hold +7.0 ps
+       at FF
+   * - Port hold mend at FF
+     - no path from a data input port within 10 ps, 0 cells (the step still ran its detailed
+       route, 0 faults)
+   * - Mend at SS, ``func``
+     - 3 endpoints under 5 ps, each a ``broadcast_word`` scan input fed straight from a
+       ``link_value`` or ``link`` register, one HB1xp67 at each scan input: ``broadcast_word[147]``
+       -5.4 to +22.2 ps, ``[86]`` +3.0 to +36.4 ps, ``[6]`` +3.0 to +34.5 ps, setup through the
+       cells 717.1 to 733.7 ps; 6 nets' wires destroyed, detailed route 0 faults
+   * - Mend at SS, ``shift``
+     - least hold +21.7 ps, setup +649.1 ps; 0 endpoints under 5 ps, no cell, database unchanged
+   * - ``top-signoff`` (``signoff run signoff/voxelizer.toml``)
+     - **SIGNOFF PASS**, 30 checks: hold at SS +21.7 ps in both modes (``matrix[6][7]`` into
+       ``matrix[9][12]``'s scan input), hold at FF +7.0 ps (``edge_data[128]``), setup +11.4 ps
+       at SS (``edge_valid`` to ``head_record[152]``)
+   * - ``porthold-kit-top``, on the kit-update top after its ECO (``eco-kit-top``, 126 hold
+       buffers, 3 clock delay buffers removed, 0 port registers outside the window at SS and FF
+       after its route)
+     - sign-off's slack on the ECO's output passes all 36 items (setup +0.7 ps at SS, hold
+       +12.7 ps); the port hold mend at FF found no path within 10 ps; the mend at SS read least
+       hold +30.0 ps in both modes, setup +0.7 ps in ``func`` and +644.4 ps in ``shift``, and
+       found no endpoint under 5 ps, so it left the database unchanged
+
+The pass was stopped in the kit-update top's release run (``top-eco-signoff``) to land before
+the session's end, so sign-off has not judged the release level of this layout, and its own
+checks and hand-off have not run.
