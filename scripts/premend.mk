@@ -18,7 +18,7 @@ PREMEND_CORES ?= 4
 .PHONY: premend-sources premend-synth premend-bench
 
 # PRE-MEND SOURCES
-# A copy of rtl/ in which rst_n alone clears ERROR[0] again and reg_rst_n has no synchronizer in
+# A copy of rtl/ in which rst_n alone clears ERROR[0] and reg_rst_n has no synchronizer in
 # the clk domain. The patch must apply exactly, or the copy is not the RTL it was made for.
 premend-sources:
 	rm -rf $(PREMEND_SRC)
@@ -27,8 +27,7 @@ premend-sources:
 	patch -d $(PREMEND_SRC) -p1 -F0 --batch --forward --no-backup-if-mismatch -r - < $(PREMEND_PATCH)
 
 # SYNTHESIS
-# The stock top's synthesis, with only the sources taken from the copy, as eco/eco.mk does for
-# release 1.1. The partition stays a black box through its views in the same build. The run starts
+# The stock top's synthesis, with only the sources taken from the copy. The partition stays a black box through its views in the same build. The run starts
 # again when the sources, the configuration, the views or the call change.
 PREMEND_SYNTH_RUN   = $(FLOW_WORK)/results/asap7/voxelizer/premend_synth
 PREMEND_SYNTH_DONE  = $(PREMEND)/synth.done
@@ -55,7 +54,7 @@ premend-synth: premend-sources
 	echo "$$input $$(sha1sum < $(PREMEND_SYNTH_RUN)/1_2_yosys.v | cut -d' ' -f1)" > $(PREMEND_SYNTH_DONE)
 
 # BENCH
-# The new runs must pass on rtl/, and fail on the copy and on its netlist, where every other run
-# of the sign-off bench must pass.
+# rejectreset and rejectread must pass on rtl/, and fail on the copy and on its netlist, where
+# every other run of the sign-off bench must pass.
 premend-bench: premend-synth
 	BUILD=$(BUILD) PREMEND_NETLIST=$(PREMEND_SYNTH_RUN)/1_2_yosys.v bash scripts/premend_bench.sh

@@ -23,7 +23,7 @@ for tool in verilator yosys python3 timeout awk; do
 done
 
 # RUNS
-# The runs are those of the sign-off bench, and both new runs must be among them.
+# The runs are those of the sign-off bench, and rejectreset and rejectread must be among them.
 listed=$(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))") ||
     fail "cannot read the bench runs of design.json"
 mapfile -t runs <<< "$listed"
@@ -144,7 +144,7 @@ run() {
     [ "$(wc -l < "$folder/verdicts")" -eq $# ] || fail "$folder/verdicts does not hold a line for each of $*"
 }
 
-# judge FOLDER DESIGN; the new runs must fail on their ERROR reads and every other run must pass
+# judge FOLDER DESIGN; rejectreset and rejectread must fail on their ERROR reads and every other run must pass
 wrong=0
 judge() {
     local folder=$1 design_name=$2 name verdict seconds first expected
@@ -162,7 +162,7 @@ judge() {
 }
 
 # CURRENT RTL
-# The new runs pass on the RTL with the mend.
+# rejectreset and rejectread must pass on the mended RTL.
 start=$SECONDS
 build "$work/bench/current" $(rtl_sources rtl)
 run "$work/bench/current" $new_tests
@@ -171,7 +171,7 @@ while read -r name verdict seconds first; do
     printf "  %-16s %-12s %-9s %-7s %6s s  %s\n" current "$name" PASS "$verdict" "$seconds" "$first"
     [ "$verdict" = PASS ] || failed=$((failed + 1))
 done < "$work/bench/current/verdicts"
-[ "$failed" -eq 0 ] || fail "$failed new runs failed on the current RTL, logs in $work/bench/current"
+[ "$failed" -eq 0 ] || fail "$failed of rejectreset and rejectread failed on the current RTL, logs in $work/bench/current"
 
 # PRE-MEND RTL AND NETLIST
 [ -d "$source_tree/rtl" ] || fail "missing $source_tree/rtl, make -f scripts/premend.mk premend-sources writes it"
@@ -184,4 +184,4 @@ printf "  %-16s %-12s %-9s %-7s %8s  %s\n" design run expected result time "firs
 judge "$work/bench/rtl" premend_rtl
 judge "$work/bench/netlist" premend_netlist
 [ "$wrong" -eq 0 ] || fail "$wrong runs gave another result than expected before the mend, logs in $work/bench"
-echo "PREMEND BENCH PASS the new runs pass on the current RTL and fail before the mend, on its RTL and its netlist, where every other run passes ($((SECONDS - start)) s)"
+echo "PREMEND BENCH PASS rejectreset and rejectread pass on the current RTL and fail before the mend, on its RTL and its netlist, where every other run passes ($((SECONDS - start)) s)"

@@ -13,9 +13,9 @@ QUIET      = grep -v '^\[INFO\|^OpenROAD\|^Features\|license'
 .PHONY: kit-update kit-update-fault banned-cells-partition banned-cells-top banned-cells-fault
 
 # KIT UPDATE
-# Written again only when its script changes: the updated Liberty is compressed with the time of
-# writing, so that a kit written again on a stopped 'make signoff' taken up differed in its bytes
-# and the partition ECO's sign-off run, which lists it among its inputs, ran again.
+# Written again only when its script changes. The updated Liberty is compressed with the time of
+# writing, so a kit written again differs in its bytes and starts the partition ECO's sign-off run
+# again, which lists it among its inputs.
 kit-update: $(KIT_DIR)/kit_update.txt
 
 $(KIT_DIR)/kit_update.txt: flow/kit/kit_update.py
@@ -248,9 +248,7 @@ eco-kit-top-run:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) setup-mend-kit-top
 
 # SETUP MEND AFTER THE WINDOW
-# The window's faster leaves take setup from the paths that they capture: the first sign-off run
-# of the ECO missed setup at SS by 1.9 ps from edge_valid into the edge input, whose leaf 24 had
-# gone to SLVT. Threshold swaps on the logic of each path within the margin mend it, checked for
+# The window's faster leaves take setup from the paths that they capture. Threshold swaps on the logic of each path within the margin mend it, checked for
 # hold at FF (flow/lib/eco_vt_setup.tcl, flow/lib/eco_vt_setup_hold.tcl). Swaps keep the wires, so
 # the window's own extraction serves both sessions.
 KIT_SETUP_SWAPS = $(KIT_ECO_WORK)/setup_swaps_$(KIT_TOP_VARIANT)

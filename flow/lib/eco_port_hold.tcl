@@ -4,12 +4,10 @@
 # (ECO_SDC, the run's effective.sdc).
 #
 # Every input port's delay counts from a reference register that at_mean_arrival picks near the
-# clock's mean arrival, and the flow's sessions do not pick sign-off's. On the top from the mended
-# RTL, sign-off's FF run took u_register_core.core_rdata[30] at 326.5 ps, a session of the flow
-# at FF alone took u_drain_merge.row_entry[103] at 345.6 ps from the block's own SDC, and the
-# repair round with both corners loaded read +4.9 ps of hold at FF in all. Sign-off read -19.5 ps
-# from edge_data into the edge input's skid registers, whose leaves are late at FF, where that
-# FF session read -0.4 ps. This session therefore reads sign-off's own constraints.
+# clock's mean arrival, and the flow's sessions do not pick sign-off's, so a repair of the flow can
+# read a data port's hold at FF as met where sign-off misses it. This session reads sign-off's own
+# constraints for that reason. It reads their times, which sign-off writes in ns, in the kit's ps,
+# so it drops the 8 ps hold uncertainty and its margin is that much smaller in sign-off's terms.
 #
 # Each endpoint whose worst hold path starts at a port of ECO_PORT_PATTERNS (glob patterns) and
 # lies under ECO_HOLD_MARGIN gets delay cells (ECO_DELAY_CELL), one at a time, ahead of the last
@@ -18,8 +16,8 @@
 # keep their delay. A path whose last cell before the endpoint is the port's own input buffer
 # gets the cell at the endpoint. At most ECO_MOST cells go on one endpoint. Every other endpoint
 # under the margin is listed and left. The new cells are legalized alone and routed by
-# eco_route.tcl; the result is 6_1_fill.odb, from which 'do-6_report' and 'do-gds' write the
-# final views. This session sees FF alone: sign-off's own run judges setup at SS afterwards.
+# eco_route.tcl; the result is 6_1_fill.odb, from which 'do-6_report' writes the 6_final.odb that
+# the hold mend at SS reads. This session sees FF alone: sign-off's own run judges setup at SS.
 set ::eco_corner fast
 set ::eco_sdc $::env(ECO_SDC)
 source [file join [file dirname [info script]] eco_session.tcl]

@@ -10,17 +10,15 @@
 #
 # Each endpoint whose hold slack at SS lies under ECO_HOLD_MARGIN (ps) gets delay cells
 # (ECO_DELAY_CELL), one at a time, ahead of the last cell input on its worst hold path, so that
-# only that branch into the endpoint is slowed; where no cell lies between the launching register
+# only that branch into the endpoint is slowed. Where no cell lies between the launching register
 # and the endpoint, or the last cell is the first after an input port, the cell goes at the
-# endpoint. A cell
-# that takes the worst setup path through it under ECO_SETUP_MARGIN at SS is taken out again and
-# the endpoint is listed as left with its slack, as is one still under the margin after ECO_MOST
-# cells. Setup binds at SS, so one corner judges both checks. The new cells' names begin with
-# ECO_CELL_PREFIX; they are legalized alone and routed by eco_route.tcl, and the result is
-# 6_1_fill.odb, from which 'do-6_report' writes 6_final.odb. The new wires have no extraction
-# here, and a net that a cell taken out again leaves is timed without its extraction for the rest
-# of the session: sign-off's own run judges the result. ECO_DRY_RUN = 1 lists the endpoints and
-# changes nothing.
+# endpoint. A cell that takes the worst setup path through it under ECO_SETUP_MARGIN at SS is
+# taken out again and the endpoint is listed as left with its slack, as is one still under the
+# margin after ECO_MOST cells. Setup binds at SS, so one corner judges both checks. The new cells'
+# names begin with ECO_CELL_PREFIX. They are legalized alone and routed by eco_route.tcl, and the
+# result is 6_1_fill.odb, from which 'do-6_report' writes 6_final.odb. The new wires have no
+# extraction here, and a net that a cell taken out again leaves is timed without its extraction
+# for the rest of the session, so sign-off's own run judges the result.
 set ::eco_corner slow
 set ::eco_sdc $::env(ECO_SDC)
 # Sign-off writes its effective constraints with times in ns, and the session's command units
