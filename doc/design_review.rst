@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before any RTL was written, by working
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the plan
-and the test or run that covers it. A second round of cases, read from the plan and the
-requirements, follows in the same form.
+and the test or run that covers it. Later rounds, read from the plan as it was revised, follow in
+the same form.
 
 First round
 -----------
@@ -76,7 +76,7 @@ First round
        480 + 86 + 360 = 926 ps against 882 ps required.
      - serious
      - Port delays count from the mean clock arrival at the port registers, which sit within
-       15 ps of the published insertion (T2 replaces the 30 ps first written here).
+       15 ps of the published insertion.
      - Sign-off's port skew on route 6 after its ECO: 0 of the port registers over, at SS, TT and
        FF; the 15 ps window is C1 and T2 below
    * - R10
@@ -164,7 +164,7 @@ Cases read from the plan as revised at RTL freeze.
      - The plan gave the top 12 chains, but the built top has 6,711 ``clk`` flops, more than 12
        chains of 400 can hold.
      - wrong for the design as built
-     - 19 ``clk`` chains and one ``reg_clk`` chain, 84 scan ports, as the plan now states.
+     - 19 ``clk`` chains and one ``reg_clk`` chain, 84 scan ports (Physical design, Scan).
      - Floorplan and scan check; scan flush of 84 chains and 23,972 flops (route 6)
    * - T2
      - Sign-off times the ports from the mean arrival of the top's own registers, but neighbours
@@ -174,18 +174,18 @@ Cases read from the plan as revised at RTL freeze.
      - One window: every ``edge_*`` and ``result_*`` port register within 15 ps of the published
        insertion. Flat timing times the ports from the figure itself, at SS and FF, and the ECO
        publishes its own.
-     - ``make clock-skew`` (figure and window, SS and FF) and ``make flat-timing``; route 6 had
-       872 of 1,062 port registers outside, down to -44.8 ps; the clean build after its window
-       round, 0 at SS and FF (``make signoff`` at commit a0a542c)
+     - ``make clock-skew`` (figure and window, SS and FF) and ``make flat-timing``. All 1,063
+       port registers of the stock top lie inside the window at SS and FF in ``make signoff``
+       at 45228a3.
    * - T3
      - Denser M7 straps over a partition put an upper neighbour over its M6 wires that the
        partition's own extraction does not see, mirrored in the north copies.
      - serious
      - The strap pattern is symmetric about each partition's centre lines, and M7 over a
        partition carries no top signal but the clock trunk (blockage before global routing).
-     - ``make context-extraction``: the straps add 1.6% to the partition's M6 nets and move one
-       setup endpoint by 5.8 ps (it has 294 ps of slack), so flat timing takes each copy's SPEF
-       with the straps; hold at FF improves by up to 1.3 ps
+     - ``make context-extraction`` at commit 6de2584: the straps add 1.6% to the partition's M6
+       nets and move one setup endpoint by 5.8 ps (it has 294 ps of slack), so flat timing takes
+       each copy's SPEF with the straps; hold at FF improves by up to 1.3 ps
    * - T4
      - Eighteen AOI and OAI functions exist only at xp33, so the ECO could swap such an instance
        only for two cells, which the frozen logic check rejects.
@@ -197,7 +197,8 @@ Cases read from the plan as revised at RTL freeze.
        logic's power, and a frozen database takes no more straps.
      - serious
      - The top grid is budgeted to 1.8% and the partition kept under 0.9% at stock.
-     - Top IR estimate and sign-off IR (Physical design, Power grid); partition sign-off 0.57%
+     - Top IR estimate and sign-off IR (Physical design, Power grid). The partition's sign-off
+       run in ``make signoff`` at a0a542c read 0.69%.
 
 Review of the grid redesign
 ---------------------------
@@ -286,8 +287,8 @@ alone. Latency ratios and delays that neither gives were assumed where a case ne
      - Taken from the partition's timing view, the partition's latency includes the clock
        driver's 25 ps, which puts the port registers 18 ps off the figure.
      - minor
-     - The top balances to the partition's own sign-off latency (262 ps at SS), and the views
-       are written from an SDC without a driving cell.
+     - The top balances to the partition's own sign-off latency (262 ps at SS on route 4), and
+       the views are written from an SDC without a driving cell.
      - ``make clock-skew`` window on the routed top
    * - C3
      - The figure's derate is not stated: 504, 456 or 480 ps at SS, a spread wider than the window.
@@ -298,11 +299,10 @@ alone. Latency ratios and delays that neither gives were assumed where a case ne
      - After the ECO a port register may sit 30 ps from a neighbour still balanced to the stock
        figure.
      - minor
-     - The ECO publishes its own figure (522.7 ps at SS and 348.0 ps at FF, against the stock
-       509.6 and 338.7 ps), and the integration notes ask the neighbours to balance to the ECO's.
-       Timing against the stock figure is not done.
-     - Flat timing of the ECO top from its own figure, ``make own-checks-eco`` at commit a0a542c:
-       setup +21.5 ps at SS, hold +8.3 ps at FF
+     - The ECO publishes its own figure, and the integration notes ask the neighbours to balance
+       to the ECO's. Timing against the stock figure is not done.
+     - Flat timing of the ECO top from its own figure (``make own-checks-eco``), setup +21.9 ps
+       at SS and hold +10.1 ps at FF in ``make signoff`` at 11b88ca
    * - C5
      - ``reg_clk`` registers, at about 100 ps, would drag the mean and the skew.
      - wrong as written
@@ -330,8 +330,9 @@ alone. Latency ratios and delays that neither gives were assumed where a case ne
 Fourth round: release 1.1
 -------------------------
 
-Cases read from the plan's release 1.1 section, the reserved-bit flag made as a functional ECO on
-the kit-update top. Cases that held: a core reset around an acceptance, the first cycles after
+Cases read from release 1.1's plan, which made the reserved-bit flag a functional ECO on the
+kit-update top. The flag is now part of the RTL, and the functional ECO's own targets run only at
+commit 7f1d825. Cases that held: a core reset around an acceptance, the first cycles after
 reset while ``edge_ready`` is low, the chain lengths with two more flops, the 410 ps port budget
 into the new flop, the read crossing (``core_rdata[2]`` is already a listed crossing), IR drop and
 utilization.
@@ -354,7 +355,8 @@ utilization.
      - The patched copy is synthesized by the stock script (``func-eco-synth``). That netlist is the
        level's equivalence reference and a gate-level bench netlist, and the level's design list
        names the patched sources.
-     - Equivalence and gate-level simulation of ``voxelizer_func_eco``
+     - Equivalence and gate-level simulation of ``voxelizer_func_eco`` (``make signoff`` at
+       7f1d825)
    * - F2
      - ``error[2]`` set only inside a register access. The existing bits change only while a
        request is performed, and the edge flop is a one-cycle pulse, so a bad record taken with no
@@ -363,6 +365,7 @@ utilization.
      - ``error[2]`` is set whenever the edge flop is high, cleared by a 1 written, the set winning.
      - Bench runs ``reserved`` (no register traffic around the record) and ``flagsweep`` (a clear
        at the edge of the set and at the next); mutant ``set_in_access`` of ``func-eco-mutant``
+       (``make signoff`` at 7f1d825)
    * - F3
      - The kit-update top ends with fill, so new cells can go only where fillers are removed, and
        the frozen placement item fails on each removed instance.
@@ -371,21 +374,23 @@ utilization.
        placement item of the sign-off command does not count fill, so only the two gates that the
        new cone of ``core_rdata[2]`` leaves dead are listed under ``except``, with that reason.
      - Frozen placement item of ``voxelizer_func_eco``; ``func-eco-diff`` (fill removed and placed
-       again, by name)
+       again, by name), both in ``make signoff`` at 7f1d825
    * - F4
      - The checkout's specification would describe release 1.1 alone, while the stock and
        kit-update levels are still built and signed off from the same checkout with the reserved
        bits ignored.
      - minor
-     - The interface specification covers both releases, marks ``ERROR[2]`` as new in 1.1 and
-       reading 0 in 1.0. The RTL, bench and model changes stay in the ECO's patches.
-     - Bench of the 1.0 levels unchanged (``voxelizer``, ``voxelizer_eco``); ``func-eco-old``
+     - The RTL, bench and model carry the flag, and the interface specification describes it as
+       part of the block.
+     - Bench runs ``reserved``, ``flagsweep`` and ``flagreset`` in the sign-off runs of
+       ``voxelizer`` and ``voxelizer_eco``
    * - F5
      - The hand-off views change. The 11 reserved inputs reach a register for the first time, so
        the views gain input checks at the 410 ps budget, and the insertion figure is measured again.
      - minor
      - The integration notes list the new checks and the release's published insertion.
-     - Hand-off check of the release 1.1 views (``handoff-func-eco``)
+     - Hand-off check of the release 1.1 views (``handoff-func-eco`` in ``make signoff`` at
+       7f1d825)
 
 Faults found in layout
 ----------------------
@@ -416,3 +421,27 @@ These were found by the flow runs, not by a review of the plan, and changed the 
      - The mirrored copies stand 12 nm further west (a channel of 11.976 um), and the
        partition's clock pin is centred on its track.
      - Top detailed route
+
+Fault in the released RTL
+-------------------------
+
+Releases 1.0 and 1.1 keep this fault and are withdrawn for it. The RTL holds the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A configuration write made while ``busy`` is high is acknowledged at once with no effect
+       and sets ``ERROR[0]``. A core reset that followed cleared ``ERROR[0]`` before the host
+       could read it.
+     - serious
+     - A core reset alone keeps ``ERROR[0]``. ``register_core`` clears it only while ``rst_n``
+       and the ``clk`` copy of ``reg_rst_n`` are both low, so both resets must be held low
+       together for 25 ns or more, as at power-up (Voxelizer interface, Resets).
+     - Bench runs ``rejectreset`` and ``rejectread``

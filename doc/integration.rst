@@ -9,16 +9,18 @@ east end, so the planner cluster sits to the west across a channel and the colli
 abuts on the east.
 
 The top is laid out from the current RTL, which carries the reserved-bit flag (Voxelizer
-interface, Reserved-bit flag), by the stock flow and then the kit-update ECO. The level that the
-chip takes is the kit-update top, ``voxelizer_eco``. That layout has not been measured yet, so
-unless a figure names another source it is release 1.0's, from ``make signoff`` at commit
-a0a542c: the top's routed database after its ECO
-(``build/flow/results/asap7/voxelizer/base/6_final.odb``), the partition's after its hold ECO, or
-the sign-off runs of those two databases, both of which give SIGNOFF PASS. The partition's RTL has
-not changed since, but the top's figures will move with its new layout. Figures that name route 7
-or route 4 are from earlier builds. We read pin places, layers and scan chains from the databases
-in an OpenROAD session, and the top's wires from its final DEF. The stream port registers' clock
-window and the partition's hold margin are still open (below, and the README's open items).
+interface, Reserved-bit flag), by the stock flow and then the kit-update ECO. The chip takes the
+kit-update top, ``voxelizer_eco``. That level has no signed-off layout from the current RTL yet.
+Its release run in the latest pass was stopped, so it has neither a sign-off verdict nor own
+checks, and no release is declared. The figures of that level are therefore not given here.
+
+Pin places, layers and the supply grid are set by the floorplan and grid scripts, and we read
+them from the databases in an OpenROAD session. The timing, clock, power and scan figures below
+are those of the stock top, ``voxelizer``, from the current RTL, unless a figure names another
+run. They come from ``make signoff`` begun at 3b22ab0 and taken up at 45228a3, in which the stock
+top passed sign-off (30 checks) and every own check. The partition's hold margin at FF, +5.3 ps
+in its sign-off run in ``make signoff`` at 748eb12, is inside the 4 to 6 ps that flat timing costs
+a block's inside.
 
 Pins
 ----
@@ -66,11 +68,8 @@ Pins
      - M9
 
 The chain ports sit at the ends of the spine beside the streams, each partition's chains on the
-side of its own outer edge, rather than on the north edge where the plan first put them (Physical
-design, Top, Pins). No pin is on the north edge.
-
-The supply pins are the M9 straps, 1.5 um wide at 5 um a net over the full height, VDD at
-x = 2.864 + 5k um and VSS at x = 0.364 + 5k um (route 7).
+side of its own outer edge. No pin is on the north edge. The supply pins are the M9 straps
+(Power).
 
 Port timing
 -----------
@@ -130,39 +129,35 @@ registers must sit within 15 ps of the figure, the flag's edge flop among them, 
 ports are timed in flat timing from the figure itself. The ``reg_*`` port is timed against
 ``reg_clk`` from the mean arrival at the register port's registers, as sign-off reports it.
 
-The kit-update top built from the current RTL has not been measured, so the figures that
-neighbours balance to are not given yet. In release 1.0 (``make signoff`` at commit a0a542c) the
-stock top after its ECO and window round had all 1,062 stream port registers inside the window at
-SS (-12.5 to +3.1 ps) and at FF (-5.2 to +13.8 ps). Its kit-update top published 522.7 ps at SS and
-348.0 ps at FF, with every stream port register inside the window at SS (-13.3 to +4.8 ps) and at
-FF (-3.6 to +13.0 ps). The stock top of release 1.0 at SS:
+The kit-update top's figures are not measured on the current layout yet. The stock top gives
+the figures below, all from ``make own-checks`` in ``make signoff`` at 45228a3. All 1,063 stream
+port registers lie inside the window, from -12.2 to +9.1 ps at SS and from -4.0 to +13.4 ps at FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at SS
+   * - Figure
      - Value
      - Limit
-     - Run
-   * - Published insertion delay, over 23,893 registers
-     - 509.6 ps (338.7 ps at FF)
+     - Check
+   * - Published insertion delay at SS
+     - 502.8 ps (332.0 ps at FF)
      - reported
      - ``make clock-skew``
-   * - Latest register
-     - 558.5 ps
+   * - Latest register at SS
+     - 549.8 ps
      - 580 ps (595 ps after the kit-update ECO)
      - ``make clock-skew``
-   * - Skew over every register of the die
-     - 44.2 ps
+   * - Skew over every register of the die at SS
+     - 40.7 ps
      - 100 ps
      - ``make clock-skew``
-   * - Flat setup, stream ports against the published figure
-     - +20.7 ps
+   * - Flat timing, stream ports from the published figure
+     - setup +20.8 ps at SS, hold +7.9 ps at FF
      - 0 ps
      - ``make flat-timing``
 
-``reg_clk`` is asynchronous to ``clk`` and needs no balancing. Its mean arrival at the register
-port is 79.6 ps at SS in the top's sign-off run at commit a0a542c.
+``reg_clk`` is asynchronous to ``clk`` and needs no balancing.
 
 Resets
 ------
@@ -193,8 +188,7 @@ Scan
 ----
 
 The block has 84 ``scan_in`` and 84 ``scan_out`` ports. Chain ``16p + c`` is chain ``c`` of
-partition ``p`` (SW 0, SE 1, NW 2, NE 3), and chains 64 to 83 are the top's own. Counted on
-release 1.0's routed databases:
+partition ``p`` (SW 0, SE 1, NW 2, NE 3), and chains 64 to 83 are the top's own.
 
 .. list-table::
    :header-rows: 1
@@ -210,16 +204,17 @@ release 1.0's routed databases:
    * - 64 to 82, the top
      - ``clk``
      - 19
-     - 353 to 354
+     - not recorded for the current layout
    * - 83, the top's register port
      - ``reg_clk``
      - 1
-     - 83
+     - not recorded for the current layout
 
-That is 23,972 scan flops, 4,294 in each partition and 6,796 in the top, against the limit of 400
-flops a chain. The current RTL adds two ``clk`` flops to the top, the flag's edge flop and
-``ERROR[2]``, so the top's chain lengths will differ. In shift mode ``scan_en`` and ``test_mode``
-are 1 and both clocks run at 100 MHz. The reset synchronizers are on no chain.
+The limit is 400 flops a chain. Each partition holds 4,294 scan flops, counted on the routed
+partition of ``make signoff`` at a0a542c, whose GDS the current partition equals byte for byte.
+The scan flush of ``make signoff`` at 6affed8 shifted 23,975 flops through the 84 chains of the
+die, and that of ``make signoff`` at 45228a3 passed on all 84 chains. In shift mode ``scan_en``
+and ``test_mode`` are 1 and both clocks run at 100 MHz. The reset synchronizers are on no chain.
 
 Power
 -----
@@ -241,38 +236,35 @@ a larger drop than the one below.
      - Value
      - Run
    * - Power at TT on the sustained workload, four partitions included
-     - 214.6 mW
-     - top sign-off run
+     - 216.4 mW
+     - ``voxelizer`` sign-off run in ``make signoff`` at 45228a3
    * - Supply current at 0.7 V
-     - 307 mA on each rail, 4.9 mA a VDD bump on average (63 pads)
-     - from the power above
-   * - Static drop, VDD and VSS
-     - VDD 1.14%, VSS 1.19% against the top's 2%
-     - top sign-off run
-   * - Largest current a bump
-     - 14.7 mA (VDD), 16.4 mA (VSS), the columns nearest the partitions' centre lines
-     - the top's drop estimate, Physical design, Power grid
+     - 309 mA on each rail, 4.9 mA a VDD bump on average (63 pads)
+     - the power above, divided by 0.7 V
+   * - Static drop, worse rail
+     - 1.19% against the top's 2%
+     - ``voxelizer`` sign-off run in ``make signoff`` at 45228a3
 
-The drop is worst where the partitions' current enters their M6 supply pins. The SRAM power in these figures is the specification's estimate for
-each macro.
+The drop is worst where the partitions' current enters their M6 supply pins. The currents of
+single bumps are estimated in Physical design, Top, Current budget. The SRAM power in
+these figures is the specification's estimate for each macro.
 
 Routing and keep-outs
 ---------------------
 
 The top's LEF obstructs M1 to M9 over the whole outline, so chip signals route around the block,
-and only the bumps connect above it. The obstructions reach slightly past the outline at the
-south and north edges (y = -0.009 to 342.383 um).
+and only the bumps connect above it. In the LEF written by ``make signoff`` at a0a542c the
+obstructions reach slightly past the outline at the south and north edges (y = -0.009 to
+342.383 um).
 
-Inside the block we hold these rules, and the routed top keeps them:
+Inside the block the flow's layer settings and blockages hold these rules:
 
-- Top signals are routed on M2 to M7 (wire on M1 is none) and never on M8 or M9, which carry
-  only the supply grid.
+- Top signals are routed on M2 to M7 and never on M8 or M9, which carry only the supply grid.
 - Partitions route on M1 to M6, and their LEF obstructs M1 to M6 over their core. No top signal
-  but the clock trunk may use M7 over a partition, so no top wire crosses a partition's core, and
-  the routed top has none on any layer.
+  but the clock trunk may use M7 over a partition, so no top wire crosses a partition's core.
 - The clock trunk runs north on M5 along x = 0.54 um, in the 1.08 um strip between the SW
-  partition's west edge and its core. About 320 um of other top wire also runs in such strips
-  along the partitions' edges, on M2 to M6.
+  partition's west edge and its core. Other top wire also runs in such strips along the
+  partitions' edges, on M2 to M6.
 
 Views
 -----
@@ -280,12 +272,12 @@ Views
 The chip takes the views of the kit-update level, built from the current RTL. ``make signoff``
 writes them in its step ``handoff-eco`` (``make -f flow/handoff.mk handoff handoff-check
 HANDOFF_VARIANT=kit_eco``) under ``build/handoff/kit_eco``, for the top and the partition, once the
-level's release run has ended. They have not been written from the current RTL yet, so their
-figures are not measured. ``make -f flow/handoff.mk handoff`` writes the stock views under
-``build/handoff/voxelizer`` and ``build/handoff/voxel_partition``, and ``handoff-check`` reads
-either set back. The ECO's timing models are written with the kit's stock Liberty timing, which the
-update leaves as it is (it adds dont_use marks only), and the ECO's SPEF from its sign-off run on
-the updated rules.
+level's release run has ended. The views of both top levels were last written and checked in
+``make signoff`` at 11b88ca, on a layout that is not released. ``make -f flow/handoff.mk handoff``
+writes the stock views under ``build/handoff/voxelizer`` and ``build/handoff/voxel_partition``, and
+``handoff-check`` reads either set back. The ECO's timing models are written with the kit's
+stock Liberty timing, which the update leaves as it is (it adds dont_use marks only), and the
+ECO's SPEF from its sign-off run on the updated rules.
 
 The reserved-bit flag registers ``edge_data[255:245]``, so the top's models carry input checks on
 those 11 pins at the 410 ps budget of the ``edge_*`` ports, like the other ``edge_data`` pins.
@@ -326,22 +318,18 @@ What the views rest on:
 - The models are written from the functional constraints without the port driver and with
   ``scan_en`` and ``test_mode`` left free, so the scan paths keep their arcs. The supply ports
   appear in them as plain inputs without arcs.
-- The clock tree paths of the top's models include the partitions' own trees. At slow,
-  ``write_timing_model`` dropped the partition's tree from the latest sink of release 1.0's top
-  and wrote 267 ps, so the values are rewritten from the latency report. In release 1.0's views
-  they are ``clk`` 428 to 517 ps at slow, 351 to 431 ps at typical and 302 to 381 ps at fast
-  (rising edge).
+- The clock tree paths of the top's models include the partitions' own trees.
+  ``write_timing_model`` leaves the partitions' trees out of the top's latest clock sink at slow,
+  so the values are rewritten from the latency report.
 - The three SPEF files of each level are equal, because the extraction rules have one corner. Our
-  own extraction, run once on the stock databases, gave the sign-off run's SPEF to the byte but
-  for its date.
+  own extraction, run once on the stock databases at commit 1e9bdc8, gave the sign-off run's SPEF
+  to the byte but for its date.
 - Every SDC file sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. A chip flow
   without it must time the ports from the published insertion delay instead.
 
 The check reads each level's LEF with the kit's, links the netlist, reads the three Liberty
 files, and compares every pin of the netlist and of each Liberty with the LEF by name and
-direction. In release 1.0 both sets passed it at both levels. It found all eleven views of each
-level present, 508 pins at the partition and 790 at the top matching in every view, and the
-netlists linked (23,287 and 41,095 instances).
+direction. Both sets passed it at both top levels in ``make signoff`` at 11b88ca.
 ``make -f flow/handoff.mk handoff-check-fault`` runs it on the partition's views once with the
 typical SPEF emptied and once with ``scan_en`` taken out of the LEF, and passes only because both
 copies are rejected. The views have not been read by a chip-level flow.

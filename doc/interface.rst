@@ -188,8 +188,7 @@ Register map
      - ``ERROR``
      - R, W1C
      - [0] configuration write while busy, [1] unmapped address, [2] record with a reserved bit set.
-       Sticky, and a 1 written clears the bit. ``rst_n`` alone clears [2:1] and keeps [0]. Both
-       resets together clear [0] as well (Resets).
+       Sticky, and a 1 written clears the bit. What each reset clears is given under Resets.
    * - 0x0003
      - ``EDGE_COUNT``
      - R

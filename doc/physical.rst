@@ -5,8 +5,8 @@ The voxelizer is built in two levels. Each of the four grid partitions is one ha
 ``voxel_partition``, placed four times around the spine of the top, ``voxelizer``. The spine
 holds the front end, the crossbar and the drain merge, and every wide bus crosses only one
 partition edge. Both levels are built with OpenROAD-flow-scripts on ASAP7 from the project's own
-Tcl, which finds macros, ports and flops by query. All timing figures here are from placement, with ideal clocks and estimated
-parasitics, and every SRAM figure rests on a typical-only view, so they are estimates.
+Tcl, which finds macros, ports and flops by query. Every SRAM has a typical-only timing view, so
+the timing figures here are estimates.
 
 Partition
 ---------
@@ -14,17 +14,14 @@ Partition
 Size
 ~~~~
 
-We size the partition from synthesis and placement. At a bank queue depth of 8 the partition
-synthesized to 29,161 cells, so the depth was set to 4, which comes nearest the 21,000 cells of
-the statement of work (the throughput target then becomes 3.2, and the workload still gives
-3.72):
+We size the partition at the bank queue depth of 4 (Voxelizer plan, Bank engine) from its
+synthesis and trial placement at commit d0d2fff:
 
-- Synthesis at depth 4 gives 21,482 cells, 7,200 um2 with the five SRAMs (4,213 um2), and 4,294
-  flops.
+- Synthesis gives 21,482 cells, 7,200 um2 with the five SRAMs (4,213 um2), and 4,294 flops.
 - A trial placement on a 116.64 um core read 56.0% of cells, taps and macros, so the first
   placement holds about 7,620 um2.
-- Clock tree, hold buffers and timing repair are still to come, and added six points of
-  utilization to the depth-8 partition.
+- Clock tree, hold buffers and timing repair add about six points of utilization, as they did
+  on the partition at depth 8.
 
 We therefore place at about 52%, so that the end lands near 54% to 58%. 7,620 um2 at 52% is
 14,650 um2, or 121.0 um square. We round to 448 rows of 0.27 um, so the core is 120.96 um square,
@@ -110,7 +107,7 @@ Power grid
 - M5 straps pass over the SRAMs and drop vias onto their M4 rails.
 
 The partition's share of the static drop is 1%, and it keeps under 0.9% at stock so that the
-ECO's extra power stays within it. Its sign-off run (route 4 after its hold ECO) reads 0.57%.
+ECO's extra power stays within it. Its sign-off run in ``make signoff`` at a0a542c read 0.69%.
 
 Signals are routed on M2 to M6 (``MAX_ROUTING_LAYER = M6``).
 
@@ -161,8 +158,8 @@ moves the SE and NE copies 12 nm west by the pins' measured offset. The channel 
 
 The spine SRAMs stand 6 um above the south partitions, all mirrored so that their pins face
 east: the edge queue at x = 12, behind the edge skid buffer, the sine table at x = 62, and the
-transform buffer ending 12 um west of the centre. PDN-0179 (a rail strip that no strap reaches)
-stopped the grid when they stood 2 um above the partitions.
+transform buffer ending 12 um west of the centre. At 2 um from the partitions pdngen leaves a
+rail strip that no strap reaches (PDN-0179), so they stand 6 um clear.
 
 Pins
 ~~~~
@@ -181,19 +178,17 @@ Pins
      - east, within the spine
      - M4, M6
    * - ``reg_*``
-     - south, in the mouth of the channel (x 131.18 to 142.17)
+     - south, in the mouth of the channel (Chip integration, Pins)
      - M5
    * - ``clk``
      - south, 0.976 um from the southwest corner, on an M7 track
      - M7
 
-The plan put the chain ports on the north edge over the north partitions, on M7. There their
-nets left 2,722 overflowing cells in global routing, all over the north partitions, even once
-their port buffers stood straight below the ports in the spine, so the chain ports moved to the
-ends of the spine beside the streams. Each partition's chain pins are at the end of its port
-row nearest its outer die edge, so they are a few um from the spine end on their side. The
-clock pin is placed by hand, since ``place_pins`` would also use M5, which the partition below
-it occupies.
+Chain ports on the north edge would route over the north partitions and overflow global routing
+there (Design review, Faults found in layout), so they stand at the ends of the spine beside the
+streams. Each partition's chain pins are at the end of its port row nearest its outer die edge,
+so they are a few um from the spine end on their side. The clock pin is placed by hand, since
+``place_pins`` would also use M5, which the partition below it occupies.
 
 Power grid
 ~~~~~~~~~~
@@ -206,7 +201,7 @@ only at the bumps. The grid is shaped around those two facts.
 - Rails on M1 and M2. M5 straps 0.12 um and M6 straps 0.288 um wide at 5.4 um in the spine and
   channels, and at 2.7 um over the three SRAMs, whose M4 rails take M5 vias. The SRAM grid keeps
   a 1 um halo, inside the rows' 2 um, so that the core's M5 straps still reach the first row
-  beside each SRAM. With a 2 um halo that row was fed only along its rails, 10.3 mV down.
+  beside each SRAM.
 - M7 straps 0.544 um wide (the deck allows at most 0.64 um) in VSS and VDD pairs every 5.4 um.
   Over each partition the pairs come from a grid of the partition's own, and one pair stands
   0.6 um either side of the partition's vertical centre line, so the pattern is symmetric about
@@ -216,13 +211,11 @@ only at the bumps. The grid is shaped around those two facts.
   between long M8 edges). Over the partitions they are phased so that each M6 pin of the upright
   and of the mirrored copies is at most 0.88 um of M7 away from an M8 strap of its net.
 - M9 straps 1.5 um wide at 5 um a net, VDD and VSS 2.5 um apart, with the block's supply pins.
-- Bumps in seven columns 40 um apart, one on the die's centre line (x = 129.114 um) and so over
-  both channels, VDD and VSS alternating every 20 um up each column from y = 11.18 um: 63 VDD and
-  56 VSS bumps, one of each in every 40 x 40 um cell. Each 16 um pad stands midway between a VDD
-  and a VSS strap and covers three M9 straps of its net. The feed points are those straps under
-  each pad, every 1.6 um (``scripts/bump_feeds.tcl``, listed in the sign-off configuration and
-  compared with the floorplan's grid by ``make bump-feeds-check``). The integration notes give
-  the bump plan as the chip's obligation.
+- Bumps, one VDD and one VSS in every 40 x 40 um cell, each 16 um pad covering three M9 straps
+  of its net. The integration notes give their places as the chip's obligation (Chip
+  integration, Power). The feed points are those straps under each pad, every 1.6 um
+  (``scripts/bump_feeds.tcl``, listed in the sign-off configuration and compared with the
+  floorplan's grid by ``make bump-feeds-check``).
 - M7 over a partition's core carries no top signal. A routing blockage on M7 over each partition,
   with a 3 um corridor above the clock port, is placed before global routing
   (``flow/voxelizer/pre_grt.tcl``), since pdngen lays no strap under a blockage.
@@ -291,10 +284,7 @@ in turn (``IR_IDEAL``), from the top down:
 
 The spine's worst cells read 5.5 mV (VDD, beside the sine table) and 6.1 mV (VSS, at the foot of
 the north channel), almost all of it below M7. The 1.8% budget (12.6 mV) leaves 4.4 mV for the
-ECO's 4% more power and its heavier wires. Route 6's sign-off drop of 32.3 mV split the same way
-(feed points first): 16.4 mV at the single 1.6 um feed points, 3.8 mV in M8 and M9, 1.2 mV in M7,
-1.8 mV in the V6 arrays and 9.2 mV in the SW copy's M6 pins, whose midpoints stood up to 5.4 um
-from an M7 strap. Route 7 is the first top built with this grid (``runs/top_grid.rst``).
+ECO's 4% more power and its heavier wires.
 
 The top's share of the static drop is 2%. Signals are routed on M2 to M7.
 
@@ -315,20 +305,15 @@ and its core. It then passes two BUFx24 stages, one at the corner of the strip b
 SRAMs and one where the trunk turns north up the channel axis, to the centre. There one BUFx24
 drives two equal arms, south and north, each ending in a BUFx6f beside the clock pins of one pair
 of partitions, and the root of the spine's register tree. Each stage costs about 30 ps at SS
-whatever it drives, so two stages in place of five took the partition pins from 317 to 322 ps to
-298 to 302 ps with estimated wires.
+whatever it drives, so the trunk has two stages rather than five.
 
 The tree builder builds only the spine's register tree, the gated broadcast branch and
 ``reg_clk``. Clusters of at most 25 registers within 30 um, with buffers at most 50 um apart,
 keep the clock's wires short. A wire's delay is the same at SS and FF while a cell's is about
 two thirds at FF, so a leaf behind long wires lies later on the published figure at FF than at
 SS, and the port registers' window (below) holds only leaves whose spread plus that difference
-is under 30 ps. With the first settings (40 registers within 50 um, buffers 100 um apart) the edge
-input's west leaves lay up to 22.3 ps later at FF than at SS after the route; from the same
-placement, with the global route's estimated wires, the present settings leave no port
-register's leaf more than 5.6 ps later at FF (``runs/top_tree_spacing.rst``). Clusters of 80 um
-left single leaves driving 50 um of wire (136 ps at SS). After the tree, ``flow/lib/gated_balance.tcl`` delays the gated branch and then every
-early leaf with buffers until their registers meet the mean arrival of all the clock's
+is under 30 ps. After the tree, ``flow/lib/gated_balance.tcl`` delays the gated branch and then
+every early leaf with buffers until their registers meet the mean arrival of all the clock's
 registers. The figures of each step are in the top clock-tree record.
 
 Before that balance, ``flow/lib/clock_reach.tcl`` first moves every register whose clock pin the
@@ -336,117 +321,65 @@ tree builder hung on a branch buffer's net, a net that also drives leaf buffers,
 nearest leaf buffer of that net, so that every register hangs on a leaf. The balance takes any
 buffer that drives registers for a leaf: it would delay such a branch buffer and with it every
 leaf below, and the window round's removal of those delay buffers leaves the branch's own
-register one leaf buffer early (``head_record[216]`` at -40.0 ps at SS on the release level of
-11b88ca, ``runs/top_tree_spacing.rst``). A net that drives registers and branch buffers but no
+register one leaf buffer early. A net that drives registers and branch buffers but no
 leaf is named in the step's log and left.
 
 ``flow/lib/clock_reach.tcl`` then gives far leaf buffers a branch buffer of their
 own. The tree builder joins every leaf buffer of one sub-region of its H-tree to the
 sub-region's branch point, however far it lies, and buffers by distance only between branch
-points. On the stock top from the mended RTL one branch drove three leaf buffers in the south
-channel 81 to 157 um away: sign-off read 332 to 353 ps of slew at their inputs against 320 ps,
-and their registers came out up to 66 ps late. Every leaf buffer more than 50 um from its
-branch buffer, the tree's buffer spacing, now hangs on a BUFx24 of its own group (the far leaves
-within 50 um of the farthest one left), placed at the group's centre, or halfway along the wire
-for a lone leaf. The reach buffer takes its input from the branch buffer's own input net, so that
-its leaves lie as many buffers deep as the branch's near leaves and the balance gives them delay
-buffers where they are early. Hung below the branch buffer, as first built, a reach buffer put
-one stage more ahead of its leaves: on the build of 6affed8 the edge input's leaves behind
-``clkreach_0_buffer`` lay about 20 ps later on the figure than their neighbours at both
-corners, with no delay buffer that a round could take out. The H-tree's own branch nets keep the
-builder's rule.
+points. A far leaf buffer can then see more than the 320 ps slew limit at its input, and its
+registers come out late. Every leaf buffer more than 50 um from its branch buffer, the tree's
+buffer spacing, therefore hangs on a BUFx24 of its own group (the far leaves within 50 um of the
+farthest one left), placed at the group's centre, or halfway along the wire for a lone leaf. The
+reach buffer takes its input from the branch buffer's own input net, so that its leaves lie as
+many buffers deep as the branch's near leaves and the balance gives them delay buffers where
+they are early. The H-tree's own branch nets keep the builder's rule.
 
 A reach buffer at its group's centre still has the whole long wire from the branch buffer ahead
-of it. On the routed stock top of the build of 93a6746, sign-off's extraction read 55.4 ps of
-wire and 177.5 ps of slew at SS into ``clkreach_1_buffer``, 139 um from its driver, whose own
-delay rose to 52.3 ps on that slew, and its two leaves' registers were the die's latest (612.8 ps
-with the derate). The clock round after routing (``round-top``, below) therefore moves each
-reach buffer more than 80 um from its driver towards the midpoint of that wire and legalizes it,
-as it moves delay buffers (``KIT_REACH_MOVE`` in ``flow/lib/eco_kit.tcl``): both halves then take
-about a quarter of the whole wire's delay, and the buffer's input slew falls with it. On the build
-of 11b88ca, with the spaced tree, the round moved the two reach buffers of the south channel
-(181.9 and 99.7 um from their driver), and the latest registers came to 554.9 ps, and to 557.8 ps
-after the kit-update ECO (``runs/top_tree_spacing.rst``). The rule reads the distance alone, so a
-round run again on its own output may move a buffer again.
+of it, and the slew at its input slows it. The clock round after routing (``round-top``, below)
+therefore moves each reach buffer more than 80 um from its driver towards the midpoint of that
+wire and legalizes it, as it moves delay buffers (``KIT_REACH_MOVE`` in
+``flow/lib/eco_kit.tcl``). Each half then takes about a quarter of the whole wire's delay, and
+the buffer's input slew falls with it. The rule reads the distance alone, so a round run again
+on its own output may move a buffer again.
 
-The tree builder gives the SRAMs a macro tree of their own. On the partition that clocked them
-so far from their flops that hold repair stopped at its buffer limit (RSZ-0060, 5,624 buffers)
-with -61 ps left at the SRAM inputs. The SRAM clock pins are therefore taken off before the
-tree, and each gets a buffer of its own after it, fed from the input of the nearest ungated leaf
-of its own clock. Scan chains are reordered by clock leaf after the tree. Every link of a scan
-chain still needs a hold buffer, so the repair after the tree may add buffers up to 50% of the
-instances. The first partition tree built this way (estimated parasitics, slow and fast corners)
-gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-     - Target
-   * - Register latency, SS
-     - 193 to 204 ps
-     - 220 ps
-   * - SRAM clock pin latency, SS
-     - 448 ps
-     - with the registers
-   * - Setup WNS and TNS, SS
-     - -5.9 ps, -42.6 ps (bank queue clock-gate enables)
-     - 0
-   * - Hold WNS, FF
-     - -27.4 ps (SRAM address)
-     - 0
-   * - Utilization
-     - 56%
-     - 54%
-
-The SRAM leaves are still 250 ps late, and the ICGs sit on the macro tree 190 ps early, so the
-SRAM and gate pins need their own balancing before routing. The tree has not been built at the
-top.
+The tree builder's own macro tree would clock the SRAMs too far from their flops for hold repair
+to close. The SRAM clock pins are therefore taken off before the tree, and each gets a buffer of
+its own after it, fed from the input of the nearest ungated leaf of its own clock. Scan chains are
+reordered by clock leaf after the tree. Every link of a scan chain still needs a hold buffer, so
+the repair after the tree may add buffers up to 50% of the instances.
 
 The top's port registers' window. The block publishes one insertion per corner (the mean clk
 arrival over every register of the die, flat, without derate), and its edge and result port
 registers must sit within 15 ps of it. The flow balances the spine's leaves to that mean on its
-estimated clock wires; on sign-off's extraction route 7's drain-merge result registers are up to
-19 ps early at SS and the edge input's up to 23 ps late at FF. The two corners disagree because
-the spine's long clock wires keep their delay at FF while the partitions' cells, most of the
-figure, are nearly twice as fast there. A threshold step on a leaf or its delay buffer moves it
+estimated clock wires, but on sign-off's extraction the two corners disagree, because the
+spine's long clock wires keep their delay at FF while the partitions' cells, most of the figure,
+are nearly twice as fast there. A threshold step on a leaf or its delay buffer moves it
 about 5 to 8 ps at SS but under 2 ps at FF, and a fanout-one delay buffer is about 17 ps at SS
 and 10 ps at FF, so flavour steps serve the early leaves and removing delay buffers the late ones
 (``flow/lib/clock_window.tcl``, ``flow/lib/clock_window.py``, ``flow/lib/clock_window_apply.tcl``).
-The stock flow takes the flavour steps after the top ECO (``window-top``, a step of ``make
-signoff``): on the clean build they took 90 port registers outside at SS and 1 at FF to none,
-with 17 swaps and no wire changed (``runs/top_window.rst``). The kit-update ECO takes both
-steps, the removals before its route and the flavour steps after it. What the ECO left at FF (94 registers on the edge input's leaves 19 and 24 to 27) is
-wire: seven of the ten loads of one branch net, the delay buffers of leaves 16 to 19 and 24 to
-27, sit along the west edge 41 to 44 um from its driver, with 30 to 39 ps of wire into them at
-both corners. The measurement therefore also writes each leaf's chain of fanout-one buffers with
-the wire delay into each, and the ECO moves the buffer at the end of the longest such wire (at
-least 15 ps at FF) above each leaf still late at FF towards the wire's midpoint, legalizes it and
-routes its nets again, in the same round as the removals (``flow/lib/clock_moves.tcl``). Tried
-on the ECO's signed-off database, the legalizer kept the five buffers within 5 um of their place,
-since the edge input's rows are full, but the new route of the branch took the wire into them to
-about 20 ps at FF, and three flavour rounds then left every port register inside the window at
-both corners (``runs/top_clock_moves.rst``).
+The stock flow takes the flavour steps after the top ECO (``window-top``). A leaf can also be
+late because of the wire into its delay buffer, which neither a removal nor a flavour step
+changes. The measurement therefore also writes each leaf's chain of fanout-one buffers with the
+wire delay into each. The kit-update ECO removes the delay buffers ahead of late leaves before
+its route. It moves the buffer at the end of the longest such wire (at least 15 ps at FF) above
+each leaf still late at FF towards the wire's midpoint, legalizes it and routes its nets again
+(``flow/lib/clock_moves.tcl``). It takes the flavour steps after the route.
 
-The stock top from the mended RTL left its edge input's leaves up to 52.8 ps late at FF after the
-flavour steps, and sign-off missed hold at FF from ``edge_data`` into the skid registers on them.
-The stock pass therefore runs the same clock round after the window round (``round-top``): the
-removals and moves on sign-off's extraction, a repair round on the stock kit, the flavour rounds
-and the setup mend. The removal takes a late leaf's own delay buffer out as long as no port
-register of it ends early, even when the leaf stays late, and first takes out the balance's delay
-buffers ahead of a branch buffer whose leaves are all late, nearest the branch buffer first: the
-balance delays a branch buffer that drives registers itself by what those registers need, and
-every leaf below it takes that delay. A branch buffer that drives port registers itself is no
-leaf for a flavour step, since its step moves every leaf below it. The figures of each round are
-in the runs table and in ``runs/top_tree_spacing.rst``.
+Flavour steps cannot bring late leaves back at FF, so the stock pass runs the same clock round
+after the window round (``round-top``): the removals and moves on sign-off's extraction, a repair
+round on the stock kit, the flavour rounds and the setup mend. The removal takes a late leaf's own
+delay buffer out as long as no port register of it ends early, even when the leaf stays late, and
+first takes out the balance's delay buffers ahead of a branch buffer whose leaves are all late,
+nearest the branch buffer first. The balance delays a branch buffer that drives registers itself
+by what those registers need, and every leaf below it takes that delay. A branch buffer that
+drives port registers itself is no leaf for a flavour step, since its step moves every leaf below
+it.
 
 Hold from the data input ports at FF. An input port's delays count from a reference register
 that ``at_mean_arrival`` picks near the clock's mean arrival, and the flow's sessions do not pick
-sign-off's: on that top, sign-off's FF run took ``core_rdata[30]`` at 326.5 ps and a session of
-the flow at FF alone ``row_entry[103]`` at 345.6 ps, and the repair round with both corners
-loaded read +4.9 ps of hold at FF where sign-off read -19.5 ps. So no repair of the flow sees
-these paths. After the clock round, and after the kit-update ECO, a session at FF alone reads
+sign-off's, so a repair of the flow can read a data port's hold at FF as met where sign-off
+misses it. After the clock round, and after the kit-update ECO, a session at FF alone reads
 sign-off's extraction and the constraints that sign-off's FF run wrote out, and puts HB1xp67
 delay cells ahead of the last cell input on each data port's own branch into every endpoint
 under 10 ps of hold (``flow/lib/eco_port_hold.tcl``, ``porthold-top`` and ``porthold-kit-top``),
@@ -472,14 +405,12 @@ cell that takes the worst setup path through it under 3 ps is taken out again an
 listed as left, with its slack. The new wires are not extracted in the session; sign-off's run
 judges the result.
 
-Registers at the far end of a leaf. The tree builder clusters sinks by location, but the clean
-build's top gave leaf 19 six edge input registers 40 um east of its driver and 3 to 5 um from
-leaf 20's. Their clock pins read 63 to 64 ps of slew at TT and FF alike on sign-off's extraction,
-against the 60 ps limit at TT, while every other pin of the die stayed under 49 ps. The top ECO
-(``flow/lib/eco_top.tcl``) therefore moves each register whose clock pin reads more than 50 ps at
-FF onto the leaf of the same tree whose driver lies nearest to it, within 20 um, and mends hold
-on that register's own paths with delay cells ahead of the load pins that lead to the endpoints
-within the 10 ps margin (``runs/top_leaf_reach.rst``).
+Registers at the far end of a leaf. The tree builder clusters sinks by location, and it can leave
+a register at the far end of a leaf's wire with more clock slew than the 60 ps limit at TT. The
+top ECO (``flow/lib/eco_top.tcl``) therefore moves each register whose clock pin reads more than
+50 ps at FF onto the leaf of the same tree whose driver lies nearest to it, within 20 um, and
+mends hold on that register's own paths with delay cells ahead of the load pins that lead to the
+endpoints within the 10 ps margin.
 
 Timing budgets
 --------------
@@ -503,7 +434,7 @@ Timing budgets
      - ``reg_clk``
      - 2,500
      - 2,473
-   * - ``scan_in``, ``scan_out`` (chains 0 to 74)
+   * - ``scan_in``, ``scan_out`` (chains 0 to 82)
      - ``clk``
      - 364 (40%)
      - 518
@@ -518,12 +449,10 @@ The partition's timing views hold its input constraints as scalars taken with an
 and no transition limit, so the top must keep the edges at the partition's pins near what its
 closure counted. After synthesis the top's flow reads copies of the views with a 200 ps limit at
 every input but the clock (``flow/lib/view_limits.py``), so that its repair holds them under it;
-sign-off and the kit-update ECO read the views themselves. Without it, sign-off's extraction of
-the stock top from the mended RTL read over 175 ps at 1,089 of the 1,600 partition inputs,
-up to 462 ps, and flat setup missed by 76.7 ps into ``cfg_address``, whose pins saw 235 ps.
+sign-off and the kit-update ECO read the views themselves.
 ``scan_en`` and ``test_mode`` carry no data in functional use, so their delay is 0 and the whole
 period is left inside. The top's chain ports get 40% outside in functional mode, which leaves
-the partitions' own 60% for the wires of the top, and chain 75 has the register port's budget.
+the partitions' own 60% for the wires of the top, and chain 83 has the register port's budget.
 In shift mode both clocks run at 100 MHz, every port has 3 ns outside and every output carries
 10 fF.
 
@@ -556,29 +485,27 @@ taken in a serpentine over bands 5 um tall, and the serpentine is cut into equal
 
    * - Level
      - Chains
-     - Flops
-     - Flops a chain
+     - Ports
    * - partition
-     - 16 on ``clk`` (``scan_in[15:0]``)
-     - 5,458
-     - 341 to 342
+     - 16 on ``clk``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
    * - top
-     - 11 on ``clk`` (``scan_in[74:64]``)
-     - 6,711
-     - 610 to 611
+     - 19 on ``clk``
+     - ``scan_in[82:64]``, ``scan_out[82:64]``
    * - top
-     - 1 on ``reg_clk`` (``scan_in[75]``)
-     - 83
-     - 83
+     - 1 on ``reg_clk``
+     - ``scan_in[83]``, ``scan_out[83]``
 
-The top's chains are too long: 6,711 flops need 19 chains of at most 400 with 10% headroom, so
-the top needs 20 chains of its own rather than 12. The floorplan check fails on this until the
-RTL has the ports.
+Each level's chain count follows its flop count with 10% headroom under the limit of 400 flops a
+chain (Design review, R11). The chain lengths are in the integration notes (Chip integration,
+Scan).
 
 Flow
 ----
 
-``flow/flow.mk`` drives ORFS from the project root, with every result under ``build/flow``.
+``flow/flow.mk`` drives ORFS from the project root, with every result under ``build/flow``, and
+``flow/kit/kit.mk`` runs the kit-update ECO. ``make signoff`` runs the steps from
+``finish-partition`` on, in the order of ``scripts/make_signoff.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -608,21 +535,37 @@ Flow
      - the partition's LEF and Liberty from its final database, one corner a session
    * - ``finish-top``
      - the top from its clock tree to GDS
+   * - ``eco-top``
+     - the top ECO on the routed top: delay cells for shift hold ahead of the reset
+       synchronizers, and registers with more than 50 ps of clock slew at FF moved to the
+       nearest leaf (Clock tree)
+   * - ``window-top``
+     - flavour steps on the leaves outside the port registers' window and on their delay
+       buffers, then the setup mend by threshold swaps checked for hold at FF
+   * - ``round-top``
+     - the clock round on sign-off's extraction: delay buffers removed or moved and far reach
+       buffers moved, a repair round on the stock kit, then the flavour rounds and the setup mend
+   * - ``porthold-top``
+     - the hold mend from the data input ports at FF, then the hold mend at SS in each sign-off
+       mode, both in sign-off's own constraints (Clock tree)
+   * - ``kit-update``, ``eco-kit-partition``, ``views-kit-partition`` (``flow/kit/kit.mk``)
+     - the updated kit under ``build/kit``, the partition's kit-update ECO and its views
+   * - ``eco-kit-top`` (``flow/kit/kit.mk``)
+     - the top's kit-update ECO on the stock top's final database, with its own clock window
+       round and setup mend (Kit-update ECO)
+   * - ``porthold-kit-top`` (``flow/kit/kit.mk``)
+     - the same two hold mends on the kit-update top
 
 The hold ECO reads the sign-off command's own extraction of the routed partition. It first
 swaps thresholds on the worst hold endpoints at FF (``flow/lib/eco_vt_hold.tcl``, the fast
 corner alone, since with both corners loaded the port delays' reference arrival mixes them) and
 checks each swap for setup at SS (``flow/lib/eco_vt_apply.tcl``); the swaps keep every footprint
-and wire. On route 4 that left +1.1 ps at FF, short of the 4 to 6 ps that flat timing costs a
-block's inside, with no swap left on the worst endpoints. The kit ECO's repair round then runs on
-the stock kit (``eco-hold-partition-repair``, ``flow/lib/eco_kit.tcl`` with ``ECO_STOCK_KIT =
-1``, both corners, the same extraction): slew, setup and hold repair to a 10 ps margin, at most
-two delay cells on each endpoint still within it, legalization of the new cells only, and the
-route of their nets with the clock nets' non-default rule taken off. Tried on route 4 after its
-swaps, it added two delay cells on chain inputs, routed with 0 faults, and sign-off's timing
-groups read hold +7.3 ps at FF and setup +23.8 ps (``runs/partition_hold_repair.rst``). The
-earlier buffer ECO (``flow/lib/eco_hold.tcl``), whose route on route 4 left 175 spacing faults on
-the clock nets that kept their non-default rule, stays for reference and no target runs it.
+and wire. The swaps alone leave less hold at FF than the 4 to 6 ps that flat timing costs a
+block's inside, so the kit ECO's repair round then runs on the stock kit
+(``eco-hold-partition-repair``, ``flow/lib/eco_kit.tcl`` with ``ECO_STOCK_KIT = 1``, both
+corners, the same extraction): slew, setup and hold repair to a 10 ps margin, at most two delay
+cells on each endpoint still within it, legalization of the new cells only, and the route of
+their nets with the clock nets' non-default rule taken off.
 
 Synthesis uses an empty adder map, ``-noabc`` and the speed script of ABC, with LVT first, so
 that flops and clock buffers are LVT, then RVT and SLVT. Setup and hold are repaired against
@@ -636,68 +579,6 @@ with at most 12 um between west and east, ports and supply pins within the routi
 chains walked from ``scan_in`` to ``scan_out`` on one clock, through no synchronizer and over
 no more than 400 flops.
 
-Results at placement
---------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Partition
-     - Top
-   * - Standard cells after placement
-     - 25,091
-     - 41,037
-   * - Standard-cell area (um2)
-     - 4,040
-     - 5,852
-   * - SLVT share of cells
-     - 12.8%
-     - 8.6%
-   * - Utilization
-     - 50.3%
-     - 81% (partitions counted as macros)
-   * - Setup WNS, register to register, SS
-     - +49.5 ps
-     - +27.8 ps
-   * - Setup TNS, SS
-     - 0
-     - 0 for the top's own registers
-   * - Hold WNS, FF, before repair
-     - -8.0 ps (SRAM address)
-     - -11.5 ps (SRAM address)
-   * - Floorplan check
-     - pass
-     - fail on chain length only
-
-The partition's slowest paths belong to the one-cycle decisions of the grid side:
-
-- ``u_voxel_grid.u_lane_input.g_lane[1].count[1]`` to
-  ``u_voxel_grid.u_lane_input.g_lane[1].buffer[0][29]``, 809 ps in 14 levels, with fanouts of
-  15, 31, 26 and 20 on the lane FIFO's count decode and write enable (+49.5 ps).
-- ``u_voxel_grid.u_lane_input.g_lane[0].port_set[16]`` to
-  ``u_voxel_grid.g_bank[0].u_engine.read_data[24]``, 780 ps in 12 levels: the set's row
-  compared with the rows in flight and merged into the pending write (+78.6 ps in the first
-  run).
-
-The top's slowest path is ``u_drain_merge.read_pointer[1]`` to ``u_drain_merge.result_data[172]``
-(819 ps), where the read pointer drives 51 and 55 loads of the eight-row buffer mux. All three
-have less than 80 ps left for the clock tree and routed wires. The hold misses are the SRAMs'
-50 ps hold time at FF, which hold repair after the tree covers.
-
-Paths between the top and the partitions are not judged yet. The partition's views were written
-from its placement, before its tree was built, so their clock arrival is that of one
-unbuffered net (1.5 ns).
-
-Still open:
-
-- A balanced tree at the partition (SRAM and clock-gate pins, above), then routing and
-  sign-off at both levels. The core was sized for about 54% to 58% after the tree.
-- The partition's views from a routed block, one corner a session, from an SDC without a
-  driving cell, and then the top's port paths and flat timing across the hierarchy.
-- Static IR drop of both levels, and the M9 feed points in the top's sign-off configuration.
-- The SRAM clock pins on the register tree, and an own trunk to the partition clock pins.
-
 Kit-update ECO
 --------------
 
@@ -709,21 +590,11 @@ the frozen logic check. The kit update (``flow/kit/kit_update.py``) writes a cop
 each corner and flavour, which leaves the stock cells readable by equivalence, and wire
 capacitance 10% higher on M1 to M3 and 6% higher on M4 to M7, in the layer RC and in every
 capacitance term of the extraction rules. The banned-instance count (``make -f flow/kit/kit.mk
-banned-cells-partition``) finds no xp33 instance at either stock level, as expected. It finds
-seven SLVT scan flops that repair had chosen, six in the partition and one in route 6's top,
-which the ECO swaps for their LVT twins. The stock flow now bars SLVT flops and latches as well
-(route 7 on), since the plan keeps flops at LVT.
-
+banned-cells-partition``) finds no xp33 instance at either stock level, as expected. The stock
+flow also bars SLVT flops and latches, since flops stay LVT.
 
 The ECO stage of each level runs on its signed-off routed database. At the partition it swaps the
 banned instances, repairs slew, setup and hold on the new RC and routes the touched nets again
-(``runs/partition_kit_eco.rst``). At the top, route 7 holds no banned instance; the new RC alone
-takes its setup at SS from +4.1 ps to +0.4 ps, and the same repair follows. The top's stage also
-takes the port registers' clock window as far as an ECO can (Clock tree). Before the route it
-removes the fanout-one delay buffer ahead of each leaf that is late at FF where the buffer's
-measured delay leaves the leaf's port registers inside the window (four leaves on route 7), and
-moves the delay buffer at the end of a long branch wire above each leaf still late at FF (Clock
-tree); after the route, rounds of flavour steps on each leaf and its delay buffer move the leaves still outside
-(``flow/lib/clock_window.py``, measured flat on sign-off's extraction at SS and FF side by side),
-and a last stage mends any setup path that a faster leaf shortened by threshold swaps on its
-logic, checked for hold at FF (``runs/top_kit_eco.rst``).
+(``runs/partition_kit_eco.rst``). At the top the same repair follows, and the stage takes the
+port registers' clock window as far as an ECO can (Clock tree). A last stage mends any setup
+path that a faster leaf shortened, by threshold swaps on its logic checked for hold at FF.

@@ -256,10 +256,11 @@ is low from the cycle ``drain_start`` is registered until the drain ends, and ``
 the edge that writes the last zero. After reset all four banks write zero to rows 0 to 255 together,
 so ``clear_done`` comes about 257 cycles after release.
 
-The queue depth is 4. At 8 the partition synthesized to 29,161 cells against an estimate of
-21,000, and at 4 it gives 21,482. Same-row sets merge so often on surface templates that the
-sustained workload loses only 0.01 sets a cycle (3.73 at 8, 3.72 at 4), well above the 3.2 that
-a depth of 4 must reach.
+The queue depth is 4, the depth nearest the estimate of 21,000 partition cells (Physical design,
+Size). At 8 the partition synthesized to 29,161 cells. Same-row sets merge so often on surface
+templates that the sustained workload loses only 0.01 sets a cycle at 4, well above the 3.2 that
+a depth of 4 must reach. The synthesis at 8 and the bench's ``workload`` runs, 3.73 sets a cycle
+at 8 and 3.72 at 4, are recorded at commit d0d2fff.
 
 On the point side a point issues at edge e, reaches the point register at e+3 and the set FIFO at
 e+7, and leaves on ``set_*`` at e+8. A FIFO slot is therefore held for eight cycles, which is why
@@ -286,22 +287,22 @@ The core half of the register bridge has three states: idle, waiting (a copy tak
 performed) and acknowledging. It leaves waiting for idle when the synchronized request falls, so a
 cancelled request is never performed. A core reset returns it to idle only while the synchronized
 request is low; otherwise it holds its state, which keeps ``reg_ack`` and read data through the reset
-and performs a waiting request after release. Configuration writes are performed only when the
-block is idle; while busy they are acknowledged with no effect and set ``ERROR[0]``.
+and performs a waiting request after release. Configuration writes are performed only while
+the block is idle (Voxelizer interface, Requests that meet).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``.
 They gate the next-pose transform registers, the bank queue entries and the broadcast registers.
 
 The clock budget plans 220 ps of insertion inside a partition, from its clock pin to its
 registers at SS (Physical design, Clock tree). The built partition has 263 ps, the mean that its
-sign-off run reports (``build/signoff/voxel_partition`` in the clean ``make signoff``, commit
-c83f802 on the database of commit 2cf660c; 262 ps on route 4), and the top balances its own
-registers to each partition's clock pin arrival plus that figure. The excess comes from the clock
-gates. A gated register sits below two trees in series, three buffer stages to its ICG and three
-more below it, so the tree builder delays the ungated register tree to match with two BUFx24
+sign-off run in ``make signoff`` at a0a542c reports. The top balances its own registers to each
+partition's clock pin arrival plus 262 ps, the mean that route 4 read
+(``GATED_BALANCE_BLOCKS``). The excess over the budget comes from the clock gates. A gated
+register sits below two trees in series, three buffer stages to its ICG and three more below it,
+so the tree builder delays the ungated register tree to match with two BUFx24
 delay buffers at its root (``delaybuf_3_clk`` and ``delaybuf_4_clk``). In the sign-off run's
 setup report at SS they take 63 to 72 ps, more than the 43 ps by which the built figure passes the
-budget. The first tree read 193 to 204 ps on estimated wires (``runs/partition_clock_tree.rst``).
+budget.
 
 Full scan: chains of at most 400 flops, never mixing ``clk`` and ``reg_clk``, never ending on a
 synchronizer's first stage, the reset synchronizers on none. Flops are swapped and stitched by the
@@ -476,32 +477,8 @@ pose marked last, ``transform_broadcast`` holds the next edge's first pose until
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that adds this section. The bench reaches every line and
-branch of the top but one excluded state, the mutants pass, and both levels have been routed to
-GDS and run through the sign-off command. From here on an RTL change needs a reason from a
+The RTL was frozen at the commit that added this section, once the bench reached every line and
+branch of the top but one excluded state, the mutants passed, and both levels had been routed to
+GDS and run through the sign-off command. From there on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason. Coverage runs in CI from
-the freeze on. Layout work continues on the frozen RTL: the clock trees, the top's setup and the
-partition's gated branches are open, as the README lists.
-
-Changes since the freeze:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Change
-     - Reason
-   * - ``edge_input``
-     - The queue count is formed from registers for both outcomes, and ``accept`` selects
-       between them. The function is unchanged.
-     - The top's placed timing report: ``edge_valid`` to ``queue_count[8]`` at -199.7 ps
-       (top place 4).
-
-   * - ``check_arm`` (new), ``drain_merge``, ``set_crossbar``, ``bank_queue``, ``lane_input``,
-       ``drain_output``, ``bank_engine``
-     - The assertions arm once reset has been seen on three edges in a row, in place of the
-       first edge in reset. The logic feeds only assertions, so no netlist changes.
-     - The top's gate-level simulation of route 5 from all-ones start states: the partition's
-       registered reset starts at 1, falls on the first edge, and armed the drain check before
-       the real reset arrived ("drain start while the grid is busy" at 2 ns, synthesized netlist,
-       every test).
+the freeze on.

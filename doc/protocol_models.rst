@@ -182,8 +182,8 @@ We had to decide the following to write the models. They are part of the specifi
 Findings
 --------
 
-Both models pass. The bank model now has the RTL's admission rule, and it passes, so that rule
-is the one proved. The variants reproduce the hazards that the rules fix.
+Both models pass, the bank model with the RTL's admission rule. The variants reproduce the
+hazards that the rules fix.
 
 - With a registered ready in place of the source credits and a one-entry lane, the model overflows
   the crossbar lane after eight steps. The source sends its set and then its marker before the ready
@@ -198,7 +198,7 @@ is the one proved. The variants reproduce the hazards that the rules fix.
 - If a full queue takes a set while its head waits for the port, a new entry overflows the queue
   after ten cycles in the shortest trace found. The room check must therefore include the port.
 
-.. list-table:: Runs of ``model/murphi/run.sh`` with ``MODEL_THREADS=2``
+.. list-table:: Runs of ``model/murphi/run.sh`` with ``MODEL_THREADS=2`` at commit 67f2d99
    :header-rows: 1
 
    * - Model
@@ -242,13 +242,13 @@ is the one proved. The variants reproduce the hazards that the rules fix.
      - 1 to 2
      - queue overflow, trace of 13 to 14 cycles including the reset clear
 
-The lane model needs four threads to finish in five minutes. Its earlier runs on four threads took
-224 to 237 s, and most of that time is the liveness check. On two threads the script stops it at
-300 s and reports a failure, and the 510 s above come from a run without that limit. The bank
-model explores its states in about 50 s and spends the rest on its three liveness properties. Its
-state count was 105,574 under the old admission rule. The RTL's rule alone, with refused sets
-dropped as before, gives 202,126 states, and keeping the refused sets accounts for the rest. The variants stop at their first error, so their counts change a little from run to run with
-the threads' timing. The table gives the counts of the last run and the range of two runs.
+The lane model needs four threads to finish in five minutes. On four threads it took 224 to 237 s
+at commit 30ec1c5, whose lane model is the one above, and most of that time is the liveness
+check. On two threads the script stops it at 300 s and reports a failure, and the 510 s above
+come from a run without that limit. The bank model explores its states in about 50 s and spends
+the rest on its three liveness properties. The variants stop at their first error, so their
+counts change a little from run to run with the threads' timing. The table gives the counts of
+the last run and the range of two runs.
 
 Bench cases
 -----------
@@ -292,8 +292,8 @@ its depth. The head-wait bound of two cycles is not asserted in the RTL.
 Differences from the RTL
 ------------------------
 
-The bank model now admits sets exactly as ``bank_queue`` does. One difference remains in the lane
-model. The RTL's ``drain_merge`` starts a drain once for each rise of the four ``sets_done`` levels,
-and each partition holds ``sets_done`` low for the whole drain, so the stale-level case above cannot
-start a second drain. The model's top starts the drain whenever it sees every level high, which is
-the weaker rule, and the model passes with it.
+The bank model admits sets as ``bank_queue`` does. The lane model differs from the RTL in one
+point. The RTL's ``drain_merge`` starts a drain once for each rise of the four ``sets_done``
+levels, and each partition holds ``sets_done`` low for the whole drain, so the stale-level case
+above cannot start a second drain. The model's top starts the drain whenever it sees every level
+high, which is the weaker rule, and the model passes with it.

@@ -341,8 +341,8 @@ Coverage
 --------
 
 The sign-off coverage check counts the lines and branches of the RTL reached by the runs that a
-level's configuration names. We ran it on both levels with two jobs, on the RTL before the
-reserved-bit flag and with the six runs that the bench had then:
+level's configuration names (Runs). It is part of each level's sign-off run, and it can be run
+alone:
 
 .. code-block:: sh
 
@@ -356,37 +356,36 @@ reserved-bit flag and with the six runs that the bench had then:
      - Runs counted
      - Lines
      - Branches
+     - Run
    * - ``voxelizer``
-     - The six runs
-     - 1,157 of 1,157 (100%)
-     - 523 of 523 (100%)
+     - The eleven runs
+     - 100%
+     - 100%
+     - ``voxelizer`` sign-off run in ``make signoff`` at 45228a3
    * - ``voxel_partition``
-     - The six runs, on the SW partition (partition route 4 sign-off run)
-     - 373 of 373 (100%)
-     - 156 of 156 (100%)
+     - The first six runs, on the SW partition
+     - 100%
+     - 100%
+     - ``voxel_partition`` sign-off run in ``make signoff`` at 748eb12
 
 The bar is 90% of each. The pose count sweep of the ``config`` run, the ``tail`` edge of the
-``rowstorm`` run and the test-mode reset of the ``resets`` run were added for lines that no run
-reached before.
+``rowstorm`` run and the test-mode reset of the ``resets`` run are there for lines that the other
+runs do not reach.
 
 One exclusion stands in the top's configuration. The ``WAIT`` state of ``transform_unit`` and the
 branch into it are left out, since the chain never has to wait for a sine and cosine pair. The sine
 lookup presents the next pair 9 cycles after the chain takes one, and the chain asks for it 12
 cycles after the take. The angle bank holds every joint of the pose by then, and sine table writes
 are taken only while the block is idle, so nothing can delay the lookup. No run reaches the state.
-
-The partition level was first measured with the ``workload`` run alone, in which ``test_mode``
-is low and no partition drops points behind a full set FIFO at the end of an edge. Those two points
-are the test-mode arm of ``reset_sync`` and the arm of ``set_output`` that releases two FIFO slots
-in one cycle. The six runs of the partition level reach both.
+In the top's sign-off run above it takes five points out of the count.
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic at each
 level. At the partition level the mutated ``voxel_partition`` stands in for all four partitions
-of the bench, so a mutant there acts in every partition at once. We ran the check on both levels
-with the RTL and bench of release 1.0, which had six runs:
+of the bench, so a mutant there acts in every partition at once. The check is part of each
+level's sign-off run, and it can be run alone:
 
 .. code-block:: sh
 
@@ -399,16 +398,15 @@ with the RTL and bench of release 1.0, which had six runs:
    * - Level
      - All modules
      - Control logic
-   * - ``voxelizer``
-     - 29 of 30 (97%)
-     - 17 of 20 (85%)
-   * - ``voxel_partition``
-     - 30 of 30 (100%)
-     - 19 of 20 (95%)
-
-Earlier paced row-storm edges had caught a bank queue that always grants lane 1 (``starve`` took
-4,314 cycles against its bound of 4,096 on a hand-mutated copy) and a bank that loses its bypass
-(``rotate`` took one cycle more than ``rotate0``).
+     - Run
+   * - ``voxelizer``, eleven runs
+     - 96.7%
+     - 85%
+     - ``voxelizer`` sign-off run in ``make signoff`` at 45228a3
+   * - ``voxel_partition``, six runs
+     - 100%
+     - 95%
+     - ``voxel_partition`` sign-off run in ``make signoff`` at 748eb12
 
 Mirrored edges
 ~~~~~~~~~~~~~~
@@ -441,8 +439,11 @@ and the model checks that the points on the grid are exactly the planned ones.
 The 32 mirror edges and the last check edge take about 110,000 cycles, and the template writes
 about 1,800 register transfers.
 
-Earlier survivors
-~~~~~~~~~~~~~~~~~
+Survivors
+~~~~~~~~~
+
+The table lists the survivors of the mutant draw on the six-run bench before the mirrored edges
+were added, with the outcome of each in the ``rowstorm`` run of commit bdd8dc5.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +559,7 @@ Not covered
   fourstate``), in which no control output may be unknown after reset.
 - The latency of the set path as a figure. The interface specifies none, so no run holds it to a
   number. The mirrored edges compare it between banks and lanes of one partition, which is how a
-  bank that loses its bypass is now caught.
+  bank that loses its bypass is caught.
 - The slot count of the set FIFO when a point is dropped in the cycle a set leaves. A count that
   releases one slot instead of two there loses a slot, which only slows later edges, and the loss
   stops once the FIFO holds fewer sets at the end of an edge. No result at the ports changes.
@@ -570,6 +571,8 @@ Not covered
 - The edge at which ``ERROR[2]`` is set, against the ports (Sweeps).
 - ``ERROR[2]`` in the four-state simulation, which reads only ``STATUS``.
 - A flagged record offered while the queue is full.
+- Targeted mutants of the flag logic and of the ``ERROR[0]`` mend. None of the 30 mutants that the
+  sign-off command draws at the top lands on either.
 
 Reserved-bit flag and rejected writes
 -------------------------------------
@@ -597,8 +600,8 @@ exactly when N is at most M-2, and the offset k0 of the first write that returns
 N = M-1. There the set must win, so the bit is set after that write. At k0 - 1 the write clears the
 bit that was set one edge before it. The bench requires this pattern at all nine offsets, with k0
 from 1 to 7. Reads at the same offsets must return 1 below k0 and 0 from k0 on, and the bit must be
-set after each of them. On the patched RTL of commit f501dda, where the flag was first added, the
-run printed (``make -f eco/bench.mk func-eco-bench``)::
+set after each of them. On the RTL of commit f501dda, which carried the flag as a patch, the run
+printed::
 
    sweep, record at S + 0 to 8: write returned 111000000, then read 000111111; read returned 111000000, then read 111111111
 
@@ -609,17 +612,18 @@ pattern, since the sweep places the set against the access and not against the p
 Check without the mend
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make -f scripts/premend.mk premend-bench`` shows that the two rejected-write runs see a core
-reset that clears ``ERROR[0]``. It copies ``rtl/`` into the build folder and applies
+``make -f scripts/premend.mk premend-bench`` shows that ``rejectreset`` and ``rejectread`` see a
+core reset that clears ``ERROR[0]``. It copies ``rtl/`` into the build folder and applies
 ``tests/cases/premend.patch``, which takes the mend out of the copy: there ``rst_n`` alone clears
 ``ERROR[0]`` while the rejected write's acknowledge still survives it, and ``reg_rst_n`` has no
 synchronizer in the ``clk`` domain. The copy is synthesized by the stock top script, and the bench
 is built on the copy and on its netlist. The netlist holds the partitions as black boxes, so they
 run as their RTL, and its cells are simulated from the functions in the kit's TT Liberty. The
-check passes when both new runs fail there on an ``ERROR`` read while the other nine pass, and
-both new runs pass on ``rtl/``. It is a step of ``make signoff``, not of CI.
+check passes when both fail there on an ``ERROR`` read while the other nine runs pass, and both
+pass on ``rtl/``. It is a step of ``make signoff``, not of CI.
 
-Its run on the RTL and bench of commit c94ed56 gave:
+``make premend-bench`` at commit fb9df49, with the patch as it stands, gave the following, and the
+check passed again in ``make signoff`` at 45228a3:
 
 .. list-table::
    :header-rows: 1
@@ -641,16 +645,6 @@ Its run on the RTL and bench of commit c94ed56 gave:
      - pass
      - pass
 
-Because a run stops at its 20th error, each new run shows only its first five sweep points
-failing on the designs without the mend. The later points and the resets after the sweep are not
-seen there.
-
-In release 1.1's ``make signoff`` at commit 7f1d825, the flag runs, then kept as a patch of the
-bench, failed on the release 1.0 RTL and its synthesized top while the six other runs passed, and
-all seven edits of the flag logic in ``make -f eco/bench.mk func-eco-mutant`` were caught (the
-Release 1.1 run record, Part 2: steps). Those checks run at that commit and are no part of the
-current build.
-
-Coverage, mutants and gate-level simulation with all eleven runs come from the sign-off command's
-own runs of ``voxelizer`` and ``voxelizer_eco`` and are not recorded here yet. The coverage and
-mutant figures above are of the six runs that came before.
+Because a run stops at its 20th error, ``rejectreset`` and ``rejectread`` show only their first
+five sweep points failing on the designs without the mend. The later points and the resets after
+the sweep are not seen there.
