@@ -7,16 +7,17 @@
 #   1. the partition to GDS, its hold ECO and its timing views (the top reads them);
 #   2. the top to GDS and its ECO, beside the partition's sign-off run, the kit update, the
 #      partition's kit ECO with its views and the partition ECO's sign-off run, and beside the
-#      bench runs of the mended register-port defect on the RTL and netlist before the mend;
+#      pre-mend bench;
 #   then the window round of the top's port registers (it reads the partition's sign-off folder)
-#   and the stock top's clock round of delay-buffer removals and moves after it, then the hold
-#   mend from its data input ports at FF in sign-off's own constraints;
+#   and the stock top's clock round of delay-buffer removals and moves after it, then its hold
+#   mends, from the data input ports at FF and into every endpoint at SS in each mode, in
+#   sign-off's own constraints;
 #   3. the top's sign-off run, its own checks and hand-off, beside the top's kit ECO (which reads
-#      the partition ECO's sign-off folder), then the kit ECO's release run (signoff run
-#      --release), and its own checks beside its hand-off, both of which read that run.
+#      the partition ECO's sign-off folder) and its hold mends, then the kit ECO's release run
+#      (signoff run --release), and its own checks beside its hand-off, both of which read that run.
 #
-# The longest chain (partition, hold ECO, views, top, its ECO, window and clock rounds, kit ECO of the top,
-# its release run, its own checks) never shares its cores beyond the machine's fifteen. Threads
+# The longest chain (partition, hold ECO, views, top, its ECO, window and clock rounds, hold mends,
+# kit ECO of the top and its hold mends, its release run, its own checks) never shares its cores beyond the machine's fifteen. Threads
 # at once, by phase, with the defaults (SIGNOFF_JOBS=8, SIGNOFF_SIDE_JOBS=3, SIGNOFF_TOP_JOBS=7):
 #
 #   1. flow step 8;
