@@ -446,6 +446,17 @@ sign-off command on the extracted layout. Runs are named by level and step under
      - not read
      - 0 on the stock top; all 1,063 port registers inside the window at SS and FF
      - ``round-top`` 83 min, ``porthold-top`` 78 min, ``top-signoff`` 82 min at 7 jobs
+   * - ``make signoff`` from an empty build folder on a new machine, begun at b040156 and moved
+       to the head's scripts at 5c40845 before any step read them (``SIGNOFF_SIDE_JOBS=4``;
+       stopped at the start of ``round-top`` to land before the session's end; ``runs/mended_pass.rst``)
+     - 10 steps with exit 0, none failed, through ``window-top``; ``partition-signoff``
+       and ``partition-eco-signoff`` SIGNOFF PASS (29 and 30 checks); ``premend-bench`` pass
+     - +10.7 (partition), +10.8 (partition ECO)
+     - 0
+     - +5.3 at FF (partition), +10.0 at FF (partition ECO)
+     - not read
+     - partition GDS equal byte for byte to the earlier passes'; stock top: 0 port registers outside the window at SS and 9 at FF after ``window-top``, as at 748eb12
+     - 4 h 18 min to the end of ``window-top``
 
 Port registers' window before each round
 -----------------------------------------
@@ -609,3 +620,4 @@ The records below say what each run decided.
    top_tree_spacing
    top_branch_registers
    ss_hold_mend
+   mended_pass

@@ -17,56 +17,52 @@ the defect of the rejected configuration write: a write made while `busy` is hig
 acknowledged with no effect, and a core reset that followed cleared `ERROR[0]` before the host
 could read it. Releases 1.0 (commit a0a542c) and 1.1 are withdrawn for it; their runs are in
 [runs/release_1_0.rst](runs/release_1_0.rst) and [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.1's functional ECO (`eco/`, `flow/func_eco.mk`, `signoff/voxelizer_func_eco.toml`,
+`scripts/chain_growth.py` and the `pictures-func-eco` target of `scripts/pictures.mk`) is outside
+the build and CI; those files run at commit 7f1d825.
 
 The RTL holds the mend, which keeps `ERROR[0]` through a core reset alone (interface
-specification, Resets). The next release is the kit-update top, `voxelizer_eco`, laid out from
-this RTL by `make signoff` and signed off with `signoff run --release`. Release 1.1's functional
-ECO (`eco/`, `flow/func_eco.mk`, `signoff/voxelizer_func_eco.toml`, `scripts/chain_growth.py` and
-the `pictures-func-eco` target of `scripts/pictures.mk`) is outside the build and CI; those files
-run at commit 7f1d825.
+specification, Resets), and `porthold-top` and `porthold-kit-top` end with a hold mend at SS in
+each sign-off mode (physical design text, Clock tree). The next release is the kit-update top,
+`voxelizer_eco`, laid out from this RTL by `make signoff` and signed off with `signoff run
+--release`.
 
 The last complete pass is `make signoff` at 11b88ca: both top levels pass sign-off, the release
 level with `--release`, but the architecture's 15 ps window of the stream port registers is
-missed, so it gives no release (table below).
+missed at the release level, so it gives no release.
 
-`make signoff` at 3b22ab0, run to its end from a clean checkout on two machines, failed the
-stock top's sign-off on hold at SS alone: -5.4 ps in both modes, from
-`u_front_end.u_transform_unit.link_value[7]` into the scan input of
-`u_front_end.u_transform_broadcast.broadcast_word[147]`, 1 of 15,692 endpoints. `porthold-top` and
-`porthold-kit-top` now end with a hold mend at SS in each sign-off mode (`flow/lib/eco_ss_hold.tcl`,
-physical design text, Hold at SS after the clock moves). The latest pass, `make signoff` begun at
-3b22ab0 from an empty build folder and taken up at 45228a3 on the same folder
-(`runs/ss_hold_mend.rst`), read that miss again to the picosecond before the mend; the mend put
-one delay cell at each of three `broadcast_word` scan inputs, and the stock top then passed
-sign-off (30 checks, hold at SS +21.7 ps in both modes) and every own check, the window at SS
-and FF included. That pass was stopped in the kit-update top's release run
-(`top-eco-signoff`) to land before the session's end, so the release level has neither a
-sign-off verdict nor own checks on this layout, and no release is declared.
+The latest pass, `make signoff` from an empty build folder with the scripts of the head
+([runs/mended_pass.rst](runs/mended_pass.rst)), ran through the stock top's window round
+(`window-top`) and was stopped at the start of the clock round (`round-top`) to land before the
+session's end. Both partition levels pass sign-off again, the partition's GDS is equal byte for
+byte to that of the earlier passes, and `premend-bench` passes. The clock round, the hold mends,
+the stock top's sign-off, the kit-update top's ECO, its release run and both top levels' own
+checks and hand-off views have not run in it. The pass from an empty folder takes about 10.5
+hours, so it is taken up by the next `make signoff` on the same build folder. The stock top's
+sign-off and own checks below are from the pass begun at 3b22ab0 and taken up at 45228a3
+([runs/ss_hold_mend.rst](runs/ss_hold_mend.rst)), whose steps this pass repeats with the same
+scripts and thread counts.
 
 | Item | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Bench, eleven runs, with the reserved-bit and rejected-write runs | pass | pass | `voxelizer` sign-off in `make signoff` at 45228a3 (below) |
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
-| New runs fail before the mend | both fail, nine others pass | so on the RTL and on its netlist | `make premend-bench` at c2f229e and fb9df49, and in `make signoff` at 45228a3 |
+| `rejectreset` and `rejectread` before the mend | both fail, nine others pass; both pass on `rtl/` | so on the RTL and on its netlist | `make premend-bench` in the latest pass (above) |
 | `make ci` | pass | 2 passed, 0 failed, 29.4 min beside the pass below | `.ci/run` on a clean clone of 748eb12 |
-| Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps | `voxel_partition`, `voxel_partition_eco` in `make signoff` at 748eb12 from an empty build folder |
+| Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps | `voxel_partition`, `voxel_partition_eco` in the latest pass from an empty build folder |
 | Stock top from the mended RTL | SIGNOFF PASS | pass, 30 checks: setup +11.4 ps at SS, hold +7.0 ps at FF and +21.7 ps at SS, port skew 11.0 to 15.6 ps (45.45), worst slew 250.5 ps (320), clock slew 33.8 ps, IR 1.19%, 216.4 mW, 42,603 cells, DRC 0, record met | `voxelizer` in `make signoff` at 45228a3 on the build of that pass |
 | Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +7.9 ps at FF), SLVT share (17.3% and 18.2%), utilization (54.9%) and feed points pass | `make own-checks` in `make signoff` at 45228a3 |
 | Own checks of the stock top, clock | insertion 580 ps, skew 100 ps, window 15 ps | insertion 549.8 ps, skew 40.7 ps; all 1,063 port registers inside the window, -12.2 to +9.1 ps at SS from 502.8 ps and -4.0 to +13.4 ps at FF from 332.0 ps | the same |
-| Kit-update top, release run | SIGNOFF PASS with `--release` | not run on this layout (the pass was stopped in it); at 11b88ca SIGNOFF PASS, 31 checks: setup +15.3 ps at SS, hold +9.8 ps at FF, port skew 23.7 to 38.0 ps, worst slew 209 ps, IR 1.19%, 216.7 mW, DRC 0, record met | `voxelizer_eco --release` in `make signoff` at 11b88ca on the build of 11b88ca |
-| Own checks of the release level | pass | not run on this layout; at 11b88ca scan flush, flat timing (setup +21.9 ps at SS, hold +10.1 ps at FF), SLVT share, utilization, feed points, banned cells (0), the ECO's difference (151 added, 53 resized, 4 removed at the top, outline, pins and macros unchanged), insertion 557.8 ps against 595 ps and skew 64.9 ps pass; 1 port register at SS and 1 at FF lies outside the window | `make own-checks-eco` in `make signoff` at 11b88ca |
+| Kit-update top, release run | SIGNOFF PASS with `--release` | not run on the current layout; at 11b88ca SIGNOFF PASS, 31 checks: setup +15.3 ps at SS, hold +9.8 ps at FF, port skew 23.7 to 38.0 ps, worst slew 209 ps, IR 1.19%, 216.7 mW, DRC 0, record met | `voxelizer_eco --release` in `make signoff` at 11b88ca on the build of 11b88ca |
+| Own checks of the release level | pass | not run on the current layout; at 11b88ca scan flush, flat timing (setup +21.9 ps at SS, hold +10.1 ps at FF), SLVT share, utilization, feed points, banned cells (0), the ECO's difference (151 added, 53 resized, 4 removed at the top, outline, pins and macros unchanged), insertion 557.8 ps against 595 ps and skew 64.9 ps pass; 1 port register at SS and 1 at FF lies outside the window | `make own-checks-eco` in `make signoff` at 11b88ca |
 | Hand-off views of both top levels | pass | pass | `make -f flow/handoff.mk handoff handoff-check` in `make signoff` at 11b88ca |
 
 Open:
 
-- The release level of the latest pass is not signed off and has no own checks: the kit-update
-  top's ECO, its window round (0 port registers outside at SS and FF after the ECO's route) and
-  its hold mends ran (sign-off's slack on the result before the mends: setup +0.7 ps at SS, hold
-  +12.7 ps; the mend at SS found no endpoint under 5 ps in either mode), but its release run was
-  stopped part way. The next `make signoff` on that build folder takes it up from there; from an
-  empty folder the pass takes about 12 hours. The window is therefore met on the stock top
-  (above) and not yet shown at the release level.
+- The release level of the current layout is not signed off and has no own checks, and its
+  hand-off views are not written: the latest pass has not reached those steps yet (above). The
+  window is therefore met on the stock top and not yet shown at the release level.
 - The clock round moves every reach buffer more than 80 um from its driver by distance alone, so a
   round run again on its own output may move one again.
 - The done files of the flow's steps keep the flow's command line, which names the checkout's
