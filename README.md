@@ -49,7 +49,7 @@ scripts and thread counts.
 | Mutants caught, all and control | 85%, 70% | top 96.7% and 85%, partition 100% and 95% | the same, and `make ci` |
 | Coverage, lines and branches | 90% | 100% at both levels (five points excluded at the top) | the same |
 | `rejectreset` and `rejectread` before the mend | both fail, nine others pass; both pass on `rtl/` | so on the RTL and on its netlist | `make premend-bench` in the latest pass (above) |
-| `make ci` | pass | 2 passed, 0 failed, 29.4 min beside the pass below | `.ci/run` on a clean clone of 748eb12 |
+| `make ci` | pass | 2 passed, 0 failed, 18.5 min | `.ci/run` on a clean clone of bdc215b with an empty HOME |
 | Partition, stock and kit-update | SIGNOFF PASS | pass (29 and 30 checks), setup +10.7 and +10.8 ps, hold +5.3 (pending) and +10.0 ps | `voxel_partition`, `voxel_partition_eco` in the latest pass from an empty build folder |
 | Stock top from the mended RTL | SIGNOFF PASS | pass, 30 checks: setup +11.4 ps at SS, hold +7.0 ps at FF and +21.7 ps at SS, port skew 11.0 to 15.6 ps (45.45), worst slew 250.5 ps (320), clock slew 33.8 ps, IR 1.19%, 216.4 mW, 42,603 cells, DRC 0, record met | `voxelizer` in `make signoff` at 45228a3 on the build of that pass |
 | Own checks of the stock top | pass | four-state reset, scan flush (84 chains at the top, 16 in the partition), flat timing with the ports from the published figure (setup +20.8 ps at SS, hold +7.9 ps at FF), SLVT share (17.3% and 18.2%), utilization (54.9%) and feed points pass | `make own-checks` in `make signoff` at 45228a3 |
